@@ -1,0 +1,123 @@
+# Fatsia-CPE with the late change (re-execution of a completed command whose
+# stored status is an error with Do Not Retry clear): the same sign-off limits
+# as the base revision, taken from the implementation specification. Modes:
+# func (the core clock at 850 MHz, the register clock at 100 MHz) and shift
+# (scan shift, both clocks at 100 MHz).
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the planned 50,000 placed cells. The planned size is
+# corrected in the specification, not here.
+cells = 100000
+
+[limits]
+# Static IR drop, each rail, as a share of the supply.
+ir_drop_pct = 3.0
+
+[routing]
+# Signals on M1 to M7; the power grid on M8 and M9.
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+# SRAM power assumptions: at least 2 mW for each 64-bit-wide macro and 4 mW
+# for each wider one. Sign-off adds macro_mw to each macro's Liberty power.
+# Liberty gives each macro clock pin 2 x 1.345 pJ a cycle, 2.29 mW at
+# 850 MHz, with the macro clocks ungated: the 64-bit-wide macros
+# (fakeram_256x64; fakeregfile_128x64, with two clock pins) already draw more
+# than 2 mW, and each wider one gets the 1.72 mW that it lacks of 4 mW.
+macro_mw.fakeram_256x128 = 1.72
+macro_mw.fakeram7_64x256 = 1.72
+
+[timing]
+# Longest set_max_delay on a clock-domain crossing or an asynchronous input.
+max_delay_ns = 1.0
+
+# Core clock: 850 MHz at SS, 0.63 V, 100 C; uncertainty 35 ps setup, 10 ps hold.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+# Register port clock: 100 MHz, asynchronous to the core.
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# Scan shift: every clock at 100 MHz.
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+# West edge, adjacent transport: capsule in and response out, 470 ps outside.
+[[timing.port]]
+name = ["cap_in_*", "rsp_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# East edge, distant backend dispatcher: command out and completion in, 590 ps outside.
+[[timing.port]]
+name = ["cmd_out_*", "cpl_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# North edge, register port on reg_clk: 4 ns input and output delay.
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Every other port in the functional mode (clocks, resets, scan): the
+# strictest functional budget.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan shift at 100 MHz: 4 ns outside on every port.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Throughput: one command every three cycles, one completion every two,
+# measured by the workload run of the testbench.
+[[goal]]
+figure = "bench_cmd_interval_cycles"
+max = 3.0
+
+[[goal]]
+figure = "bench_cpl_interval_cycles"
+max = 2.0
+
+# Latency, worst over every run, with the output port ready throughout:
+# a duplicate capsule's last beat to its response beat, and a new capsule's
+# last beat to the backend port.
+[[goal]]
+figure = "bench_max_dup_latency_cycles"
+max = 13
+
+[[goal]]
+figure = "bench_max_new_latency_cycles"
+max = 9

@@ -1,0 +1,567 @@
+Fatsia-CPE interface
+====================
+
+Fatsia-CPE sits between the NVMe/TCP transport of one 200GbE port and the
+backend dispatcher of a storage offload chip. It accepts command capsules,
+suppresses retried commands, forwards new commands with a tag, and returns a
+response capsule for every completion and every replayed command. This
+document states what is seen at the ports and registers, fully enough to
+verify the block from it.
+
+Conventions
+-----------
+
+Every stream port is valid/ready: one transfer happens on each rising edge of
+``clk`` at which both ``valid`` and ``ready`` are high. ``valid`` never waits
+for ``ready``, and once raised, ``valid`` and the payload stay unchanged
+until the transfer. Bytes are little-endian on every bus: byte ``i`` of a
+beat is ``data[8*i+7:8*i]``. Multi-byte fields of the PDUs and queue entries
+are little-endian as in the NVMe and NVMe/TCP specifications.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register port reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - north
+     - scan chain outputs
+   * - ``cap_in_valid``, ``cap_in_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - west
+     - command capsule stream handshake
+   * - ``cap_in_data``
+     - in
+     - 256
+     - clk
+     - west
+     - capsule beat, 32 bytes
+   * - ``cap_in_last``
+     - in
+     - 1
+     - clk
+     - west
+     - last beat of a capsule
+   * - ``cap_in_qid``
+     - in
+     - 8
+     - clk
+     - west
+     - queue of the TCP connection, stable through a capsule
+   * - ``rsp_out_valid``, ``rsp_out_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - west
+     - response capsule stream handshake
+   * - ``rsp_out_data``
+     - out
+     - 256
+     - clk
+     - west
+     - response capsule, one beat
+   * - ``rsp_out_last``
+     - out
+     - 1
+     - clk
+     - west
+     - always high with ``rsp_out_valid``
+   * - ``rsp_out_qid``
+     - out
+     - 8
+     - clk
+     - west
+     - queue of the response
+   * - ``cmd_out_valid``, ``cmd_out_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - east
+     - backend command handshake
+   * - ``cmd_out_data``
+     - out
+     - 512
+     - clk
+     - east
+     - the 64-byte submission queue entry as received
+   * - ``cmd_out_tag``
+     - out
+     - 11
+     - clk
+     - east
+     - tag of the command
+   * - ``cmd_out_qid``
+     - out
+     - 8
+     - clk
+     - east
+     - queue of the command
+   * - ``cpl_in_valid``, ``cpl_in_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - east
+     - backend completion handshake
+   * - ``cpl_in_data``
+     - in
+     - 128
+     - clk
+     - east
+     - the 16-byte completion queue entry
+   * - ``cpl_in_tag``
+     - in
+     - 11
+     - clk
+     - east
+     - tag of the completed command
+   * - ``reg_req``, ``reg_we``
+     - in
+     - 1, 1
+     - reg_clk
+     - north
+     - register request level and write select
+   * - ``reg_addr``, ``reg_wdata``
+     - in
+     - 16, 32
+     - reg_clk
+     - north
+     - byte address and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - reg_clk
+     - north
+     - acknowledge level and read data
+
+Command capsule
+---------------
+
+A command capsule is an NVMe/TCP CapsuleCmd PDU with the header digest on
+and no in-capsule data: 76 bytes in exactly three beats, with ``cap_in_last``
+on the third. Unused bytes of the third beat (76 to 95) are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - required value
+   * - 0
+     - PDU type
+     - 0x04
+   * - 1
+     - flags
+     - bit 0 (HDGSTF) set; other bits ignored
+   * - 2
+     - HLEN
+     - 72
+   * - 3
+     - PDO
+     - 0
+   * - 4 to 7
+     - PLEN
+     - 76
+   * - 8 to 71
+     - submission queue entry (SQE); the command identifier (CID) is SQE bytes 2 and 3
+     -
+   * - 72 to 75
+     - HDGST, CRC32C over bytes 0 to 71
+     -
+
+CRC32C is the Castagnoli CRC as used by NVMe/TCP and iSCSI: reflected
+polynomial 0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF, stored
+little-endian (the CRC32C of the ASCII string ``123456789`` is 0xE3069283).
+The computed CRC32C of bytes 0 to 71 is also the command's signature.
+
+A capsule is classified when its last beat is accepted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``cap_in_last`` on the first or second beat, or not on the third beat
+     - malformed: dropped, ``CNT_MALFORMED`` counts one; a capsule without
+       ``last`` on its third beat is consumed until its ``last`` beat
+   * - three beats, but PDU type, HLEN, PDO, PLEN or HDGSTF wrong
+     - malformed: dropped, ``CNT_MALFORMED`` counts one
+   * - three beats, header right, HDGST differs from the computed CRC32C
+     - digest error: dropped, ``CNT_DIGEST_ERR`` counts one
+   * - otherwise
+     - a valid command, looked up in the outstanding table
+
+A malformed or errored capsule produces nothing at ``cmd_out`` or
+``rsp_out``.
+
+Retry suppression
+-----------------
+
+Every valid command is identified by its queue (``cap_in_qid``) and CID, and
+carries its signature. The outstanding table holds at most one entry per
+queue and CID. An entry is *in flight* from the command's allocation until
+its response capsule has been accepted into the response path, and *done*
+after that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry for this queue and CID
+     - outcome
+     - counter
+   * - in flight, same signature
+     - dropped (duplicate in flight)
+     - ``CNT_DUP_DROP``
+   * - in flight, other signature
+     - dropped (CID reused while outstanding)
+     - ``CNT_CID_CONFLICT``
+   * - done, same signature, age below the window
+     - replayed: a response capsule with the stored completion
+     - ``CNT_REPLAY``, and ``CNT_RETRY_HIT`` if the stored status is an
+       error with Do Not Retry clear
+   * - done, other signature, or age at or above the window
+     - new command, placed in that same entry
+     - ``CNT_CMD_SENT``
+   * - none
+     - new command, placed in a free way of its set
+     - ``CNT_CMD_SENT``
+
+Age is the current epoch minus the epoch at which the entry became done,
+modulo 32. A window of 0 makes every done entry expired, so no command is
+replayed.
+
+A new command is sent at ``cmd_out`` with its tag and queue. The tag is
+``{way[1:0], set[8:0]}``. The set is the remainder of the 24-bit value
+``{qid[7:0], cid[15:0]}`` (bit ``i`` the coefficient of ``x^i``) divided by
+the primitive polynomial ``x^9 + x^4 + 1`` over GF(2). The way is the one
+that held the same queue and CID if any; otherwise the lowest-numbered free
+way; otherwise the done way of greatest age (lowest-numbered on a tie). When
+all four ways of the set are in flight and none holds the command's queue and
+CID, the command waits until one of them becomes done, and ``cap_in_ready``
+stays low meanwhile once the capsules behind it fill the engine.
+
+Commands leave ``cmd_out`` in the order in which their capsules were
+accepted. Replays leave ``rsp_out`` in capsule order among themselves;
+between replays and completions the order is free.
+
+Completion and response
+-----------------------
+
+A completion at ``cpl_in`` names the tag of a command in flight. Its entry
+must be in flight and must have no earlier completion still being processed;
+otherwise it is a stray: dropped, counted in ``CNT_CPL_STRAY``, and the
+stored completion of that tag is left unchanged. An accepted completion is
+stored under its tag, and one response capsule is posted for it. After the
+response capsule has been accepted into the response path the entry becomes
+done, with its epoch and with its retry flag set when the status is an error
+(status code type or status code non-zero) with Do Not Retry clear.
+
+Completions accepted while ``CTRL.ENABLE`` is low are discarded and counted in
+``CNT_CPL_DISCARD``.
+
+The response capsule is one beat with ``rsp_out_last`` high and
+``rsp_out_qid`` the command's queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 7
+     - PDU type 0x05, flags 0x01 (HDGSTF), HLEN 24, PDO 0, PLEN 28
+   * - 8 to 23
+     - completion queue entry (CQE)
+   * - 24 to 27
+     - HDGST, CRC32C over bytes 0 to 23
+   * - 28 to 31
+     - zero
+
+The CQE is the stored completion with these fields replaced at each posting
+(replays included): DW2 bits 15:0 SQ head pointer (SQHD), DW2 bits 31:16 SQ
+identifier (SQID), DW3 bits 15:0 the command's CID, DW3 bit 16 the phase tag.
+DW0, DW1 and DW3 bits 31:17 (the status field) are the backend's.
+
+Each posting on a queue advances that queue's SQ head and CQ tail by one,
+modulo their sizes, in the order of postings:
+
+* ``SQHD`` is the SQ head after the advance: ``head = (head == SQ_LAST) ? 0 : head + 1``.
+* The phase tag is the inverse of the CQ context's phase bit before the
+  advance; ``tail = (tail == CQ_LAST) ? 0 : tail + 1``, and the phase bit
+  toggles when the tail wraps to 0. With contexts cleared, the first pass
+  reports phase 1.
+
+Back-to-back postings on one queue are allowed in consecutive cycles.
+
+Latency and rate
+----------------
+
+These figures are printed by the testbench (``FIGURE`` lines) and bound by
+the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - bound
+   * - ``cmd_interval_cycles``
+     - mean cycles between accepted last beats of capsules in the workload's
+       steady window, capsules offered back to back
+     - at most 3.0
+   * - ``cpl_interval_cycles``
+     - mean cycles between accepted completions in the same window,
+       completions offered back to back
+     - at most 2.0
+   * - ``new_latency_cycles``
+     - cycles from the edge that accepts a new command's last beat to the
+       first cycle of its ``cmd_out_valid``, with ``cmd_out_ready`` high
+       throughout and the command's set not full
+     - at most 9
+   * - ``dup_latency_cycles``
+     - cycles from the edge that accepts a replayed duplicate's last beat to
+       the first cycle of its ``rsp_out_valid``, with ``rsp_out_ready`` high
+       throughout
+     - at most 13
+
+The block accepts one capsule beat every cycle and one completion every
+cycle while its buffers have room. ``cap_in_ready`` falls when the staging
+buffer, the replay buffer or the lookup has no room for three more capsules,
+or while a command waits for a full set. ``cpl_in_ready`` falls when the
+completion path is full, which happens when ``rsp_out_ready`` is held low or
+when completions and replays together exceed one posting a cycle.
+
+Registers
+---------
+
+The register port is a four-phase handshake on ``reg_clk``. The requester
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the
+block raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid
+while ``reg_ack`` is high; the requester lowers ``reg_req``; the block lowers
+``reg_ack``. A new request starts only after ``reg_ack`` is low. Addresses are
+byte addresses of 32-bit registers (``reg_addr[1:0]`` ignored). Unmapped
+addresses read 0 and ignore writes. Counters are 32 bits, wrap, and are
+cleared by a core reset; writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x0000
+     - ``CTRL``
+     - R/W
+     - 0
+     - bit 0 ``ENABLE``: accept capsules; while low, ``cap_in_ready`` is low
+       and completions are discarded
+   * - 0x0004
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 ``INIT_DONE``: the tables and contexts have been cleared after
+       the last core reset
+   * - 0x0008
+     - ``WINDOW``
+     - R/W
+     - 8
+     - bits 4:0: reconnect window in epochs
+   * - 0x000C
+     - ``EPOCH_LEN``
+     - R/W
+     - 65536
+     - cycles of ``clk`` per epoch; a write below 4096 stores 4096
+   * - 0x0010
+     - ``EPOCH``
+     - R
+     - 0
+     - bits 4:0: current epoch, counting up modulo 32
+   * - 0x0020
+     - ``CNT_CMD_SENT``
+     - R
+     - 0
+     - new commands sent at ``cmd_out``
+   * - 0x0024
+     - ``CNT_REPLAY``
+     - R
+     - 0
+     - duplicates replayed
+   * - 0x0028
+     - ``CNT_DUP_DROP``
+     - R
+     - 0
+     - duplicates dropped while in flight
+   * - 0x002C
+     - ``CNT_CID_CONFLICT``
+     - R
+     - 0
+     - commands dropped for a CID in flight with another signature
+   * - 0x0030
+     - ``CNT_DIGEST_ERR``
+     - R
+     - 0
+     - capsules with a header digest error
+   * - 0x0034
+     - ``CNT_MALFORMED``
+     - R
+     - 0
+     - malformed capsules
+   * - 0x0038
+     - ``CNT_CPL_POSTED``
+     - R
+     - 0
+     - completions posted as responses
+   * - 0x003C
+     - ``CNT_CPL_STRAY``
+     - R
+     - 0
+     - completions dropped as strays
+   * - 0x0040
+     - ``CNT_CPL_DISCARD``
+     - R
+     - 0
+     - completions discarded while ``ENABLE`` was low
+   * - 0x0044
+     - ``CNT_RETRY_HIT``
+     - R
+     - 0
+     - replays whose stored status is an error with Do Not Retry clear
+   * - 0x0048
+     - ``CNT_FREED``
+     - R
+     - 0
+     - done entries freed by the sweeper
+   * - 0x004C
+     - ``CNT_SET_FULL``
+     - R
+     - 0
+     - lookups that found their set full and waited
+   * - 0x1000 + 8q
+     - ``SQ_CTX[q]`` low word
+     - R/W
+     - 0
+     - bits 15:0 ``SQ_LAST`` (SQ size minus one), bits 31:16 ``SQID``
+   * - 0x1004 + 8q
+     - ``SQ_CTX[q]`` high word
+     - R/W
+     - 0
+     - bits 15:0 SQ head
+   * - 0x1800 + 8q
+     - ``CQ_CTX[q]`` low word
+     - R/W
+     - 0
+     - bits 15:0 ``CQ_LAST`` (CQ size minus one)
+   * - 0x1804 + 8q
+     - ``CQ_CTX[q]`` high word
+     - R/W
+     - 0
+     - bits 15:0 CQ tail, bit 16 phase
+
+Reserved bits read 0. The queue contexts ``q`` = 0 to 255 live in SRAM.
+Firmware sets a queue's sizes and SQID before traffic on it. A write to a
+context word while postings on that queue are in progress takes effect
+between two postings: for the low word the postings that follow use it; for
+the high word a posting in the same or the next cycle may overwrite it, so
+firmware writes pointers only while the queue is idle.
+
+Sweeper
+-------
+
+The epoch counter advances every ``EPOCH_LEN`` cycles. The sweeper visits
+every entry at least once an epoch and frees each done entry whose age has
+reached ``WINDOW``; a freed entry is counted in ``CNT_FREED``. A command whose
+entry is done but expired is treated as new whether or not the sweeper has
+freed it yet.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - register port
+   * - ``rst_n`` low
+     - all state lost: capsules, commands and responses in progress are
+       dropped; ``cap_in_ready``, ``cpl_in_ready``, ``cmd_out_valid`` and
+       ``rsp_out_valid`` low; registers and counters to reset values
+     - a request waits, unacknowledged
+   * - ``rst_n`` high, clear running
+     - the outstanding table and queue contexts are written to zero in 256
+       cycles; ``cap_in_ready`` and ``cpl_in_ready`` low; ``INIT_DONE`` low
+     - a request waits, unacknowledged
+   * - clear done, ``ENABLE`` low
+     - ``cap_in_ready`` low; completions accepted and discarded
+     - requests served
+   * - ``reg_rst_n`` low
+     - core traffic continues
+     - ``reg_ack`` low; a request is ignored; a write already passed to the
+       core may or may not take effect, so firmware repeats it
+   * - ``reg_rst_n`` high
+     - unchanged
+     - a request is served, from the first ``reg_clk`` cycle
+
+After ``rst_n`` rises, the first beat accepted at ``cap_in`` starts a
+capsule, so a capsule cut by the reset must not be resumed. A completion
+returned by the backend for a command sent before a core reset can't be told
+from one for a new command with the same tag, so firmware drains or resets
+the backend's outstanding commands before it sets ``ENABLE``. No port
+accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+``scan_en`` high shifts the eight chains from ``scan_in`` to ``scan_out``
+(flops of ``clk`` and of ``reg_clk`` in separate chains). The memories'
+enables are held off while ``scan_en`` is high, so a shift leaves their
+contents unchanged. In functional mode ``scan_en`` is low and the scan
+outputs carry no meaning.

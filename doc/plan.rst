@@ -1,0 +1,319 @@
+Fatsia-CPE specification
+========================
+
+Fatsia-CPE is an NVMe-oF target command capsule engine with retry
+suppression. It takes NVMe/TCP command capsules from the transport, looks
+each command up in an outstanding table, replays the stored completion of a
+command that has already completed, drops a duplicate that is still in
+flight, and sends every new command to the backend with an 11-bit tag.
+Completions return by tag and leave as response capsules. The chip carries
+four copies, one per 200GbE port, so area sets die cost.
+
+What is seen at the ports and registers is specified in the interface
+document (Fatsia-CPE interface). This document fixes the units, their
+pipeline and port schedules, the memories, the clocks and the floorplan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF;
+       uncertainty 35 ps setup, 10 ps hold
+   * - register clock ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``; 4 ns input and output delay
+   * - modes
+     - ``func``; ``shift`` (scan shift, both clocks at 100 MHz)
+   * - west ports (transport)
+     - 470 ps outside the block
+   * - east ports (backend dispatcher)
+     - 590 ps outside the block
+   * - outline
+     - rectangle about 1.5:1, taller than wide, at 56% utilization
+   * - layers
+     - signals on M1 to M7, power grid on M8 and M9
+   * - static IR drop
+     - at most 3% on each rail
+   * - SLVT share
+     - at most 28% of cells
+   * - rates
+     - one command every 3 cycles, one completion every 2
+   * - latency
+     - duplicate: last beat to response at most 13 cycles; new command:
+       last beat to backend port at most 9 cycles
+
+Units
+-----
+
+Cycle numbers count from L, the rising edge of ``clk`` that accepts a
+capsule's last beat. "Presented in cycle n" means the signal is driven
+between edges n and n+1 and captured at edge n+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``cpe_cap_parser``
+     - accepts beats, realigns the SQE, computes CRC32C one beat a cycle,
+       checks the header and digest, drives ``cap_in_ready``; sends each
+       three-beat capsule's lookup request and its two SQE halves
+   * - ``cpe_lookup``
+     - hashes queue and CID to a set, reads the set's four ways, compares,
+       decides replay, drop, error or new, picks the way, writes the entry
+   * - ``cpe_tag_table``
+     - eight 256x64 macros and their port arbiter; clears all entries after
+       each core reset
+   * - ``cpe_sweeper``
+     - one lane for each tag macro; frees done entries past the window
+   * - ``cpe_stage_buf``
+     - 64-slot staging FIFO in two 64x256 macros; drives ``cmd_out``
+   * - ``cpe_cpl_rx``
+     - accepts completions, checks the entry, stores the record, requests
+       the posting, writes the entry done
+   * - ``cpe_cpl_store``
+     - eight 256x128 macros of completion records, indexed by tag
+   * - ``cpe_post``
+     - one posting a cycle from replays and completions; queue context
+       read, forward, wrap and write-back in one cycle; builds the CQE
+   * - ``cpe_ctx_store``
+     - four two-port 128x64 register files: SQ contexts in two, CQ contexts
+       in two, bank ``qid[7]``; cleared after each core reset
+   * - ``cpe_rsp_builder``
+     - response header, CRC32C over 24 bytes, drives ``rsp_out``
+   * - ``cpe_regs``
+     - core-domain registers, counters and the epoch counter
+   * - ``cpe_reg_if``
+     - ``reg_clk`` port logic and the four-phase crossing to the core
+   * - wrappers
+     - ``cpe_sram_256x64``, ``cpe_sram_256x128``, ``cpe_sram_64x256``,
+       ``cpe_regfile_128x64``, ``cpe_clk_gate``, ``cpe_sync``,
+       ``cpe_rst_sync``
+
+Data formats
+------------
+
+Outstanding-table entry (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - ``valid``
+   * - 62
+     - ``done``
+   * - 61
+     - ``retry``: the stored status is an error with Do Not Retry clear
+   * - 60:53
+     - ``qid``
+   * - 52:37
+     - ``cid``
+   * - 36:5
+     - ``sig``
+   * - 4:0
+     - ``stamp``: epoch at which the entry became done
+
+The tag is ``{way[1:0], set[8:0]}``. The set is the remainder of
+``{qid, cid}`` by ``x^9 + x^4 + 1`` (Operations on Numbers, section 4.9).
+Because the remainder is linear and a CID below 512 is its own remainder,
+consecutive CIDs of one queue step through consecutive sets. The bank is
+therefore ``set[0]``, and the ways are rotated across the macros of a bank:
+
+* macro = 2 x (way XOR set[2:1]) + set[0]
+* address = set[8:1]
+
+A set's four ways lie in four different macros of one bank, and commands
+with consecutive CIDs alternate banks. The completion store uses the same
+mapping, so a tag names one macro and one address in both.
+
+Queue contexts (64 bits, write mask per bit): SQ context bits 15:0
+``SQ_LAST``, 31:16 ``SQID``, 47:32 SQ head; CQ context bits 15:0 ``CQ_LAST``,
+47:32 CQ tail, 48 phase. The context of queue ``q`` is at address
+``q[6:0]`` of the bank ``q[7]``.
+
+Command pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - new command
+     - duplicate (replay)
+   * - L
+     - last beat registered; SQE high half complete
+     - same
+   * - L+1
+     - CRC32C and header check registered; lookup request (qid, cid, sig,
+       error) registered; set presented to the four macros of its bank
+     - same
+   * - L+2
+     - macros read; SQE halves written to the staging slot
+     - macros read
+   * - L+3
+     - four entries registered beside the macros, with writes presented in
+       cycle L+2 merged in; compare
+     - same
+   * - L+4
+     - decision registered; allocation write presented (or in L+5 when the
+       next lookup read holds the bank); staging read of the slot presented
+     - decision registered; record read presented to the completion store
+   * - L+5
+     - staging macros read
+     - record read
+   * - L+6
+     - SQE in the ``cmd_out`` register: ``cmd_out_valid``
+     - record registered, in the replay buffer
+   * - L+7
+     -
+     - posting selected; queue contexts read
+   * - L+8
+     -
+     - forward, wrap, write-back; CQE registered
+   * - L+9, L+10
+     -
+     - response CRC32C in two stages
+   * - L+10
+     -
+     - ``rsp_out_valid``
+
+New-command latency is 6 cycles against the limit of 9, and duplicate
+latency 10 against 13, when no earlier work waits ahead of the command. The
+lookup serves one command every three cycles: read in cycle r, decision at
+edge r+3, the next read presented in cycle r+3. Capsules are three beats
+long, so lookups can never come closer than that.
+
+When all four ways of the set are in flight and none holds the command's
+queue and CID, the decision is "full": the same command reads its set again
+in the next cycle, and commands behind it wait in the lookup queue.
+``CNT_SET_FULL`` counts one for each command that waited.
+
+Tag table port schedule
+-----------------------
+
+Each tag macro has one port. Its arbiter grants one access a cycle in this
+order:
+
+1. the clear after reset (all macros, 256 cycles, nothing else runs);
+2. the lookup read (all four macros of a bank in one cycle);
+3. the allocation write;
+4. a sweeper lane that has waited three cycles;
+5. the completion's entry read, then its done write;
+6. the sweeper lane.
+
+Lookup reads come at most one in three cycles, and allocation writes at most
+one in three, so an allocation write waits at most one cycle, and every
+other requester gets its macro within three cycles of reaching priority 4.
+
+Two hazards come from the one-cycle gap between a read and its use.
+
+* Writes after a lookup read: the four entries held beside the macros take
+  every write presented in the cycle after the read (the previous command's
+  allocation write, a done write, a sweeper free). A write presented in the
+  compare cycle is ordered after the decision; it can only be a done write or
+  a sweeper free, neither of which changes what the decision may choose.
+* Sweeper against allocation: each sweeper lane holds the address it read and
+  cancels its free if an allocation or done write to that address is
+  presented between its read and its write.
+
+Completion path
+---------------
+
+A completion is taken into a four-deep queue when it is accepted. Its entry
+is read through the arbiter. The completion is good when the entry is valid
+and not done and no earlier completion of the same tag is still pending; a
+pending list of eight tags covers every completion from its check to its
+done write. A good completion writes its record into the completion store
+and asks ``cpe_post`` for a posting with its queue, CID and CQE. When the
+posting's response has entered the response path and the record write has
+landed, the entry is written back with ``done`` set, ``stamp`` the current
+epoch and ``retry`` from the status. A stray completion writes nothing.
+
+The completion store grants a replay's record read ahead of a record write,
+so the read always lands in cycle L+5. A tag whose replay has been decided
+therefore can't have its record overwritten before the read, even if the
+way is chosen again by the next command.
+
+Replay buffer and room
+----------------------
+
+Replays wait in an eight-entry buffer in ``cpe_post``, which serves replays
+ahead of completions. A replay never waits for room after its decision:
+``cpe_post`` reports room while at least six entries are free, and
+``cap_in_ready`` is low otherwise. The staging buffer reports room while at
+least three slots are free, and the lookup queue while it can take three more
+requests. ``cap_in_ready`` is the AND of these, of ``ENABLE`` and of the
+clear being done, registered.
+
+Staging buffer
+--------------
+
+Every three-beat capsule takes the slot at the write pointer. The low half
+of the SQE waits in a 256-bit register so that both halves are written in
+one cycle. Decisions arrive in capsule order and mark the slot send (with
+tag and queue) or skip. The read side passes skipped slots without reading
+the macros. Writes take priority; reads use the other two cycles of three.
+Reads feed a two-entry output stage so that a read is issued only when its
+data has a place.
+
+Posting unit
+------------
+
+``cpe_post`` selects one posting a cycle (replay first) when the response
+path has room. It presents ``qid[6:0]`` to the read ports of the SQ and CQ
+register files of bank ``qid[7]``. In the next cycle it takes the read data,
+or the value that it wrote in the previous cycle when the queue is the same
+(read-forward; the register files return the old word when read and written
+together), computes the next head and tail with their wrap (fast modular
+increment and compare, Operations on Numbers, section 4.2), writes back only
+the pointer bits with the write mask, and registers the CQE. Register-port
+accesses to the contexts use the ports in cycles that postings leave free.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+   * - outstanding table
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+   * - completion records
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84.0
+   * - SQ and CQ contexts
+     - fakeregfile_128x64
+     - 4
+     - 8.36 x 33.6
+   * - staging
+     - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+
+All are clocked by ``clk`` with registered reads of one cycle. Chip and write
+enables are forced off inside the wrappers while ``scan_en`` is high. Their
+Liberty has one typical corner only, so timing through them carries a 10%
+derate and is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk`` drives every core register and all 22 macros; ``reg_clk`` drives
+only ``cpe_reg_if``. The two are asynchronous. The register request and
+acknowledge cross as levels through two-flop synchronizers (``cpe_sync``);
+address, write data and read data are held stable while the level that
+qualifies them is asserted. Each reset is asynchronous at its pin and is
+synchronized in its own domain (``cpe_rst_sync``); every functional flop
+resets synchronously.

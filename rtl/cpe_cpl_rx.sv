@@ -1,0 +1,274 @@
+module cpe_cpl_rx
+  import cpe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             cpl_in_valid,
+  output logic             cpl_in_ready,
+  input  logic [127:0]     cpl_in_data,
+  input  logic [10:0]      cpl_in_tag,
+
+  input  logic             tbl_init_done,
+  input  logic             ctx_init_done,
+  input  logic             cfg_enable,
+  input  logic [4:0]       epoch,
+
+  output logic             table_valid,
+  output logic             table_write,
+  output logic [2:0]       table_macro,
+  output logic [7:0]       table_address,
+  output logic [63:0]      table_data,
+  input  logic             table_grant,
+  input  logic [7:0][63:0] entry_data,
+
+  output logic             record_valid,
+  output logic [10:0]      record_tag,
+  output logic [127:0]     record_data,
+  input  logic             record_ready,
+
+  output logic             cp_valid,
+  input  logic             cp_ready,
+  output logic [7:0]       cp_qid,
+  output logic [15:0]      cp_cid,
+  output logic [10:0]      cp_tag,
+  output logic [127:0]     cp_cqe,
+  input  logic             cp_posted,
+  input  logic [10:0]      cp_posted_tag,
+
+  output logic             cnt_cpl_stray,
+  output logic             cnt_cpl_discard
+);
+
+  logic                accept;
+  logic                push;
+  logic [2:0]          queue_tail;
+  logic [2:0]          queue_issue;
+  logic [2:0]          queue_record;
+  logic [2:0]          queue_head;
+  logic [2:0]          queue_count_next;
+  logic [3:0]          queue_clock;
+  logic [3:0][10:0]    queue_tag;
+  logic [3:0][127:0]   queue_cqe;
+  logic [3:0]          queue_retry;
+  logic [3:0]          queue_checked;
+  logic [3:0]          queue_good;
+  logic                pop;
+  logic                record_step;
+
+  logic                read_ready;
+  logic                read_grant;
+  logic                done_ready;
+  logic                done_grant;
+  logic                check1_valid;
+  logic [1:0]          check1_index;
+  logic [2:0]          check1_macro;
+  logic                check2_valid;
+  logic [1:0]          check2_index;
+  logic [2:0]          check2_macro;
+  // the check does not use retry and stamp
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]         check_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [10:0]         check_tag;
+  logic                pending_hit;
+  logic                check_good;
+
+  logic [7:0]          pending_valid;
+  logic [7:0]          pending_posted;
+  logic [7:0][10:0]    pending_tag;
+  logic [7:0][7:0]     pending_qid;
+  logic [7:0][15:0]    pending_cid;
+  logic [7:0][31:0]    pending_sig;
+  logic [7:0]          pending_retry;
+  logic [3:0]          pending_tail;
+  logic [3:0]          pending_cp;
+  logic [3:0]          pending_head;
+  logic [3:0]          pending_used;
+
+  // pending list, from the check to the done write
+  function automatic logic [7:0] pending_match(input logic [10:0] tag);
+    for (int j = 0; j < 8; j++) begin
+      pending_match[j] = pending_tag[j] == tag;
+    end
+  endfunction
+
+  // input queue, completions are taken but discarded while disabled
+  assign accept = cpl_in_valid & cpl_in_ready;
+  assign push = accept & cfg_enable;
+  assign queue_count_next = queue_tail + {2'd0, push} - queue_head - {2'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_in_ready <= 1'b0;
+      queue_tail <= 3'd0;
+      cnt_cpl_discard <= 1'b0;
+    end else begin
+      cpl_in_ready <= tbl_init_done & ctx_init_done & (queue_count_next != 3'd4);
+      if (push) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      cnt_cpl_discard <= accept & !cfg_enable;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic [10:0]  tag;
+    logic [127:0] cqe;
+    logic         retry;
+
+    cpe_clk_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (push & (queue_tail[1:0] == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[i])
+    );
+
+    // retry: status code type or status code non-zero, Do Not Retry clear
+    always_ff @(posedge queue_clock[i]) begin
+      tag <= cpl_in_tag;
+      cqe <= cpl_in_data;
+      retry <= (cpl_in_data[123:113] != 11'd0) & !cpl_in_data[127];
+    end
+
+    assign queue_tag[i] = tag;
+    assign queue_cqe[i] = cqe;
+    assign queue_retry[i] = retry;
+  end
+
+  // entry read, then its check two cycles later
+  assign pending_used = pending_tail - pending_head;
+  assign read_ready = (queue_issue != queue_tail)
+                    & (pending_used + {3'd0, check1_valid} + {3'd0, check2_valid} < 4'd8);
+  assign done_ready = pending_valid[pending_head[2:0]] & pending_posted[pending_head[2:0]];
+
+  always_comb begin
+    table_valid = done_ready | read_ready;
+    table_write = done_ready;
+    if (done_ready) begin
+      table_macro = tag_macro(pending_tag[pending_head[2:0]]);
+      table_address = tag_addr(pending_tag[pending_head[2:0]]);
+    end else begin
+      table_macro = tag_macro(queue_tag[queue_issue[1:0]]);
+      table_address = tag_addr(queue_tag[queue_issue[1:0]]);
+    end
+  end
+
+  assign table_data = {1'b1,
+                       1'b1,
+                       pending_retry[pending_head[2:0]],
+                       pending_qid[pending_head[2:0]],
+                       pending_cid[pending_head[2:0]],
+                       pending_sig[pending_head[2:0]],
+                       epoch};
+
+  assign done_grant = table_grant & done_ready;
+  assign read_grant = table_grant & !done_ready;
+
+  assign check_entry = entry_data[check2_macro];
+  assign check_tag = queue_tag[check2_index];
+  assign pending_hit = |(pending_valid & pending_match(check_tag));
+  assign check_good = check_entry[63] & !check_entry[62] & !pending_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_issue <= 3'd0;
+      check1_valid <= 1'b0;
+      check2_valid <= 1'b0;
+      queue_checked <= 4'd0;
+      cnt_cpl_stray <= 1'b0;
+    end else begin
+      if (read_grant) begin
+        queue_issue <= queue_issue + 3'd1;
+      end
+      check1_valid <= read_grant;
+      check2_valid <= check1_valid;
+      if (push) begin
+        queue_checked[queue_tail[1:0]] <= 1'b0;
+      end
+      if (check2_valid) begin
+        queue_checked[check2_index] <= 1'b1;
+      end
+      cnt_cpl_stray <= check2_valid & !check_good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      check1_index <= queue_issue[1:0];
+      check1_macro <= table_macro;
+    end
+    check2_index <= check1_index;
+    check2_macro <= check1_macro;
+    if (check2_valid) begin
+      queue_good[check2_index] <= check_good;
+    end
+  end
+
+  // record write, in queue order
+  assign record_valid = (queue_record != queue_issue) & queue_checked[queue_record[1:0]] & queue_good[queue_record[1:0]];
+  assign record_tag = queue_tag[queue_record[1:0]];
+  assign record_data = queue_cqe[queue_record[1:0]];
+  assign record_step = (queue_record != queue_issue) & queue_checked[queue_record[1:0]]
+                     & (!queue_good[queue_record[1:0]] | record_ready);
+
+  // posting request once the record is written
+  assign cp_valid = (queue_head != queue_record) & queue_good[queue_head[1:0]];
+  assign cp_qid = pending_qid[pending_cp[2:0]];
+  assign cp_cid = pending_cid[pending_cp[2:0]];
+  assign cp_tag = queue_tag[queue_head[1:0]];
+  assign cp_cqe = queue_cqe[queue_head[1:0]];
+  assign pop = (queue_head != queue_record) & (!queue_good[queue_head[1:0]] | cp_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_record <= 3'd0;
+      queue_head <= 3'd0;
+      pending_cp <= 4'd0;
+    end else begin
+      if (record_step) begin
+        queue_record <= queue_record + 3'd1;
+      end
+      if (pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      if (cp_valid & cp_ready) begin
+        pending_cp <= pending_cp + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 8'd0;
+      pending_posted <= 8'd0;
+      pending_tail <= 4'd0;
+      pending_head <= 4'd0;
+    end else begin
+      if (cp_posted) begin
+        pending_posted <= pending_posted | (pending_valid & pending_match(cp_posted_tag));
+      end
+      if (check2_valid & check_good) begin
+        pending_valid[pending_tail[2:0]] <= 1'b1;
+        pending_posted[pending_tail[2:0]] <= 1'b0;
+        pending_tail <= pending_tail + 4'd1;
+      end
+      if (done_grant) begin
+        pending_valid[pending_head[2:0]] <= 1'b0;
+        pending_head <= pending_head + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check2_valid & check_good) begin
+      pending_tag[pending_tail[2:0]] <= check_tag;
+      pending_qid[pending_tail[2:0]] <= check_entry[60:53];
+      pending_cid[pending_tail[2:0]] <= check_entry[52:37];
+      pending_sig[pending_tail[2:0]] <= check_entry[36:5];
+      pending_retry[pending_tail[2:0]] <= queue_retry[check2_index];
+    end
+  end
+
+endmodule

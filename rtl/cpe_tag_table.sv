@@ -1,0 +1,151 @@
+module cpe_tag_table (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  output logic             tbl_init_done,
+
+  input  logic             lookup_read,
+  input  logic             lookup_bank,
+  input  logic [7:0]       lookup_address,
+
+  input  logic             alloc_valid,
+  input  logic [2:0]       alloc_macro,
+  input  logic [7:0]       alloc_address,
+  input  logic [63:0]      alloc_data,
+  output logic             alloc_grant,
+
+  input  logic             cpl_valid,
+  input  logic             cpl_write,
+  input  logic [2:0]       cpl_macro,
+  input  logic [7:0]       cpl_address,
+  input  logic [63:0]      cpl_data,
+  output logic             cpl_grant,
+
+  input  logic [7:0]       sweep_valid,
+  input  logic [7:0]       sweep_write,
+  input  logic [7:0]       sweep_starved,
+  input  logic [7:0][7:0]  sweep_address,
+  output logic [7:0]       sweep_grant,
+
+  output logic [7:0]       write_notice,
+  output logic [7:0][7:0]  write_notice_address,
+  output logic [7:0][63:0] entry_data
+);
+
+  logic       clear_done;
+  logic [7:0] clear_address;
+  logic [7:0] alloc_win;
+  logic [7:0] cpl_win;
+
+  // clear after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_done <= 1'b0;
+      clear_address <= 8'd0;
+    end else if (!clear_done) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'd255) begin
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  assign tbl_init_done = clear_done;
+  assign alloc_grant = |alloc_win;
+  assign cpl_grant = |cpl_win;
+
+  for (genvar m = 0; m < 8; m++) begin : g_macro
+    localparam logic [2:0] MACRO = 3'(m);
+
+    logic        lookup_win;
+    logic        starved_win;
+    logic        sweep_win;
+    logic        port_enable;
+    logic        port_write;
+    logic [7:0]  port_address;
+    logic [63:0] port_data;
+    logic [63:0] read_data;
+    logic        read_pending;
+    logic [7:0]  read_address;
+    logic        entry_clock;
+    logic [63:0] entry;
+
+    // port arbiter
+    assign lookup_win = clear_done & lookup_read & (lookup_bank == MACRO[0]);
+    assign alloc_win[m] = clear_done & !lookup_win & alloc_valid & (alloc_macro == MACRO);
+    assign starved_win = clear_done & !lookup_win & !alloc_win[m] & sweep_valid[m] & sweep_starved[m];
+    assign cpl_win[m] = clear_done & !lookup_win & !alloc_win[m] & !starved_win & cpl_valid & (cpl_macro == MACRO);
+    assign sweep_win = clear_done & !lookup_win & !alloc_win[m] & !cpl_win[m] & sweep_valid[m];
+    assign sweep_grant[m] = sweep_win;
+
+    always_comb begin
+      port_enable = 1'b1;
+      port_write = 1'b0;
+      port_address = lookup_address;
+      port_data = 64'd0;
+      if (!clear_done) begin
+        port_write = 1'b1;
+        port_address = clear_address;
+      end else if (lookup_win) begin
+        port_write = 1'b0;
+      end else if (alloc_win[m]) begin
+        port_write = 1'b1;
+        port_address = alloc_address;
+        port_data = alloc_data;
+      end else if (cpl_win[m]) begin
+        port_write = cpl_write;
+        port_address = cpl_address;
+        port_data = cpl_data;
+      end else if (sweep_win) begin
+        port_write = sweep_write[m];
+        port_address = sweep_address[m];
+      end else begin
+        port_enable = 1'b0;
+      end
+    end
+
+    assign write_notice[m] = alloc_win[m] | (cpl_win[m] & cpl_write);
+    assign write_notice_address[m] = port_address;
+
+    cpe_sram_256x64 u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (port_enable),
+      .write      (port_write),
+      .address    (port_address),
+      .write_data (port_data),
+      .read_data  (read_data)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pending <= 1'b0;
+      end else begin
+        read_pending <= port_enable & !port_write;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_address <= port_address;
+    end
+
+    // entry beside the macro, with a write of the next cycle merged in
+    cpe_clk_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (read_pending),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (port_write & (port_address == read_address)) begin
+        entry <= port_data;
+      end else begin
+        entry <= read_data;
+      end
+    end
+
+    assign entry_data[m] = entry;
+  end
+
+endmodule

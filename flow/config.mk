@@ -1,0 +1,66 @@
+export DESIGN_NAME = fatsia_cpe
+export DESIGN_NICKNAME = fatsia_cpe
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/fatsia_cpe/synth/fatsia_cpe.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# libraries: slow corner for setup, fast corner for hold
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MEMORY_MASTERS = fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORY_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
+
+# outline
+# the core is 184.032 um wide (3408 sites) and 270.0 um tall (1000 rows), 1.47:1. It holds
+# 21,089 um2 of macros and the cells, so that the placed design fills 55% of it and the
+# buffers of clock tree synthesis and repair bring it to about 56%. The die adds 1.08 um
+# on each side.
+export DIE_AREA = 0 0 186.192 272.160
+export CORE_AREA = 1.080 1.080 185.112 271.080
+export FLOORPLAN_UTILIZATION = 56
+export FLOORPLAN_ASPECT = 1.4 1.6
+
+# macros, keep-outs and pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_HALO = 2.0
+export CHANNEL_MAX_DENSITY =
+
+# taps
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export STRAP_PITCH = 12.0
+export TOP_SUPPLY_LAYER = M9
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk reg_clk
+export SCAN_SYNC_PATTERNS = *sync*
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export NUM_CORES ?= 8
+
+# checks that stop the flow
+export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl

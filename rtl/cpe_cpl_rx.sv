@@ -88,9 +88,9 @@ module cpe_cpl_rx
   logic [3:0]          pending_used;
 
   // pending list, from the check to the done write
-  function automatic logic [7:0] pending_match(input logic [10:0] tag);
+  function automatic logic [7:0] pending_match(input logic [7:0][10:0] tags, input logic [10:0] tag);
     for (int j = 0; j < 8; j++) begin
-      pending_match[j] = pending_tag[j] == tag;
+      pending_match[j] = tags[j] == tag;
     end
   endfunction
 
@@ -168,7 +168,7 @@ module cpe_cpl_rx
 
   assign check_entry = entry_data[check2_macro];
   assign check_tag = queue_tag[check2_index];
-  assign pending_hit = |(pending_valid & pending_match(check_tag));
+  assign pending_hit = |(pending_valid & pending_match(pending_tag, check_tag));
   assign check_good = check_entry[63] & !check_entry[62] & !pending_hit;
 
   always_ff @(posedge clk) begin
@@ -247,7 +247,7 @@ module cpe_cpl_rx
       pending_head <= 4'd0;
     end else begin
       if (cp_posted) begin
-        pending_posted <= pending_posted | (pending_valid & pending_match(cp_posted_tag));
+        pending_posted <= pending_posted | (pending_valid & pending_match(pending_tag, cp_posted_tag));
       end
       if (check2_valid & check_good) begin
         pending_valid[pending_tail[2:0]] <= 1'b1;

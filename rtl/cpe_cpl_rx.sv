@@ -15,12 +15,16 @@ module cpe_cpl_rx
   input  logic             cfg_enable,
   input  logic [4:0]       epoch,
 
-  output logic             table_valid,
-  output logic             table_write,
-  output logic [2:0]       table_macro,
-  output logic [7:0]       table_address,
-  output logic [63:0]      table_data,
-  input  logic             table_grant,
+  output logic             done_valid,
+  output logic [2:0]       done_macro,
+  output logic [7:0]       done_address,
+  output logic [63:0]      done_data,
+  input  logic             done_grant,
+
+  output logic             check_valid,
+  output logic [2:0]       check_macro,
+  output logic [7:0]       check_address,
+  input  logic             check_grant,
   input  logic [7:0][63:0] entry_data,
 
   output logic             record_valid,
@@ -43,29 +47,27 @@ module cpe_cpl_rx
 
   logic                accept;
   logic                push;
-  logic [2:0]          queue_tail;
-  logic [2:0]          queue_issue;
-  logic [2:0]          queue_record;
-  logic [2:0]          queue_head;
-  logic [2:0]          queue_count_next;
-  logic [3:0]          queue_clock;
-  logic [3:0][10:0]    queue_tag;
-  logic [3:0][127:0]   queue_cqe;
-  logic [3:0]          queue_retry;
-  logic [3:0]          queue_checked;
-  logic [3:0]          queue_good;
+  logic [3:0]          queue_tail;
+  logic [3:0]          queue_issue;
+  logic [3:0]          queue_record;
+  logic [3:0]          queue_head;
+  logic [3:0]          queue_count_next;
+  logic [7:0]          queue_clock;
+  logic [7:0][10:0]    queue_tag;
+  logic [7:0][127:0]   queue_cqe;
+  logic [7:0]          queue_retry;
+  logic [7:0]          queue_checked;
+  logic [7:0]          queue_good;
   logic                pop;
   logic                record_step;
 
   logic                read_ready;
-  logic                read_grant;
   logic                done_ready;
-  logic                done_grant;
   logic                check1_valid;
-  logic [1:0]          check1_index;
+  logic [2:0]          check1_index;
   logic [2:0]          check1_macro;
   logic                check2_valid;
-  logic [1:0]          check2_index;
+  logic [2:0]          check2_index;
   logic [2:0]          check2_macro;
   // the check does not use retry and stamp
   /* verilator lint_off UNUSEDSIGNAL */
@@ -97,30 +99,30 @@ module cpe_cpl_rx
   // input queue, completions are taken but discarded while disabled
   assign accept = cpl_in_valid & cpl_in_ready;
   assign push = accept & cfg_enable;
-  assign queue_count_next = queue_tail + {2'd0, push} - queue_head - {2'd0, pop};
+  assign queue_count_next = queue_tail + {3'd0, push} - queue_head - {3'd0, pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_in_ready <= 1'b0;
-      queue_tail <= 3'd0;
+      queue_tail <= 4'd0;
       cnt_cpl_discard <= 1'b0;
     end else begin
-      cpl_in_ready <= tbl_init_done & ctx_init_done & (queue_count_next != 3'd4);
+      cpl_in_ready <= tbl_init_done & ctx_init_done & (queue_count_next != 4'd8);
       if (push) begin
-        queue_tail <= queue_tail + 3'd1;
+        queue_tail <= queue_tail + 4'd1;
       end
       cnt_cpl_discard <= accept & !cfg_enable;
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_queue
+  for (genvar i = 0; i < 8; i++) begin : g_queue
     logic [10:0]  tag;
     logic [127:0] cqe;
     logic         retry;
 
     cpe_clk_gate u_queue_gate (
       .clk         (clk),
-      .enable      (push & (queue_tail[1:0] == 2'(i))),
+      .enable      (push & (queue_tail[2:0] == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (queue_clock[i])
     );
@@ -143,28 +145,21 @@ module cpe_cpl_rx
                     & (pending_used + {3'd0, check1_valid} + {3'd0, check2_valid} < 4'd8);
   assign done_ready = pending_valid[pending_head[2:0]] & pending_posted[pending_head[2:0]];
 
-  always_comb begin
-    table_valid = done_ready | read_ready;
-    table_write = done_ready;
-    if (done_ready) begin
-      table_macro = tag_macro(pending_tag[pending_head[2:0]]);
-      table_address = tag_addr(pending_tag[pending_head[2:0]]);
-    end else begin
-      table_macro = tag_macro(queue_tag[queue_issue[1:0]]);
-      table_address = tag_addr(queue_tag[queue_issue[1:0]]);
-    end
-  end
+  // entry read and done write go to the table side by side; on one macro the write wins
+  assign check_valid = read_ready;
+  assign check_macro = tag_macro(queue_tag[queue_issue[2:0]]);
+  assign check_address = tag_addr(queue_tag[queue_issue[2:0]]);
 
-  assign table_data = {1'b1,
-                       1'b1,
-                       pending_retry[pending_head[2:0]],
-                       pending_qid[pending_head[2:0]],
-                       pending_cid[pending_head[2:0]],
-                       pending_sig[pending_head[2:0]],
-                       epoch};
-
-  assign done_grant = table_grant & done_ready;
-  assign read_grant = table_grant & !done_ready;
+  assign done_valid = done_ready;
+  assign done_macro = tag_macro(pending_tag[pending_head[2:0]]);
+  assign done_address = tag_addr(pending_tag[pending_head[2:0]]);
+  assign done_data = {1'b1,
+                      1'b1,
+                      pending_retry[pending_head[2:0]],
+                      pending_qid[pending_head[2:0]],
+                      pending_cid[pending_head[2:0]],
+                      pending_sig[pending_head[2:0]],
+                      epoch};
 
   assign check_entry = entry_data[check2_macro];
   assign check_tag = queue_tag[check2_index];
@@ -173,19 +168,19 @@ module cpe_cpl_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_issue <= 3'd0;
+      queue_issue <= 4'd0;
       check1_valid <= 1'b0;
       check2_valid <= 1'b0;
-      queue_checked <= 4'd0;
+      queue_checked <= 8'd0;
       cnt_cpl_stray <= 1'b0;
     end else begin
-      if (read_grant) begin
-        queue_issue <= queue_issue + 3'd1;
+      if (check_grant) begin
+        queue_issue <= queue_issue + 4'd1;
       end
-      check1_valid <= read_grant;
+      check1_valid <= check_grant;
       check2_valid <= check1_valid;
       if (push) begin
-        queue_checked[queue_tail[1:0]] <= 1'b0;
+        queue_checked[queue_tail[2:0]] <= 1'b0;
       end
       if (check2_valid) begin
         queue_checked[check2_index] <= 1'b1;
@@ -195,9 +190,9 @@ module cpe_cpl_rx
   end
 
   always_ff @(posedge clk) begin
-    if (read_grant) begin
-      check1_index <= queue_issue[1:0];
-      check1_macro <= table_macro;
+    if (check_grant) begin
+      check1_index <= queue_issue[2:0];
+      check1_macro <= check_macro;
     end
     check2_index <= check1_index;
     check2_macro <= check1_macro;
@@ -207,31 +202,31 @@ module cpe_cpl_rx
   end
 
   // record write, in queue order
-  assign record_valid = (queue_record != queue_issue) & queue_checked[queue_record[1:0]] & queue_good[queue_record[1:0]];
-  assign record_tag = queue_tag[queue_record[1:0]];
-  assign record_data = queue_cqe[queue_record[1:0]];
-  assign record_step = (queue_record != queue_issue) & queue_checked[queue_record[1:0]]
-                     & (!queue_good[queue_record[1:0]] | record_ready);
+  assign record_valid = (queue_record != queue_issue) & queue_checked[queue_record[2:0]] & queue_good[queue_record[2:0]];
+  assign record_tag = queue_tag[queue_record[2:0]];
+  assign record_data = queue_cqe[queue_record[2:0]];
+  assign record_step = (queue_record != queue_issue) & queue_checked[queue_record[2:0]]
+                     & (!queue_good[queue_record[2:0]] | record_ready);
 
   // posting request once the record is written
-  assign cp_valid = (queue_head != queue_record) & queue_good[queue_head[1:0]];
+  assign cp_valid = (queue_head != queue_record) & queue_good[queue_head[2:0]];
   assign cp_qid = pending_qid[pending_cp[2:0]];
   assign cp_cid = pending_cid[pending_cp[2:0]];
-  assign cp_tag = queue_tag[queue_head[1:0]];
-  assign cp_cqe = queue_cqe[queue_head[1:0]];
-  assign pop = (queue_head != queue_record) & (!queue_good[queue_head[1:0]] | cp_ready);
+  assign cp_tag = queue_tag[queue_head[2:0]];
+  assign cp_cqe = queue_cqe[queue_head[2:0]];
+  assign pop = (queue_head != queue_record) & (!queue_good[queue_head[2:0]] | cp_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_record <= 3'd0;
-      queue_head <= 3'd0;
+      queue_record <= 4'd0;
+      queue_head <= 4'd0;
       pending_cp <= 4'd0;
     end else begin
       if (record_step) begin
-        queue_record <= queue_record + 3'd1;
+        queue_record <= queue_record + 4'd1;
       end
       if (pop) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head + 4'd1;
       end
       if (cp_valid & cp_ready) begin
         pending_cp <= pending_cp + 4'd1;

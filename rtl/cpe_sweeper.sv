@@ -31,6 +31,7 @@ module cpe_sweeper (
     lane_state_t state;
     logic [7:0]  address;
     logic [1:0]  wait_count;
+    logic [1:0]  pace;
     logic        cancel;
     logic        hit_notice;
     // a lane reads only valid, done and stamp
@@ -45,7 +46,9 @@ module cpe_sweeper (
     assign expired = entry[63] & entry[62] & (age >= cfg_window);
     assign hit_notice = write_notice[m] & (write_notice_address[m] == address);
 
-    assign sweep_valid[m] = tbl_init_done & ((state == LANE_READ) | ((state == LANE_WRITE) & !cancel));
+    // reads are paced to one in four cycles: a pass still ends within the shortest epoch,
+    // and a lane takes its macro's port ahead of completions at most one cycle in seven
+    assign sweep_valid[m] = tbl_init_done & (((state == LANE_READ) & (pace == 2'd0)) | ((state == LANE_WRITE) & !cancel));
     assign sweep_write[m] = state == LANE_WRITE;
     assign sweep_starved[m] = wait_count == 2'd3;
     assign sweep_address[m] = address;
@@ -56,8 +59,15 @@ module cpe_sweeper (
         state <= LANE_READ;
         address <= 8'd0;
         wait_count <= 2'd0;
+        pace <= 2'd0;
         cancel <= 1'b0;
       end else begin
+        if ((state == LANE_READ) & sweep_grant[m]) begin
+          pace <= 2'd3;
+        end else if (pace != 2'd0) begin
+          pace <= pace - 2'd1;
+        end
+
         case (state)
           LANE_READ: begin
             if (sweep_grant[m]) begin

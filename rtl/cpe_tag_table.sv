@@ -14,12 +14,16 @@ module cpe_tag_table (
   input  logic [63:0]      alloc_data,
   output logic             alloc_grant,
 
-  input  logic             cpl_valid,
-  input  logic             cpl_write,
-  input  logic [2:0]       cpl_macro,
-  input  logic [7:0]       cpl_address,
-  input  logic [63:0]      cpl_data,
-  output logic             cpl_grant,
+  input  logic             done_valid,
+  input  logic [2:0]       done_macro,
+  input  logic [7:0]       done_address,
+  input  logic [63:0]      done_data,
+  output logic             done_grant,
+
+  input  logic             check_valid,
+  input  logic [2:0]       check_macro,
+  input  logic [7:0]       check_address,
+  output logic             check_grant,
 
   input  logic [7:0]       sweep_valid,
   input  logic [7:0]       sweep_write,
@@ -35,7 +39,8 @@ module cpe_tag_table (
   logic       clear_done;
   logic [7:0] clear_address;
   logic [7:0] alloc_win;
-  logic [7:0] cpl_win;
+  logic [7:0] done_win;
+  logic [7:0] check_win;
 
   // clear after reset
   always_ff @(posedge clk) begin
@@ -52,7 +57,8 @@ module cpe_tag_table (
 
   assign tbl_init_done = clear_done;
   assign alloc_grant = |alloc_win;
-  assign cpl_grant = |cpl_win;
+  assign done_grant = |done_win;
+  assign check_grant = |check_win;
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
     localparam logic [2:0] MACRO = 3'(m);
@@ -74,8 +80,10 @@ module cpe_tag_table (
     assign lookup_win = clear_done & lookup_read & (lookup_bank == MACRO[0]);
     assign alloc_win[m] = clear_done & !lookup_win & alloc_valid & (alloc_macro == MACRO);
     assign starved_win = clear_done & !lookup_win & !alloc_win[m] & sweep_valid[m] & sweep_starved[m];
-    assign cpl_win[m] = clear_done & !lookup_win & !alloc_win[m] & !starved_win & cpl_valid & (cpl_macro == MACRO);
-    assign sweep_win = clear_done & !lookup_win & !alloc_win[m] & !cpl_win[m] & sweep_valid[m];
+    assign done_win[m] = clear_done & !lookup_win & !alloc_win[m] & !starved_win & done_valid & (done_macro == MACRO);
+    assign check_win[m] = clear_done & !lookup_win & !alloc_win[m] & !starved_win & !done_win[m] & check_valid
+                        & (check_macro == MACRO);
+    assign sweep_win = clear_done & !lookup_win & !alloc_win[m] & !done_win[m] & !check_win[m] & sweep_valid[m];
     assign sweep_grant[m] = sweep_win;
 
     always_comb begin
@@ -92,10 +100,12 @@ module cpe_tag_table (
         port_write = 1'b1;
         port_address = alloc_address;
         port_data = alloc_data;
-      end else if (cpl_win[m]) begin
-        port_write = cpl_write;
-        port_address = cpl_address;
-        port_data = cpl_data;
+      end else if (done_win[m]) begin
+        port_write = 1'b1;
+        port_address = done_address;
+        port_data = done_data;
+      end else if (check_win[m]) begin
+        port_address = check_address;
       end else if (sweep_win) begin
         port_write = sweep_write[m];
         port_address = sweep_address[m];
@@ -104,7 +114,7 @@ module cpe_tag_table (
       end
     end
 
-    assign write_notice[m] = alloc_win[m] | (cpl_win[m] & cpl_write);
+    assign write_notice[m] = alloc_win[m] | done_win[m];
     assign write_notice_address[m] = port_address;
 
     cpe_sram_256x64 u_sram (

@@ -96,12 +96,15 @@ module fatsia_cpe (
   logic [7:0][7:0]  write_notice_address;
 
   // completion path
-  logic             table_valid;
-  logic             table_write;
-  logic [2:0]       table_macro;
-  logic [7:0]       table_address;
-  logic [63:0]      table_data;
-  logic             table_grant;
+  logic             done_valid;
+  logic [2:0]       done_macro;
+  logic [7:0]       done_address;
+  logic [63:0]      done_data;
+  logic             done_grant;
+  logic             check_valid;
+  logic [2:0]       check_macro;
+  logic [7:0]       check_address;
+  logic             check_grant;
   logic             record_valid;
   logic [10:0]      record_tag;
   logic [127:0]     record_data;
@@ -264,12 +267,15 @@ module fatsia_cpe (
     .alloc_address        (alloc_address),
     .alloc_data           (alloc_data),
     .alloc_grant          (alloc_grant),
-    .cpl_valid            (table_valid),
-    .cpl_write            (table_write),
-    .cpl_macro            (table_macro),
-    .cpl_address          (table_address),
-    .cpl_data             (table_data),
-    .cpl_grant            (table_grant),
+    .done_valid           (done_valid),
+    .done_macro           (done_macro),
+    .done_address         (done_address),
+    .done_data            (done_data),
+    .done_grant           (done_grant),
+    .check_valid          (check_valid),
+    .check_macro          (check_macro),
+    .check_address        (check_address),
+    .check_grant          (check_grant),
     .sweep_valid          (sweep_valid),
     .sweep_write          (sweep_write),
     .sweep_starved        (sweep_starved),
@@ -329,12 +335,15 @@ module fatsia_cpe (
     .ctx_init_done   (ctx_init_done),
     .cfg_enable      (cfg_enable),
     .epoch           (epoch),
-    .table_valid     (table_valid),
-    .table_write     (table_write),
-    .table_macro     (table_macro),
-    .table_address   (table_address),
-    .table_data      (table_data),
-    .table_grant     (table_grant),
+    .done_valid      (done_valid),
+    .done_macro      (done_macro),
+    .done_address    (done_address),
+    .done_data       (done_data),
+    .done_grant      (done_grant),
+    .check_valid     (check_valid),
+    .check_macro     (check_macro),
+    .check_address   (check_address),
+    .check_grant     (check_grant),
     .entry_data      (entry_data),
     .record_valid    (record_valid),
     .record_tag      (record_tag),

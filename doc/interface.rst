@@ -515,7 +515,8 @@ firmware writes pointers only while the queue is idle.
 Sweeper
 -------
 
-The epoch counter advances every ``EPOCH_LEN`` cycles. The sweeper visits
+The epoch counter advances every ``EPOCH_LEN`` cycles; a new ``EPOCH_LEN``
+applies from the next advance. The sweeper visits
 every entry at least once an epoch and frees each done entry whose age has
 reached ``WINDOW``; a freed entry is counted in ``CNT_FREED``. A command whose
 entry is done but expired is treated as new whether or not the sweeper has
@@ -549,6 +550,14 @@ Resets
    * - ``reg_rst_n`` high
      - unchanged
      - a request is served, from the first ``reg_clk`` cycle
+
+Each reset pin is taken by two flops of its own clock, so a domain enters
+reset at the third rising edge of its clock at which the pin is low, and
+leaves it at the second rising edge after the pin rises. The pin must stay
+low for at least four edges of its clock. The rows above apply from the third
+edge on: the outputs named there are low from then until the domain leaves
+reset, and a transfer accepted in the two cycles before is lost with the rest
+of the domain's state.
 
 After ``rst_n`` rises, the first beat accepted at ``cap_in`` starts a
 capsule, so a capsule cut by the reset must not be resumed. A completion

@@ -1,0 +1,2358 @@
+`timescale 1ns/1ps
+
+module fatsia_cpe_tb;
+  import cpe_ref_pkg::*;
+
+  localparam real REG_CLK_PERIOD_NS = 10.0;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int HISTORY_DEPTH = 128;
+  localparam int POWER_ON_EDGES = 8;
+
+  class capsule_job;
+    bit [255:0] beats[$];
+    bit lasts[$];
+    bit [7:0] qid;
+    bit [15:0] cid;
+    longint not_before;
+    bit from_new;
+    bit accepted;
+    cpe_decision decision;
+  endclass
+
+  class backend_command;
+    bit [10:0] tag;
+    bit [7:0] qid;
+    bit [15:0] cid;
+    longint release_at;
+  endclass
+
+  class completion_job;
+    bit [10:0] tag;
+    bit [127:0] data;
+    longint not_before;
+    int expect_result;
+    bit accepted;
+  endclass
+
+  // a null test inside && or || is folded wrongly by Verilator 5.046, so
+  // handles are tested through these functions in compound conditions
+  function automatic bit job_present(capsule_job job);
+    return job != null;
+  endfunction
+
+  function automatic bit completion_present(completion_job job);
+    return job != null;
+  endfunction
+
+  real clk_period_ns;
+  string test_name;
+  int seed;
+  longint unsigned random_state;
+
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic cap_in_valid;
+  logic cap_in_ready;
+  logic [255:0] cap_in_data;
+  logic cap_in_last;
+  logic [7:0] cap_in_qid;
+  logic rsp_out_valid;
+  logic rsp_out_ready;
+  logic [255:0] rsp_out_data;
+  logic rsp_out_last;
+  logic [7:0] rsp_out_qid;
+  logic cmd_out_valid;
+  logic cmd_out_ready;
+  logic [511:0] cmd_out_data;
+  logic [10:0] cmd_out_tag;
+  logic [7:0] cmd_out_qid;
+  logic cpl_in_valid;
+  logic cpl_in_ready;
+  logic [127:0] cpl_in_data;
+  logic [10:0] cpl_in_tag;
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  fatsia_cpe dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cap_in_valid(cap_in_valid),
+    .cap_in_ready(cap_in_ready),
+    .cap_in_data(cap_in_data),
+    .cap_in_last(cap_in_last),
+    .cap_in_qid(cap_in_qid),
+    .rsp_out_valid(rsp_out_valid),
+    .rsp_out_ready(rsp_out_ready),
+    .rsp_out_data(rsp_out_data),
+    .rsp_out_last(rsp_out_last),
+    .rsp_out_qid(rsp_out_qid),
+    .cmd_out_valid(cmd_out_valid),
+    .cmd_out_ready(cmd_out_ready),
+    .cmd_out_data(cmd_out_data),
+    .cmd_out_tag(cmd_out_tag),
+    .cmd_out_qid(cmd_out_qid),
+    .cpl_in_valid(cpl_in_valid),
+    .cpl_in_ready(cpl_in_ready),
+    .cpl_in_data(cpl_in_data),
+    .cpl_in_tag(cpl_in_tag),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  cpe_ref_model model;
+
+  longint cycle;
+
+  // host knobs
+  bit gen_on;
+  int gen_gap_pct;
+  int beat_gap_pct;
+  int dup_pct;
+  int back_to_back_dup_pct;
+  int conflict_pct;
+  int digest_pct;
+  int malformed_pct;
+  bit avoid_ambiguity;
+  bit allow_full;
+  bit junk_idle;
+  bit [7:0] active_queues[$];
+  int cid_space;
+  bit cid_random;
+  bit [15:0] next_cid[256];
+
+  // host state
+  capsule_job directed_jobs[$];
+  capsule_job history[$];
+  capsule_job host_job;
+  int host_beat;
+  bit host_presenting;
+  int host_gap;
+  longint capsules_accepted;
+  longint host_idle_in_window;
+  longint skipped_busy;
+  longint skipped_in_flight;
+  longint skipped_full;
+  longint skipped_ambiguous;
+
+  // backend knobs
+  bit backend_auto;
+  bit backend_in_order;
+  int backend_delay_min;
+  int backend_delay_max;
+  int backend_error_pct;
+  int backend_dnr_pct;
+  int backend_stray_pct;
+  int backend_double_pct;
+  int backend_gap_pct;
+
+  // backend state
+  backend_command backend_pool[$];
+  completion_job backend_directed[$];
+  completion_job backend_current;
+  longint completions_accepted;
+
+  // output ports
+  int cmd_ready_pct;
+  int rsp_ready_pct;
+  longint cmd_ready_low_until;
+  longint rsp_ready_low_until;
+  longint cmd_ready_low_last;
+  longint rsp_ready_low_last;
+  bit cmd_previous_valid;
+  bit cmd_previous_transfer;
+  bit [511:0] cmd_previous_data;
+  bit [10:0] cmd_previous_tag;
+  bit [7:0] cmd_previous_qid;
+  bit rsp_previous_valid;
+  bit rsp_previous_transfer;
+  bit [255:0] rsp_previous_data;
+  bit [7:0] rsp_previous_qid;
+  longint commands_sent;
+  longint responses_sent;
+
+  // rate window
+  bit window_on;
+  longint window_capsules[$];
+  longint window_completions[$];
+
+  // resets
+  longint reset_edges;
+  longint reset_high_edges;
+  string reset_high_text;
+  real reset_fall_ns;
+  longint since_release;
+  bit reset_fault_reported;
+  bit powered;
+  bit ctrl_busy;
+  bit reg_abort;
+  longint reg_reset_edges;
+  longint reg_reset_high_edges;
+  string reg_reset_high_text;
+  real reg_reset_fall_ns;
+  longint reg_edges_since_core_reset;
+  bit reg_ack_previous;
+
+  // random numbers, xorshift
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32] ^ random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  function automatic bit [255:0] random_beat();
+    bit [255:0] beat;
+    for (int i = 0; i < 8; i++)
+      beat[32*i +: 32] = random_word();
+    return beat;
+  endfunction
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.176;
+    clk = 0;
+    forever #(clk_period_ns / 2.0) clk = !clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    #3.3;
+    forever #(REG_CLK_PERIOD_NS / 2.0) reg_clk = !reg_clk;
+  end
+
+  // capsules
+  function automatic bit [767:0] command_bytes(bit [15:0] cid);
+    bit [767:0] bytes;
+    for (int i = 0; i < 24; i++)
+      bytes[32*i +: 32] = random_word();
+    bytes[7:0] = 8'h04;
+    bytes[15:8] = chance(25) ? (8'(random_word()) | 8'h01) : 8'h01;
+    bytes[23:16] = 8'd72;
+    bytes[31:24] = 8'd0;
+    bytes[63:32] = 32'd76;
+    bytes[95:80] = cid;
+    bytes[607:576] = crc32c_bytes(bytes, 72);
+    return bytes;
+  endfunction
+
+  function automatic capsule_job make_job(bit [7:0] qid, bit [767:0] bytes, int beats);
+    capsule_job job;
+    job = new();
+    job.qid = qid;
+    job.cid = bytes[95:80];
+    for (int i = 0; i < beats; i++) begin
+      job.beats.push_back((i < 3) ? bytes[256*i +: 256] : random_beat());
+      job.lasts.push_back(i == beats - 1);
+    end
+    return job;
+  endfunction
+
+  function automatic capsule_job command_job(bit [7:0] qid, bit [15:0] cid);
+    return make_job(qid, command_bytes(cid), 3);
+  endfunction
+
+  function automatic capsule_job copy_job(capsule_job original);
+    capsule_job job;
+    job = new();
+    job.qid = original.qid;
+    job.cid = original.cid;
+    job.beats = original.beats;
+    job.lasts = original.lasts;
+    return job;
+  endfunction
+
+  // kinds: 0 one beat, 1 two beats, 2 long, 3 type, 4 hdgstf, 5 hlen, 6 pdo, 7 plen, 8 digest
+  function automatic capsule_job faulty_job(bit [7:0] qid, int kind);
+    bit [767:0] bytes;
+    bytes = command_bytes(16'(random_word()));
+    case (kind)
+      0: return make_job(qid, bytes, 1);
+      1: return make_job(qid, bytes, 2);
+      2: return make_job(qid, bytes, random_range(4, 7));
+      3: bytes[7:0] = chance(50) ? 8'h05 : 8'(random_range(6, 255));
+      4: bytes[8] = 1'b0;
+      5: bytes[23:16] = chance(50) ? 8'd24 : 8'd136;
+      6: bytes[31:24] = 8'(random_range(1, 255));
+      7: bytes[63:32] = chance(50) ? 32'd140 : 32'd72;
+      default: begin
+        int bit_index;
+        bit_index = random_range(64, 607);
+        bytes[bit_index] = !bytes[bit_index];
+        return make_job(qid, bytes, 3);
+      end
+    endcase
+    if (chance(80))
+      bytes[607:576] = crc32c_bytes(bytes, 72);
+    return make_job(qid, bytes, 3);
+  endfunction
+
+  function automatic bit [7:0] random_queue();
+    return active_queues[random_range(0, active_queues.size() - 1)];
+  endfunction
+
+  function automatic capsule_job new_command_capsule();
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      bit [7:0] qid;
+      bit [15:0] cid;
+      int set_index;
+      int outcomes;
+      bit may_wait;
+      bit may_replay;
+      bit may_send;
+      bit [767:0] bytes;
+      capsule_job job;
+      qid = random_queue();
+      if (cid_random || attempt >= 16)
+        cid = 16'(random_word());
+      else begin
+        cid = next_cid[qid];
+        next_cid[qid] = 16'((int'(next_cid[qid]) + 1) % cid_space);
+      end
+      set_index = int'(set_hash(qid, cid));
+      if (model.set_busy(set_index, cycle)) begin
+        skipped_busy++;
+        continue;
+      end
+      if (model.find_way(qid, cid) >= 0 && !model.entry_done(qid, cid, cycle)) begin
+        skipped_in_flight++;
+        continue;
+      end
+      bytes = command_bytes(cid);
+      model.preview(qid, cid, crc32c_bytes(bytes, 72), cycle, outcomes, may_wait, may_replay, may_send);
+      if (may_wait && !allow_full) begin
+        skipped_full++;
+        continue;
+      end
+      if (avoid_ambiguity && outcomes > 1) begin
+        skipped_ambiguous++;
+        continue;
+      end
+      job = make_job(qid, bytes, 3);
+      job.from_new = 1;
+      return job;
+    end
+    return null;
+  endfunction
+
+  function automatic capsule_job duplicate_capsule();
+    capsule_job original;
+    bit latest;
+    int set_index;
+    if (history.size() == 0)
+      return null;
+    latest = chance(back_to_back_dup_pct);
+    original = latest ? history[history.size() - 1] : history[random_range(0, history.size() - 1)];
+    set_index = original.decision.set_index;
+    if (latest && original.from_new && !original.decision.decided) begin
+      if (decision_present(model.set_lock[set_index]) || model.set_stray_until[set_index] > cycle)
+        return null;
+    end
+    else begin
+      int outcomes;
+      bit may_wait;
+      bit may_replay;
+      bit may_send;
+      if (model.set_busy(set_index, cycle))
+        return null;
+      model.preview(original.qid, original.cid, original.decision.sig, cycle, outcomes, may_wait, may_replay,
+                    may_send);
+      if (may_wait && !allow_full)
+        return null;
+      if (avoid_ambiguity && outcomes > 1)
+        return null;
+    end
+    return copy_job(original);
+  endfunction
+
+  function automatic capsule_job conflict_capsule();
+    backend_command pending_command;
+    int set_index;
+    if (backend_pool.size() == 0)
+      return null;
+    pending_command = backend_pool[random_range(0, backend_pool.size() - 1)];
+    set_index = int'(set_hash(pending_command.qid, pending_command.cid));
+    if (model.set_busy(set_index, cycle))
+      return null;
+    return command_job(pending_command.qid, pending_command.cid);
+  endfunction
+
+  function automatic capsule_job generate_capsule();
+    int roll;
+    capsule_job job;
+    roll = random_range(0, 99);
+    if (roll < malformed_pct)
+      return faulty_job(random_queue(), random_range(0, 7));
+    roll -= malformed_pct;
+    if (roll < digest_pct)
+      return faulty_job(random_queue(), 8);
+    roll -= digest_pct;
+    job = null;
+    if (roll < dup_pct)
+      job = duplicate_capsule();
+    else if (roll < dup_pct + conflict_pct)
+      job = conflict_capsule();
+    if (job == null)
+      job = new_command_capsule();
+    return job;
+  endfunction
+
+  // completions
+  function automatic bit [127:0] completion_data(bit failed, bit do_not_retry);
+    bit [127:0] data;
+    for (int i = 0; i < 4; i++)
+      data[32*i +: 32] = random_word();
+    if (failed) begin
+      data[123:121] = 3'(random_range(0, 2));
+      data[120:113] = 8'(random_range(1, 255));
+      if (chance(20)) begin
+        data[120:113] = 8'd0;
+        data[123:121] = 3'(random_range(1, 7));
+      end
+    end
+    else
+      data[123:113] = 11'd0;
+    data[127] = do_not_retry;
+    return data;
+  endfunction
+
+  function automatic bit [127:0] random_completion_data();
+    bit failed;
+    failed = chance(backend_error_pct);
+    return completion_data(failed, failed ? chance(backend_dnr_pct) : chance(10));
+  endfunction
+
+  function automatic completion_job pick_completion();
+    int index;
+    completion_job job;
+    index = -1;
+    if (backend_pool.size() == 0)
+      return null;
+    if (backend_in_order) begin
+      if (backend_pool[0].release_at <= cycle)
+        index = 0;
+    end
+    else
+      for (int probe = 0; probe < 6 && index < 0; probe++) begin
+        int candidate;
+        candidate = random_range(0, backend_pool.size() - 1);
+        if (backend_pool[candidate].release_at <= cycle)
+          index = candidate;
+      end
+    if (index < 0)
+      return null;
+    job = new();
+    job.tag = backend_pool[index].tag;
+    job.data = random_completion_data();
+    job.expect_result = CPL_GOOD;
+    backend_pool.delete(index);
+    return job;
+  endfunction
+
+  // a completion for a tag whose entry is free
+  function automatic completion_job stray_completion();
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int set_index;
+      int way;
+      int tag;
+      set_index = random_range(0, NUM_SETS - 1);
+      way = random_range(0, NUM_WAYS - 1);
+      tag = int'(make_tag(way, set_index));
+      if (!model.set_busy(set_index, cycle) && !model.entries[tag].valid && !model.entries[tag].completed) begin
+        completion_job job;
+        job = new();
+        job.tag = 11'(tag);
+        job.data = random_completion_data();
+        job.expect_result = CPL_STRAY;
+        model.hold_set(set_index, NEVER);
+        return job;
+      end
+    end
+    return null;
+  endfunction
+
+  // per-edge work of the core clock
+  function void host_edge(bit transfer);
+    if (transfer) begin
+      host_beat++;
+      host_presenting = 0;
+      if (host_beat == host_job.beats.size()) begin
+        bit [767:0] bytes;
+        cpe_decision decision;
+        bytes = '0;
+        for (int i = 0; i < 3 && i < host_job.beats.size(); i++)
+          bytes[256*i +: 256] = host_job.beats[i];
+        void'(model.capsule(bytes, host_job.beats.size(), host_job.qid, cycle, decision));
+        host_job.decision = decision;
+        host_job.accepted = 1;
+        capsules_accepted++;
+        if (window_on)
+          window_capsules.push_back(cycle);
+        if (decision != null) begin
+          history.push_back(host_job);
+          if (history.size() > HISTORY_DEPTH)
+            void'(history.pop_front());
+        end
+        host_job = null;
+        if (gen_gap_pct > 0 && chance(gen_gap_pct))
+          host_gap = random_range(1, 6);
+      end
+    end
+
+    if (host_job == null) begin
+      if (host_gap > 0)
+        host_gap--;
+      else if (directed_jobs.size() > 0) begin
+        if (directed_jobs[0].not_before <= cycle) begin
+          host_job = directed_jobs.pop_front();
+          host_beat = 0;
+        end
+      end
+      else if (gen_on) begin
+        capsule_job generated;
+        generated = generate_capsule();
+        host_job = generated;
+        host_beat = 0;
+        if (!job_present(generated) && window_on)
+          host_idle_in_window++;
+      end
+    end
+
+    if (job_present(host_job) && !host_presenting)
+      if (host_beat == 0 || beat_gap_pct == 0 || !chance(beat_gap_pct))
+        host_presenting = 1;
+
+    if (host_presenting) begin
+      cap_in_valid <= 1'b1;
+      cap_in_data <= host_job.beats[host_beat];
+      cap_in_last <= host_job.lasts[host_beat];
+      cap_in_qid <= host_job.qid;
+    end
+    else begin
+      cap_in_valid <= 1'b0;
+      if (junk_idle) begin
+        cap_in_data <= random_beat();
+        cap_in_last <= 1'(random_word());
+      end
+    end
+  endfunction
+
+  function void backend_edge(bit transfer);
+    if (transfer) begin
+      int result;
+      int set_index;
+      result = model.cpl_accepted(cpl_in_tag, cpl_in_data, cycle);
+      completions_accepted++;
+      set_index = int'(cpl_in_tag[8:0]);
+      if (window_on)
+        window_completions.push_back(cycle);
+      backend_current.accepted = 1;
+      if (backend_current.expect_result >= 0 && result != backend_current.expect_result)
+        model.error($sformatf("completion of tag 0x%03h taken as %0d by the model, the test expected %0d",
+                              cpl_in_tag, result, backend_current.expect_result));
+      if (result == CPL_STRAY)
+        model.set_stray_until[set_index] = cycle + 40;
+      if (result == CPL_GOOD && backend_double_pct > 0 && chance(backend_double_pct) &&
+          !model.set_busy(set_index, cycle)) begin
+        completion_job again;
+        again = new();
+        again.tag = cpl_in_tag;
+        again.data = random_completion_data();
+        again.expect_result = CPL_STRAY;
+        again.not_before = cycle + longint'(random_range(0, 30));
+        model.hold_set(set_index, NEVER);
+        backend_directed.push_back(again);
+      end
+      backend_current = null;
+    end
+
+    if (backend_current == null) begin
+      if (backend_directed.size() > 0) begin
+        if (backend_directed[0].not_before <= cycle)
+          backend_current = backend_directed.pop_front();
+      end
+      else if (backend_auto && (backend_gap_pct == 0 || !chance(backend_gap_pct))) begin
+        if (backend_stray_pct > 0 && chance(backend_stray_pct))
+          backend_current = stray_completion();
+        if (backend_current == null)
+          backend_current = pick_completion();
+      end
+    end
+
+    if (backend_current != null) begin
+      cpl_in_valid <= 1'b1;
+      cpl_in_tag <= backend_current.tag;
+      cpl_in_data <= backend_current.data;
+    end
+    else begin
+      cpl_in_valid <= 1'b0;
+      if (junk_idle) begin
+        cpl_in_tag <= 11'(random_word());
+        cpl_in_data <= {random_word(), random_word(), random_word(), random_word()};
+      end
+    end
+  endfunction
+
+  function void command_edge(bit valid, bit ready);
+    if (valid) begin
+      if (cmd_previous_valid && !cmd_previous_transfer) begin
+        if (cmd_out_data != cmd_previous_data || cmd_out_tag != cmd_previous_tag || cmd_out_qid != cmd_previous_qid)
+          model.error($sformatf("cmd_out payload changed while valid and not accepted (tag 0x%03h to 0x%03h)",
+                                cmd_previous_tag, cmd_out_tag));
+      end
+      else
+        void'(model.cmd_observed(cmd_out_tag, cmd_out_qid, cmd_out_data, cycle - 1, cycle, cmd_ready_low_last));
+    end
+    else if (cmd_previous_valid && !cmd_previous_transfer)
+      model.error($sformatf("cmd_out_valid fell without a transfer (tag 0x%03h)", cmd_previous_tag));
+
+    if (valid && ready) begin
+      backend_command received;
+      received = new();
+      received.tag = cmd_out_tag;
+      received.qid = cmd_out_qid;
+      received.cid = cmd_out_data[31:16];
+      received.release_at = cycle + longint'(random_range(backend_delay_min, backend_delay_max));
+      backend_pool.push_back(received);
+      commands_sent++;
+    end
+
+    cmd_previous_valid = valid;
+    cmd_previous_transfer = valid && ready;
+    cmd_previous_data = cmd_out_data;
+    cmd_previous_tag = cmd_out_tag;
+    cmd_previous_qid = cmd_out_qid;
+    if (!ready)
+      cmd_ready_low_last = cycle - 1;
+  endfunction
+
+  function void response_edge(bit valid, bit ready);
+    if (valid) begin
+      if (rsp_previous_valid && !rsp_previous_transfer) begin
+        if (rsp_out_data != rsp_previous_data || rsp_out_qid != rsp_previous_qid || rsp_out_last !== 1'b1)
+          model.error($sformatf("rsp_out payload changed while valid and not accepted (qid %0d to %0d)",
+                                rsp_previous_qid, rsp_out_qid));
+      end
+      else
+        model.rsp_observed(rsp_out_qid, rsp_out_data, rsp_out_last, cycle - 1, cycle, rsp_ready_low_last);
+    end
+    else if (rsp_previous_valid && !rsp_previous_transfer)
+      model.error($sformatf("rsp_out_valid fell without a transfer (qid %0d)", rsp_previous_qid));
+
+    if (valid && ready)
+      responses_sent++;
+
+    rsp_previous_valid = valid;
+    rsp_previous_transfer = valid && ready;
+    rsp_previous_data = rsp_out_data;
+    rsp_previous_qid = rsp_out_qid;
+    if (!ready)
+      rsp_ready_low_last = cycle - 1;
+  endfunction
+
+  always @(posedge clk) begin
+    bit cap_transfer;
+    bit cpl_transfer;
+    bit cmd_valid;
+    bit rsp_valid;
+    cycle++;
+    cap_transfer = (cap_in_valid === 1'b1) && (cap_in_ready === 1'b1);
+    cpl_transfer = (cpl_in_valid === 1'b1) && (cpl_in_ready === 1'b1);
+    cmd_valid = cmd_out_valid === 1'b1;
+    rsp_valid = rsp_out_valid === 1'b1;
+
+    model.current_cycle = cycle;
+    if (rst_n !== 1'b1) begin
+      // the core takes rst_n through two flops and is in reset from the
+      // third edge with the pin low, so the outputs are judged from the
+      // fourth; at power-on nothing is judged before the reset has acted
+      reset_edges++;
+      since_release = 0;
+      if (reset_edges >= (powered ? longint'(4) : longint'(POWER_ON_EDGES)) &&
+          (cap_in_ready !== 1'b0 || cpl_in_ready !== 1'b0 || cmd_out_valid !== 1'b0 || rsp_out_valid !== 1'b0)) begin
+        reset_high_text = {reset_high_text, $sformatf(" edge %0d: cap_in_ready %b cpl_in_ready %b cmd_out_valid %b rsp_out_valid %b;",
+                                                      reset_edges, cap_in_ready, cpl_in_ready, cmd_out_valid, rsp_out_valid)};
+        reset_high_edges++;
+      end
+      cmd_previous_valid = 0;
+      rsp_previous_valid = 0;
+      cap_in_valid <= 1'b0;
+      cpl_in_valid <= 1'b0;
+      cmd_out_ready <= 1'b1;
+      rsp_out_ready <= 1'b1;
+    end
+    else begin
+      if (reset_edges > 0 && reset_high_edges > 0)
+        model.error($sformatf("rst_n fell at %0.3f ns, low for %0d clk edges: outputs high after the first edge at%s all must be low",
+                              reset_fall_ns, reset_edges, reset_high_text));
+      reset_edges = 0;
+      reset_high_edges = 0;
+      reset_high_text = "";
+      since_release++;
+      if (since_release <= longint'(CLEAR_CYCLES) && !reset_fault_reported && (cap_in_ready !== 1'b0 || cpl_in_ready !== 1'b0)) begin
+        model.error($sformatf("cycle %0d after rst_n rose, during the clear: cap_in_ready %b cpl_in_ready %b, both must be low",
+                              since_release, cap_in_ready, cpl_in_ready));
+        reset_fault_reported = 1;
+      end
+      if (since_release > 2 && $isunknown({cap_in_ready, cpl_in_ready, cmd_out_valid, rsp_out_valid}))
+        model.error($sformatf("unknown control output: cap_in_ready %b cpl_in_ready %b cmd_out_valid %b rsp_out_valid %b",
+                              cap_in_ready, cpl_in_ready, cmd_out_valid, rsp_out_valid));
+      if (!model.enable && !ctrl_busy && since_release > longint'(CLEAR_CYCLES) && cap_in_ready === 1'b1)
+        model.error("cap_in_ready high while CTRL.ENABLE is low");
+
+      model.tick(cycle);
+      backend_edge(cpl_transfer);
+      command_edge(cmd_valid, cmd_out_ready === 1'b1);
+      response_edge(rsp_valid, rsp_out_ready === 1'b1);
+      host_edge(cap_transfer);
+
+      cmd_out_ready <= (cycle < cmd_ready_low_until) ? 1'b0 : (cmd_ready_pct >= 100 || chance(cmd_ready_pct));
+      rsp_out_ready <= (cycle < rsp_ready_low_until) ? 1'b0 : (rsp_ready_pct >= 100 || chance(rsp_ready_pct));
+    end
+  end
+
+  // register port checks
+  always @(posedge reg_clk) begin
+    if (rst_n !== 1'b1)
+      reg_edges_since_core_reset++;
+    else
+      reg_edges_since_core_reset = 0;
+    // reg_rst_n is taken by two flops as well, so reg_ack is judged from the fourth edge
+    if (reg_rst_n !== 1'b1) begin
+      reg_reset_edges++;
+      if (reg_reset_edges >= (powered ? longint'(4) : longint'(POWER_ON_EDGES)) && reg_ack !== 1'b0) begin
+        reg_reset_high_text = {reg_reset_high_text, $sformatf(" %0d", reg_reset_edges)};
+        reg_reset_high_edges++;
+      end
+    end
+    else begin
+      if (reg_reset_high_edges > 0)
+        model.error($sformatf("reg_rst_n fell at %0.3f ns, low for %0d reg_clk edges: reg_ack high at edge%s after the fall, must be low",
+                              reg_reset_fall_ns, reg_reset_edges, reg_reset_high_text));
+      reg_reset_high_edges = 0;
+      reg_reset_high_text = "";
+      reg_reset_edges = 0;
+      if ($isunknown(reg_ack))
+        model.error("reg_ack unknown");
+      // a request waits unacknowledged while the core is in reset or clearing
+      if (reg_ack === 1'b1 && !reg_ack_previous && (reg_edges_since_core_reset > 3 || (rst_n === 1'b1 && since_release < longint'(CLEAR_CYCLES))))
+        model.error($sformatf("register access acknowledged while the core is in reset or clearing (%0d cycles after rst_n rose)",
+                              since_release));
+    end
+    reg_ack_previous = reg_ack === 1'b1;
+  end
+
+  // register access, four-phase
+  // a write reaches the model when it is acknowledged, since the block acts on it before
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
+                            output bit [31:0] read_data, output longint t_request, output longint t_ack,
+                            output bit done);
+    int waited;
+    done = 0;
+    read_data = 0;
+    @(posedge reg_clk);
+    if (reg_abort)
+      return;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= write_data;
+    reg_req <= 1'b1;
+    t_request = cycle;
+    if (write)
+      model.reg_write_begin(address, write_data, t_request);
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_abort)
+        return;
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        t_ack = cycle;
+        done = 1;
+        if (write)
+          model.reg_write(address, write_data, t_request, t_ack, 1);
+        break;
+      end
+      waited++;
+      if (waited > 3000) begin
+        model.error($sformatf("register access to 0x%04h not acknowledged", address));
+        reg_req <= 1'b0;
+        return;
+      end
+    end
+    reg_req <= 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_abort || reg_ack !== 1'b1)
+        break;
+      waited++;
+      if (waited > 3000) begin
+        model.error($sformatf("reg_ack of the access to 0x%04h did not fall", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    longint t_request;
+    longint t_ack;
+    bit done;
+    if ((address & 16'hFFFC) == ADDR_CTRL)
+      ctrl_busy = 1;
+    reg_access(1, address, data, unused, t_request, t_ack, done);
+    ctrl_busy = 0;
+  endtask
+
+  task automatic reg_read(bit [15:0] address, output bit [31:0] data, output longint t_request, output longint t_ack);
+    bit done;
+    reg_access(0, address, 0, data, t_request, t_ack, done);
+  endtask
+
+  task automatic reg_check(bit [15:0] address);
+    bit [31:0] data;
+    longint t_request;
+    longint t_ack;
+    bit done;
+    reg_access(0, address, 0, data, t_request, t_ack, done);
+    if (done)
+      model.reg_read_check(address, data, t_request, t_ack);
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] expected);
+    bit [31:0] data;
+    longint t_request;
+    longint t_ack;
+    bit done;
+    reg_access(0, address, 0, data, t_request, t_ack, done);
+    if (done && data != expected)
+      model.error($sformatf("register 0x%04h read 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  // test steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(capsule_job job);
+    directed_jobs.push_back(job);
+  endtask
+
+  task automatic wait_accepted(capsule_job job);
+    int waited;
+    waited = 0;
+    while (!job.accepted) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        model.error($sformatf("capsule qid %0d cid 0x%04h never accepted at cap_in", job.qid, job.cid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_decided(capsule_job job);
+    int waited;
+    wait_accepted(job);
+    waited = 0;
+    while (decision_present(job.decision) && !job.decision.decided) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        model.error($sformatf("capsule qid %0d cid 0x%04h never decided", job.qid, job.cid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_and_wait(capsule_job job);
+    send(job);
+    wait_decided(job);
+  endtask
+
+  // a directed step must have exactly one outcome
+  task automatic expect_outcome(capsule_job job, int kind, int way);
+    wait_decided(job);
+    if (job.decision == null) begin
+      model.error($sformatf("capsule qid %0d cid 0x%04h was not a valid command", job.qid, job.cid));
+      return;
+    end
+    if (!job.decision.all_kind(kind) || (way >= 0 && job.decision.world_way[0] != way))
+      model.error($sformatf("expected %s%s for %s", outcome_name(kind),
+                            (way >= 0) ? $sformatf(" in way %0d", way) : "", job.decision.describe()));
+  endtask
+
+  task automatic expect_sent_way(capsule_job job, int way);
+    int waited;
+    wait_decided(job);
+    waited = 0;
+    while (decision_present(job.decision) && !job.decision.observed && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!decision_present(job.decision) || !job.decision.observed)
+      model.error($sformatf("command qid %0d cid 0x%04h never left cmd_out", job.qid, job.cid));
+    else if (job.decision.observed_way != way)
+      model.error($sformatf("command qid %0d cid 0x%04h took way %0d, expected way %0d", job.qid, job.cid,
+                            job.decision.observed_way, way));
+  endtask
+
+  function automatic int backend_find(bit [7:0] qid, bit [15:0] cid);
+    foreach (backend_pool[i])
+      if (backend_pool[i].qid == qid && backend_pool[i].cid == cid)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_backend(bit [7:0] qid, bit [15:0] cid, output bit [10:0] tag);
+    int waited;
+    waited = 0;
+    tag = 0;
+    while (backend_find(qid, cid) < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        model.error($sformatf("command qid %0d cid 0x%04h never reached the backend", qid, cid));
+        return;
+      end
+    end
+    tag = backend_pool[backend_find(qid, cid)].tag;
+  endtask
+
+  // complete a held command with the given completion entry
+  task automatic complete_command(bit [7:0] qid, bit [15:0] cid, bit [127:0] data, longint not_before,
+                                  output completion_job job);
+    bit [10:0] tag;
+    wait_backend(qid, cid, tag);
+    job = new();
+    job.tag = tag;
+    job.data = data;
+    job.not_before = not_before;
+    job.expect_result = CPL_GOOD;
+    if (backend_find(qid, cid) >= 0)
+      backend_pool.delete(backend_find(qid, cid));
+    backend_directed.push_back(job);
+  endtask
+
+  task automatic complete_and_wait(bit [7:0] qid, bit [15:0] cid, bit [127:0] data);
+    completion_job job;
+    complete_command(qid, cid, data, 0, job);
+    wait_done(qid, cid);
+  endtask
+
+  task automatic send_completion(bit [10:0] tag, bit [127:0] data, int expect_result, longint not_before,
+                                 output completion_job job);
+    job = new();
+    job.tag = tag;
+    job.data = data;
+    job.expect_result = expect_result;
+    job.not_before = not_before;
+    backend_directed.push_back(job);
+  endtask
+
+  task automatic wait_completion_accepted(completion_job job);
+    int waited;
+    waited = 0;
+    while (!job.accepted) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        model.error($sformatf("completion of tag 0x%03h never accepted at cpl_in", job.tag));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(bit [7:0] qid, bit [15:0] cid);
+    int waited;
+    waited = 0;
+    // an entry replaced by a later command was done
+    while (!model.entry_done(qid, cid, cycle) && model.find_way(qid, cid) >= 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        model.error($sformatf("the entry of qid %0d cid 0x%04h never became done (its response did not show)", qid, cid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_host_idle();
+    int waited;
+    waited = 0;
+    while (directed_jobs.size() > 0 || job_present(host_job)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 40000) begin
+        model.error("capsules never accepted at cap_in");
+        directed_jobs.delete();
+        return;
+      end
+    end
+  endtask
+
+  // stop the host, let the backend complete everything, settle the model
+  task automatic drain_traffic();
+    int quiet;
+    int waited;
+    gen_on = 0;
+    wait_host_idle();
+    backend_auto = 1;
+    backend_stray_pct = 0;
+    backend_double_pct = 0;
+    backend_gap_pct = 0;
+    backend_delay_min = 0;
+    backend_delay_max = 4;
+    foreach (backend_pool[i])
+      backend_pool[i].release_at = cycle;
+    cmd_ready_pct = 100;
+    rsp_ready_pct = 100;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 150) begin
+      @(posedge clk);
+      waited++;
+      if (model.outputs_due() || backend_pool.size() > 0 || completion_present(backend_current) ||
+          backend_directed.size() > 0 || cmd_out_valid === 1'b1 || rsp_out_valid === 1'b1 || job_present(host_job))
+        quiet = 0;
+      else
+        quiet++;
+      if (waited > 12000) begin
+        model.error($sformatf("traffic did not drain: %0d commands at the backend, %0d completions waiting for a response",
+                              backend_pool.size(), model.pending_total));
+        break;
+      end
+    end
+    model.drain(cycle);
+  endtask
+
+  task automatic check_counters();
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_check(ADDR_COUNTERS + 16'(4 * i));
+  endtask
+
+  task automatic check_queue_contexts(bit [7:0] qid);
+    reg_check(ADDR_SQ_CTX + 16'(8 * qid));
+    reg_check(ADDR_SQ_CTX + 16'(8 * qid) + 16'd4);
+    reg_check(ADDR_CQ_CTX + 16'(8 * qid));
+    reg_check(ADDR_CQ_CTX + 16'(8 * qid) + 16'd4);
+  endtask
+
+  task automatic check_after_traffic();
+    check_counters();
+    foreach (active_queues[i])
+      check_queue_contexts(active_queues[i]);
+  endtask
+
+  task automatic setup_queue(bit [7:0] qid, bit [15:0] sq_size_last, bit [15:0] sq_identifier, bit [15:0] cq_size_last);
+    reg_write(ADDR_SQ_CTX + 16'(8 * qid), {sq_identifier, sq_size_last});
+    reg_write(ADDR_CQ_CTX + 16'(8 * qid), {16'd0, cq_size_last});
+  endtask
+
+  function automatic bit [15:0] random_queue_last();
+    case (random_range(0, 5))
+      0: return 16'd0;
+      1: return 16'd7;
+      2: return 16'd31;
+      3: return 16'd127;
+      4: return 16'hFFFF;
+      default: return 16'(random_range(1, 300));
+    endcase
+  endfunction
+
+  // pick count queues, with the bank and address ends among them
+  task automatic setup_random_queues(int count);
+    bit [7:0] ends[4];
+    ends[0] = 8'd0;
+    ends[1] = 8'd127;
+    ends[2] = 8'd128;
+    ends[3] = 8'd255;
+    active_queues.delete();
+    for (int i = 0; i < 4 && i < count; i++)
+      if (chance(50))
+        active_queues.push_back(ends[i]);
+    while (active_queues.size() < count) begin
+      bit [7:0] qid;
+      bit seen;
+      qid = 8'(random_word());
+      seen = 0;
+      foreach (active_queues[i])
+        if (active_queues[i] == qid)
+          seen = 1;
+      if (!seen)
+        active_queues.push_back(qid);
+    end
+    foreach (active_queues[i])
+      setup_queue(active_queues[i], random_queue_last(), 16'(random_word()), random_queue_last());
+  endtask
+
+  task automatic enable_engine();
+    reg_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  // the first access waits for the clear after reset
+  task automatic wait_init_done();
+    bit [31:0] data;
+    longint t_request;
+    longint t_ack;
+    int tries;
+    tries = 0;
+    forever begin
+      reg_read(ADDR_STATUS, data, t_request, t_ack);
+      if (data == 32'd1)
+        break;
+      if (data != 32'd0)
+        model.error($sformatf("STATUS read 0x%08h", data));
+      tries++;
+      if (tries > 50) begin
+        model.error("STATUS.INIT_DONE never set");
+        break;
+      end
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    reset_fall_ns = $realtime;
+    reset_fault_reported = 0;
+    model.core_reset(cycle);
+    gen_on = 0;
+    host_job = null;
+    host_presenting = 0;
+    host_gap = 0;
+    directed_jobs.delete();
+    history.delete();
+    backend_pool.delete();
+    backend_directed.delete();
+    backend_current = null;
+  endtask
+
+  task automatic release_core_reset();
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    model.core_reset_release(cycle);
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    @(posedge clk);
+    assert_core_reset();
+    repeat (low_cycles) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // poll EPOCH across a boundary so that the model knows its phase
+  task automatic calibrate_epoch();
+    bit [31:0] previous;
+    bit [31:0] data;
+    longint previous_request;
+    longint t_request;
+    longint t_ack;
+    int polls;
+    reg_read(ADDR_EPOCH, previous, previous_request, t_ack);
+    polls = 0;
+    forever begin
+      reg_read(ADDR_EPOCH, data, t_request, t_ack);
+      if (data != previous) begin
+        if (data != ((previous + 1) % 32))
+          model.error($sformatf("EPOCH went from %0d to %0d", previous, data));
+        model.calibrate_epoch(int'(data), previous_request, t_ack);
+        break;
+      end
+      previous_request = t_request;
+      polls++;
+      if (polls > 2000) begin
+        model.error("EPOCH never advanced");
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit epoch_certain(longint margin);
+    return model.epoch_low(cycle) == model.epoch_high(cycle + margin);
+  endfunction
+
+  task automatic wait_epoch_certain(longint margin);
+    while (!epoch_certain(margin))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_next_epoch(longint margin);
+    longint current;
+    current = model.epoch_high(cycle);
+    while (model.epoch_low(cycle) <= current || !epoch_certain(margin))
+      @(posedge clk);
+  endtask
+
+  task automatic reset_knobs();
+    gen_on = 0;
+    gen_gap_pct = 0;
+    beat_gap_pct = 0;
+    dup_pct = 0;
+    back_to_back_dup_pct = 0;
+    conflict_pct = 0;
+    digest_pct = 0;
+    malformed_pct = 0;
+    avoid_ambiguity = 1;
+    allow_full = 0;
+    junk_idle = 0;
+    cid_space = 256;
+    cid_random = 0;
+    for (int q = 0; q < 256; q++)
+      next_cid[q] = 16'(random_word() % 64);
+    backend_auto = 1;
+    backend_in_order = 0;
+    backend_delay_min = 20;
+    backend_delay_max = 200;
+    backend_error_pct = 20;
+    backend_dnr_pct = 50;
+    backend_stray_pct = 0;
+    backend_double_pct = 0;
+    backend_gap_pct = 0;
+    cmd_ready_pct = 100;
+    rsp_ready_pct = 100;
+    cmd_ready_low_until = 0;
+    rsp_ready_low_until = 0;
+  endtask
+
+  task automatic random_traffic(int cycles);
+    gen_on = 1;
+    wait_cycles(cycles);
+    gen_on = 0;
+  endtask
+
+  function automatic real mean_interval(ref longint stamps[$]);
+    if (stamps.size() < 2)
+      return 0.0;
+    return real'(stamps[stamps.size() - 1] - stamps[0]) / real'(stamps.size() - 1);
+  endfunction
+
+  // a set whose four ways are all free or all done, so that four new
+  // commands take ways 0 to 3 in order
+  function automatic int quiet_set();
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      int set_index;
+      int free_ways;
+      int done_ways;
+      set_index = random_range(0, NUM_SETS - 1);
+      free_ways = 0;
+      done_ways = 0;
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        int tag;
+        tag = int'(make_tag(w, set_index));
+        if (!model.entries[tag].valid)
+          free_ways++;
+        else if (model.entries[tag].completed && model.done_certain_cycle(tag) <= cycle &&
+                 !model.free_possible(tag, cycle + 2000))
+          done_ways++;
+      end
+      if (!model.set_busy(set_index, cycle) && (free_ways == NUM_WAYS || done_ways == NUM_WAYS))
+        return set_index;
+    end
+    model.error("no set with four free or four done ways found");
+    return 0;
+  endfunction
+
+  // find cids of a queue whose set is set_index
+  function automatic void cids_of_set(bit [7:0] qid, int set_index, int count, ref bit [15:0] cids[$]);
+    cids.delete();
+    for (int c = 0; c < 65536 && cids.size() < count; c++)
+      if (int'(set_hash(qid, 16'(c))) == set_index)
+        cids.push_back(16'(c));
+  endfunction
+
+  // tests
+
+  // sustained rates and latency; the activity of this run also feeds the
+  // power check of the macros (review finding R7).
+  task automatic test_workload();
+    real cmd_interval;
+    real cpl_interval;
+    setup_random_queues(16);
+    enable_engine();
+    cid_space = 256;
+    avoid_ambiguity = 1;
+    backend_error_pct = 20;
+
+    // fill the table with commands held at the backend
+    backend_auto = 0;
+    gen_on = 1;
+    begin
+      int waited;
+      waited = 0;
+      while (backend_pool.size() < 640 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+
+    // steady window: capsules and completions offered back to back
+    dup_pct = 20;
+    conflict_pct = 2;
+    digest_pct = 2;
+    foreach (backend_pool[i])
+      backend_pool[i].release_at = cycle;
+    backend_delay_min = 300;
+    backend_delay_max = 900;
+    backend_auto = 1;
+    wait_cycles(40);
+    window_capsules.delete();
+    window_completions.delete();
+    host_idle_in_window = 0;
+    window_on = 1;
+    wait_cycles(1600);
+    window_on = 0;
+    cmd_interval = mean_interval(window_capsules);
+    cpl_interval = mean_interval(window_completions);
+    if (host_idle_in_window > 0)
+      model.error($sformatf("the host had no capsule to offer in %0d cycles of the rate window", host_idle_in_window));
+    if (window_capsules.size() < 100 || window_completions.size() < 100)
+      model.error($sformatf("rate window too thin: %0d capsules, %0d completions", window_capsules.size(),
+                            window_completions.size()));
+    if (cmd_interval > 3.0)
+      model.error($sformatf("capsule interval %0.3f cycles above 3.0", cmd_interval));
+    if (cpl_interval > 2.0)
+      model.error($sformatf("completion interval %0.3f cycles above 2.0", cpl_interval));
+
+    // mixed traffic for the rest of the run
+    backend_delay_min = 30;
+    backend_delay_max = 700;
+    malformed_pct = 2;
+    backend_stray_pct = 1;
+    backend_double_pct = 2;
+    wait_cycles(21000);
+    drain_traffic();
+    check_after_traffic();
+    $display("FIGURE cmd_interval_cycles %0.3f", cmd_interval);
+    $display("FIGURE cpl_interval_cycles %0.3f", cpl_interval);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // retry suppression: in flight and done hits, replays, CID reuse with
+  // another signature, and the duplicate that arrives while its original's
+  // completion is being posted (review finding R3).
+  task automatic test_duplicates();
+    capsule_job write_a;
+    capsule_job read_b;
+    capsule_job job;
+    bit [10:0] tag_a;
+    completion_job cpl;
+    active_queues.delete();
+    active_queues.push_back(8'd1);
+    active_queues.push_back(8'd2);
+    active_queues.push_back(8'd200);
+    active_queues.push_back(8'd77);
+    setup_queue(8'd1, 16'd15, 16'h0101, 16'd15);
+    setup_queue(8'd2, 16'd3, 16'h0202, 16'd5);
+    setup_queue(8'd200, 16'hFFFF, 16'hC8C8, 16'hFFFF);
+    setup_queue(8'd77, 16'd63, 16'h4D4D, 16'd63);
+    enable_engine();
+    backend_auto = 0;
+
+    // queue 1 cid 5: write A completes, read B with the same CID replaces the
+    // same entry, then A again must be executed, not replayed
+    write_a = command_job(8'd1, 16'd5);
+    send_and_wait(write_a);
+    expect_outcome(write_a, OUT_NEW, 0);
+    wait_backend(8'd1, 16'd5, tag_a);
+    job = copy_job(write_a);
+    send_and_wait(job);
+    expect_outcome(job, OUT_DROP, -1);
+    complete_and_wait(8'd1, 16'd5, completion_data(0, 0));
+    job = copy_job(write_a);
+    send_and_wait(job);
+    expect_outcome(job, OUT_REPLAY, -1);
+    read_b = command_job(8'd1, 16'd5);
+    send_and_wait(read_b);
+    expect_outcome(read_b, OUT_NEW, int'(tag_a[10:9]));
+    job = copy_job(write_a);
+    send_and_wait(job);
+    expect_outcome(job, OUT_CONFLICT, -1);
+    job = copy_job(read_b);
+    send_and_wait(job);
+    expect_outcome(job, OUT_DROP, -1);
+    complete_and_wait(8'd1, 16'd5, completion_data(1, 0));
+    job = copy_job(read_b);
+    send_and_wait(job);
+    expect_outcome(job, OUT_REPLAY, -1);
+    job = copy_job(write_a);
+    send_and_wait(job);
+    expect_outcome(job, OUT_NEW, int'(tag_a[10:9]));
+    expect_sent_way(job, int'(tag_a[10:9]));
+    complete_and_wait(8'd1, 16'd5, completion_data(1, 1));
+    job = copy_job(write_a);
+    send_and_wait(job);
+    expect_outcome(job, OUT_REPLAY, -1);
+    wait_cycles(60);
+
+    // R3: the duplicate lands 1 to 40 cycles after the completion, with
+    // rsp_out ready and with rsp_out stalled; a done bit set before the
+    // record is written would replay the previous occupant's record
+    for (int stalled = 0; stalled < 2; stalled++)
+      for (int gap = 1; gap <= 40; gap++) begin
+        capsule_job original;
+        capsule_job duplicate;
+        longint completion_at;
+        original = command_job(8'd2, 16'd9);
+        send_and_wait(original);
+        wait_backend(8'd2, 16'd9, tag_a);
+        completion_at = cycle + 3;
+        if (stalled == 1)
+          rsp_ready_low_until = cycle + 50;
+        complete_command(8'd2, 16'd9, completion_data(chance(50), chance(50)), completion_at, cpl);
+        duplicate = copy_job(original);
+        duplicate.not_before = completion_at + longint'(gap) - 2;
+        send(duplicate);
+        wait_accepted(duplicate);
+        wait_done(8'd2, 16'd9);
+      end
+    wait_cycles(100);
+
+    // heavy duplicate and CID reuse mix on a few CIDs
+    active_queues.delete();
+    active_queues.push_back(8'd2);
+    active_queues.push_back(8'd77);
+    active_queues.push_back(8'd200);
+    cid_space = 24;
+    dup_pct = 40;
+    back_to_back_dup_pct = 25;
+    conflict_pct = 10;
+    avoid_ambiguity = 0;
+    backend_auto = 1;
+    backend_delay_min = 2;
+    backend_delay_max = 120;
+    backend_error_pct = 40;
+    random_traffic(4000);
+    active_queues.push_back(8'd1);
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // faulty capsules back to back with good ones at the full rate, checked
+  // SQE and tag at cmd_out (review finding R1), and stray completions.
+  task automatic test_errors();
+    capsule_job good[$];
+    capsule_job job;
+    completion_job cpl;
+    completion_job second;
+    bit [10:0] tag;
+    setup_random_queues(6);
+    active_queues.push_back(8'd3);
+    setup_queue(8'd3, 16'd31, 16'h0303, 16'd31);
+    enable_engine();
+    junk_idle = 1;
+
+    // every faulty kind between good capsules, back to back
+    backend_auto = 1;
+    backend_delay_min = 10;
+    backend_delay_max = 100;
+    for (int round = 0; round < 4; round++)
+      for (int kind = 0; kind <= 8; kind++) begin
+        job = command_job(random_queue(), 16'(random_word()));
+        send(job);
+        good.push_back(job);
+        send(faulty_job(random_queue(), kind));
+        if (kind % 3 == 0)
+          send(copy_job(job));
+      end
+    wait_host_idle();
+    foreach (good[i])
+      expect_outcome(good[i], OUT_NEW, -1);
+
+    // flag bits other than HDGSTF and bytes 76 to 95 are ignored
+    begin
+      bit [767:0] bytes;
+      bytes = command_bytes(16'h0777);
+      bytes[15:8] = 8'hFF;
+      bytes[607:576] = crc32c_bytes(bytes, 72);
+      job = make_job(8'd3, bytes, 3);
+      send_and_wait(job);
+      expect_outcome(job, OUT_NEW, -1);
+    end
+
+    // random faulty mix under traffic
+    digest_pct = 12;
+    malformed_pct = 12;
+    dup_pct = 15;
+    back_to_back_dup_pct = 30;
+    gen_gap_pct = 10;
+    beat_gap_pct = 10;
+    backend_stray_pct = 3;
+    backend_double_pct = 5;
+    random_traffic(3000);
+    drain_traffic();
+
+    // a second completion of a done tag is a stray; the replay keeps the first status
+    backend_auto = 0;
+    job = command_job(8'd3, 16'd20);
+    send_and_wait(job);
+    wait_backend(8'd3, 16'd20, tag);
+    complete_and_wait(8'd3, 16'd20, completion_data(1, 0));
+    send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
+    wait_completion_accepted(second);
+    wait_cycles(40);
+    job = copy_job(job);
+    send_and_wait(job);
+    expect_outcome(job, OUT_REPLAY, -1);
+    wait_cycles(40);
+
+    // two completions of one tag back to back: the second is a stray
+    job = command_job(8'd3, 16'd21);
+    send_and_wait(job);
+    wait_backend(8'd3, 16'd21, tag);
+    complete_command(8'd3, 16'd21, completion_data(1, 0), 0, cpl);
+    send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
+    wait_completion_accepted(second);
+    wait_done(8'd3, 16'd21);
+    job = copy_job(job);
+    send_and_wait(job);
+    expect_outcome(job, OUT_REPLAY, -1);
+
+    // completions for tags never allocated
+    for (int i = 0; i < 6; i++) begin
+      completion_job stray;
+      stray = stray_completion();
+      if (stray != null) begin
+        backend_directed.push_back(stray);
+        wait_completion_accepted(stray);
+      end
+    end
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // all four ways in flight: the command waits and holds the capsules behind
+  // it; then a way becomes done and is taken. Eviction takes the done way of
+  // greatest age, the lowest-numbered on a tie.
+  task automatic test_fullset();
+    bit [15:0] cids[$];
+    capsule_job ways[$];
+    capsule_job waiting;
+    capsule_job behind[$];
+    longint accepted_before;
+    int set_index;
+    active_queues.delete();
+    active_queues.push_back(8'd4);
+    active_queues.push_back(8'd5);
+    active_queues.push_back(8'd6);
+    setup_queue(8'd4, 16'd255, 16'h0404, 16'd255);
+    setup_queue(8'd5, 16'd255, 16'h0505, 16'd255);
+    setup_queue(8'd6, 16'd255, 16'h0606, 16'd255);
+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
+    calibrate_epoch();
+    enable_engine();
+    backend_auto = 0;
+
+    set_index = quiet_set();
+    cids_of_set(8'd4, set_index, 5, cids);
+    for (int w = 0; w < 4; w++) begin
+      capsule_job job;
+      job = command_job(8'd4, cids[w]);
+      send_and_wait(job);
+      expect_outcome(job, OUT_NEW, w);
+      ways.push_back(job);
+    end
+    waiting = command_job(8'd4, cids[4]);
+    send(waiting);
+    for (int i = 0; i < 12; i++) begin
+      capsule_job job;
+      job = command_job(8'd6, 16'(1000 + i));
+      send(job);
+      behind.push_back(job);
+    end
+    wait_cycles(300);
+    accepted_before = capsules_accepted;
+    wait_cycles(200);
+    if (capsules_accepted != accepted_before)
+      model.error($sformatf("cap_in accepted %0d capsules while a command waited for a full set",
+                            capsules_accepted - accepted_before));
+    if (!decision_present(waiting.decision) || !waiting.decision.all_waited())
+      model.error("the fifth command of a full set did not wait");
+    if (commands_sent != 4)
+      model.error($sformatf("%0d commands left cmd_out while a full set blocked the lookup, expected 4", commands_sent));
+    begin
+      completion_job cpl;
+      complete_command(8'd4, cids[2], completion_data(0, 0), 0, cpl);
+    end
+    expect_sent_way(waiting, 2);
+    foreach (behind[i])
+      expect_outcome(behind[i], OUT_NEW, -1);
+    drain_traffic();
+
+    // eviction by age: way 3 done an epoch before the others
+    set_index = (set_index + 77) % NUM_SETS;
+    cids_of_set(8'd5, set_index, 7, cids);
+    ways.delete();
+    backend_auto = 0;
+    for (int w = 0; w < 4; w++) begin
+      capsule_job job;
+      job = command_job(8'd5, cids[w]);
+      send_and_wait(job);
+      expect_outcome(job, OUT_NEW, w);
+      ways.push_back(job);
+    end
+    wait_epoch_certain(400);
+    complete_and_wait(8'd5, cids[3], completion_data(0, 0));
+    wait_next_epoch(400);
+    for (int w = 0; w < 3; w++)
+      complete_and_wait(8'd5, cids[w], completion_data(0, 0));
+    wait_epoch_certain(200);
+    waiting = command_job(8'd5, cids[4]);
+    send_and_wait(waiting);
+    expect_outcome(waiting, OUT_NEW, 3);
+    expect_sent_way(waiting, 3);
+    complete_and_wait(8'd5, cids[4], completion_data(0, 0));
+    wait_epoch_certain(200);
+    waiting = command_job(8'd5, cids[5]);
+    send_and_wait(waiting);
+    expect_outcome(waiting, OUT_NEW, 0);
+    expect_sent_way(waiting, 0);
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // sweeper with a short window and the shortest epoch under full traffic:
+  // a late free must not hit a new allocation (review finding R2), and every
+  // aged entry is freed within the epoch (review finding R11).
+  task automatic test_sweeper();
+    setup_random_queues(8);
+    reg_write(ADDR_EPOCH_LEN, 32'd100);
+    reg_check(ADDR_EPOCH_LEN);
+    reg_write(ADDR_WINDOW, 32'd1);
+    calibrate_epoch();
+    enable_engine();
+    cid_space = 20;
+    dup_pct = 35;
+    back_to_back_dup_pct = 10;
+    conflict_pct = 3;
+    avoid_ambiguity = 0;
+    backend_delay_min = 10;
+    backend_delay_max = 900;
+    random_traffic(3 * 4096);
+
+    // every done entry expired at once: entries flip between done and in
+    // flight on a few CIDs while the sweeper frees them (R2)
+    gen_on = 1;
+    reg_write(ADDR_WINDOW, 32'd0);
+    cid_space = 3;
+    dup_pct = 50;
+    back_to_back_dup_pct = 0;
+    conflict_pct = 0;
+    backend_delay_min = 0;
+    backend_delay_max = 12;
+    wait_cycles(6000);
+    cid_space = 20;
+    dup_pct = 35;
+    backend_delay_max = 900;
+    reg_write(ADDR_WINDOW, 32'd2);
+    wait_cycles(2048);
+    drain_traffic();
+    wait_cycles(3 * 4096);
+    check_after_traffic();
+    reg_check(ADDR_EPOCH);
+
+    // R11: with a window of 31 an entry is freed in the one epoch where its
+    // age is 31; 32 epochs after it became done its age reads 0 again, and
+    // its duplicate must be a new command, not a replay
+    reg_write(ADDR_WINDOW, 32'd31);
+    begin
+      capsule_job original;
+      capsule_job duplicate;
+      bit [7:0] qid;
+      qid = active_queues[0];
+      wait_epoch_certain(600);
+      original = command_job(qid, 16'h7777);
+      send_and_wait(original);
+      expect_outcome(original, OUT_NEW, -1);
+      complete_and_wait(qid, 16'h7777, completion_data(0, 0));
+      for (int e = 0; e < 32; e++)
+        wait_next_epoch(600);
+      duplicate = copy_job(original);
+      send_and_wait(duplicate);
+      expect_outcome(duplicate, OUT_NEW, -1);
+    end
+    drain_traffic();
+    check_counters();
+  endtask
+
+  // postings back to back on one queue across the pointer wrap, a one-entry
+  // queue, a full-size queue and two queues at one address in both banks.
+  task automatic test_wrap();
+    capsule_job job;
+    active_queues.delete();
+    active_queues.push_back(8'd10);
+    active_queues.push_back(8'd200);
+    active_queues.push_back(8'd72);
+    active_queues.push_back(8'd5);
+    setup_queue(8'd10, 16'd0, 16'h00AA, 16'd0);
+    setup_queue(8'd200, 16'hFFFF, 16'hBEEF, 16'hFFFF);
+    reg_write(ADDR_SQ_CTX + 16'(8 * 200) + 16'd4, 32'h0000_FFF9);
+    reg_write(ADDR_CQ_CTX + 16'(8 * 200) + 16'd4, 32'h0000_FFFA);
+    setup_queue(8'd72, 16'd2, 16'h0048, 16'd1);
+    setup_queue(8'd5, 16'd7, 16'h0005, 16'd3);
+    reg_write(ADDR_CQ_CTX + 16'(8 * 5) + 16'd4, 32'h0001_0002);
+    enable_engine();
+
+    // back-to-back completions of one queue, in order and out of order
+    foreach (active_queues[q]) begin
+      backend_auto = 0;
+      for (int i = 0; i < 14; i++) begin
+        job = command_job(active_queues[q], 16'(300 + i));
+        send(job);
+      end
+      wait_host_idle();
+      wait_cycles(30);
+      backend_in_order = (q % 2) == 0;
+      backend_delay_min = 0;
+      backend_delay_max = 0;
+      foreach (backend_pool[i])
+        backend_pool[i].release_at = cycle;
+      backend_auto = 1;
+      drain_traffic();
+      check_queue_contexts(active_queues[q]);
+    end
+
+    // both banks at one address, interleaved back to back
+    backend_auto = 0;
+    for (int i = 0; i < 24; i++) begin
+      job = command_job((i % 2 == 1) ? 8'd200 : 8'd72, 16'(400 + i));
+      send(job);
+    end
+    wait_host_idle();
+    wait_cycles(30);
+    backend_in_order = 1;
+    foreach (backend_pool[i])
+      backend_pool[i].release_at = cycle;
+    backend_auto = 1;
+    drain_traffic();
+
+    // replays and completions mixed on the wrapping queues
+    backend_in_order = 0;
+    cid_space = 16;
+    dup_pct = 40;
+    backend_delay_min = 0;
+    backend_delay_max = 40;
+    random_traffic(2500);
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // random stalls on both output ports, cmd_out_ready low for 30 cycles under
+  // full input (review finding R4), and a replay decided during a stall whose
+  // way is then taken by a new command.
+  task automatic test_backpressure();
+    bit [15:0] cids[$];
+    capsule_job ways[$];
+    capsule_job duplicate;
+    capsule_job newcomer;
+    completion_job cpl;
+    int set_index;
+    setup_random_queues(8);
+    enable_engine();
+    dup_pct = 25;
+    conflict_pct = 3;
+    beat_gap_pct = 15;
+    gen_gap_pct = 10;
+    cmd_ready_pct = 55;
+    rsp_ready_pct = 55;
+    backend_delay_min = 5;
+    backend_delay_max = 300;
+    backend_gap_pct = 30;
+    random_traffic(4000);
+    drain_traffic();
+
+    // R4: new commands at full input, cmd_out_ready low for 30 cycles, then the
+    // backlog must drain so that later commands meet the latency bound
+    beat_gap_pct = 0;
+    gen_gap_pct = 0;
+    dup_pct = 0;
+    conflict_pct = 0;
+    backend_gap_pct = 0;
+    backend_delay_min = 20;
+    backend_delay_max = 200;
+    gen_on = 1;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(200);
+      cmd_ready_low_until = cycle + 30;
+      wait_cycles(30);
+    end
+    wait_cycles(300);
+    gen_on = 0;
+
+    // long rsp_out stall with completions offered back to back
+    dup_pct = 25;
+    backend_delay_min = 0;
+    backend_delay_max = 20;
+    gen_on = 1;
+    rsp_ready_low_until = cycle + 400;
+    wait_cycles(800);
+    drain_traffic();
+
+    // a replay decided while rsp_out is stalled keeps the old completion when
+    // its way is given to a new command that completes at once
+    active_queues.push_back(8'd9);
+    setup_queue(8'd9, 16'd63, 16'h0909, 16'd63);
+    set_index = quiet_set();
+    cids_of_set(8'd9, set_index, 5, cids);
+    backend_auto = 0;
+    for (int w = 0; w < 4; w++) begin
+      capsule_job job;
+      job = command_job(8'd9, cids[w]);
+      send_and_wait(job);
+      expect_outcome(job, OUT_NEW, w);
+      ways.push_back(job);
+    end
+    for (int w = 0; w < 4; w++)
+      complete_and_wait(8'd9, cids[w], completion_data(w == 0, 0));
+    rsp_ready_low_until = cycle + 200;
+    duplicate = copy_job(ways[0]);
+    send_and_wait(duplicate);
+    expect_outcome(duplicate, OUT_REPLAY, -1);
+    newcomer = command_job(8'd9, cids[4]);
+    send_and_wait(newcomer);
+    expect_outcome(newcomer, OUT_NEW, 0);
+    complete_command(8'd9, cids[4], completion_data(0, 1), 0, cpl);
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // in-order CIDs on one queue and on many queues at the full rates (review
+  // finding R6).
+  task automatic test_inorder();
+    real cmd_interval;
+    real cpl_interval;
+    for (int pass = 0; pass < 2; pass++) begin
+      active_queues.delete();
+      if (pass == 0)
+        active_queues.push_back(8'd3);
+      else
+        for (int q = 0; q < 16; q++)
+          active_queues.push_back(8'(16 * q + 1));
+      foreach (active_queues[i]) begin
+        setup_queue(active_queues[i], 16'd511, 16'(active_queues[i]), 16'd511);
+        next_cid[active_queues[i]] = 0;
+      end
+      if (pass == 0)
+        enable_engine();
+      cid_space = (pass == 0) ? 512 : 64;
+
+      // first half held at the backend
+      backend_auto = 0;
+      for (int i = 0; i < 200; i++) begin
+        bit [7:0] qid;
+        qid = active_queues[i % active_queues.size()];
+        send(command_job(qid, next_cid[qid]));
+        next_cid[qid] = next_cid[qid] + 1;
+      end
+      wait_host_idle();
+      wait_cycles(20);
+
+      // second half in order while the first half completes in order
+      window_capsules.delete();
+      window_completions.delete();
+      backend_in_order = 1;
+      backend_delay_min = 0;
+      backend_delay_max = 0;
+      foreach (backend_pool[i])
+        backend_pool[i].release_at = cycle;
+      window_on = 1;
+      backend_auto = 1;
+      for (int i = 0; i < 200; i++) begin
+        bit [7:0] qid;
+        qid = active_queues[i % active_queues.size()];
+        send(command_job(qid, next_cid[qid]));
+        next_cid[qid] = next_cid[qid] + 1;
+      end
+      wait_host_idle();
+      window_on = 0;
+      cmd_interval = mean_interval(window_capsules);
+      begin
+        longint burst[$];
+        foreach (window_completions[i])
+          if (i < 200)
+            burst.push_back(window_completions[i]);
+        cpl_interval = mean_interval(burst);
+      end
+      $display("FIGURE inorder_%0s_cmd_interval_cycles %0.3f", (pass == 0) ? "one_queue" : "many_queues", cmd_interval);
+      $display("FIGURE inorder_%0s_cpl_interval_cycles %0.3f", (pass == 0) ? "one_queue" : "many_queues", cpl_interval);
+      if (cmd_interval > 3.0)
+        model.error($sformatf("in-order capsule interval %0.3f cycles above 3.0", cmd_interval));
+      if (cpl_interval > 2.0)
+        model.error($sformatf("in-order completion interval %0.3f cycles above 2.0", cpl_interval));
+      drain_traffic();
+    end
+    check_after_traffic();
+  endtask
+
+  // core reset alone in mid traffic, with a full set waiting and a register
+  // access in flight; accesses in the first cycle after it; retries of the
+  // lost commands are new (review finding R5, R12).
+  task automatic test_core_reset();
+    bit [15:0] cids[$];
+    capsule_job lost[$];
+    capsule_job waiting;
+    capsule_job job;
+    completion_job stale;
+    bit [31:0] data;
+    longint t_request;
+    longint t_ack;
+    bit done;
+    int set_index;
+    bit [10:0] stale_tag;
+    setup_random_queues(8);
+    active_queues.push_back(8'd11);
+    setup_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
+    reg_write(ADDR_WINDOW, 32'd5);
+    enable_engine();
+    dup_pct = 20;
+    backend_delay_min = 100;
+    backend_delay_max = 800;
+    random_traffic(1500);
+
+    // a full set with a fifth command waiting
+    set_index = quiet_set();
+    cids_of_set(8'd11, set_index, 5, cids);
+    backend_auto = 0;
+    wait_host_idle();
+    for (int w = 0; w < 5; w++) begin
+      job = command_job(8'd11, cids[w]);
+      send(job);
+      lost.push_back(job);
+    end
+    gen_on = 1;
+    wait_cycles(200);
+    stale_tag = (backend_pool.size() > 0) ? backend_pool[0].tag : 11'd0;
+
+    // reset in mid traffic and in mid register access
+    fork
+      reg_access(0, ADDR_COUNTERS + 16'(4 * CNT_CMD_SENT), 0, data, t_request, t_ack, done);
+      begin
+        @(posedge reg_clk);
+        #0.5;
+        assert_core_reset();
+        repeat (20) @(posedge clk);
+        release_core_reset();
+      end
+    join
+    if (!done || data != 32'd0)
+      model.error($sformatf("counter read cut by the core reset: done %0d data %0d, expected 0 after the clear", done, data));
+
+    // no traffic waits behind the reset this time: the first-cycle accesses come next
+    setup_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
+    foreach (active_queues[i])
+      if (active_queues[i] != 8'd11)
+        setup_queue(active_queues[i], 16'd127, 16'(active_queues[i]), 16'd127);
+    enable_engine();
+    drain_traffic();
+
+    // a capsule, a completion of a command sent before the reset and a
+    // context write in the first cycle after the reset
+    @(posedge clk);
+    assert_core_reset();
+    repeat (20) @(posedge clk);
+    job = copy_job(lost[4]);
+    send(job);
+    send_completion(stale_tag, completion_data(0, 0), CPL_DISCARD, 0, stale);
+    fork
+      begin
+        #(clk_period_ns * 0.4);
+        rst_n = 1'b1;
+        model.core_reset_release(cycle);
+      end
+      begin
+        @(posedge rst_n);
+        reg_write(ADDR_SQ_CTX + 16'(8 * 255), {16'h55AA, 16'd9});
+      end
+    join
+    wait_init_done();
+    wait_completion_accepted(stale);
+    reg_check(ADDR_COUNTERS + 16'(4 * CNT_CPL_DISCARD));
+    reg_check(ADDR_WINDOW);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_EPOCH_LEN);
+    reg_check(ADDR_SQ_CTX + 16'(8 * 255));
+    if (job.accepted)
+      model.error("capsule accepted before CTRL.ENABLE was set");
+    active_queues.delete();
+    active_queues.push_back(8'd11);
+    active_queues.push_back(8'd255);
+    setup_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
+    reg_write(ADDR_CQ_CTX + 16'(8 * 255), 32'd3);
+    enable_engine();
+
+    // the lost commands are new; the set that was full takes them at once
+    expect_outcome(job, OUT_NEW, 0);
+    for (int w = 0; w < 3; w++) begin
+      capsule_job retry;
+      retry = copy_job(lost[w]);
+      send_and_wait(retry);
+      expect_outcome(retry, OUT_NEW, w + 1);
+    end
+    backend_auto = 1;
+    for (int i = 0; i < 6; i++)
+      send(command_job(8'd255, 16'(i)));
+    drain_traffic();
+    check_after_traffic();
+
+    // a queue set-up written in the first cycle after a reset survives the
+    // clear at the other end of the context address range
+    @(posedge clk);
+    assert_core_reset();
+    repeat (20) @(posedge clk);
+    fork
+      begin
+        #(clk_period_ns * 0.4);
+        rst_n = 1'b1;
+        model.core_reset_release(cycle);
+      end
+      begin
+        @(posedge rst_n);
+        reg_write(ADDR_CQ_CTX, 32'd7);
+      end
+    join
+    reg_write(ADDR_SQ_CTX, {16'h1234, 16'd7});
+    active_queues.delete();
+    active_queues.push_back(8'd0);
+    enable_engine();
+    backend_delay_min = 0;
+    backend_delay_max = 50;
+    for (int i = 0; i < 12; i++)
+      send(command_job(8'd0, 16'(i)));
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // register-port reset alone in mid traffic and in mid access, and an
+  // access in its first cycle after (review finding R12).
+  task automatic test_reg_reset();
+    bit [31:0] data;
+    longint t_request;
+    longint t_ack;
+    bit done;
+    bit [7:0] idle_queue;
+    setup_random_queues(8);
+    idle_queue = 8'd253;
+    foreach (active_queues[i])
+      if (active_queues[i] == idle_queue)
+        idle_queue = 8'd252;
+    foreach (active_queues[i])
+      if (active_queues[i] == idle_queue)
+        idle_queue = 8'd251;
+    reg_write(ADDR_WINDOW, 32'd12);
+    enable_engine();
+    dup_pct = 20;
+    conflict_pct = 2;
+    backend_delay_min = 20;
+    backend_delay_max = 400;
+    gen_on = 1;
+    wait_cycles(600);
+
+    for (int round = 0; round < 3; round++) begin
+      bit write;
+      bit [15:0] address;
+      bit [31:0] value;
+      write = round != 1;
+      address = (round == 2) ? ADDR_SQ_CTX + 16'(8 * idle_queue) : ADDR_WINDOW;
+      value = (round == 2) ? 32'hA5A5_0011 : 32'd9;
+      fork
+        reg_access(write, address, value, data, t_request, t_ack, done);
+        begin
+          repeat (round + 1) @(posedge reg_clk);
+          #2.0;
+          reg_abort = 1;
+          reg_rst_n = 1'b0;
+          reg_reset_fall_ns = $realtime;
+          reg_req = 1'b0;
+        end
+      join
+      // a write cut by the reset may or may not have taken effect
+      if (write && !done)
+        model.reg_write(address, value, t_request, cycle, 0);
+      repeat (5) @(posedge reg_clk);
+      #3.0;
+      reg_rst_n = 1'b1;
+      reg_abort = 0;
+      // first reg_clk cycle after the reset
+      reg_check(address);
+      reg_check(ADDR_COUNTERS + 16'(4 * CNT_MALFORMED));
+      if (write)
+        reg_write(address, value);
+      reg_check(address);
+      wait_cycles(300);
+    end
+    gen_on = 0;
+    drain_traffic();
+    check_after_traffic();
+    reg_check(ADDR_WINDOW);
+    reg_check(ADDR_CTRL);
+  endtask
+
+  // every register: reset values, read and write, reserved bits, the
+  // EPOCH_LEN minimum, read-only and unmapped addresses, CTRL.ENABLE.
+  task automatic test_registers();
+    bit [7:0] queues[$];
+    bit [15:0] unmapped[$];
+    capsule_job job;
+    completion_job cpl;
+    bit [31:0] data;
+    longint t_request;
+    longint t_ack;
+
+    // reset values
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_STATUS);
+    reg_check(ADDR_WINDOW);
+    reg_check(ADDR_EPOCH_LEN);
+    reg_check(ADDR_EPOCH);
+    check_counters();
+    queues = '{8'd0, 8'd1, 8'd2, 8'd4, 8'd8, 8'd16, 8'd32, 8'd64, 8'd127, 8'd128, 8'd191, 8'd254, 8'd255};
+    foreach (queues[i])
+      check_queue_contexts(queues[i]);
+    unmapped = '{16'h0014, 16'h0018, 16'h001C, 16'h0050, 16'h0054, 16'h0100, 16'h0FFC, 16'h2000, 16'h2008,
+                 16'h4000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'd0);
+
+    // read and write with every bit set, then cleared
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_WINDOW, 32'hFFFF_FFFF);
+    reg_check(ADDR_WINDOW);
+    reg_write(ADDR_WINDOW, 32'hFFFF_FFE5);
+    reg_check(ADDR_WINDOW);
+    reg_write(ADDR_WINDOW, 32'd0);
+    reg_check(ADDR_WINDOW);
+    reg_write(ADDR_WINDOW + 16'd3, 32'd17);
+    reg_check(ADDR_WINDOW + 16'd1);
+    reg_check(ADDR_WINDOW);
+
+    // read-only registers ignore writes
+    reg_write(ADDR_STATUS, 32'd0);
+    reg_check(ADDR_STATUS);
+    reg_write(ADDR_EPOCH, 32'd17);
+    reg_check(ADDR_EPOCH);
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_write(ADDR_COUNTERS + 16'(4 * i), 32'hFFFF_FFFF);
+    check_counters();
+
+    // EPOCH_LEN stores at least 4096
+    begin
+      bit [31:0] lengths[$];
+      lengths = '{32'd0, 32'd1, 32'd100, 32'd4095, 32'd4096, 32'd4097, 32'h0001_2345, 32'hFFFF_FFFF, 32'd65536};
+      foreach (lengths[i]) begin
+        reg_write(ADDR_EPOCH_LEN, lengths[i]);
+        reg_check(ADDR_EPOCH_LEN);
+      end
+    end
+
+    // contexts: each word with every bit set, then a pattern naming its queue
+    foreach (queues[i]) begin
+      reg_write(ADDR_SQ_CTX + 16'(8 * queues[i]), 32'hFFFF_FFFF);
+      reg_write(ADDR_SQ_CTX + 16'(8 * queues[i]) + 16'd4, 32'hFFFF_FFFF);
+      reg_write(ADDR_CQ_CTX + 16'(8 * queues[i]), 32'hFFFF_FFFF);
+      reg_write(ADDR_CQ_CTX + 16'(8 * queues[i]) + 16'd4, 32'hFFFF_FFFF);
+      check_queue_contexts(queues[i]);
+    end
+    foreach (queues[i]) begin
+      reg_write(ADDR_SQ_CTX + 16'(8 * queues[i]), {8'hA0, queues[i], 8'h50, ~queues[i]});
+      reg_write(ADDR_SQ_CTX + 16'(8 * queues[i]) + 16'd4, {16'h0, 8'h3C, queues[i]});
+      reg_write(ADDR_CQ_CTX + 16'(8 * queues[i]), {16'h0, 8'hC3, ~queues[i]});
+      reg_write(ADDR_CQ_CTX + 16'(8 * queues[i]) + 16'd4, {15'h0, queues[i][0], queues[i], 8'h69});
+    end
+    foreach (queues[i])
+      check_queue_contexts(queues[i]);
+
+    // unmapped writes are ignored and alias nothing
+    foreach (unmapped[i])
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'd0);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_WINDOW);
+    reg_check(ADDR_EPOCH_LEN);
+    foreach (queues[i])
+      check_queue_contexts(queues[i]);
+    check_counters();
+
+    // CTRL.ENABLE low: cap_in_ready low, completions discarded
+    active_queues.delete();
+    active_queues.push_back(8'd64);
+    setup_queue(8'd64, 16'd15, 16'h4040, 16'd15);
+    reg_write(ADDR_SQ_CTX + 16'(8 * 64) + 16'd4, 32'd0);
+    reg_write(ADDR_CQ_CTX + 16'(8 * 64) + 16'd4, 32'd0);
+    job = command_job(8'd64, 16'd99);
+    send(job);
+    send_completion(11'h2A5, completion_data(0, 0), CPL_DISCARD, 0, cpl);
+    wait_completion_accepted(cpl);
+    wait_cycles(200);
+    if (job.accepted)
+      model.error("capsule accepted while CTRL.ENABLE is low");
+    reg_check(ADDR_COUNTERS + 16'(4 * CNT_CPL_DISCARD));
+    enable_engine();
+    expect_outcome(job, OUT_NEW, 0);
+    backend_delay_min = 0;
+    backend_delay_max = 10;
+    drain_traffic();
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_check(ADDR_CTRL);
+    job = command_job(8'd64, 16'd100);
+    send(job);
+    wait_cycles(100);
+    if (job.accepted)
+      model.error("capsule accepted after CTRL.ENABLE was cleared");
+    reg_write(ADDR_CTRL, 32'd1);
+    wait_accepted(job);
+    drain_traffic();
+    check_after_traffic();
+
+    // the epoch advances every EPOCH_LEN cycles
+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
+    calibrate_epoch();
+    wait_cycles(2 * 4096 + 300);
+    reg_check(ADDR_EPOCH);
+    reg_read(ADDR_EPOCH, data, t_request, t_ack);
+    if (data < 2)
+      model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
+  endtask
+
+  // start, pick the run, finish
+  task automatic finish_bench();
+    if (model.new_latency_samples > 0)
+      $display("FIGURE new_latency_cycles %0d", model.new_latency_max);
+    if (model.dup_latency_samples > 0)
+      $display("FIGURE dup_latency_cycles %0d", model.dup_latency_max);
+    $display("run %s seed %0d: %0d cycles, %0d capsules, %0d commands, %0d completions, %0d responses, %0d latency samples (new), %0d (duplicate)",
+             test_name, seed, cycle, capsules_accepted, commands_sent, completions_accepted, responses_sent,
+             model.new_latency_samples, model.dup_latency_samples);
+    begin
+      string text;
+      text = "model counters since the last core reset:";
+      for (int i = 0; i < NUM_COUNTERS; i++)
+        text = {text, $sformatf(" %s %0d", counter_name(i), model.count_low[i])};
+      $display("%s", text);
+    end
+    if (model.trace_from < NEVER)
+      $display("generator skipped: %0d busy sets, %0d CIDs in flight, %0d full sets, %0d ambiguous outcomes",
+               skipped_busy, skipped_in_flight, skipped_full, skipped_ambiguous);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  task automatic self_check();
+    bit [767:0] text;
+    text = '0;
+    text[71:0] = "987654321";
+    if (crc32c_bytes(text, 9) != 32'hE306_9283)
+      model.error($sformatf("bench CRC32C of 123456789 is %08h", crc32c_bytes(text, 9)));
+    if (set_hash(8'd0, 16'd300) != 9'd300 || set_hash(8'd0, 16'd512) != 9'h011)
+      model.error("bench set hash wrong");
+  endtask
+
+  initial begin
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == 0)
+      random_state = 1;
+    model = new();
+    if ($test$plusargs("trace"))
+      model.trace_from = 0;
+    void'($value$plusargs("trace_from=%d", model.trace_from));
+    cycle = 0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'd0;
+    cap_in_valid = 1'b0;
+    cap_in_data = '0;
+    cap_in_last = 1'b0;
+    cap_in_qid = 8'd0;
+    cpl_in_valid = 1'b0;
+    cpl_in_data = '0;
+    cpl_in_tag = 11'd0;
+    cmd_out_ready = 1'b1;
+    rsp_out_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = 16'd0;
+    reg_wdata = 32'd0;
+    ctrl_busy = 0;
+    reg_abort = 0;
+    window_on = 0;
+    since_release = 0;
+    reset_knobs();
+    self_check();
+
+    // the whole run within a fixed simulated time
+    watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        model.error($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        finish_bench();
+      end
+    join_none
+
+    #120.0;
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    model.core_reset_release(cycle);
+    #30.0;
+    powered = 1;
+    wait_init_done();
+
+    case (test_name)
+      "workload": test_workload();
+      "duplicates": test_duplicates();
+      "errors": test_errors();
+      "fullset": test_fullset();
+      "sweeper": test_sweeper();
+      "wrap": test_wrap();
+      "backpressure": test_backpressure();
+      "inorder": test_inorder();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      default: model.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

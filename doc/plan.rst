@@ -317,3 +317,79 @@ address, write data and read data are held stable while the level that
 qualifies them is asserted. Each reset is asynchronous at its pin and is
 synchronized in its own domain (``cpe_rst_sync``); every functional flop
 resets synchronously.
+
+Size and associativity
+----------------------
+
+The first synthesis of the full RTL at four ways gave 31,054 cells with 8,823
+registers; barring the slow full adder raised it to 32,314. Placement then
+held 38,187 logic cells beside 8,479 taps. The clock trees, the hold buffers
+in front of about 2,800 macro input pins and timing repair add to that, so
+four ways is expected to land near the specification's 50,000 placed cells
+(the final count is in the README's results). Eight ways at the same 2,048
+entries would read all eight tag macros for every lookup, removing the bank
+alternation that carries the completion traffic, and two ways would stall
+on full sets far more often, so the associativity stays at the planned four.
+
+Floorplan
+---------
+
+The core is 184.032 um wide and 270.0 um tall (3,408 sites by 1,000 rows,
+1.47:1), inside a die with 1.08 um on each side. It holds 21,089 um2 of
+macros and about 6,700 um2 of cells and taps at 56% utilization. Data flows
+from west to east for commands and back for completions, and the macro
+columns stand across that flow with their pin edges facing the logic
+channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from the core's west edge (um)
+     - content
+   * - 0 to 16.6
+     - parser, response builder, posting unit
+   * - 16.6 to 25.0
+     - the four context register files in one column, pins west
+   * - 25.0 to 41.7
+     - records column A: three 256x128, pins east
+   * - 41.7 to 57.7
+     - channel: record write data and replay read mux
+   * - 57.7 to 74.4
+     - records column B: three 256x128, pins west
+   * - 74.4 to 91.2
+     - tag bank 0: four 256x64 and one 256x128, pins east, abutting column B
+   * - 91.2 to 111.2
+     - channel: hash, compare, decision, completion check and sweeper
+   * - 111.2 to 127.9
+     - tag bank 1: four 256x64 and one 256x128, pins west
+   * - 127.9 to 161.2
+     - two staging macros stacked at mid-height, pins east
+   * - 161.2 to 184.0
+     - command output and completion input registers, staging control
+
+Macros are found by master name and placed by script; each keeps a 2 um halo.
+No macro is rotated by 90 degrees: columns with pins east are mirrored (MY).
+Capsule and response pins take the west edge, command and completion pins
+the east edge, each bus in bit order; ``clk`` enters the north edge above the
+tag channel, where its trunk runs south, with the register port, the other
+clock and resets and the scan ports beside it.
+
+Power grid
+----------
+
+Rails run on M1 and M2. The mesh uses M8 (narrow straps over rails of their
+own net, every 5.4 um) and M9 (1.6 um VDD and VSS pairs). The macro edges cut
+the core into upright columns (row regions, channels, the register-file
+column, the macro columns), and each column gets at least one M9 pair, placed
+by query, so that every rail is crossed by a strap of its net. Via stacks run
+from the rails and the macros' M4 supply pins to M9. M3 to M7 carry no supply
+straps and are left to the signals.
+
+Scan
+----
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after global placement into eight chains: seven of the ``clk`` domain of about
+1,250 flops each, and chain 7 of the 85 ``reg_clk`` flops. No chain ends on a
+synchronizer's first stage. ``scan_en`` drives a buffer tree. ASAP7's scan
+flop has an inverted output only, so chains invert from stage to stage.

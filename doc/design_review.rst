@@ -1,0 +1,155 @@
+Fatsia-CPE design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and worked concrete cases through it. A second round of cases from the
+plan and the requirements followed. Each fault below was shown with a failing
+case, and each has a fix in the specification and a test or run that covers
+it. No requirement was eased. Bench runs are named by their ``+test=`` value.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The next capsule's SQE halves land in the staging slot of a capsule
+       that is still undecided, so a command leaves with another command's
+       SQE and every later command is off by one.
+     - serious
+     - every capsule takes its own slot at a write pointer; a send or skip
+       flag is set at the decision; reads pass skipped slots; room for three
+       capsules is kept
+     - bench ``duplicates``, ``errors``, ``backpressure`` (SQE and tag checked
+       at ``cmd_out``); pipeline model
+   * - R2
+     - A sweeper free read before an allocation is written after it, and
+       frees the new entry.
+     - serious
+     - a sweeper lane cancels its free if an allocation or done write hits
+       its address between its read and its write
+     - bench ``sweeper``; pipeline model
+   * - R3
+     - ``done`` is written before the completion record, so a duplicate
+       replays the previous occupant's record.
+     - serious
+     - the record is written when the completion is checked; ``done`` is
+       written only after the response has entered the response path and
+       the record write has landed
+     - bench ``duplicates`` and ``backpressure``; message and pipeline models
+   * - R4
+     - With both staging halves written in separate cycles, reads match the
+       command rate and a backlog after ``cmd_out_ready`` low never drains.
+     - serious
+     - the low half waits in a register; both halves are written in one
+       cycle; reads take two cycles of three
+     - bench ``backpressure`` (``cmd_out_ready`` low 30 cycles under full
+       input); new-command latency figure
+   * - R5
+     - Valid bits survive a core reset in SRAM, so commands stay in flight
+       forever and sets block.
+     - serious
+     - all tag macros and context register files are cleared after each core
+       reset with both inbound readies low; memory enables are off while
+       ``scan_en`` is high
+     - bench ``core_reset``; four-state reset simulation
+   * - R6
+     - With the bank taken from the top set bit, in-order CIDs of one queue
+       all land in one bank and the rates fall.
+     - serious
+     - bank ``set[0]``; ways rotated across the macros of a bank
+     - bench ``inorder`` and ``workload`` rate figures
+   * - R7
+     - Liberty's clock-pin energy comes on top of the specification's macro
+       power, and the IR budget does not close.
+     - serious
+     - macro clock pins ungated; sign-off adds only the shortfall to each
+       wide macro
+     - sign-off power and IR checks
+   * - R8
+     - A constant ``retry`` lets synthesis remove the late change's path.
+     - minor
+     - ``retry`` is written with its real value and counted at each replay
+       (``CNT_RETRY_HIT``)
+     - bench ``errors`` and ``duplicates`` (counter checked)
+   * - R9
+     - Floorplan column widths did not match the LEF sizes.
+     - minor
+     - columns taken from the LEF widths; back-to-back columns abut
+     - floorplan check in CI
+   * - R10
+     - Rows in narrow gaps between macro columns have no M9 strap crossing
+       them.
+     - minor
+     - columns abut; M9 straps are placed by query over every row region
+     - sign-off grid check; ``check_power_grid`` in the flow
+   * - R11
+     - With a long window, a sweep pass longer than an epoch lets stamps wrap
+       and aged entries replay again.
+     - minor
+     - a done hit past the window counts as a miss; ``EPOCH_LEN`` is at least
+       4096 cycles, longer than a sweep pass under full load
+     - bench ``sweeper`` at the shortest epoch
+   * - R12
+     - A reset of one domain alone in mid register access must leave the
+       handshake recoverable.
+     - minor (no fault shown)
+     - four-phase level handshake; the interface states each reset's outcome
+     - bench ``reg_reset`` and ``core_reset``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A CID reused with another signature takes a second way while the old
+       done entry stays valid; a third command equal to the first is then
+       replayed and never executed.
+     - serious
+     - at most one entry per queue and CID: a new command that matches a
+       done entry's queue and CID but is not replayed replaces that entry
+     - bench ``duplicates`` (three-step case); message model
+   * - S2
+     - After a core reset alone, the backend's completion for a command sent
+       before the reset completes a new command that reuses the tag.
+     - serious
+     - after a core reset, ``cap_in_ready`` stays low and completions are
+       discarded until ``ENABLE`` is set; firmware drains the backend first
+     - bench ``core_reset``
+   * - S3
+     - A stray completion overwrites the stored record before the entry read
+       finds it stray, so a later replay returns the stray status.
+     - serious
+     - the record is written only after the entry read shows the tag in
+       flight with no earlier completion pending
+     - bench ``errors``
+   * - S4
+     - A replay that waits for the response path has its done way chosen by
+       the next command, whose completion overwrites the record before the
+       replay reads it.
+     - serious
+     - the replay's record read is granted ahead of record writes and always
+       lands in the cycle after the decision; the replay then waits in its
+       own buffer, whose room is reserved before the decision
+     - bench ``backpressure``; pipeline model
+   * - S5
+     - A queue set-up written in the first cycle after a core reset is
+       acknowledged and then erased by the context clear.
+     - serious
+     - register requests are not served until the clear has finished
+     - bench ``core_reset`` (write to the last context address cleared)

@@ -37,3 +37,6 @@ report_checks -path_delay max -group_path_count 20 -format end >> $reports/3_pla
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $reports/3_place_paths.rpt
 
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# the placed netlist, scan chains stitched, for the equivalence check
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/3_place.v

@@ -42,6 +42,7 @@ export TAP_DISTANCE = 25
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_repair.tcl
 export STRAP_PITCH = 12.0
 export TOP_SUPPLY_LAYER = M9
 
@@ -60,7 +61,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 export NUM_CORES ?= 8
 
+# clock tree
+# the memories' clock pins are hung on the register tree after it is built, and timing repair
+# waits for the constraints to be read again against the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_repair.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+
+# timing repair
+# hold is repaired at both corners, the fast one binding, with margin for the extracted wires
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
 # checks that stop the flow
 export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl

@@ -51,12 +51,16 @@ proc on_track {y} {
   expr {round($y / 0.048) * 0.048}
 }
 
-# stack instances upward from y, abutting
+# stack instances upward from y
+# the lowest read data pin lies 48 nm above a memory's lower edge, and the M4 obstruction of
+# the memory below, as wide metal, wants 72 nm to it; stacked memories keep two M4 pitches apart
+set stack_gap 0.096
 proc place_column {instances x y orientation} {
+  global stack_gap
   foreach inst $instances {
     set height [lindex [master_size [[$inst getMaster] getName]] 1]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $stack_gap}]
   }
 }
 
@@ -81,10 +85,12 @@ set record_a_x [expr {$context_x + $context_width}]
 set record_b_x [expr {$record_a_x + $record_width + $record_channel}]
 set tag_a_x [expr {$record_b_x + $record_width}]
 set tag_b_x [expr {$tag_a_x + $tag_width + $tag_channel}]
-set staging_x [expr {$tag_b_x + $tag_width}]
+# the gap between the two staging memories would leave a notch against the tag column's edge,
+# so the staging pair stands the same gap off that column
+set staging_x [expr {$tag_b_x + $tag_width + $stack_gap}]
 
 # tag bank 0 (even macros) west of the tag channel, bank 1 east of it, each topped by a record
-set column_height [expr {4 * $tag_height + $record_height}]
+set column_height [expr {4 * $tag_height + $record_height + 4 * $stack_gap}]
 set column_y [on_track [expr {$core_y + ($core_height - $column_height) / 2}]]
 set bank0 {}
 set bank1 {}
@@ -96,16 +102,16 @@ place_column [concat $bank0 [list [dict get $records 6]]] $tag_a_x $column_y MY
 place_column [concat $bank1 [list [dict get $records 7]]] $tag_b_x $column_y R0
 
 # record columns face the record channel
-set record_column_y [on_track [expr {$core_y + ($core_height - 3 * $record_height) / 2}]]
+set record_column_y [on_track [expr {$core_y + ($core_height - 3 * $record_height - 2 * $stack_gap) / 2}]]
 place_column [lmap index {0 2 4} {dict get $records $index}] $record_a_x $record_column_y MY
 place_column [lmap index {1 3 5} {dict get $records $index}] $record_b_x $record_column_y R0
 
 # context regfiles face the posting logic in the west band
-set context_y [on_track [expr {$core_y + ($core_height - 4 * $context_height) / 2}]]
+set context_y [on_track [expr {$core_y + ($core_height - 4 * $context_height - 3 * $stack_gap) / 2}]]
 place_column [lmap index {0 1 2 3} {dict get $contexts $index}] $context_x $context_y R0
 
 # staging at mid-height, low half below, facing the command-out logic
-set staging_y [on_track [expr {$core_y + ($core_height - 2 * $staging_height) / 2}]]
+set staging_y [on_track [expr {$core_y + ($core_height - 2 * $staging_height - $stack_gap) / 2}]]
 place_column [lmap index {0 1} {dict get $staging $index}] $staging_x $staging_y MY
 
 foreach inst [$block getInsts] {

@@ -12,6 +12,7 @@ PNR_THREADS ?= 8
 RTL_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(PNR_RESULTS)/3_place.def
+PLACED_NETLIST = $(PNR_RESULTS)/3_place.v
 FLOW_SCRIPTS = $(FLOW_CONFIG) $(wildcard $(FLOW_DIR)/*.tcl) $(PROJECT_ROOT)/constraints/func.sdc
 
 # the platform's list of cells to leave out, less the scan flops, which repair may then size, and
@@ -19,10 +20,25 @@ FLOW_SCRIPTS = $(FLOW_CONFIG) $(wildcard $(FLOW_DIR)/*.tcl) $(PROJECT_ROOT)/cons
 # the command line
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
 
-PNR_MAKE = $(MAKE) -C $(PNR_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(PNR_DIR) \
-	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)"
+# fill after routing is filler alone, of each flavour for its implant, as decap cells placed
+# then can break spacing to the wires; the platform adds its decap cells of the other
+# flavours to a design's list
+PNR_FILL_CELLS = $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad
+PNR_MAKE = $(MAKE) -C $(PNR_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(PNR_DIR) \
+	OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(NETLIST) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" \
+	FILL_CELLS="$(PNR_FILL_CELLS)" $(PNR_OPTIONS)
+
+# later stages go on from the saved databases; the flow would otherwise take the copied
+# netlist for new and start again from synthesis
+PNR_RESUME = -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+ROUTED_ODB = $(PNR_RESULTS)/5_route.odb
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_DEF = $(FINAL_DIR)/$(TOP).def
+FINAL_GDS = $(FINAL_DIR)/$(TOP).gds
+FINAL_NETLIST = $(FINAL_DIR)/$(TOP).v
+
+.PHONY: synth floorplan place route gds bumps image equiv equiv-bad check-floorplan check-floorplan-bad
 
 synth: $(NETLIST)
 
@@ -43,6 +59,69 @@ $(PLACED_DEF): $(NETLIST) $(FLOW_SCRIPTS)
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
 	$(PNR_MAKE) place
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+
+# equivalence of the placed netlist, scan chains stitched, and the sources
+# arguments: the check's folder and a sed script that edits the netlist copy
+define equiv_prepare
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	python3 $(PROJECT_ROOT)/scripts/remove_ports.py $(PLACED_NETLIST) $(1)/in/placed.v scan_out
+	sed -f $(2) $(1)/in/placed.v > $(1)/in/net.v
+	cd $$(realpath $(1)) && $(EQUIV_REFERENCE) $(RTL_FILES) > reference.log 2>&1 || (tail -20 reference.log; exit 1)
+	cd $$(realpath $(1)) && echo "$$EQUIV_JOB" > job.yaml
+endef
+
+EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_BAD_DIR = $(BUILD_DIR)/equiv_bad
+
+equiv: $(PLACED_NETLIST)
+	$(call equiv_prepare,$(EQUIV_DIR),/dev/null)
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > equiv.log 2>&1 || (tail -5 equiv.log; exit 1)
+	tail -1 $(EQUIV_DIR)/equiv.log
+
+# the check must find one gate changed in a copy of the netlist: a difference, not a refusal
+equiv-bad: $(PLACED_NETLIST)
+	$(call equiv_prepare,$(EQUIV_BAD_DIR),$(PROJECT_ROOT)/tests/cases/equiv_gate_swap.sed)
+	! cmp -s $(EQUIV_BAD_DIR)/in/placed.v $(EQUIV_BAD_DIR)/in/net.v
+	cd $$(realpath $(EQUIV_BAD_DIR)) && $(EQUIV_RUN) > equiv.log 2>&1; test $$? -eq 1 || (tail -5 equiv.log; exit 1)
+	tail -1 $(EQUIV_BAD_DIR)/equiv.log
+
+# clock tree, repair, global and detailed routing, fill
+route: $(ROUTED_ODB)
+
+$(ROUTED_ODB): $(PLACED_DEF)
+	$(PNR_MAKE) $(PNR_RESUME) route
+
+# final database, DEF and GDS, copied where sign-off reads them
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_ODB)
+	$(PNR_MAKE) $(PNR_RESUME) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(PNR_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(PNR_RESULTS)/6_final.gds $@
+
+# sign-off's feed points: the chip's bumps over the final M9 straps
+BUMP_SOURCES = $(PROJECT_ROOT)/signoff/$(TOP).bumps.toml
+
+bumps: $(BUMP_SOURCES)
+
+$(BUMP_SOURCES): $(FINAL_GDS) $(PROJECT_ROOT)/scripts/bump_sources.py
+	cd $(PROJECT_ROOT) && python3 scripts/bump_sources.py $(patsubst $(PROJECT_ROOT)/%,%,$(FINAL_DEF)) $@
+
+# picture of the routed block
+LAYOUT_IMAGE = $(PROJECT_ROOT)/doc/layout.png
+
+image: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(FINAL_GDS) $(PROJECT_ROOT)/scripts/layout_image.tcl
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ LAYOUT_WIDTH=360 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/layout_image.tcl > $(BUILD_DIR)/layout_image.log 2>&1 \
+		|| (tail -5 $(BUILD_DIR)/layout_image.log; exit 1)
 
 check-floorplan: $(PLACED_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)

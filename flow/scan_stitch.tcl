@@ -304,7 +304,7 @@ proc clusters {items size} {
 proc enable_buffer {master_name name inputs} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm Y] connect $net
   set xs {}
   set ys {}

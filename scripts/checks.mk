@@ -1,0 +1,46 @@
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# the routed netlist and DEF once they exist, else the placed ones
+SCAN_NETLISTS ?= $(FINAL_NETLIST) $(PLACED_NETLIST)
+SCAN_LISTING ?= $(PNR_DIR)/reports/asap7/$(TOP)/base/scan_chains.txt
+SCAN_SHIFT_DIR ?= $(BUILD_DIR)/scan_shift
+SCAN_SHIFT_BAD_DIR ?= $(BUILD_DIR)/scan_shift_bad
+SCAN_SHIFT_THREADS ?= 4
+OUTLINE_DEF ?= $(or $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF))),$(FINAL_DEF))
+OUTLINE_BAD_DIR ?= $(BUILD_DIR)/outline_bad
+
+.PHONY: scan-shift scan-shift-bad outline outline-bad
+
+# every chain shifted in the shift mode, on the gate-level netlist
+scan-shift:
+	python3 $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(SCAN_NETLISTS) --listing $(SCAN_LISTING) \
+		--work $(SCAN_SHIFT_DIR) --threads $(SCAN_SHIFT_THREADS)
+
+# the check must find one cut chain and one macro enabled in shift, and pass the seven other chains
+scan-shift-bad:
+	rm -rf $(SCAN_SHIFT_BAD_DIR)
+	mkdir -p $(SCAN_SHIFT_BAD_DIR)
+	test -n "$(firstword $(wildcard $(SCAN_NETLISTS)))" || { echo "no netlist: $(SCAN_NETLISTS)"; exit 1; }
+	sed -f $(CHECKS_ROOT)/tests/cases/scan_break.sed -f $(CHECKS_ROOT)/tests/cases/scan_macro_enable.sed \
+		$(firstword $(wildcard $(SCAN_NETLISTS))) > $(SCAN_SHIFT_BAD_DIR)/broken.v
+	test $$(grep -c '\.SI(scan_en)' $(SCAN_SHIFT_BAD_DIR)/broken.v) -eq 1
+	test $$(grep -c '\.ce_in(scan_en)' $(SCAN_SHIFT_BAD_DIR)/broken.v) -eq 1
+	! python3 $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(SCAN_SHIFT_BAD_DIR)/broken.v --listing $(SCAN_LISTING) \
+		--work $(SCAN_SHIFT_BAD_DIR)/work --threads $(SCAN_SHIFT_THREADS) > $(SCAN_SHIFT_BAD_DIR)/scan_shift.log
+	grep '^FAIL chain [0-7]: ' $(SCAN_SHIFT_BAD_DIR)/scan_shift.log
+	grep '^FAIL macro .*u_tag_table\.g_macro\[0\]\.u_sram\.u_macro' $(SCAN_SHIFT_BAD_DIR)/scan_shift.log
+	grep -x 'FIGURE scan_shift_chains_passed 7' $(SCAN_SHIFT_BAD_DIR)/scan_shift.log
+
+# outline, aspect and utilization of the routed or placed design
+outline:
+	python3 $(CHECKS_ROOT)/scripts/outline.py $(OUTLINE_DEF)
+
+# the check must refuse a die made wider than tall and a file that is no DEF
+outline-bad:
+	mkdir -p $(OUTLINE_BAD_DIR)
+	! sed -f $(CHECKS_ROOT)/tests/cases/outline_wide.sed $(OUTLINE_DEF) | python3 $(CHECKS_ROOT)/scripts/outline.py /dev/stdin \
+		> $(OUTLINE_BAD_DIR)/outline_wide.log
+	grep '^FAIL aspect' $(OUTLINE_BAD_DIR)/outline_wide.log
+	grep '^FAIL utilization' $(OUTLINE_BAD_DIR)/outline_wide.log
+	! python3 $(CHECKS_ROOT)/scripts/outline.py /dev/null > $(OUTLINE_BAD_DIR)/outline_empty.log
+	grep 'OUTLINE FAIL: unparsed input' $(OUTLINE_BAD_DIR)/outline_empty.log

@@ -1290,6 +1290,84 @@ module fatsia_cpe_tb;
         cids.push_back(16'(c));
   endfunction
 
+  // the way that a new command of this queue and CID would certainly take, or -1
+  function automatic int certain_way(bit [7:0] qid, bit [15:0] cid);
+    cpe_decision d;
+    d = new();
+    d.qid = qid;
+    d.cid = cid;
+    d.set_index = int'(set_hash(qid, cid));
+    if (model.set_busy(d.set_index, cycle) || model.find_way(qid, cid) >= 0)
+      return -1;
+    model.compute_worlds(d, cycle, cycle + DECIDE_DELAY + 6, cycle + DECIDE_DELAY + 6);
+    if (!d.all_kind(OUT_NEW) || d.any_waited())
+      return -1;
+    foreach (d.world_way[i])
+      if (d.world_way[i] != d.world_way[0])
+        return -1;
+    return d.world_way[0];
+  endfunction
+
+  // find cids of a queue, one per set, whose new commands certainly take a
+  // way on the given tag macro (macro = 2 * (way ^ set[2:1]) + set[0]), in
+  // way 0 only when way_zero is set
+  function automatic void cids_on_macro(bit [7:0] qid, int macro, int count, int first, bit way_zero,
+                                        ref bit [15:0] cids[$], ref int ways[$]);
+    int sets[$];
+    cids.delete();
+    ways.delete();
+    for (int c = first; c < 65536 && cids.size() < count; c++) begin
+      int set_index;
+      int way;
+      bit seen;
+      set_index = int'(set_hash(qid, 16'(c)));
+      seen = 0;
+      foreach (sets[i])
+        if (sets[i] == set_index)
+          seen = 1;
+      way = seen ? -1 : certain_way(qid, 16'(c));
+      if (way >= 0 && (!way_zero || way == 0) && 2 * (way ^ ((set_index >> 1) % 4)) + set_index % 2 == macro) begin
+        sets.push_back(set_index);
+        cids.push_back(16'(c));
+        ways.push_back(way);
+      end
+    end
+    if (cids.size() < count)
+      model.error($sformatf("only %0d of %0d commands found for tag macro %0d", cids.size(), count, macro));
+  endfunction
+
+  // a new command with one certain outcome, sent in a free way, in none of
+  // the sets to avoid
+  function automatic capsule_job certain_new_command(bit [7:0] qid, ref int next, ref int avoid[$]);
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      bit [15:0] cid;
+      int set_index;
+      bit taken;
+      int outcomes;
+      bit may_wait;
+      bit may_replay;
+      bit may_send;
+      bit [767:0] bytes;
+      cid = 16'(next);
+      next++;
+      set_index = int'(set_hash(qid, cid));
+      taken = 0;
+      foreach (avoid[i])
+        if (avoid[i] == set_index)
+          taken = 1;
+      if (taken || model.set_busy(set_index, cycle) || model.find_way(qid, cid) >= 0)
+        continue;
+      bytes = command_bytes(cid);
+      model.preview(qid, cid, crc32c_bytes(bytes, 72), cycle, outcomes, may_wait, may_replay, may_send);
+      if (outcomes == 1 && may_send && !may_wait) begin
+        avoid.push_back(set_index);
+        return make_job(qid, bytes, 3);
+      end
+    end
+    model.error($sformatf("no certain new command found for queue %0d", qid));
+    return null;
+  endfunction
+
   // tests
 
   // sustained rates and latency; the activity of this run also feeds the
@@ -1547,6 +1625,62 @@ module fatsia_cpe_tb;
       end
     end
     drain_traffic();
+
+    // replays of eight done commands on one tag macro, back to back, while
+    // completions of eight more commands on that macro arrive back to back
+    // with two strays, second completions of the replayed tags, after every
+    // two: the replays keep the first records, and the replays of the newly
+    // completed commands show theirs
+    active_queues.push_back(8'd99);
+    setup_queue(8'd99, 16'd127, 16'h6363, 16'd127);
+    backend_auto = 0;
+    begin
+      bit [15:0] cids[$];
+      int ways[$];
+      capsule_job replayed[$];
+      capsule_job completed[$];
+      bit [10:0] replayed_tags[$];
+      longint start;
+      cids_on_macro(8'd99, random_range(0, 7), 16, 0, 0, cids, ways);
+      foreach (cids[i]) begin
+        job = command_job(8'd99, cids[i]);
+        send(job);
+        if (i < 8)
+          replayed.push_back(job);
+        else
+          completed.push_back(job);
+      end
+      foreach (replayed[i]) begin
+        expect_sent_way(replayed[i], ways[i]);
+        wait_backend(8'd99, replayed[i].cid, tag);
+        replayed_tags.push_back(tag);
+        complete_command(8'd99, replayed[i].cid, completion_data(chance(50), chance(50)), 0, cpl);
+      end
+      foreach (completed[i])
+        expect_sent_way(completed[i], ways[8 + i]);
+      foreach (replayed[i])
+        wait_done(8'd99, replayed[i].cid);
+
+      for (int r = 0; r < 3; r++)
+        foreach (replayed[i])
+          send(copy_job(replayed[i]));
+      start = cycle + 8;
+      foreach (completed[i]) begin
+        complete_command(8'd99, completed[i].cid, completion_data(chance(50), chance(50)), start, cpl);
+        if (i % 2 == 1)
+          for (int s = 0; s < 2; s++)
+            send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
+      end
+      wait_host_idle();
+      foreach (completed[i])
+        wait_done(8'd99, completed[i].cid);
+      foreach (completed[i]) begin
+        job = copy_job(completed[i]);
+        send_and_wait(job);
+        expect_outcome(job, OUT_REPLAY, -1);
+      end
+    end
+    drain_traffic();
     check_after_traffic();
   endtask
 
@@ -1637,6 +1771,54 @@ module fatsia_cpe_tb;
     expect_outcome(waiting, OUT_NEW, 0);
     expect_sent_way(waiting, 0);
     drain_traffic();
+
+    // a command leaves a full set while one capsule waits behind it; the
+    // capsules after that one start a cycle later in each trial, so that in
+    // some trial the next lookup request arrives as the waiting one is taken.
+    // Each released command takes way 0 and is the next one completed.
+    begin
+      int avoid[$];
+      int next_other;
+      bit [15:0] held_cid;
+      backend_auto = 0;
+      set_index = quiet_set();
+      avoid.push_back(set_index);
+      cids_of_set(8'd4, set_index, 34, cids);
+      for (int w = 0; w < 4; w++) begin
+        capsule_job job;
+        job = command_job(8'd4, cids[w]);
+        send_and_wait(job);
+        expect_outcome(job, OUT_NEW, w);
+      end
+      held_cid = cids[0];
+      next_other = 3000;
+      for (int trial = 0; trial < 30; trial++) begin
+        capsule_job job;
+        completion_job cpl;
+        longint start;
+        waiting = command_job(8'd4, cids[4 + trial]);
+        send(waiting);
+        job = certain_new_command(8'd6, next_other, avoid);
+        if (job_present(job))
+          send(job);
+        wait_host_idle();
+        wait_cycles(30);
+        complete_command(8'd4, held_cid, completion_data(0, 0), 0, cpl);
+        wait_completion_accepted(cpl);
+        start = cycle + longint'(trial);
+        for (int i = 0; i < 3; i++) begin
+          job = certain_new_command(8'd6, next_other, avoid);
+          if (job_present(job)) begin
+            job.not_before = start;
+            send(job);
+          end
+        end
+        expect_sent_way(waiting, 0);
+        wait_host_idle();
+        held_cid = cids[4 + trial];
+      end
+    end
+    drain_traffic();
     check_after_traffic();
   endtask
 
@@ -1699,6 +1881,61 @@ module fatsia_cpe_tb;
       duplicate = copy_job(original);
       send_and_wait(duplicate);
       expect_outcome(duplicate, OUT_NEW, -1);
+    end
+    drain_traffic();
+    check_counters();
+
+    // a window of 0 has every done entry freed within an epoch. Way 0 of each
+    // set below lies on tag macro set[2:0], one set per macro; once freed, it
+    // is the free way that another command of the set takes, and CNT_FREED
+    // stays still while nothing completes
+    begin
+      bit [7:0] qid;
+      bit [15:0] cids[$];
+      int ways[$];
+      capsule_job placed[$];
+      bit [31:0] freed_before;
+      bit [31:0] freed_after;
+      longint t_request;
+      longint t_ack;
+      qid = active_queues[0];
+      for (int m = 0; m < 8; m++) begin
+        cids_on_macro(qid, m, 1, 16'h5000, 1, cids, ways);
+        if (cids.size() > 0) begin
+          placed.push_back(command_job(qid, cids[0]));
+          send(placed[placed.size() - 1]);
+        end
+      end
+      foreach (placed[i])
+        expect_sent_way(placed[i], 0);
+      foreach (placed[i])
+        wait_done(qid, placed[i].cid);
+      reg_write(ADDR_WINDOW, 32'd0);
+      for (int e = 0; e < 2; e++)
+        wait_next_epoch(600);
+      reg_read(ADDR_COUNTERS + 16'(4 * CNT_FREED), freed_before, t_request, t_ack);
+      for (int e = 0; e < 2; e++)
+        wait_next_epoch(600);
+      reg_read(ADDR_COUNTERS + 16'(4 * CNT_FREED), freed_after, t_request, t_ack);
+      if (freed_after != freed_before)
+        model.error($sformatf("CNT_FREED went from %0d to %0d over two epochs with every entry freed and no traffic",
+                              freed_before, freed_after));
+      reg_check(ADDR_COUNTERS + 16'(4 * CNT_FREED));
+      foreach (placed[i]) begin
+        capsule_job job;
+        int set_index;
+        set_index = int'(set_hash(qid, placed[i].cid));
+        cids_of_set(qid, set_index, 4, cids);
+        job = null;
+        foreach (cids[c])
+          if (!job_present(job) && cids[c] != placed[i].cid && model.find_way(qid, cids[c]) < 0)
+            job = command_job(qid, cids[c]);
+        if (job_present(job)) begin
+          send_and_wait(job);
+          expect_outcome(job, OUT_NEW, 0);
+          expect_sent_way(job, 0);
+        end
+      end
     end
     drain_traffic();
     check_counters();
@@ -2049,6 +2286,33 @@ module fatsia_cpe_tb;
       send(command_job(8'd0, 16'(i)));
     drain_traffic();
     check_after_traffic();
+
+    // a core reset entered at each cycle around a CID conflict, a dropped
+    // duplicate, a malformed and a digest-error capsule: every counter reads
+    // 0 after the clear, whatever counts were under way
+    for (int offset = 0; offset < 18; offset++) begin
+      capsule_job original;
+      capsule_job conflict;
+      bit [10:0] tag;
+      setup_queue(8'd12, 16'd63, 16'h0C0C, 16'd63);
+      enable_engine();
+      backend_auto = 0;
+      original = command_job(8'd12, 16'd40);
+      send_and_wait(original);
+      wait_backend(8'd12, 16'd40, tag);
+      conflict = command_job(8'd12, 16'd40);
+      send(conflict);
+      send(copy_job(original));
+      send(faulty_job(8'd12, 0));
+      send(faulty_job(8'd12, 8));
+      wait_accepted(conflict);
+      repeat (offset) @(posedge clk);
+      assert_core_reset();
+      repeat (20) @(posedge clk);
+      release_core_reset();
+      wait_init_done();
+      check_counters();
+    end
   endtask
 
   // register-port reset alone in mid traffic and in mid access, and an

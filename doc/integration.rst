@@ -47,8 +47,12 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh.
 Sign-off feeds the mesh from the chip's bump array: one VDD and one VSS bump
-in every 50 um by 50 um tile, each modelled as source points on the M9 straps
-of its net that lie under a 16 um square bump. The static IR drop limit of 3%
+in every 50 um by 50 um tile, each modelled as source points every 2 um on the
+M9 straps of its net that lie under a 16 um square bump. Tiles are counted
+from the die's lower-left corner; the VDD bump is centred at a quarter of the
+tile's width and height and the VSS bump at three quarters, so that the bumps
+of one net stand 50 um apart and those of the two nets alternate. The points
+are written from the routed DEF by ``scripts/bump_sources.py``. The static IR drop limit of 3%
 of the supply is shared as 1.5% for the M8 and M9 mesh and 1.5% for the via
 stacks and the rails; the chip's own drop above the bumps comes on top.
 

@@ -238,7 +238,11 @@ epoch and ``retry`` from the status. A stray completion writes nothing.
 The completion store grants a replay's record read ahead of a record write,
 so the read always lands in cycle L+5. A tag whose replay has been decided
 therefore can't have its record overwritten before the read, even if the
-way is chosen again by the next command.
+way is chosen again by the next command. With the present schedule the two
+never meet on one macro: a record write comes three cycles after its entry
+check, and a replay's lookup read held the whole bank in that cycle, so no
+check was granted there. The priority stays as the rule that keeps the replay
+safe if the schedule changes.
 
 Replay buffer and room
 ----------------------
@@ -368,6 +372,10 @@ channels:
      - command output and completion input registers, staging control
 
 Macros are found by master name and placed by script; each keeps a 2 um halo.
+Memories stacked in one column stand 96 nm apart, and the staging pair stands
+the same gap off the tag column: with the memories abutted, M4 pins 48 nm
+from one macro's edge broke spacing to the next macro's pins and left a notch
+against the tag column's edge.
 No macro is rotated by 90 degrees: columns with pins east are mirrored (MY).
 Capsule and response pins take the west edge, command and completion pins
 the east edge, each bus in bit order; ``clk`` enters the north edge above the

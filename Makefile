@@ -1,0 +1,91 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+include model/model.mk
+
+SIGNOFF_CONFIG = signoff/fatsia_cpe.toml
+SIM_DIR = build/sim
+SIM_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
+MODEL_FILES = $(sort $(wildcard rtl/models/*.sv))
+BENCH_FILES = tb/cpe_ref_model.sv tb/fatsia_cpe_tb.sv
+BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
+
+.PHONY: ci ci-steps sim xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
+
+# the bench in Verilator, one run per plusargs entry
+sim: $(SIM_DIR)/obj/Vfatsia_cpe_tb
+	@fail=0; \
+	for run in $(BENCH_RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		if $< $$args +period_ns=1.176 > $(SIM_DIR)/$$run.log 2>&1 && tail -1 $(SIM_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+			echo "PASS $$run"; \
+		else \
+			echo "FAIL $$run"; tail -5 $(SIM_DIR)/$$run.log; fail=1; \
+		fi; \
+	done; \
+	exit $$fail
+
+$(SIM_DIR)/obj/Vfatsia_cpe_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
+		-Mdir $(SIM_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+		|| (tail -20 $(SIM_DIR)/build.log; exit 1)
+
+# no control output unknown after reset, in the four-state simulator
+xcheck:
+	mkdir -p build/xcheck
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv > build/xcheck/files.f
+	$(SIMULATE) -f build/xcheck/files.f --top xcheck_tb --seed 1 > build/xcheck/xcheck.log 2>&1; \
+		tail -3 build/xcheck/xcheck.log; grep -q '^XCHECK PASS' build/xcheck/xcheck.log
+
+# the check must find the unknown left by a control register without its reset
+xcheck-bad:
+	rm -rf build/xcheck_bad
+	mkdir -p build/xcheck_bad
+	sed -f tests/cases/xcheck_enable_no_reset.sed rtl/cpe_regs.sv > build/xcheck_bad/cpe_regs.sv
+	! cmp -s rtl/cpe_regs.sv build/xcheck_bad/cpe_regs.sv
+	printf '%s\n' $(subst $(PROJECT_ROOT)/rtl/cpe_regs.sv,build/xcheck_bad/cpe_regs.sv,$(RTL_FILES)) $(MODEL_FILES) tb/xcheck_tb.sv \
+		> build/xcheck_bad/files.f
+	$(SIMULATE) -f build/xcheck_bad/files.f --top xcheck_tb --seed 1 > build/xcheck_bad/xcheck.log 2>&1; \
+		grep '^XCHECK FAIL' build/xcheck_bad/xcheck.log
+
+vt-share: $(FINAL_NETLIST)
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+
+vt-share-placed: $(PLACED_DEF)
+	python3 scripts/vt_share.py $(PLACED_DEF)
+
+# the check must refuse a netlist with half its cells in SLVT
+vt-share-bad:
+	! python3 scripts/vt_share.py tests/cases/vt_share_bad.v
+
+# function checks of the sign-off command on the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS)
+
+# constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS)
+
+# what CI runs, one step at a time
+CI_STEPS = signoff-function xcheck xcheck-bad place check-floorplan check-floorplan-bad equiv equiv-bad early vt-share-placed vt-share-bad
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# the project's own checks on the routed design
+own-checks: gds
+	$(MAKE) xcheck xcheck-bad vt-share scan-shift scan-shift-bad outline outline-bad
+
+# every stage from a clean build, the whole sign-off run, then the own checks
+signoff:
+	rm -rf $(BUILD_DIR)
+	$(MAKE) gds bumps
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) own-checks

@@ -16,12 +16,13 @@ BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r 
 
 .PHONY: ci ci-steps sim xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
 
-# the bench in Verilator, one run per plusargs entry
+# the bench in Verilator, one run per plusargs entry; the simulator's own report follows the
+# bench's last line, so the verdict is the last line that starts with BENCH
 sim: $(SIM_DIR)/obj/Vfatsia_cpe_tb
 	@fail=0; \
 	for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
-		if $< $$args +period_ns=1.176 > $(SIM_DIR)/$$run.log 2>&1 && tail -1 $(SIM_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+		if $< $$args +period_ns=1.176 > $(SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 			echo "PASS $$run"; \
 		else \
 			echo "FAIL $$run"; tail -5 $(SIM_DIR)/$$run.log; fail=1; \

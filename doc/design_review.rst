@@ -1,11 +1,13 @@
 Fatsia-CPE design review
 ========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and worked concrete cases through it. A second round of cases from the
-plan and the requirements followed. Each fault below was shown with a failing
-case, and each has a fix in the specification and a test or run that covers
-it. No requirement was eased. Bench runs are named by their ``+test=`` value.
+The review of the plan worked concrete cases through it (R1 to R12), and a
+second round of cases from the plan and the requirements followed (S1 to
+S5). The Murphi models of the protocol and the lookup pipeline then found two
+more faults (M1 and M2; ``doc/models.rst``). Each fault below was shown with a
+failing case, and each has a fix in the specification or a stated interface
+rule, and a test or run that covers it. No requirement was eased. Bench runs
+are named by their ``+test=`` value.
 
 First round
 -----------
@@ -153,3 +155,53 @@ Second round
      - serious
      - register requests are not served until the clear has finished
      - bench ``core_reset`` (write to the last context address cleared)
+
+Model checking
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A repeated backend completion of command A is checked after A's entry
+       has been given to a new command with the same tag; the repeat is
+       taken as the new command's completion, and the new command's own
+       completion is later dropped as a stray.
+     - serious, outside the interface
+     - none in the block: the tag carries no generation, so the block cannot
+       tell the two apart. The interface requires the backend to return
+       exactly one completion per command; a repeat is dropped only while
+       its entry is free, done or has a completion pending. This stays a
+       stated limit of the interface.
+     - message and pipeline models (``messages_late_repeat``,
+       ``pipeline_late_repeat`` end in this counterexample); bench
+       ``errors`` (stray completion while the entry is done)
+   * - M2
+     - In the plan as written, the done write of a completion waits behind
+       completion entry reads, lookup reads, allocation writes and starved
+       sweeper lanes while its response reaches ``rsp_out``; a host that
+       reuses the CID at once sees the new command dropped as a CID
+       conflict, and a resend is dropped instead of replayed.
+     - serious
+     - the tag table grants a done write ahead of every completion entry
+       read, so it waits only for a lookup read, an allocation write or a
+       starved sweeper lane of its macro. The rule at the ports: a command
+       whose last beat is accepted at or after the edge that accepts the
+       earlier command's response finds that command done. Holding the
+       response until its done write is granted, as the models do, was
+       built and run and took the duplicate latency to 14 cycles (limit 13)
+       in the directed test, so it was not kept (``runs/b4_done_write.rst``).
+       Done writes to one macro still queue behind each other, so the rule
+       is shown by test and not bounded for every traffic; this weakness is
+       listed in ``signoff/pending`` under ``done_write_bound``.
+     - bench ``duplicates``, phase ``done_before_response`` (120 trials:
+       CID reuse and resend from the cycle after the response, four other
+       completions on the same tag macro, allocation writes to it); the
+       reference model makes a command done from the edge that accepts its
+       response, in every run

@@ -248,7 +248,11 @@ Every valid command is identified by its queue (``cap_in_qid``) and CID, and
 carries its signature. The outstanding table holds at most one entry per
 queue and CID. An entry is *in flight* from the command's allocation until
 its response capsule has been accepted into the response path, and *done*
-after that.
+after that. At the ports: a capsule whose last beat is accepted at or after
+the edge that accepts the earlier command's response at ``rsp_out`` finds that
+command done. The bench checks this in every run; it is not bounded for
+every traffic, since the entry's done write can wait behind other accesses to
+its tag macro (``doc/design_review.rst``, M2).
 
 .. list-table::
    :header-rows: 1

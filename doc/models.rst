@@ -384,7 +384,11 @@ completion, completions of four other commands whose tags lie in the same
 tag macro (the same ``set[0]`` and the same way XOR ``set[2:1]``), and while
 capsules arrive back to back. The new command must leave ``cmd_out``
 (``CNT_CMD_SENT``), and ``CNT_CID_CONFLICT`` must not count. Repeat with a
-resend instead of a reuse: it must be replayed.
+resend instead of a reuse: it must be replayed. This test is the ``done_before_response``
+phase of the bench's ``duplicates`` run. The RTL grants done writes ahead of
+completion entry reads, which removes this trace; holding the response for
+its done write, as the model does, broke the duplicate latency limit and was
+not kept (``doc/design_review.rst``, M2, and ``runs/b4_done_write.rst``).
 
 Design review findings. The variants show that the fixes of R1 to R3 are
 needed and, with the passing runs, that they hold at this size. Each trace is

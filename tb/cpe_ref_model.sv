@@ -15,11 +15,12 @@ package cpe_ref_pkg;
   // completions at rsp_out. Where the outcome depends on it, the model keeps
   // every outcome the interface allows and settles it from what the ports
   // show later. A lookup is decided within DECIDE_DELAY cycles of its last
-  // beat unless a full set holds the lookup queue; an entry is done at the
-  // latest DONE_MARGIN cycles after its response first shows at rsp_out; a
-  // sweeper free lands within FREE_MARGIN cycles of the visit that decided it.
+  // beat unless a full set holds the lookup queue; a sweeper free lands
+  // within FREE_MARGIN cycles of the visit that decided it.
+  // An entry is done at the latest at the edge that accepts its response at
+  // rsp_out, since the response entered the response path before it left, so
+  // a capsule whose last beat comes at or after that edge finds it done.
   localparam longint DECIDE_DELAY = 10;
-  localparam longint DONE_MARGIN = 24;
   localparam longint FREE_MARGIN = 32;
 
   // A latency sample counts only when its output port was ready from this
@@ -366,6 +367,10 @@ package cpe_ref_pkg;
     int errors;
     string name;
 
+    // the completion response now at rsp_out, until it is accepted
+    int rsp_shown_tag;
+    int rsp_shown_serial;
+
     int new_latency_max;
     int new_latency_samples;
     int dup_latency_max;
@@ -437,6 +442,8 @@ package cpe_ref_pkg;
       replay_list.delete();
       pending.delete();
       pending_total = 0;
+      rsp_shown_tag = -1;
+      rsp_shown_serial = 0;
       wait_start.delete();
       wait_end.delete();
       epoch_origin = now;
@@ -497,7 +504,7 @@ package cpe_ref_pkg;
     function longint done_certain_cycle(int tag);
       if (!entries[tag].rsp_seen)
         return NEVER;
-      return entries[tag].rsp_cycle + DONE_MARGIN;
+      return entries[tag].rsp_cycle;
     endfunction
 
     function longint stamp_low(int tag);
@@ -1134,10 +1141,8 @@ package cpe_ref_pkg;
                            first_cycle, p.tag));
             void'(pending[key].items.pop_front());
             pending_total--;
-            if (entries[p.tag].valid && entries[p.tag].serial == p.serial) begin
-              entries[p.tag].rsp_seen = 1;
-              entries[p.tag].rsp_cycle = first_cycle;
-            end
+            rsp_shown_tag = p.tag;
+            rsp_shown_serial = p.serial;
             count_definite(CNT_CPL_POSTED);
             advance_queue(qid);
             return;
@@ -1217,6 +1222,16 @@ package cpe_ref_pkg;
                         qid, cid, data, expected, sq_head[qid], cq_tail[qid], cq_phase[qid]));
         advance_queue(qid);
       end
+    endfunction
+
+    // the response at rsp_out accepted at edge now: a completion's entry is done from here
+    function void rsp_accepted(longint now);
+      if (rsp_shown_tag >= 0 && entries[rsp_shown_tag].valid && entries[rsp_shown_tag].serial == rsp_shown_serial) begin
+        entries[rsp_shown_tag].rsp_seen = 1;
+        entries[rsp_shown_tag].rsp_cycle = now;
+        note($sformatf("response of tag 0x%03h accepted at rsp_out, entry done", rsp_shown_tag));
+      end
+      rsp_shown_tag = -1;
     endfunction
 
     // a completion accepted at cpl_in

@@ -17,6 +17,15 @@ module fatsia_cpe_tb;
     bit from_new;
     bit accepted;
     cpe_decision decision;
+    longint first_cycle = -1;
+    // held from beat early_beats on until wait_offset cycles after the edge
+    // that accepts the completion response of wait_tag at rsp_out
+    bit after_response;
+    int wait_tag;
+    int wait_offset;
+    int early_beats;
+    longint response_edge = -1;
+    entry_t entry_at_response;
   endclass
 
   class backend_command;
@@ -32,6 +41,7 @@ module fatsia_cpe_tb;
     longint not_before;
     int expect_result;
     bit accepted;
+    longint accept_edge;
   endclass
 
   // a null test inside && or || is folded wrongly by Verilator 5.046, so
@@ -137,6 +147,16 @@ module fatsia_cpe_tb;
   int cid_space;
   bit cid_random;
   bit [15:0] next_cid[256];
+
+  // filler capsules: certain new commands on one bank, back to back, whose
+  // allocation writes go to one tag macro when filler_macro is not -1
+  bit filler_on;
+  bit [7:0] filler_qid;
+  int filler_bank;
+  int filler_macro;
+  int filler_next;
+  int filler_avoid[$];
+  longint fillers_made;
 
   // host state
   capsule_job directed_jobs[$];
@@ -499,6 +519,65 @@ module fatsia_cpe_tb;
     return null;
   endfunction
 
+  // a capsule held for a response is started once its early beats may go
+  function automatic bit job_startable(capsule_job job);
+    if (!job.after_response || job.early_beats > 0)
+      return 1;
+    return job.response_edge >= 0 && cycle >= job.response_edge + longint'(job.wait_offset);
+  endfunction
+
+  function automatic bit beat_released(capsule_job job);
+    if (!job.after_response || host_beat < job.early_beats)
+      return 1;
+    return job.response_edge >= 0 && cycle >= job.response_edge + longint'(job.wait_offset);
+  endfunction
+
+  // the response of the completion now at rsp_out is accepted at this edge
+  function void note_response_accepted(capsule_job job);
+    if (job_present(job) && job.after_response && job.response_edge < 0 && job.wait_tag == model.rsp_shown_tag) begin
+      job.response_edge = cycle;
+      job.entry_at_response = model.entries[job.wait_tag];
+    end
+  endfunction
+
+  function automatic capsule_job filler_capsule();
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      bit [15:0] cid;
+      int set_index;
+      bit taken;
+      int outcomes;
+      bit may_wait;
+      bit may_replay;
+      bit may_send;
+      bit [767:0] bytes;
+      cid = 16'(filler_next);
+      filler_next = (filler_next + 1) % 65536;
+      set_index = int'(set_hash(filler_qid, cid));
+      if (set_index % 2 != filler_bank)
+        continue;
+      taken = 0;
+      foreach (filler_avoid[i])
+        if (filler_avoid[i] == set_index)
+          taken = 1;
+      if (taken || model.set_busy(set_index, cycle) || model.find_way(filler_qid, cid) >= 0)
+        continue;
+      if (filler_macro >= 0) begin
+        int way;
+        way = certain_way(filler_qid, cid);
+        if (way < 0 || 2 * (way ^ ((set_index >> 1) % 4)) + set_index % 2 != filler_macro)
+          continue;
+      end
+      bytes = command_bytes(cid);
+      model.preview(filler_qid, cid, crc32c_bytes(bytes, 72), cycle, outcomes, may_wait, may_replay, may_send);
+      if (outcomes == 1 && may_send && !may_wait) begin
+        filler_avoid.push_back(set_index);
+        fillers_made++;
+        return make_job(filler_qid, bytes, 3);
+      end
+    end
+    return null;
+  endfunction
+
   // per-edge work of the core clock
   function void host_edge(bit transfer);
     if (transfer) begin
@@ -531,10 +610,18 @@ module fatsia_cpe_tb;
       if (host_gap > 0)
         host_gap--;
       else if (directed_jobs.size() > 0) begin
-        if (directed_jobs[0].not_before <= cycle) begin
+        if (directed_jobs[0].not_before <= cycle && job_startable(directed_jobs[0])) begin
           host_job = directed_jobs.pop_front();
           host_beat = 0;
         end
+        else if (filler_on) begin
+          host_job = filler_capsule();
+          host_beat = 0;
+        end
+      end
+      else if (filler_on) begin
+        host_job = filler_capsule();
+        host_beat = 0;
       end
       else if (gen_on) begin
         capsule_job generated;
@@ -546,9 +633,12 @@ module fatsia_cpe_tb;
       end
     end
 
-    if (job_present(host_job) && !host_presenting)
-      if (host_beat == 0 || beat_gap_pct == 0 || !chance(beat_gap_pct))
+    if (job_present(host_job) && !host_presenting && beat_released(host_job))
+      if (host_beat == 0 || beat_gap_pct == 0 || !chance(beat_gap_pct)) begin
         host_presenting = 1;
+        if (host_beat == 0)
+          host_job.first_cycle = cycle;
+      end
 
     if (host_presenting) begin
       cap_in_valid <= 1'b1;
@@ -575,6 +665,7 @@ module fatsia_cpe_tb;
       if (window_on)
         window_completions.push_back(cycle);
       backend_current.accepted = 1;
+      backend_current.accept_edge = cycle;
       if (backend_current.expect_result >= 0 && result != backend_current.expect_result)
         model.error($sformatf("completion of tag 0x%03h taken as %0d by the model, the test expected %0d",
                               cpl_in_tag, result, backend_current.expect_result));
@@ -667,8 +758,13 @@ module fatsia_cpe_tb;
     else if (rsp_previous_valid && !rsp_previous_transfer)
       model.error($sformatf("rsp_out_valid fell without a transfer (qid %0d)", rsp_previous_qid));
 
-    if (valid && ready)
+    if (valid && ready) begin
       responses_sent++;
+      note_response_accepted(host_job);
+      if (directed_jobs.size() > 0)
+        note_response_accepted(directed_jobs[0]);
+      model.rsp_accepted(cycle);
+    end
 
     rsp_previous_valid = valid;
     rsp_previous_transfer = valid && ready;
@@ -1229,6 +1325,8 @@ module fatsia_cpe_tb;
     cid_random = 0;
     for (int q = 0; q < 256; q++)
       next_cid[q] = 16'(random_word() % 64);
+    filler_on = 0;
+    filler_macro = -1;
     backend_auto = 1;
     backend_in_order = 0;
     backend_delay_min = 20;
@@ -1531,6 +1629,306 @@ module fatsia_cpe_tb;
     backend_error_pct = 40;
     random_traffic(4000);
     active_queues.push_back(8'd1);
+    drain_traffic();
+    check_after_traffic();
+
+    test_done_before_response();
+  endtask
+
+  // a new command of queue qid on the given bank with one certain outcome
+  function automatic capsule_job bank_command(bit [7:0] qid, int bank, ref int next);
+    for (int attempt = 0; attempt < 4096; attempt++) begin
+      bit [15:0] cid;
+      int set_index;
+      int outcomes;
+      bit may_wait;
+      bit may_replay;
+      bit may_send;
+      bit [767:0] bytes;
+      cid = 16'(next);
+      next = (next + 1) % 65536;
+      set_index = int'(set_hash(qid, cid));
+      if (set_index % 2 != bank || model.set_busy(set_index, cycle) || model.find_way(qid, cid) >= 0)
+        continue;
+      bytes = command_bytes(cid);
+      model.preview(qid, cid, crc32c_bytes(bytes, 72), cycle, outcomes, may_wait, may_replay, may_send);
+      if (outcomes == 1 && may_send && !may_wait)
+        return make_job(qid, bytes, 3);
+    end
+    model.error($sformatf("no certain new command found for queue %0d on bank %0d", qid, bank));
+    return null;
+  endfunction
+
+  // let the backend complete everything it holds and the responses leave
+  task automatic settle_backend();
+    int waited;
+    foreach (backend_pool[i])
+      backend_pool[i].release_at = cycle;
+    backend_delay_min = 0;
+    backend_delay_max = 4;
+    backend_auto = 1;
+    waited = 0;
+    while ((backend_pool.size() > 0 || backend_directed.size() > 0 || completion_present(backend_current) ||
+            model.pending_total > 0 || rsp_out_valid === 1'b1) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 3000)
+      model.error($sformatf("backend did not settle: %0d commands held, %0d completions without a response",
+                            backend_pool.size(), model.pending_total));
+    backend_auto = 0;
+  endtask
+
+  // Fault 2, entry still in flight after its response left (model traces
+  // pipeline_early_response and messages_early_response). A completes while
+  // four other commands on its tag macro complete in the cycles after it and
+  // capsules of its bank arrive back to back; A's CID is then reused with
+  // another signature, or A is resent, right after A's response is accepted
+  // at rsp_out. From that edge A is done: the reuse must be sent and the
+  // resend replayed with A's completion. The capsule's first beat comes in
+  // the cycle after that edge (the host starts it then, or after the capsule
+  // it is sending), a few cycles later, or its last beat one or two edges
+  // after it with the first beats sent before.
+  int dbr_trials;
+  int dbr_failures;
+  int dbr_first_at_edge[2];
+  int dbr_last_after[2][8];
+  int dbr_next_cid;
+
+  task automatic done_before_response_trial(bit reuse, bit toggle, int early_beats, int offset, int phase,
+                                            int b_offset, int bank, ref longint new_expected);
+    capsule_job original;
+    capsule_job trigger;
+    capsule_job others[$];
+    bit [15:0] cids[$];
+    int ways[$];
+    bit [10:0] tag_a;
+    bit [10:0] tag;
+    completion_job cpl;
+    completion_job cpl_a;
+    longint cpl_a_edge;
+    int macro;
+    longint start;
+    longint last_edge;
+    int waited;
+    string what;
+    bit [7:0] qid;
+    qid = 8'd40;
+    dbr_trials++;
+
+    // A, then four commands whose tags lie on A's tag macro
+    original = bank_command(qid, bank, dbr_next_cid);
+    if (!job_present(original))
+      return;
+    send(original);
+    expect_outcome(original, OUT_NEW, -1);
+    wait_backend(qid, original.cid, tag_a);
+    macro = 2 * (int'(tag_a[10:9]) ^ int'(tag_a[2:1])) + int'(tag_a[0]);
+    cids_on_macro(qid, macro, 4, dbr_next_cid, 0, cids, ways);
+    foreach (cids[i]) begin
+      capsule_job job;
+      job = command_job(qid, cids[i]);
+      send(job);
+      others.push_back(job);
+      if (int'(cids[i]) >= dbr_next_cid)
+        dbr_next_cid = (int'(cids[i]) + 1) % 65536;
+    end
+    foreach (others[i]) begin
+      expect_sent_way(others[i], ways[i]);
+      wait_backend(qid, others[i].cid, tag);
+      if (2 * (int'(tag[10:9]) ^ int'(tag[2:1])) + int'(tag[0]) != macro)
+        model.error($sformatf("command qid %0d cid 0x%04h got tag 0x%03h, off tag macro %0d", qid, others[i].cid,
+                              tag, macro));
+    end
+    new_expected += 1 + longint'(others.size());
+
+    // capsules of A's bank back to back; A's completion, then the other four
+    filler_qid = 8'd41;
+    filler_bank = bank;
+    filler_macro = macro;
+    filler_avoid.delete();
+    filler_avoid.push_back(int'(tag_a[8:0]));
+    foreach (cids[i])
+      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+    rsp_ready_pct = toggle ? 50 : 100;
+    filler_on = 1;
+    start = cycle + 24 + longint'(phase);
+    complete_command(qid, original.cid, completion_data(chance(30), chance(50)), start, cpl_a);
+    foreach (others[i])
+      complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
+
+    trigger = reuse ? command_job(qid, original.cid) : copy_job(original);
+    trigger.after_response = 1;
+    trigger.wait_tag = int'(tag_a);
+    trigger.wait_offset = offset;
+    trigger.early_beats = early_beats;
+    if (early_beats > 0)
+      trigger.not_before = start + 2;
+    send(trigger);
+    wait_accepted(trigger);
+    cpl_a_edge = cpl_a.accept_edge;
+    wait_cycles(12);
+    filler_on = 0;
+    wait_host_idle();
+    rsp_ready_pct = 100;
+    if (trigger.response_edge < 0)
+      return;
+
+    last_edge = trigger.decision.last_cycle;
+    if (early_beats == 0 && trigger.first_cycle == trigger.response_edge)
+      dbr_first_at_edge[reuse]++;
+    if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
+      dbr_last_after[reuse][last_edge - trigger.response_edge]++;
+    what = (reuse == 1) ? "CID reuse" : "resend";
+    what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
+                            qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
+                            last_edge)};
+    if (toggle)
+      what = {what, " with rsp_out_ready toggling"};
+
+    // the model must see A done, whatever the block does
+    if (!trigger.decision.all_kind(reuse ? OUT_NEW : OUT_REPLAY))
+      model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
+
+    // the reuse leaves cmd_out; the resend is replayed at rsp_out
+    waited = 0;
+    while (!trigger.decision.observed && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!trigger.decision.observed) begin
+      dbr_failures++;
+      model.error({"done_before_response: ", what, reuse ? " never left cmd_out" : " never replayed at rsp_out"});
+      // follow the block from here: A stays done, the capsule left nothing
+      foreach (model.cmd_list[i])
+        if (model.cmd_list[i] == trigger.decision) begin
+          model.cmd_list.delete(i);
+          break;
+        end
+      foreach (model.replay_list[i])
+        if (model.replay_list[i] == trigger.decision) begin
+          model.replay_list.delete(i);
+          break;
+        end
+      trigger.decision.world_kind.delete();
+      trigger.decision.world_way.delete();
+      trigger.decision.world_waited.delete();
+      trigger.decision.world_free.delete();
+      trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag_a[10:9]), 0, 4'd0);
+      trigger.decision.counted = 1;
+      model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
+      trigger.decision.state_applied = 1;
+      trigger.decision.observed = 1;
+      if (decision_present(model.set_lock[trigger.decision.set_index]) &&
+          model.set_lock[trigger.decision.set_index] == trigger.decision)
+        model.set_lock[trigger.decision.set_index] = null;
+      model.entries[int'(tag_a)] = trigger.entry_at_response;
+    end
+    else if (reuse) begin
+      new_expected++;
+      if (trigger.decision.observed_way != int'(tag_a[10:9]))
+        model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
+                                                               trigger.decision.observed_way)});
+    end
+    settle_backend();
+  endtask
+
+  task automatic test_done_before_response();
+    bit [31:0] counts_start[NUM_COUNTERS];
+    bit [31:0] counts_end[NUM_COUNTERS];
+    longint t_request;
+    longint t_ack;
+    longint new_expected;
+    longint fillers_before;
+    int resends;
+    int trial;
+    active_queues.push_back(8'd40);
+    active_queues.push_back(8'd41);
+    setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
+    setup_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
+
+    // shortest epoch, so that the sweeper lanes visit while the trials run
+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
+    calibrate_epoch();
+    enable_engine();
+    gen_on = 0;
+    dup_pct = 0;
+    conflict_pct = 0;
+    backend_auto = 0;
+    backend_stray_pct = 0;
+    backend_double_pct = 0;
+    backend_gap_pct = 0;
+    cmd_ready_pct = 100;
+    rsp_ready_pct = 100;
+    filler_next = 0;
+    dbr_next_cid = 0;
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+    fillers_before = fillers_made;
+    new_expected = 0;
+    resends = 0;
+    trial = 0;
+
+    // first beat in the cycle after the response left, with the completion
+    // phase and the start of the other four completions swept
+    for (int toggle = 0; toggle < 2; toggle++)
+      for (int reuse = 1; reuse >= 0; reuse--)
+        for (int phase = 0; phase < 3; phase++)
+          for (int b_offset = 0; b_offset < 8; b_offset += (toggle == 0) ? 1 : 2) begin
+            done_before_response_trial(reuse, toggle, 0, 0, phase, b_offset, trial % 2, new_expected);
+            resends += !reuse;
+            trial++;
+          end
+
+    // first beat one and two cycles later
+    for (int reuse = 1; reuse >= 0; reuse--)
+      for (int offset = 1; offset < 3; offset++)
+        for (int phase = 0; phase < 3; phase++) begin
+          done_before_response_trial(reuse, 0, 0, offset, phase, 1, trial % 2, new_expected);
+          resends += !reuse;
+          trial++;
+        end
+
+    // first beats sent before, last beat one or two edges after the response
+    for (int toggle = 0; toggle < 2; toggle++)
+      for (int reuse = 1; reuse >= 0; reuse--)
+        for (int held = 0; held < 3; held++)
+          for (int b_offset = 0; b_offset < 8; b_offset += 3) begin
+            done_before_response_trial(reuse, toggle, (held == 2) ? 1 : 2, (held == 1) ? 1 : 0, held,
+                                       b_offset, trial % 2, new_expected);
+            resends += !reuse;
+            trial++;
+          end
+
+    new_expected += fillers_made - fillers_before;
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_end[i], t_request, t_ack);
+    $display("done_before_response: %0d trials, %0d failed; first beat in the cycle after the response left: %0d reuses, %0d resends",
+             dbr_trials, dbr_failures, dbr_first_at_edge[1], dbr_first_at_edge[0]);
+    for (int reuse = 1; reuse >= 0; reuse--) begin
+      string text;
+      text = (reuse == 1) ? "done_before_response: reuses" : "done_before_response: resends";
+      text = {text, ", last beat edges after the response edge:"};
+      for (int d = 0; d < 8; d++)
+        if (dbr_last_after[reuse][d] > 0)
+          text = {text, $sformatf(" +%0d: %0d", d, dbr_last_after[reuse][d])};
+      $display("%s", text);
+      if (dbr_first_at_edge[reuse] == 0)
+        model.error({"done_before_response: no ", (reuse == 1) ? "reuse" : "resend",
+                     " had its first beat in the cycle after the response left"});
+    end
+    if (counts_end[CNT_CID_CONFLICT] != counts_start[CNT_CID_CONFLICT])
+      model.error($sformatf("done_before_response: CNT_CID_CONFLICT went from %0d to %0d", counts_start[CNT_CID_CONFLICT],
+                            counts_end[CNT_CID_CONFLICT]));
+    if (counts_end[CNT_DUP_DROP] != counts_start[CNT_DUP_DROP])
+      model.error($sformatf("done_before_response: CNT_DUP_DROP went from %0d to %0d", counts_start[CNT_DUP_DROP],
+                            counts_end[CNT_DUP_DROP]));
+    if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
+      model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
+                            counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
+    if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
+      model.error($sformatf("done_before_response: CNT_REPLAY counted %0d replays, expected %0d",
+                            counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
     drain_traffic();
     check_after_traffic();
   endtask
@@ -2584,6 +2982,8 @@ module fatsia_cpe_tb;
 
     // the whole run within a fixed simulated time
     watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
+    if (test_name == "duplicates" || test_name == "done_before_response")
+      watchdog_ns = 250000.0;
     fork
       begin
         #(watchdog_ns);
@@ -2605,6 +3005,7 @@ module fatsia_cpe_tb;
     case (test_name)
       "workload": test_workload();
       "duplicates": test_duplicates();
+      "done_before_response": test_done_before_response();
       "errors": test_errors();
       "fullset": test_fullset();
       "sweeper": test_sweeper();

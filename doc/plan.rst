@@ -385,13 +385,25 @@ clock and resets and the scan ports beside it.
 Power grid
 ----------
 
-Rails run on M1 and M2. The mesh uses M8 (narrow straps over rails of their
-own net, every 5.4 um) and M9 (1.6 um VDD and VSS pairs). The macro edges cut
-the core into upright columns (row regions, channels, the register-file
-column, the macro columns), and each column gets at least one M9 pair, placed
-by query, so that every rail is crossed by a strap of its net. Via stacks run
-from the rails and the macros' M4 supply pins to M9. M3 to M7 carry no supply
-straps and are left to the signals.
+Rails run on M1 and M2. The mesh uses M8 (0.288 um straps over rails of their
+own net, a VDD and VSS pair every 1.62 um, six rows) and M9 (1.6 um VDD and
+VSS pairs). The macro edges cut the core into upright columns (row regions,
+channels, the register-file column, the macro columns), and each column gets
+one M9 pair for each whole 8 um of its width and at least one, placed by
+query, so that every rail is crossed by a strap of its net. Via stacks run
+from the rails and the macros' M4 supply pins
+to M9. M3 to M7 carry no supply straps and are left to the signals.
+
+The M8 straps run across the memory columns too. The grid generator stops a
+core grid's straps at the macros' keep-outs, so a script after it
+(``flow/pdn_memory_mesh.tcl``) fills each M8 row between the mesh's own
+pieces, leaves a gap round each via stack of the other net, bridges the
+net's own stack landings that lie closer than the layer's spacing, and joins
+each new piece to every M9 strap of its net that it crosses with the mesh's
+via array. Without these pieces an M9 strap over a memory column met the rest
+of the grid only at the core's top and bottom edges, and the static drop
+reached 48% on VDD and 120% on VSS; ``runs/r1_power_grid.rst`` gives the
+figures after each step.
 
 Scan
 ----

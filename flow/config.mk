@@ -43,7 +43,9 @@ export TAP_DISTANCE = 25
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_repair.tcl
-export STRAP_PITCH = 12.0
+export STRAP_PITCH = 8.0
+export M8_MESH_PITCH = 1.62
+export M8_MESH_WIDTH = 0.288
 export TOP_SUPPLY_LAYER = M9
 
 # routing layers
@@ -76,6 +78,9 @@ export CTS_CLUSTER_DIAMETER = 20
 # hold is repaired at both corners, the fast one binding, with margin for the extracted wires
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
+# repair of slew keeps 10% in hand: two hold buffer nets, sized against estimated wires, came
+# out 11 ps over the 320 ps limit once extracted
+export SLEW_MARGIN = 10
 
 # checks that stop the flow
 export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl

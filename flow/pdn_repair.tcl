@@ -1,3 +1,6 @@
+# M8 straps across the memory columns first, so that their via arrays are repaired too
+source [file join [file dirname [info script]] pdn_memory_mesh.tcl]
+
 # M8 to M9 cuts of the rail stacks inside the mesh's own arrays
 # each M8 strap lies over a rail of its net, so where an M9 strap crosses it the rail's via
 # stack puts its M8 to M9 cuts inside the mesh's via array, closer than the cut spacing. Where
@@ -47,5 +50,22 @@ foreach net_name {VDD VSS} {
   }
 }
 utl::info FLW 120 "Removed $removed rail stack vias from M8 to M9 inside the mesh's via arrays."
+
+# each column's pairs are whole: as many M9 straps of VDD as of VSS
+set m9_straps {}
+foreach net_name {VDD VSS} {
+  dict set m9_straps $net_name 0
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict incr m9_straps $net_name
+      }
+    }
+  }
+}
+if {[dict get $m9_straps VDD] != [dict get $m9_straps VSS] || [dict get $m9_straps VDD] == 0} {
+  utl::error FLW 121 "M9 straps: [dict get $m9_straps VDD] of VDD and [dict get $m9_straps VSS] of VSS."
+}
+utl::info FLW 122 "M9 straps: [dict get $m9_straps VDD] pairs."
 
 source [file join [file dirname [info script]] check_grid.tcl]

@@ -337,3 +337,6 @@ foreach group [clusters $leaves 12] {
 }
 global_connect
 utl::info FLW 103 "Scan enable tree: [llength $leaves] leaf and $branches branch buffers for [llength $enables] flops."
+
+# the constant output ports follow, now that the scan outputs have left their shared net
+source [file join [file dirname [info script]] constant_ports.tcl]

@@ -39,6 +39,29 @@ run that decided something follows the table, in its own file.
      - not routed
      - 25,697
      - ``p1_digest_adders.rst``
+   * - r1a to r1f
+     - 5be495d (the grid as it stood at each step; r1f is the commit)
+     - GDS, ``signoff --only power,ir`` (r1b: also structure, electrical,
+       slack)
+     - r1b: +66.2 (sign-off, SS)
+     - 0
+     - r1b: +13.2 (sign-off, FF)
+     - 0 (detailed route)
+     - 0 (146 in r1a, removed in r1b)
+     - 25,950
+     - ``r1_power_grid.rst``
+   * - s1
+     - 5be495d
+     - GDS, the whole sign-off run (``--record``)
+     - +83.2 (flow, SS); sign-off figures in the README
+     - 0
+     - +12.8 (flow, FF)
+     - 0 (detailed route; 31 gcell edges over in the last global route
+       pass, with free tracks)
+     - 0
+     - 25,950 (28,532 placed and routed, 57%)
+     - this table and ``signoff.csv``
 
-Bench runs that changed the RTL or the interface are recorded too:
-``b1_completion_rate.rst`` and ``b2_reset_latency.rst``.
+Bench runs that changed the RTL, the interface or the bench are recorded too:
+``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst`` and
+``b4_done_write.rst``.

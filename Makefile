@@ -64,9 +64,9 @@ vt-share-placed: $(PLACED_DEF)
 vt-share-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_share_bad.v
 
-# function checks of the sign-off command on the sources
+# function checks of the sign-off command on the sources; coverage since the RTL freeze
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
 
 # constraints and taps on the placed design
 early: $(PLACED_DEF)

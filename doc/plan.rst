@@ -335,6 +335,23 @@ entries would read all eight tag macros for every lookup, removing the bank
 alternation that carries the completion traffic, and two ways would stall
 on full sets far more often, so the associativity stays at the planned four.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 3d142ae, the last that changed it. From the freeze
+on, an RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and CI runs the sign-off command's coverage check beside
+the bench and the mutants.
+
+The frozen RTL synthesizes to 33,555 cells (33,448 without buffers and ties)
+with 9,413 registers. The routed block of run s1 holds 47,299 placed cells,
+6,776 of them hold buffers, beside 8,479 taps and the 22 macros. The
+outline that the specification's 56% gives at about 1.5:1, taller than wide,
+measured by ``scripts/outline.py`` on that routed design: core 184.032 um by
+270.000 um, die 186.192 um by 272.160 um (height over width 1.46), die area
+50,674 um2, with cells, taps and macros filling 57.4% of the core. The
+sign-off configuration holds that die area as a goal.
+
 Floorplan
 ---------
 

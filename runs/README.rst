@@ -60,7 +60,7 @@ run that decided something follows the table, in its own file.
        pass, with free tracks)
      - 0
      - 25,950 (28,532 placed and routed, 57%)
-     - this table and ``signoff.csv``
+     - ``s1_signoff.txt``, ``signoff.csv``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst`` and

@@ -2,6 +2,12 @@ include = ["signoff/fatsia_cpe.limits.toml", "signoff/fatsia_cpe.bumps.toml"]
 design = "designs/fatsia_cpe.json"
 patience = 3
 
+# the outline at RTL freeze: 56% utilization at about 1.5:1, taller than wide (die 186.192 x
+# 272.160 um, from scripts/outline.py on the routed design of run s1); a larger die needs a reason
+[[goal]]
+figure = "die_area_um2"
+max = 50674
+
 [files]
 synth = "build/fatsia_cpe/synth/fatsia_cpe.v"
 def = "build/fatsia_cpe/final/fatsia_cpe.def"

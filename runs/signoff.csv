@@ -1,0 +1,23 @@
+name,figure,value
+fatsia_cpe,bench_cmd_interval_cycles,3
+fatsia_cpe,bench_cpl_interval_cycles,1.84
+fatsia_cpe,bench_cycles,30798
+fatsia_cpe,bench_dup_latency_cycles,10
+fatsia_cpe,bench_inorder_many_queues_cmd_interval_cycles,3
+fatsia_cpe,bench_inorder_many_queues_cpl_interval_cycles,1.643
+fatsia_cpe,bench_inorder_one_queue_cmd_interval_cycles,3
+fatsia_cpe,bench_inorder_one_queue_cpl_interval_cycles,1.136
+fatsia_cpe,bench_new_latency_cycles,6
+fatsia_cpe,cell_area_um2,7195.26
+fatsia_cpe,core_area_um2,49688.6
+fatsia_cpe,die_area_um2,50674
+fatsia_cpe,excepted_endpoints,332
+fatsia_cpe,exceptions,14
+fatsia_cpe,hold_slack_ns,0.011657
+fatsia_cpe,max_delays_ns,1
+fatsia_cpe,period_ns,1.176
+fatsia_cpe,power_mw,93.7526
+fatsia_cpe,setup_slack_ns,0.087444
+fatsia_cpe,synth_cells,33555
+fatsia_cpe,timed_endpoints,44708
+fatsia_cpe,wire_length_um,605702

@@ -9,26 +9,62 @@ tag. Completions return by tag and leave as response capsules with their
 header digest. The block is flat, with 22 SRAM macros, and the chip carries
 four copies.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
+
+The picture is the routed block of run s1 (`make image`): the macro columns
+stand upright, with the signal wires of the channels between them.
 
 ## Status
 
-The full RTL, the testbench and the flow through global placement are done.
-Clock tree, routing and the whole sign-off run are in progress; the design is
-**not signed off**. Open items stand in `signoff/pending`.
+**Signed off.** The whole sign-off run s1 (`signoff run
+signoff/fatsia_cpe.toml --record`, on a clean build of commit ead4281) ended
+in `SIGNOFF PASS`: 28 checks passed in both modes (`func`, `shift`) at every
+corner, and six had nothing to judge (frozen, antenna, rebuilt, levels,
+faults; record, as this run wrote `runs/signoff.csv`). An excerpt of its
+report is in `runs/s1_signoff.txt`. The RTL is frozen at commit 3d142ae
+(unchanged since); a change to it now needs a reason from a report, a review
+or a failing test.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz at SS with 5% OCV | placed WNS +103.8 ps, TNS 0 (ideal clocks) | flow run of commit ec15f67, `3_place` |
-| command rate | one every 3 cycles | 3.000 cycles | bench `workload`, commit 6e7a16b |
-| completion rate | one every 2 cycles | 1.835 cycles | bench `workload`, commit 6e7a16b |
-| new-command latency | at most 9 cycles | 6 cycles | bench, all runs, commit 6e7a16b |
-| duplicate latency | at most 13 cycles | 10 cycles | bench, all runs, commit 6e7a16b |
-| utilization | 56% | 55.3% at placement | flow run of commit ec15f67 |
-| outline | about 1.5:1, taller than wide | 184.0 x 270.0 um core (1.47:1) | `flow/config.mk` |
-| SLVT share | at most 28% of cells | 3.2% at placement | `scripts/vt_share.py` |
-| static IR drop | 3% per rail | not yet measured | |
-| setup and hold, routed | no negative slack | not yet measured | |
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +87.4 ps (SS), hold +11.7 ps (FF), both modes, every corner | run s1, `slack` |
+| command rate | one every 3 cycles | 3.000 cycles | run s1, bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | run s1, bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | run s1, bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 10 cycles | run s1, bench, worst of all runs |
+| placed cells | about 50,000 | 47,299 cells (6,776 of them hold buffers), 8,479 taps, 22 macros; 33,448 at synthesis, buffers and ties aside | run s1, routed DEF; `size` |
+| utilization | 56% | 57.4% (cells, taps and macros over the core) | run s1, `scripts/outline.py` |
+| outline | about 1.5:1, taller than wide | core 184.032 x 270.000 um, die 186.192 x 272.160 um (1.46:1), die area 50,674 um2 | run s1, `scripts/outline.py` |
+| static IR drop | at most 3% per rail | VDD 1.21%, VSS 2.38% at the bump-array model | run s1, `ir` |
+| power | (reported) | 93.8 mW on the workload, 79.9 mW of it in the macros | run s1, `power` |
+| clock | skew bounded at the port registers | `clk` port skew 14.3 ps (limit 58.8), insertion about 311 ps at SS | run s1, `clocks` |
+| routing | no signal above M7, no router violation | 0 violations, 0 opens, 0 shorts; 31 global-route edges over adjusted capacity, all with free tracks | run s1, `routing`; flow log |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | run s1, `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run s1, `mutants`; survivors in `runs/b3_mutants.rst` |
+| SLVT share | at most 28% of cells | 1.69% | `make vt-share` on run s1's netlist |
+| scan | 8 chains, each within one clock domain | 8 of 8 chains shift (1,332 to 1,333 flops on `clk`, 85 on `reg_clk`) | `make scan-shift` on run s1's netlist |
+
+The outline above is the one that the specification's 56% gives at about
+1.5:1 (`doc/plan.rst`, RTL freeze and outline); `signoff/fatsia_cpe.toml`
+holds it as a goal on `die_area_um2`.
+
+### Open
+
+Items that are not met, or are met only by test, stand in `signoff/pending`
+under keys of the project's own (the sign-off command has no open item):
+
+* `done_write_bound`: a command is shown done from the edge that accepts its
+  response by the bench in every run, but done writes to one tag macro queue
+  behind each other, so the rule is not bounded for every traffic
+  (`doc/design_review.rst`, M2; `runs/b4_done_write.rst`).
+* `repeat_completion`: a repeated backend completion checked after its tag
+  was given to a new command is taken as that command's completion; the
+  interface forbids the repeat (`doc/design_review.rst`, M1).
+* `own_port_skew`, `own_rate_figures`: the port skew and insertion delay and
+  the latency and rate figures are read from the sign-off command's `clocks`
+  check and the bench's FIGURE lines; the project has no script of its own
+  for them.
+* `eco`: the functional ECO and the hand-off are not started.
 
 ## Layout of the repository
 
@@ -55,12 +91,17 @@ Test command (what CI runs):
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-four-state reset check, synthesis and the flow through global placement, the
-floorplan check and its failing case, the equivalence proof of the placed
-netlist against the RTL, the early sign-off of constraints and taps on the
-placed design, and the SLVT share.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
+four-state reset check and its failing case, synthesis and the flow through
+global placement, the floorplan check and its failing case, the equivalence
+proof of the placed netlist against the RTL and its failing case, the early
+sign-off of constraints and taps on the placed design, and the SLVT share
+and its failing case.
 
 Other targets: `make sim` (the bench in Verilator), `make place`, `make route`,
-`make gds`, `make signoff` (every stage from a clean checkout, then the whole
-sign-off run), `make model` (Murphi, outside CI).
+`make gds`, `make image`, `make signoff` (every stage from a clean checkout,
+the whole sign-off run, then the own checks: four-state reset, SLVT share,
+scan shift through every chain, outline and utilization, each with its
+failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
+The whole flow to GDS takes about two minutes at eight threads; the whole
+sign-off run took 37 minutes (run s1).

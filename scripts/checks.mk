@@ -9,7 +9,7 @@ SCAN_SHIFT_THREADS ?= 4
 OUTLINE_DEF ?= $(or $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF))),$(FINAL_DEF))
 OUTLINE_BAD_DIR ?= $(BUILD_DIR)/outline_bad
 
-.PHONY: scan-shift scan-shift-bad outline outline-bad
+.PHONY: scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad
 
 # every chain shifted in the shift mode, on the gate-level netlist
 scan-shift:
@@ -44,3 +44,15 @@ outline-bad:
 	grep '^FAIL utilization' $(OUTLINE_BAD_DIR)/outline_wide.log
 	! python3 $(CHECKS_ROOT)/scripts/outline.py /dev/null > $(OUTLINE_BAD_DIR)/outline_empty.log
 	grep 'OUTLINE FAIL: unparsed input' $(OUTLINE_BAD_DIR)/outline_empty.log
+
+# latency and rate figures of the bench runs against the specification
+bench-figures: sim
+	python3 $(CHECKS_ROOT)/scripts/bench_figures.py $(SIM_DIR)/+test=*.log
+
+# the check must refuse a run over the limits, an interval printed twice and an unparsed figure
+bench-figures-bad:
+	! python3 $(CHECKS_ROOT)/scripts/bench_figures.py $(CHECKS_ROOT)/tests/cases/bench_figures_slow.log \
+		> $(BUILD_DIR)/bench_figures_bad.log
+	grep '^FAIL cpl_interval_cycles: 2.1 cycles over' $(BUILD_DIR)/bench_figures_bad.log
+	grep '^FAIL dup_latency_cycles: 14 cycles over' $(BUILD_DIR)/bench_figures_bad.log
+	grep '^FAIL unparsed: ' $(BUILD_DIR)/bench_figures_bad.log

@@ -31,7 +31,7 @@ or a failing test.
 | command rate | one every 3 cycles | 3.000 cycles | run s1, bench `workload` |
 | completion rate | one every 2 cycles | 1.84 cycles | run s1, bench `workload` |
 | new-command latency | at most 9 cycles | 6 cycles | run s1, bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 10 cycles | run s1, bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload run) | run s1, bench, worst of all runs |
 | placed cells | about 50,000 | 47,299 cells (6,776 of them hold buffers), 8,479 taps, 22 macros; 33,448 at synthesis, buffers and ties aside | run s1, routed DEF; `size` |
 | utilization | 56% | 57.4% (cells, taps and macros over the core) | run s1, `scripts/outline.py` |
 | outline | about 1.5:1, taller than wide | core 184.032 x 270.000 um, die 186.192 x 272.160 um (1.46:1), die area 50,674 um2 | run s1, `scripts/outline.py` |
@@ -60,9 +60,8 @@ under keys of the project's own (the sign-off command has no open item):
 * `repeat_completion`: a repeated backend completion checked after its tag
   was given to a new command is taken as that command's completion; the
   interface forbids the repeat (`doc/design_review.rst`, M1).
-* `own_port_skew`, `own_rate_figures`: the port skew and insertion delay and
-  the latency and rate figures are read from the sign-off command's `clocks`
-  check and the bench's FIGURE lines; the project has no script of its own
+* `own_port_skew`: the port skew and insertion delay are read from the
+  sign-off command's `clocks` check; the project has no script of its own
   for them.
 * `eco`: the functional ECO and the hand-off are not started.
 
@@ -101,7 +100,7 @@ and its failing case.
 Other targets: `make sim` (the bench in Verilator), `make place`, `make route`,
 `make gds`, `make image`, `make signoff` (every stage from a clean checkout,
 the whole sign-off run, then the own checks: four-state reset, SLVT share,
-scan shift through every chain, outline and utilization, each with its
-failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
+scan shift through every chain, outline and utilization, the bench's latency
+and rate figures, each with its failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
 The whole flow to GDS takes about two minutes at eight threads; the whole
 sign-off run took 37 minutes (run s1).

@@ -82,7 +82,7 @@ ci-steps:
 
 # the project's own checks on the routed design
 own-checks: gds
-	$(MAKE) xcheck xcheck-bad vt-share scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad
+	$(MAKE) xcheck xcheck-bad vt-share scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad port-skew port-skew-bad
 
 # every stage from a clean build, the whole sign-off run, then the own checks
 signoff:

@@ -9,7 +9,7 @@ SCAN_SHIFT_THREADS ?= 4
 OUTLINE_DEF ?= $(or $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF))),$(FINAL_DEF))
 OUTLINE_BAD_DIR ?= $(BUILD_DIR)/outline_bad
 
-.PHONY: scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad
+.PHONY: scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad port-skew port-skew-bad
 
 # every chain shifted in the shift mode, on the gate-level netlist
 scan-shift:
@@ -56,3 +56,23 @@ bench-figures-bad:
 	grep '^FAIL cpl_interval_cycles: 2.1 cycles over' $(BUILD_DIR)/bench_figures_bad.log
 	grep '^FAIL dup_latency_cycles: 14 cycles over' $(BUILD_DIR)/bench_figures_bad.log
 	grep '^FAIL unparsed: ' $(BUILD_DIR)/bench_figures_bad.log
+
+# skew and insertion delay of the clock at the port registers of the routed design
+SKEW_SPEF ?= $(PNR_RESULTS)/6_final.spef
+SKEW_BAD_DIR ?= $(BUILD_DIR)/port_skew_bad
+
+port-skew: $(FINAL_GDS)
+	SKEW_NETLIST=$(FINAL_NETLIST) SKEW_SPEF=$(SKEW_SPEF) SKEW_SDC=$(CHECKS_ROOT)/constraints/func.sdc \
+		sta -no_init -exit $(CHECKS_ROOT)/scripts/port_skew.tcl > $(BUILD_DIR)/port_skew.log 2>&1; \
+		status=$$?; grep -E '^(FIGURE|PASS|FAIL|PORT SKEW)' $(BUILD_DIR)/port_skew.log; exit $$status
+
+# the check must find a port register clocked ahead of its tree
+port-skew-bad: $(FINAL_GDS)
+	rm -rf $(SKEW_BAD_DIR)
+	mkdir -p $(SKEW_BAD_DIR)
+	sed -f $(CHECKS_ROOT)/tests/cases/port_skew_root_clock.sed $(FINAL_NETLIST) > $(SKEW_BAD_DIR)/netlist.v
+	test $$(grep -c '\.CLK(clk)' $(SKEW_BAD_DIR)/netlist.v) -eq 1
+	! SKEW_NETLIST=$(SKEW_BAD_DIR)/netlist.v SKEW_SPEF=$(SKEW_SPEF) SKEW_SDC=$(CHECKS_ROOT)/constraints/func.sdc \
+		sta -no_init -exit $(CHECKS_ROOT)/scripts/port_skew.tcl > $(SKEW_BAD_DIR)/port_skew.log 2>&1
+	grep '^FAIL clk: u_cpl_rx.g_queue\[7\].cqe\[122\]' $(SKEW_BAD_DIR)/port_skew.log
+	grep '^PASS reg_clk' $(SKEW_BAD_DIR)/port_skew.log

@@ -37,7 +37,7 @@ or a failing test.
 | outline | about 1.5:1, taller than wide | core 184.032 x 270.000 um, die 186.192 x 272.160 um (1.46:1), die area 50,674 um2 | run s1, `scripts/outline.py` |
 | static IR drop | at most 3% per rail | VDD 1.21%, VSS 2.38% at the bump-array model | run s1, `ir` |
 | power | (reported) | 93.8 mW on the workload, 79.9 mW of it in the macros | run s1, `power` |
-| clock | skew bounded at the port registers | `clk` port skew 14.3 ps (limit 58.8), insertion about 311 ps at SS | run s1, `clocks` |
+| clock | skew bounded at the port registers | `clk`: 14.3 ps from the mean (limit 58.8), mean arrival 311 ps at SS; `make port-skew`: 14.8 ps and 327.9 ps at 2,218 port registers (with the SDC's 5% derate) | run s1, `clocks`; `scripts/port_skew.tcl` on run s1's netlist |
 | routing | no signal above M7, no router violation | 0 violations, 0 opens, 0 shorts; 31 global-route edges over adjusted capacity, all with free tracks | run s1, `routing`; flow log |
 | coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | run s1, `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run s1, `mutants`; survivors in `runs/b3_mutants.rst` |
@@ -60,9 +60,6 @@ under keys of the project's own (the sign-off command has no open item):
 * `repeat_completion`: a repeated backend completion checked after its tag
   was given to a new command is taken as that command's completion; the
   interface forbids the repeat (`doc/design_review.rst`, M1).
-* `own_port_skew`: the port skew and insertion delay are read from the
-  sign-off command's `clocks` check; the project has no script of its own
-  for them.
 * `eco`: the functional ECO and the hand-off are not started.
 
 ## Layout of the repository
@@ -101,6 +98,7 @@ Other targets: `make sim` (the bench in Verilator), `make place`, `make route`,
 `make gds`, `make image`, `make signoff` (every stage from a clean checkout,
 the whole sign-off run, then the own checks: four-state reset, SLVT share,
 scan shift through every chain, outline and utilization, the bench's latency
-and rate figures, each with its failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
+and rate figures, skew and insertion delay at the port registers, each with
+its failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
 The whole flow to GDS takes about two minutes at eight threads; the whole
 sign-off run took 37 minutes (run s1).

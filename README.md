@@ -46,7 +46,9 @@ or a failing test.
 
 The outline above is the one that the specification's 56% gives at about
 1.5:1 (`doc/plan.rst`, RTL freeze and outline); `signoff/fatsia_cpe.toml`
-holds it as a goal on `die_area_um2`.
+holds it as a goal on `die_area_um2` (at most 50,675 um2). The goal was added
+after run s1; `signoff run --only placement,goals` on run s1's design passes
+it (the other goals need the bench and are judged by a whole run).
 
 ### Open
 

@@ -82,7 +82,7 @@ under keys of the project's own (the sign-off command has no open item):
 ## Build and test
 
 The project needs the machine's tools: the `signoff` command, Verilator,
-OpenROAD with the OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`, Yosys,
+OpenROAD and OpenSTA (`sta`) with the OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`, Yosys,
 Python 3, and the four tools named in `tools/README.rst`.
 
 Test command (what CI runs):

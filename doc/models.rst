@@ -161,7 +161,11 @@ listed, and the specification should take them over.
    * - response and done write
      - A completion's response capsule waits in the last response stage
        until its done write has been presented; ``rsp_out_valid`` rises in
-       the next cycle at the earliest. This is the fix of fault 2.
+       the next cycle at the earliest. This is the models' fix of fault 2.
+       The RTL does not hold the response (it broke the duplicate latency
+       limit); it grants done writes ahead of entry reads instead, and the
+       interface (Retry suppression) states the rule at the ports that the
+       bench checks (``runs/b4_done_write.rst``).
    * - repeated completions
      - The backend returns exactly one completion per command. A repeated
        completion is dropped only if, when checked, its entry is free, done
@@ -192,7 +196,8 @@ listed, and the specification should take them over.
        posting at the following edge.
    * - level 5 of the arbiter
      - Entry reads of completions go before done writes, as listed; reads of
-       other sets' completions share this level.
+       other sets' completions share this level. The RTL's tag table grants
+       a done write ahead of every entry read.
    * - entered the response path
      - The edge at which the posting's CQE is registered. The done write is
        requested from that cycle once the record write has landed.

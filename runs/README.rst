@@ -53,14 +53,25 @@ run that decided something follows the table, in its own file.
    * - s1
      - 5be495d
      - GDS, the whole sign-off run (``--record``)
-     - +83.2 (flow, SS); sign-off figures in the README
+     - +87.4 (sign-off, SS); +83.2 in the flow's report
      - 0
-     - +12.8 (flow, FF)
+     - +11.7 (sign-off, FF); +12.8 in the flow's report
      - 0 (detailed route; 31 gcell edges over in the last global route
        pass, with free tracks)
      - 0
      - 25,950 (28,532 placed and routed, 57%)
      - ``s1_signoff.txt``, ``signoff.csv``
+   * - s2
+     - 46c4af0
+     - ``make signoff``: clean build to GDS, the whole sign-off run, the
+       own checks
+     - +87.4 (sign-off, SS)
+     - 0
+     - +11.7 (sign-off, FF)
+     - 0 (detailed route)
+     - 0
+     - 25,950 (28,532 placed and routed, 57%)
+     - ``s2_signoff.txt``; ``record`` within 2% of s1
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst`` and

@@ -16,14 +16,17 @@ stand upright, with the signal wires of the channels between them.
 
 ## Status
 
-**Signed off.** The whole sign-off run s1 (`signoff run
-signoff/fatsia_cpe.toml --record`, on a clean build of commit ead4281) ended
-in `SIGNOFF PASS`: 28 checks passed in both modes (`func`, `shift`) at every
-corner, and six had nothing to judge (frozen, antenna, rebuilt, levels,
-faults; record, as this run wrote `runs/signoff.csv`). An excerpt of its
-report is in `runs/s1_signoff.txt`. The RTL is frozen at commit 3d142ae
-(unchanged since); a change to it now needs a reason from a report, a review
-or a failing test.
+**Signed off.** `make signoff` on a clean build of commit 46c4af0 (run s2:
+every stage to GDS, `signoff run signoff/fatsia_cpe.toml`, then the own
+checks) ended in `SIGNOFF PASS`: 29 checks passed in both modes (`func`,
+`shift`) at every corner, `record` within 2% of run s1 and `goals` with the
+die area, five had nothing to judge (frozen, antenna, rebuilt, levels,
+faults), and every own check passed and refused its bad input
+(`runs/s2_signoff.txt`). Run s1, the same design on commit ead4281 with
+`--record`, wrote `runs/signoff.csv` and gave the same figures
+(`runs/s1_signoff.txt`). The RTL is frozen at commit 3d142ae (unchanged
+since); a change to it now needs a reason from a report, a review or a
+failing test. The figures below are run s1's and equal run s2's.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -46,9 +49,8 @@ or a failing test.
 
 The outline above is the one that the specification's 56% gives at about
 1.5:1 (`doc/plan.rst`, RTL freeze and outline); `signoff/fatsia_cpe.toml`
-holds it as a goal on `die_area_um2` (at most 50,675 um2). The goal was added
-after run s1; `signoff run --only placement,goals` on run s1's design passes
-it (the other goals need the bench and are judged by a whole run).
+holds it as a goal on `die_area_um2` (at most 50,675 um2), which run s2
+passed.
 
 ### Open
 
@@ -102,5 +104,5 @@ the whole sign-off run, then the own checks: four-state reset, SLVT share,
 scan shift through every chain, outline and utilization, the bench's latency
 and rate figures, skew and insertion delay at the port registers, each with
 its failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
-The whole flow to GDS takes about two minutes at eight threads; the whole
-sign-off run took 37 minutes (run s1).
+The whole flow to GDS takes about two minutes at eight threads; `make
+signoff` took about 50 minutes (run s2), and CI about 23 minutes.

@@ -11,7 +11,7 @@ four copies.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of run s1 (`make image`): the macro columns
+The picture is the routed block of runs s1 and s2 (`make image`, commit 46c4af0; it is byte for byte the same from either build): the macro columns
 stand upright, with the signal wires of the channels between them.
 
 ## Status
@@ -30,22 +30,22 @@ failing test. The figures below are run s1's and equal run s2's.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +87.4 ps (SS), hold +11.7 ps (FF), both modes, every corner | run s1, `slack` |
-| command rate | one every 3 cycles | 3.000 cycles | run s1, bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | run s1, bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | run s1, bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload run) | run s1, bench, worst of all runs |
-| placed cells | about 50,000 | 47,299 cells (6,776 of them hold buffers), 8,479 taps, 22 macros; 33,448 at synthesis, buffers and ties aside | run s1, routed DEF; `size` |
-| utilization | 56% | 57.4% (cells, taps and macros over the core) | run s1, `scripts/outline.py` |
-| outline | about 1.5:1, taller than wide | core 184.032 x 270.000 um, die 186.192 x 272.160 um (1.46:1), die area 50,674 um2 | run s1, `scripts/outline.py` |
-| static IR drop | at most 3% per rail | VDD 1.21%, VSS 2.38% at the bump-array model | run s1, `ir` |
-| power | (reported) | 93.8 mW on the workload, 79.9 mW of it in the macros | run s1, `power` |
-| clock | skew bounded at the port registers | `clk`: 14.3 ps from the mean (limit 58.8), mean arrival 311 ps at SS; `make port-skew`: 14.8 ps and 327.9 ps at 2,218 port registers (with the SDC's 5% derate) | run s1, `clocks`; `scripts/port_skew.tcl` on run s1's netlist |
-| routing | no signal above M7, no router violation | 0 violations, 0 opens, 0 shorts; 31 global-route edges over adjusted capacity, all with free tracks | run s1, `routing`; flow log |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | run s1, `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run s1, `mutants`; survivors in `runs/b3_mutants.rst` |
-| SLVT share | at most 28% of cells | 1.69% | `make vt-share` on run s1's netlist |
-| scan | 8 chains, each within one clock domain | 8 of 8 chains shift (1,332 to 1,333 flops on `clk`, 85 on `reg_clk`) | `make scan-shift` on run s1's netlist |
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +87.4 ps (SS), hold +11.7 ps (FF), both modes, every corner | run s1 (commit ead4281), `slack` |
+| command rate | one every 3 cycles | 3.000 cycles | run s1 (commit ead4281), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | run s1 (commit ead4281), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | run s1 (commit ead4281), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload run) | run s1 (commit ead4281), bench, worst of all runs |
+| placed cells | about 50,000 | 47,299 cells (6,776 of them hold buffers), 8,479 taps, 22 macros; 33,448 at synthesis, buffers and ties aside | run s1 (commit ead4281), routed DEF; `size` |
+| utilization | 56% | 57.4% (cells, taps and macros over the core) | run s1 (commit ead4281), `scripts/outline.py` |
+| outline | about 1.5:1, taller than wide | core 184.032 x 270.000 um, die 186.192 x 272.160 um (1.46:1), die area 50,674 um2 | run s1 (commit ead4281), `scripts/outline.py` |
+| static IR drop | at most 3% per rail | VDD 1.21%, VSS 2.38% at the bump-array model | run s1 (commit ead4281), `ir` |
+| power | (reported) | 93.8 mW on the workload, 79.9 mW of it in the macros | run s1 (commit ead4281), `power` |
+| clock | skew bounded at the port registers | `clk`: 14.3 ps from the mean (limit 58.8), mean arrival 311 ps at SS; `make port-skew`: 14.8 ps and 327.9 ps at 2,218 port registers (with the SDC's 5% derate) | run s1 (commit ead4281), `clocks`; `scripts/port_skew.tcl` on the netlist of run s1 (commit ead4281) |
+| routing | no signal above M7, no router violation | 0 violations, 0 opens, 0 shorts; 31 global-route edges over adjusted capacity, all with free tracks | run s1 (commit ead4281), `routing`; flow log |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | run s1 (commit ead4281), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run s1 (commit ead4281), `mutants`; survivors in `runs/b3_mutants.rst` |
+| SLVT share | at most 28% of cells | 1.69% | `make vt-share` on the netlist of run s1 (commit ead4281) |
+| scan | 8 chains, each within one clock domain | 8 of 8 chains shift (1,332 to 1,333 flops on `clk`, 85 on `reg_clk`) | `make scan-shift` on the netlist of run s1 (commit ead4281) |
 
 The outline above is the one that the specification's 56% gives at about
 1.5:1 (`doc/plan.rst`, RTL freeze and outline); `signoff/fatsia_cpe.toml`

@@ -119,3 +119,9 @@ max = 13
 [[goal]]
 figure = "bench_max_new_latency_cycles"
 max = 9
+
+# Outline, fixed at the RTL freeze: about 1.5:1, taller than wide, at 56%
+# utilization (die 186.192 x 272.160 um).
+[[goal]]
+figure = "die_area_um2"
+max = 50675

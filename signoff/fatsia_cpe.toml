@@ -2,13 +2,6 @@ include = ["signoff/fatsia_cpe.limits.toml", "signoff/fatsia_cpe.bumps.toml"]
 design = "designs/fatsia_cpe.json"
 patience = 3
 
-# the outline at RTL freeze: 56% utilization at about 1.5:1, taller than wide (die 186.192 x
-# 272.160 um = 50,674.01 um2, from scripts/outline.py on the routed design of run s1, rounded up
-# to the square micron); a larger die needs a reason
-[[goal]]
-figure = "die_area_um2"
-max = 50675
-
 [files]
 synth = "build/fatsia_cpe/synth/fatsia_cpe.v"
 def = "build/fatsia_cpe/final/fatsia_cpe.def"

@@ -113,15 +113,15 @@ bumps: $(BUMP_SOURCES)
 $(BUMP_SOURCES): $(FINAL_GDS) $(PROJECT_ROOT)/scripts/bump_sources.py
 	cd $(PROJECT_ROOT) && python3 scripts/bump_sources.py $(patsubst $(PROJECT_ROOT)/%,%,$(FINAL_DEF)) $@
 
-# picture of the routed block
+# picture of the routed block: memories, placement density by kind of cell, and pins
 LAYOUT_IMAGE = $(PROJECT_ROOT)/doc/layout.png
+LAYOUT_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach memory,fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
 image: $(LAYOUT_IMAGE)
 
-$(LAYOUT_IMAGE): $(FINAL_GDS) $(PROJECT_ROOT)/scripts/layout_image.tcl
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ LAYOUT_WIDTH=360 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_init -no_splash $(PROJECT_ROOT)/scripts/layout_image.tcl > $(BUILD_DIR)/layout_image.log 2>&1 \
-		|| (tail -5 $(BUILD_DIR)/layout_image.log; exit 1)
+$(LAYOUT_IMAGE): $(FINAL_GDS) $(PROJECT_ROOT)/scripts/layout_image.py
+	python3 $(PROJECT_ROOT)/scripts/layout_image.py --def $(FINAL_DEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --width 360 --out $@
 
 check-floorplan: $(PLACED_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)

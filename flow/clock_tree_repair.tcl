@@ -18,6 +18,9 @@ report_clock_skew -setup > $::env(REPORTS_DIR)/4_clock_skew.rpt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/4_clock_skew.rpt
 
 # setup, and hold at both corners with margin
+# hold repair may use the kit's delay cells, which the platform's list of weak cells bars: one
+# gives about as much delay as two or three of the smallest buffers
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

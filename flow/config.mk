@@ -73,10 +73,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
+# memories clocked one buffer level ahead of their neighbour registers (macro_clocks_attach.tcl)
+export MACRO_CLOCK_ADVANCE = 1
 
 # timing repair
 # hold is repaired at both corners, the fast one binding, with margin for the extracted wires
 export HOLD_SLACK_MARGIN = 15
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 5
 # repair of slew keeps 10% in hand: two hold buffer nets, sized against estimated wires, came
 # out 11 ps over the 320 ps limit once extracted

@@ -1,8 +1,11 @@
 # memory clock pins onto the register tree
 # each pin taken off before the tree (clock_tree_prepare.tcl) gets a copy of the nearest leaf
 # buffer that drives registers of the same clock port without a clock gate or an inversion
-# on the way. The copy is fed from the same branch net and drives the memory pin alone, so the
-# memory is clocked with the registers around it, and its 25 fF do not slow that leaf's edges.
+# on the way. The copy drives the memory pin alone, so its 25 fF do not slow that leaf's
+# edges. It is fed MACRO_CLOCK_ADVANCE buffer levels above that leaf's own input, so that the
+# memory is clocked that much ahead of the registers around it: the memories ask 50 ps of hold
+# at every input, which the registers' clock-to-output alone does not give, while their inputs
+# keep setup slack to spare.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -97,6 +100,15 @@ foreach entry $::macro_clock_pins {
     }
   }
 
+  set feed [[input_iterm $nearest] getNet]
+  for {set level 0} {$level < $::env(MACRO_CLOCK_ADVANCE)} {incr level} {
+    set source [net_driver $feed]
+    if {$source eq "" || [string match *dbBTerm* $source] || ![regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[input_iterm [$source getInst]] getNet]
+  }
+
   # the copy stands at the pin; detailed placement moves it into the rows beside the memory
   incr copies
   set copy [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$copies]
@@ -104,7 +116,7 @@ foreach entry $::macro_clock_pins {
   $net setSigType CLOCK
   foreach copy_iterm [$copy getITerms] {
     if {[$copy_iterm isInputSignal]} {
-      $copy_iterm connect [[input_iterm $nearest] getNet]
+      $copy_iterm connect $feed
     } elseif {[$copy_iterm isOutputSignal]} {
       $copy_iterm connect $net
     }
@@ -112,7 +124,7 @@ foreach entry $::macro_clock_pins {
   $iterm connect $net
   $copy setLocation $pin_x $pin_y
   $copy setPlacementStatus PLACED
-  utl::info FLW 111 [format "%s/%s on %s, a copy of leaf buffer %s %.1f um away." $inst_name $pin_name \
-    [$copy getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  utl::info FLW 111 [format "%s/%s on %s, a copy of leaf buffer %s %.1f um away, fed from %s." $inst_name \
+    $pin_name [$copy getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}] [$feed getName]]
 }
 global_connect

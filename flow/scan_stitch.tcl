@@ -72,6 +72,22 @@ proc clock_domain {flop} {
   }
 }
 
+# the clock gate, or the port, whose branch of the tree clocks a flop
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set source [driver $net]
+    if {[is_port $source]} {
+      return [$source getName]
+    }
+    set inst [$source getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [input_net $inst]
+  }
+}
+
 # the cell or port behind a net, through buffers and inverters
 proc source_of {net} {
   while {1} {
@@ -212,10 +228,12 @@ dict for {domain members} $domains {
   dict set chain_indexes $port $indexes
 }
 
-# order by location
-# a domain's flops are cut into upright stripes of equal count, one a chain. Each chain runs
-# south in the west half of its stripe and back north in the east half, in bands of 5 um that
-# alternate direction, so that it starts and ends near the scan ports on the north edge.
+# order by clock gate and location
+# a domain's flops are cut into upright stripes of equal count, one a chain. Within a stripe
+# the flops behind one clock gate follow each other, since a link between two branches of
+# the tree meets their skew in its hold check, and a link within one leaf does not. The
+# groups run from north to south by their centres, each in bands of 5 um that alternate
+# direction.
 proc serpentine {flops direction} {
   set band [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
@@ -247,10 +265,19 @@ dict for {domain members} $domains {
   set count [llength $indexes]
   for {set c 0} {$c < $count} {incr c} {
     set stripe [lrange $by_x [expr {$c * [llength $by_x] / $count}] [expr {($c + 1) * [llength $by_x] / $count - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set west [lmap entry [lrange $stripe 0 [expr {$half - 1}]] {lindex $entry 1}]
-    set east [lmap entry [lrange $stripe $half end] {lindex $entry 1}]
-    set chain [concat [serpentine $west south] [serpentine $east north]]
+    set groups {}
+    foreach entry $stripe {
+      dict lappend groups [clock_gate_of [lindex $entry 1]] [lindex $entry 1]
+    }
+    set keyed {}
+    dict for {gate group} $groups {
+      set ys [lmap flop $group {lindex [center $flop] 1}]
+      lappend keyed [list [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $group]
+    }
+    set chain {}
+    foreach entry [lsort -integer -decreasing -index 0 $keyed] {
+      lappend chain {*}[serpentine [lindex $entry 1] south]
+    }
 
     # a synchronizer stage that ended a chain would also drive a port: the last other flop moves to the end
     set tail [llength $chain]

@@ -76,3 +76,17 @@ port-skew-bad: $(FINAL_GDS)
 		sta -no_init -exit $(CHECKS_ROOT)/scripts/port_skew.tcl > $(SKEW_BAD_DIR)/port_skew.log 2>&1
 	grep '^FAIL clk: u_cpl_rx.g_queue\[7\].cqe\[122\]' $(SKEW_BAD_DIR)/port_skew.log
 	grep '^PASS reg_clk' $(SKEW_BAD_DIR)/port_skew.log
+
+# hold buffers of the routed block by the endpoint class that they serve, with their delay at
+# the fast corner (a report for the run records, not a check)
+HOLD_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HOLD_LIBS = $(foreach flavour,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(HOLD_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)VT_FF_nldm_*.lib*))) \
+	$(foreach memory,fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x256,$(HOLD_LIB_DIR)/$(memory).lib)
+HOLD_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
+
+hold-buffers: $(FINAL_GDS)
+	DEF=$(FINAL_DEF) SPEF=$(SKEW_SPEF) LIBS="$(HOLD_LIBS)" LEFS="$(HOLD_LEFS)" REPORT=$(BUILD_DIR)/hold_buffers.txt \
+		openroad -exit -no_init $(CHECKS_ROOT)/scripts/hold_buffers.tcl > $(BUILD_DIR)/hold_buffers.log 2>&1 \
+		|| (tail -5 $(BUILD_DIR)/hold_buffers.log; exit 1)
+	cat $(BUILD_DIR)/hold_buffers.txt

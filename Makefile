@@ -72,8 +72,9 @@ signoff-function:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS)
 
-# what CI runs, one step at a time
-CI_STEPS = signoff-function xcheck xcheck-bad place check-floorplan check-floorplan-bad equiv equiv-bad early vt-share-placed vt-share-bad
+# what CI runs, one step at a time; the runs that show each own check refusing its bad input
+# judge the checks, not the design, so they run with the own checks of make signoff
+CI_STEPS = signoff-function xcheck place check-floorplan equiv early vt-share-placed
 
 ci: $(CI_STEPS)
 
@@ -82,7 +83,8 @@ ci-steps:
 
 # the project's own checks on the routed design
 own-checks: gds
-	$(MAKE) xcheck xcheck-bad vt-share scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad port-skew port-skew-bad
+	$(MAKE) xcheck xcheck-bad vt-share vt-share-bad scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad \
+		port-skew port-skew-bad check-floorplan check-floorplan-bad equiv equiv-bad
 
 # every stage from a clean build, the whole sign-off run, then the own checks
 signoff:

@@ -51,7 +51,7 @@ run that decided something follows the table, in its own file.
      - 25,950
      - ``r1_power_grid.rst``
    * - s1
-     - 5be495d
+     - ead4281
      - GDS, the whole sign-off run (``--record``)
      - +87.4 (sign-off, SS); +83.2 in the flow's report
      - 0

@@ -322,6 +322,16 @@ qualifies them is asserted. Each reset is asynchronous at its pin and is
 synchronized in its own domain (``cpe_rst_sync``); every functional flop
 resets synchronously.
 
+The tree builder balances the registers only. The memories' clock pins are
+taken off the net before it runs and then hung on the register tree, each
+through a buffer of its own fed one level above the nearest leaf that clocks
+registers without a gate. A memory is so clocked about one buffer stage
+ahead of the registers around it. Its inputs ask 50 ps of hold (55 ps with
+the 10% derate), which a register's clock-to-output alone does not give,
+while they had at least 150 ps of setup slack at SS in run s2. Its read data
+gains the same stage. Hold repair may use the kit's delay cells (HB1 to HB4),
+which the platform's list of weak cells would bar.
+
 Size and associativity
 ----------------------
 
@@ -427,6 +437,9 @@ Scan
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement into eight chains: seven of the ``clk`` domain of about
-1,250 flops each, and chain 7 of the 85 ``reg_clk`` flops. No chain ends on a
+1,330 flops each, and chain 7 of the 85 ``reg_clk`` flops. Each chain takes an
+upright stripe of the domain's flops, and within the stripe the flops behind
+one clock gate follow each other, since a scan link between two branches of
+the tree carries their skew into its hold check. No chain ends on a
 synchronizer's first stage. ``scan_en`` drives a buffer tree. ASAP7's scan
 flop has an inverted output only, so chains invert from stage to stage.

@@ -3,96 +3,390 @@ Fatsia-CPE integration notes
 
 The chip places four copies of ``fatsia_cpe``, one beside each 200GbE port.
 Each copy is a flat hard block with its own outline, pins, power mesh and
-clock trees. This document gives what chip integration needs beyond the
-interface: the pin order, the clock and reset hook-up, the power model that
-the block was signed off with, and the SRAM power assumptions.
+clock trees. Two revisions of the block are delivered, the base and the
+revision with the late change, and both have the same outline, pins, macros,
+power grid and clock tree. This document gives what chip integration needs
+beyond the interface (Fatsia-CPE interface): the revisions and how to choose
+between them, the hand-off views, the pin order, the clock and reset
+hook-up, and the power model that the block was signed off with.
 
-Pins
-----
+Revisions
+---------
+
+The revisions differ in one lookup outcome. A capsule whose queue and CID
+match a done entry with the same signature, younger than the reconnect
+window, is replayed in both revisions unless the stored status is an error
+with Do Not Retry clear. For that status they differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - outcome
+     - counters
+     - views
+   * - base
+     - replayed: a response capsule with the stored completion
+     - ``CNT_REPLAY`` and ``CNT_RETRY_HIT``
+     - ``build/handoff/base``
+   * - late change
+     - re-executed: sent at ``cmd_out`` with the entry's own tag, with no
+       response capsule for this capsule, and the new execution's completion
+       posted as usual
+     - ``CNT_RETRY_HIT`` at the decision and ``CNT_CMD_SENT`` when the
+       command leaves ``cmd_out``, not ``CNT_REPLAY``
+     - ``build/handoff/eco``
+
+The rules where a re-execution meets resends, CID reuse, the sweeper and
+repeated completions are given in the interface document (Fatsia-CPE
+interface, Late change: re-execution). Ports, register map, timing at the
+ports and power stay as in the base. The late change is an ECO on the base's
+routed database, with at most 300 cells added or moved and the macros,
+pins, grid and clock tree frozen. The two revisions therefore have the same
+outline and pin order, which ``make handoff`` compares, and their timing
+views differ only where the change touched the layout.
+
+The base ships until the customer's host-driver team approves the late
+change. Both revisions carry the same cell name, so the chip takes the views
+of one revision for all four copies. No register tells the revisions apart,
+so software can tell them only by the counters above.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each revision named in
+``HANDOFF_REVISIONS`` (default ``base eco``) into ``build/handoff/REVISION``.
+Each revision is built in a make of its own. A revision whose inputs are
+missing fails with the names of the missing files and the step that makes
+them, and the other revisions are still built. Every revision built after the
+first must have the first one's pin order, or the target fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - inputs (make variables)
+     - made by
+   * - base
+     - ``HANDOFF_ODB_base``, the router's database
+       ``build/fatsia_cpe/flow/results/asap7/fatsia_cpe/base/6_final.odb``,
+       and ``HANDOFF_DEF_base``, ``HANDOFF_NETLIST_base`` and
+       ``HANDOFF_GDS_base`` in ``build/fatsia_cpe/final``
+     - ``make gds``
+   * - eco
+     - ``HANDOFF_ODB_eco``, ``HANDOFF_DEF_eco``, ``HANDOFF_NETLIST_eco`` and
+       ``HANDOFF_GDS_eco``, the files ``fatsia_cpe.odb``, ``.def``, ``.v``
+       and ``.gds`` in ``build/fatsia_cpe_eco/final``
+     - the ECO stage
+
+``HANDOFF_BASE_BUILD`` and ``HANDOFF_ECO_BUILD`` move all inputs of a
+revision at once. ``HANDOFF_THREADS`` (default 4) gives each session its
+threads. The views are written by the scripts ``flow/handoff_*.tcl`` and
+checked by ``scripts/pin_order.py`` and ``scripts/check_views.py``. Each
+revision's folder holds these files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``fatsia_cpe.gds``
+     - layout with the cells and macros merged, as signed off
+   * - ``fatsia_cpe.def``
+     - routed database, with fill, taps and the power grid
+   * - ``fatsia_cpe.v``
+     - routed netlist without physical cells (47,321 instances in the base,
+       22 of them macros)
+   * - ``fatsia_cpe.lef``
+     - abstract of 186.192 um by 272.160 um, with the signal pins on M4
+       (west and east) and M5 (north) and ``VDD`` and ``VSS`` on the M9
+       straps. Every layer from M1 to M9 is closed over the whole outline,
+       so the chip routes to the pins only and never across the block.
+   * - ``fatsia_cpe_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the block at each corner (library
+       ``fatsia_cpe_REVISION_CORNER``, cell ``fatsia_cpe``)
+   * - ``fatsia_cpe_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed signal nets
+   * - ``fatsia_cpe_func.sdc``, ``fatsia_cpe_shift.sdc``
+     - constraints of each mode, as read on the routed design
+   * - ``fatsia_cpe_pins.csv``
+     - pin order: edge, layer, position of the pin's centre along its edge
+       from the die's lower-left corner (um), port and direction
+   * - ``check.log``, ``logs/``
+     - the checks of the views, a log of each step, and ``steps.txt`` with
+       each step's wall time
+
+Each Liberty view is written in a session that has only its own corner
+loaded, from the functional constraints without the ``set_driving_cell``
+lines. With several corners loaded, every view would take the slow corner's
+clock-to-output delays. A port driver in the constraints would be counted
+into every arc of the model, and the chip's own drivers add their delay
+again. The view keeps the constraints' 5% on-chip variation. The
+``set_max_delay`` and ``set_false_path`` exceptions written with ``-to``
+(those between ``clk`` and ``reg_clk``) are not carried into the model, as
+they bound paths inside the block only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells (ASAP7, RVT, LVT and SLVT)
+     - memories
+     - conditions
+   * - slow
+     - SS
+     - typical view
+     - 0.63 V, 100 C
+   * - typical
+     - TT
+     - typical view
+     - 0.70 V, 25 C
+   * - fast
+     - FF
+     - typical view
+     - 0.77 V, 0 C
+
+The memories have a typical Liberty view only. The constraints derate their
+arcs by 10% each way, and every figure through a memory is an estimate.
+
+Parasitics are extracted with the platform's extraction rules
+(``rcx_patterns.rules`` of the ASAP7 platform), with the layer and via
+resistances that the routed database keeps (17.2 ohm a cut on V1 to V3, 11.8
+on V4 and V5, 8.2 on V6 and V7). The rules file holds a single model, and a
+second model index is refused, so the maximum, nominal and minimum
+extractions are one and the same. The three SPEF files are that extraction,
+written once for each corner so that each Liberty view has its own.
+
+The SDC of each mode is read from ``constraints/func.sdc`` or
+``constraints/shift.sdc`` on the routed design with its parasitics at the
+slow and fast corners, and written out whole. Each port delay then names as
+its reference the clock pin of the register nearest the mean clock arrival
+(``u_regs.counter_q[5][13]`` for ``clk`` and ``u_reg_if.reg_rdata[1]`` for
+``reg_clk`` in the base), so the files need nothing outside themselves.
+
+The views are checked as they are built. The timer reads each Liberty view
+back (1,312 ports, 1,294 of them in 14 buses, so 1,326 pins with the bus
+groups). ``scripts/check_views.py`` then holds the LEF's pins to the DEF's,
+each by name, direction, layer and shape, the Liberty ports to the DEF's
+ports and supply pins, and one clock-to-output arc (``cmd_out_valid``) and
+one setup arc (``cpl_in_valid``) to slow above typical above fast, read at a
+transition of 20 ps and a load of 10 fF. ``make handoff-check-bad`` gives the
+check a LEF with one pin renamed and another moved by 48 nm
+(``tests/cases/handoff_lef_pin_moved.sed``) and the views in the order fast,
+typical, slow, and expects all of these refused. ``make pin-order-bad`` gives
+the pin order a DEF with a port on the wrong edge, one on the south edge, one
+inside the die, one unplaced, one of no interface, one interface missing and
+a bus out of bit order (``tests/cases/pin_order_bad.def``). It also gives it
+a file that is no DEF, and expects each of these refused.
+
+The base views below were built by ``make handoff`` from the routed database
+of run s2 (commit 46c4af0). All 1,314 LEF pins equal the DEF's, and each
+Liberty view holds the 1,312 ports and both supply pins. Setup and hold slack
+are those of the view sessions, which leave out the port drivers and use the
+router's own extraction, and they lie within 7 ps of sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion, least to most (ps)
+     - ``reg_clk`` insertion (ps)
+     - ``cmd_out_valid`` clock to output (ps)
+     - ``cpl_in_valid`` setup (ps)
+     - setup, hold slack (ps)
+     - sign-off, run s2 (ps)
+   * - slow
+     - 282 to 352
+     - 53 to 59
+     - 557.0
+     - 137.5
+     - +83.2, +29.7
+     - +87.4, +28.3
+   * - typical
+     - 213 to 267
+     - 41 to 45
+     - 397.4
+     - 79.1
+     - +236.3, +17.7
+     - +230.2, +19.2
+   * - fast
+     - 173 to 218
+     - 33 to 37
+     - 306.5
+     - 44.1
+     - +316.5, +7.8
+     - +312.3, +11.7
+
+Insertion delays are the model's clock tree paths at a clock transition of
+20 ps. The whole base build took 23 s of wall time with 4 threads and at
+most 1.1 GB: 2.6 s for the extraction, 3.5 to 4.1 s for each Liberty view,
+2.6 to 2.7 s for each mode's SDC, 0.5 s for the LEF, 0.7 s for the pin order
+and 1.7 s for the checks. The late-change revision's views are built the same
+way once the ECO stage has made its database, and no figure of them is given
+here yet.
+
+Pin order
+---------
+
+All signal pins lie on the west, east and north edges, each bus in bit order
+from its lowest bit. West and east pins are 84 nm by 24 nm on M4, north
+pins 24 nm by 84 nm on M5. Positions are the pins' centres, measured along
+the edge from the die's lower-left corner (y on the west and east edges, x
+on the north edge). The table sums up ``fatsia_cpe_pins.csv`` of the base.
+The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins
-     - order
-   * - west
-     - ``cap_in_*``, ``rsp_out_*``
-     - capsule input above the response output, each bus in bit order
-   * - east
-     - ``cmd_out_*``, ``cpl_in_*``
-     - command output above the completion input, each bus in bit order
-   * - north
-     - ``reg_*``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_*``
-     - clocks at the middle of the edge, register port and scan beside them
-   * - south
-     - none
+     - ports, in order along the edge
+     - from (um)
+     - to (um)
+     - pitch (um)
+   * - west, 534 pins
+     - ``rsp_out_last``, ``rsp_out_ready``, ``rsp_out_valid``,
+       ``rsp_out_data[0:255]``, ``rsp_out_qid[0:7]``
+     - 3.084
+     - 135.564
+     - 0.480 and 0.528
+   * -
+     - ``cap_in_last``, ``cap_in_ready``, ``cap_in_valid``,
+       ``cap_in_data[0:255]``, ``cap_in_qid[0:7]``
+     - 136.092
+     - 268.572
+     - 0.480 and 0.528
+   * - east, 674 pins
+     - ``cpl_in_ready``, ``cpl_in_valid``, ``cpl_in_data[0:127]``,
+       ``cpl_in_tag[0:10]``
+     - 3.084
+     - 58.332
+     - 0.384 and 0.432
+   * -
+     - ``cmd_out_ready``, ``cmd_out_valid``, ``cmd_out_data[0:511]``,
+       ``cmd_out_qid[0:7]``, ``cmd_out_tag[0:10]``
+     - 58.716
+     - 268.668
+     - 0.384 and 0.432
+   * - north, 104 pins
+     - ``scan_in[0:7]``, ``scan_en``, ``rst_n``
+     - 94.188
+     - 101.388
+     - 0.768 and 0.816
+   * -
+     - ``clk``
+     - 102.204
+     - 102.204
      -
+   * -
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[0:15]``, ``reg_wdata[0:31]``, ``reg_ack``,
+       ``reg_rdata[0:31]``, ``scan_out[0:7]``
+     - 103.020
+     - 176.604
+     - 0.768 and 0.816
 
-The exact pin positions are in the hand-off LEF, which is built from the
-routed database.
+The capsule input and response output face the transport on the west edge,
+the command output and completion input face the backend dispatcher on the
+east edge, and ``clk`` enters the north edge above the tag channel, where the
+clock trunk runs south.
 
 Clocks and resets
 -----------------
 
-``clk`` is the 850 MHz core clock and ``reg_clk`` the 100 MHz register clock;
-the two are asynchronous. Both resets may be asserted and released at any
-time, each alone; their synchronizers are inside the block. After ``rst_n``
-rises, firmware polls ``STATUS.INIT_DONE``, programs the queue contexts,
-makes sure the backend holds no command sent before the reset, and sets
-``CTRL.ENABLE``.
+``clk`` is the 850 MHz core clock and ``reg_clk`` the 100 MHz register
+clock, asynchronous to each other. ``clk`` drives every core register and all
+22 memories, and ``reg_clk`` drives only the register port logic. Each
+enters at its north pin and has its own tree inside the block. At the slow corner the
+port registers of ``clk`` lie within 14.8 ps of their mean insertion delay of
+327.9 ps, and those of ``reg_clk`` within 1.1 ps of 81.1 ps (run s2, port
+skew check).
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The west ports have 470 ps outside the block and the
+east ports 590 ps, on ``clk``, and the register port has 4 ns on ``reg_clk``.
+The block's registers are clocked about one insertion delay after its clock
+pin (328 ps at the slow corner), so the chip's tree should clock the
+neighbours' port registers at that time. A neighbour clocked earlier or later
+moves the difference between its own share of the period and the block's.
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+asserted asynchronously, active low, at any time and each alone, and each is
+synchronized by two flops of its own clock inside the block. A reset pulse
+must last at least four edges of its clock. While a domain is in reset no
+port accepts a transfer, and the other domain goes on (Fatsia-CPE interface,
+Resets). After ``rst_n`` rises, firmware waits for ``STATUS.INIT_DONE``,
+programs the queue contexts, makes sure the backend holds no command sent
+before the reset, and sets ``CTRL.ENABLE``.
+
+In the functional mode ``scan_en`` is held low. The shift mode runs both
+clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
+``scan_out[0:6]`` carry the seven chains of ``clk`` flops and
+``scan_in[7]`` and ``scan_out[7]`` the chain of ``reg_clk`` flops. The scan
+flop has an inverted output only, so chains 1, 3, 5, 6 and 7, whose lengths
+are odd, return their input inverted (run s2, scan shift check).
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh.
-Sign-off feeds the mesh from the chip's bump array: one VDD and one VSS bump
-in every 50 um by 50 um tile, each modelled as source points every 2 um on the
-M9 straps of its net that lie under a 16 um square bump. Tiles are counted
-from the die's lower-left corner; the VDD bump is centred at a quarter of the
-tile's width and height and the VSS bump at three quarters, so that the bumps
-of one net stand 50 um apart and those of the two nets alternate. The points
-are written from the routed DEF by ``scripts/bump_sources.py``. The static IR drop limit of 3%
-of the supply is shared as 1.5% for the M8 and M9 mesh and 1.5% for the via
-stacks and the rails; the chip's own drop above the bumps comes on top.
+The block has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh,
+and its pins are the M9 straps across the whole height of the core. Sign-off
+feeds the mesh from the chip's bump array. Each 50 um by 50 um tile, counted
+from the die's lower-left corner, holds one VDD bump centred at a quarter of
+the tile's width and height and one VSS bump centred at three quarters, so
+that the bumps of one net stand 50 um apart and those of the two nets
+alternate. A bump is a 16 um square and feeds its net at points every 2 um
+along each M9 strap of that net that passes under it.
+``scripts/bump_sources.py`` writes these points from the routed DEF into
+``signoff/fatsia_cpe.bumps.toml``: 24 VDD bumps with 384 points and 20 VSS
+bumps with 280 points. Bumps whose square overlaps the die count, so the
+column of VSS bumps centred 1.3 um beyond the east edge feeds the easternmost
+VSS strap.
 
-SRAM power assumptions
-----------------------
+The static IR drop from the bumps to the cells is at most 3% of the supply on
+each rail. Run s2 measured 1.21% on VDD and 2.38% on VSS, with 93.8 mW of power on the testbench's workload, 79.9 mW of it in the
+memories. The drop in the chip above the bumps adds to the block's, so the
+chip has 1.79% on VDD and 0.62% on VSS left under a 3% limit at the cells.
 
-The specification asks for at least 2 mW for each 64-bit-wide macro and 4 mW
-for each wider one. Liberty gives each macro clock pin 1.345 pJ on each clock
-edge, 2.29 mW at 850 MHz, and the macro clocks are never gated, so
-that part is drawn every cycle. Sign-off adds to each macro's Liberty power
-only the share that Liberty lacks:
+The specification assumes 2 mW for each 64-bit-wide memory and 4 mW for each
+wider one. Liberty gives each memory clock pin 1.345 pJ on each clock edge,
+2.29 mW at 850 MHz, and the memory clocks are never gated, so that part is
+drawn every cycle. Sign-off adds to each memory's Liberty power only the
+share that Liberty lacks (``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``):
 
 .. list-table::
    :header-rows: 1
 
-   * - macro
+   * - memory
      - count
+     - width (bits)
      - Liberty clock power (mW)
      - added (mW)
      - assumed at least (mW)
    * - fakeram_256x64
      - 8
+     - 64
      - 2.29
      - 0
      - 2
    * - fakeregfile_128x64
      - 4
+     - 64
      - 4.57 (two clock pins)
      - 0
      - 2
    * - fakeram_256x128
      - 8
+     - 128
      - 2.29
      - 1.72
      - 4
    * - fakeram7_64x256
      - 2
+     - 256
      - 2.29
      - 1.72
      - 4
 
-The macros draw about 77 mW together. Their Liberty has one typical corner
-only, so every figure that passes through a macro is an estimate.
+The memories draw about 77 mW together by this model. Their Liberty has a
+typical corner only, so every power figure that passes through a memory is
+an estimate.

@@ -13,7 +13,9 @@ RTL_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; p
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 PLACED_DEF = $(PNR_RESULTS)/3_place.def
 PLACED_NETLIST = $(PNR_RESULTS)/3_place.v
-FLOW_SCRIPTS = $(FLOW_CONFIG) $(wildcard $(FLOW_DIR)/*.tcl) $(PROJECT_ROOT)/constraints/func.sdc
+# the hand-off and ECO scripts run on the routed database and leave the flow as it is
+FLOW_SCRIPTS = $(FLOW_CONFIG) $(filter-out $(FLOW_DIR)/handoff_%.tcl $(FLOW_DIR)/eco_%.tcl,$(wildcard $(FLOW_DIR)/*.tcl)) \
+	$(PROJECT_ROOT)/constraints/func.sdc
 
 # the platform's list of cells to leave out, less the scan flops, which repair may then size, and
 # plus the flops without a scan twin; the platform overwrites a design's own list, so it goes on

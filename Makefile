@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include model/model.mk
 

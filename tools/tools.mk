@@ -30,6 +30,8 @@ EQUIV_LIBS = $(foreach flavour,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
 EQUIV_REFERENCE = $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	--findings in/findings.txt -o in/ref.v
 
+EQUIV_THREADS ?= 8
+
 # the reference has x from out-of-range reads, so an x there may take any value
 define EQUIV_JOB
 input_paths:
@@ -46,7 +48,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: 1800
-threads: 8
+threads: $(EQUIV_THREADS)
 report_json: 'report.json'
 endef
 export EQUIV_JOB

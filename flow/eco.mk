@@ -60,3 +60,23 @@ eco-paths: $(ECO_FINAL_GDS)
 			sta -no_init -exit $(FLOW_DIR)/eco_paths.tcl > $(ECO_PATHS_LOG)_$$corner.log 2>&1 || status=1; \
 		grep -E '^ECO PATH' $(ECO_PATHS_LOG)_$$corner.log; \
 	done; exit $$status
+
+# equivalence of the revision's routed netlist, scan outputs removed, and the patched sources,
+# guided by the stages of their synthesis
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_EQUIV_DIR = $(ECO_BUILD_DIR)/equiv
+
+eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV_DIR)/in/stages
+	python3 $(PROJECT_ROOT)/scripts/remove_ports.py $(ECO_FINAL_NETLIST) $(ECO_EQUIV_DIR)/in/net.v scan_out
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_REFERENCE) $(ECO_RTL_FILES) > reference.log 2>&1 || (tail -20 reference.log; exit 1)
+	cd $$(realpath $(ECO_EQUIV_DIR)) && echo "$$EQUIV_JOB" > job.yaml
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > equiv.log 2>&1 || (tail -5 equiv.log; exit 1)
+	tail -1 $(ECO_EQUIV_DIR)/equiv.log
+
+# every chain shifted on the revision's routed netlist; the change adds no flop, so the base's
+# chain listing holds
+eco-scan-shift: $(ECO_FINAL_NETLIST)
+	$(MAKE) scan-shift SCAN_NETLISTS=$(ECO_FINAL_NETLIST) SCAN_SHIFT_DIR=$(ECO_BUILD_DIR)/scan_shift

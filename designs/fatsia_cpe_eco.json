@@ -1,0 +1,101 @@
+{
+  "top": "fatsia_cpe",
+  "files": [
+    "build/fatsia_cpe_eco/src/cpe_pkg.sv",
+    "build/fatsia_cpe_eco/src/cpe_cap_parser.sv",
+    "build/fatsia_cpe_eco/src/cpe_clk_gate.sv",
+    "build/fatsia_cpe_eco/src/cpe_cpl_rx.sv",
+    "build/fatsia_cpe_eco/src/cpe_cpl_store.sv",
+    "build/fatsia_cpe_eco/src/cpe_ctx_store.sv",
+    "build/fatsia_cpe_eco/src/cpe_lookup.sv",
+    "build/fatsia_cpe_eco/src/cpe_post.sv",
+    "build/fatsia_cpe_eco/src/cpe_reg_if.sv",
+    "build/fatsia_cpe_eco/src/cpe_regfile_128x64.sv",
+    "build/fatsia_cpe_eco/src/cpe_regs.sv",
+    "build/fatsia_cpe_eco/src/cpe_rsp_builder.sv",
+    "build/fatsia_cpe_eco/src/cpe_rst_sync.sv",
+    "build/fatsia_cpe_eco/src/cpe_sram_256x128.sv",
+    "build/fatsia_cpe_eco/src/cpe_sram_256x64.sv",
+    "build/fatsia_cpe_eco/src/cpe_sram_64x256.sv",
+    "build/fatsia_cpe_eco/src/cpe_stage_buf.sv",
+    "build/fatsia_cpe_eco/src/cpe_sweeper.sv",
+    "build/fatsia_cpe_eco/src/cpe_sync.sv",
+    "build/fatsia_cpe_eco/src/cpe_tag_table.sv",
+    "build/fatsia_cpe_eco/src/fatsia_cpe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fatsia_cpe_tb",
+    "files": [
+      "tb/cpe_ref_model.sv",
+      "tb/fatsia_cpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=duplicates",
+      "+test=errors",
+      "+test=fullset",
+      "+test=sweeper",
+      "+test=wrap",
+      "+test=backpressure",
+      "+test=inorder",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=registers",
+      "+test=backpressure +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/cpe_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cmd_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Operations on Numbers"
+    ]
+  }
+}

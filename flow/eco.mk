@@ -80,3 +80,21 @@ eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 # chain listing holds
 eco-scan-shift: $(ECO_FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLISTS=$(ECO_FINAL_NETLIST) SCAN_SHIFT_DIR=$(ECO_BUILD_DIR)/scan_shift
+
+# cells added, removed, resized or moved between the two routed DEFs, against the limit of 300
+ECO_CELLS_BAD_DIR = $(ECO_BUILD_DIR)/eco_cells_bad
+
+eco-cells: $(ECO_FINAL_DEF)
+	python3 $(PROJECT_ROOT)/scripts/eco_cells.py $(FINAL_DEF) $(ECO_FINAL_DEF)
+
+# the count must refuse a revision with a few thousand gates mirrored in place, and a file
+# that is no DEF
+eco-cells-bad: $(ECO_FINAL_DEF)
+	rm -rf $(ECO_CELLS_BAD_DIR)
+	mkdir -p $(ECO_CELLS_BAD_DIR)
+	sed -f $(PROJECT_ROOT)/tests/cases/eco_cells_flipped.sed $(ECO_FINAL_DEF) > $(ECO_CELLS_BAD_DIR)/flipped.def
+	test $$(diff $(ECO_FINAL_DEF) $(ECO_CELLS_BAD_DIR)/flipped.def | grep -c '^>') -gt 300
+	! python3 $(PROJECT_ROOT)/scripts/eco_cells.py $(FINAL_DEF) $(ECO_CELLS_BAD_DIR)/flipped.def > $(ECO_CELLS_BAD_DIR)/flipped.log
+	grep '^ECO CELLS FAIL: .* over the limit of 300' $(ECO_CELLS_BAD_DIR)/flipped.log
+	! python3 $(PROJECT_ROOT)/scripts/eco_cells.py /dev/null $(ECO_FINAL_DEF) > $(ECO_CELLS_BAD_DIR)/empty.log
+	grep '^ECO CELLS FAIL: /dev/null: no complete COMPONENTS section' $(ECO_CELLS_BAD_DIR)/empty.log

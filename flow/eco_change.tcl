@@ -382,8 +382,28 @@ while {1} {
 }
 step_done sizing
 
+# the router can stop on a pin without an access point (DRT-1231) on nets that the change did
+# not touch; their wires are destroyed as well, and the route runs again
 set drc_report $reports/6_0_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+set attempts 0
+while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  incr attempts
+  if {![string match *DRT-1231* $message] || $attempts > 3} {
+    error $message
+  }
+  set stalled {}
+  foreach word [regsub -all {[^A-Za-z0-9_.$\\\[\]]+} $message " "] {
+    set net [$block findNet $word]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend stalled $word
+    }
+  }
+  if {$stalled eq ""} {
+    error $message
+  }
+  utl::warn FLW 128 "detailed routing stopped on pin access (DRT-1231); routing again with the wires of $stalled destroyed"
+}
 step_done detailed_route
 check_antennas -report_file $reports/6_0_eco_antennas.log
 

@@ -72,6 +72,18 @@ run that decided something follows the table, in its own file.
      - 0
      - 25,950 (28,532 placed and routed, 57%)
      - ``s2_signoff.txt``; ``record`` within 2% of s1
+   * - e1
+     - ba669df
+     - ECO on the s2 database: gates, incremental route, fill, GDS;
+       ``signoff --only lock,frozen,timing,routing,placement``
+     - +87.4 (sign-off, SS); +82.5 through the new gates on the flow's
+       extraction
+     - 0
+     - +11.7 (sign-off, FF); +68.0 through the new gates
+     - 0 (detailed route)
+     - 0
+     - 25,950 (base); the 4 new gates add 0.31 um2
+     - ``e1_eco.rst``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst`` and

@@ -91,8 +91,8 @@ Results
    * - ``make eco-scan-shift``
      - all 8 chains shift
 
-The replay pair's next state now travels 40 um from the hit decision to the
-flops beside the tag macros through the new AND gate, which is why its slack
+The replay pair's next state now travels about 40 um from the hit decision to
+its flops through the new AND gate, which is why its slack
 fell from 177 ps to 82.5 ps. No gate needed sizing. The flow's extraction
 reads that path 5 ps below sign-off's worst path, which lies elsewhere.
 

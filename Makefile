@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/eco.mk
 include scripts/checks.mk
 include model/model.mk
 

@@ -54,5 +54,17 @@ foreach bterm [data_ports] {
 
 utl::info FLW 130 "Buffered $added ports that met logic."
 
+# timing repair may rebuild a cone round a port buffer and tie the port to logic again, so the
+# nets between the ports and their buffers are kept as they stand from here on
+set kept 0
+foreach bterm [data_ports] {
+  if {[port_logic $bterm] ne ""} {
+    error "port [$bterm getName] still meets logic"
+  }
+  set_dont_touch [get_nets [[$bterm getNet] getName]]
+  incr kept
+}
+utl::info FLW 131 "Kept the nets of $kept ports as they are."
+
 # a new buffer may drive a long net, such as the scan enable's to its tree and clock gates
 repair_design

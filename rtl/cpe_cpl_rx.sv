@@ -21,6 +21,15 @@ module cpe_cpl_rx
   output logic [63:0]      done_data,
   input  logic             done_grant,
 
+  input  logic             alloc_valid,
+  input  logic             alloc_grant,
+  input  logic [10:0]      alloc_tag,
+
+  output logic [7:0]       queued_valid,
+  output logic [7:0][10:0] queued_tag,
+  output logic [7:0]       queued_retry,
+  output logic [7:0][4:0]  queued_stamp,
+
   output logic             check_valid,
   output logic [2:0]       check_macro,
   output logic [7:0]       check_address,
@@ -84,6 +93,10 @@ module cpe_cpl_rx
   logic [7:0][15:0]    pending_cid;
   logic [7:0][31:0]    pending_sig;
   logic [7:0]          pending_retry;
+  logic [7:0][4:0]     pending_stamp;
+  logic [7:0]          posted_match;
+  logic [7:0]          cancel_match;
+  logic                skip;
   logic [3:0]          pending_tail;
   logic [3:0]          pending_cp;
   logic [3:0]          pending_head;
@@ -144,6 +157,7 @@ module cpe_cpl_rx
   assign read_ready = (queue_issue != queue_tail)
                     & (pending_used + {3'd0, check1_valid} + {3'd0, check2_valid} < 4'd8);
   assign done_ready = pending_valid[pending_head[2:0]] & pending_posted[pending_head[2:0]];
+  assign skip = (pending_used != 4'd0) & !pending_valid[pending_head[2:0]];
 
   // entry read and done write go to the table side by side; on one macro the write wins
   assign check_valid = read_ready;
@@ -159,7 +173,15 @@ module cpe_cpl_rx
                       pending_qid[pending_head[2:0]],
                       pending_cid[pending_head[2:0]],
                       pending_sig[pending_head[2:0]],
-                      epoch};
+                      pending_stamp[pending_head[2:0]]};
+
+  // queued done writes, compared by the lookup as if they had landed
+  assign posted_match = pending_valid & pending_match(pending_tag, cp_posted_tag);
+  assign cancel_match = {8{alloc_valid}} & pending_match(pending_tag, alloc_tag);
+  assign queued_valid = pending_valid & pending_posted & ~cancel_match;
+  assign queued_tag = pending_tag;
+  assign queued_retry = pending_retry;
+  assign queued_stamp = pending_stamp;
 
   assign check_entry = entry_data[check2_macro];
   assign check_tag = queue_tag[check2_index];
@@ -242,7 +264,12 @@ module cpe_cpl_rx
       pending_head <= 4'd0;
     end else begin
       if (cp_posted) begin
-        pending_posted <= pending_posted | (pending_valid & pending_match(pending_tag, cp_posted_tag));
+        pending_posted <= pending_posted | posted_match;
+      end
+      // an allocation over a queued done write cancels it; until the allocation is written, a
+      // repeated completion checked against the old entry must still find it pending
+      if (alloc_grant) begin
+        pending_valid <= pending_valid & ~cancel_match;
       end
       if (check2_valid & check_good) begin
         pending_valid[pending_tail[2:0]] <= 1'b1;
@@ -251,6 +278,8 @@ module cpe_cpl_rx
       end
       if (done_grant) begin
         pending_valid[pending_head[2:0]] <= 1'b0;
+      end
+      if (done_grant | skip) begin
         pending_head <= pending_head + 4'd1;
       end
     end
@@ -263,6 +292,15 @@ module cpe_cpl_rx
       pending_cid[pending_tail[2:0]] <= check_entry[52:37];
       pending_sig[pending_tail[2:0]] <= check_entry[36:5];
       pending_retry[pending_tail[2:0]] <= queue_retry[check2_index];
+    end
+  end
+
+  // stamp of the done write, the epoch of its posting
+  for (genvar j = 0; j < 8; j++) begin : g_stamp
+    always_ff @(posedge clk) begin
+      if (cp_posted & posted_match[j]) begin
+        pending_stamp[j] <= epoch;
+      end
     end
   end
 

@@ -19,10 +19,16 @@ module cpe_lookup
   output logic [7:0]       lookup_address,
   input  logic [7:0][63:0] entry_data,
 
+  input  logic [7:0]       queued_valid,
+  input  logic [7:0][10:0] queued_tag,
+  input  logic [7:0]       queued_retry,
+  input  logic [7:0][4:0]  queued_stamp,
+
   output logic             alloc_valid,
   output logic [2:0]       alloc_macro,
   output logic [7:0]       alloc_address,
   output logic [63:0]      alloc_data,
+  output logic [10:0]      alloc_tag,
   input  logic             alloc_grant,
 
   output logic             dec_valid,
@@ -71,9 +77,17 @@ module cpe_lookup
   logic [8:0]       current_set;
   logic             current_waited;
 
+  logic [3:0]       queued_done;
+  logic [3:0]       queued_slot_retry;
+  logic [3:0][4:0]  queued_slot_stamp;
+  logic [3:0]       forward_done;
+  logic [3:0]       forward_retry;
+  logic [3:0][4:0]  forward_stamp;
+
   logic [3:0]       slot_valid;
   logic [3:0]       slot_done;
   logic [3:0]       slot_retry;
+  logic [3:0][4:0]  slot_stamp;
   logic [3:0]       slot_match;
   logic [3:0]       slot_same_sig;
   logic [3:0][4:0]  slot_age;
@@ -198,17 +212,48 @@ module cpe_lookup
     end
   end
 
+  // queued done writes to the set, compared while the macros are read. One granted in this
+  // cycle is merged into the entry as well; one posted later has its response leave after this
+  // command's last beat, so the command may find it in flight.
+  for (genvar k = 0; k < 4; k++) begin : g_queued
+    logic [7:0] queued_hit;
+
+    for (genvar j = 0; j < 8; j++) begin : g_entry
+      assign queued_hit[j] = queued_valid[j] & (queued_tag[j][8:0] == current_set)
+                           & ((queued_tag[j][10:9] ^ queued_tag[j][2:1]) == 2'(k));
+    end
+
+    assign queued_done[k] = |queued_hit;
+    assign queued_slot_retry[k] = |(queued_hit & queued_retry);
+
+    always_comb begin
+      queued_slot_stamp[k] = 5'd0;
+      for (int j = 0; j < 8; j++) begin
+        queued_slot_stamp[k] = queued_slot_stamp[k] | ({5{queued_hit[j]}} & queued_stamp[j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      forward_done <= queued_done;
+      forward_retry <= queued_slot_retry;
+      forward_stamp <= queued_slot_stamp;
+    end
+  end
+
   // compare the four ways, macro 2k + bank holds way k ^ set[2:1]
   for (genvar k = 0; k < 4; k++) begin : g_slot
     logic [63:0] entry;
 
     assign entry = entry_data[{2'(k), current_set[0]}];
     assign slot_valid[k] = entry[63];
-    assign slot_done[k] = entry[62];
-    assign slot_retry[k] = entry[61];
+    assign slot_done[k] = entry[62] | forward_done[k];
+    assign slot_retry[k] = forward_done[k] ? forward_retry[k] : entry[61];
     assign slot_match[k] = entry[63] & (entry[60:37] == {current_qid, current_cid});
     assign slot_same_sig[k] = entry[36:5] == current_sig;
-    assign slot_age[k] = epoch - entry[4:0];
+    assign slot_stamp[k] = forward_done[k] ? forward_stamp[k] : entry[4:0];
+    assign slot_age[k] = epoch - slot_stamp[k];
   end
 
   for (genvar w = 0; w < 4; w++) begin : g_way
@@ -322,5 +367,6 @@ module cpe_lookup
   assign alloc_macro = tag_macro({decision_way, decision_set});
   assign alloc_address = tag_addr({decision_way, decision_set});
   assign alloc_data = {1'b1, 1'b0, 1'b0, decision_qid, decision_cid, decision_sig, 5'd0};
+  assign alloc_tag = {decision_way, decision_set};
 
 endmodule

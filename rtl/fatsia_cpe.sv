@@ -75,6 +75,7 @@ module fatsia_cpe (
   logic [7:0]       alloc_address;
   logic [63:0]      alloc_data;
   logic             alloc_grant;
+  logic [10:0]      alloc_tag;
 
   // decisions and replays
   logic             dec_valid;
@@ -101,6 +102,10 @@ module fatsia_cpe (
   logic [7:0]       done_address;
   logic [63:0]      done_data;
   logic             done_grant;
+  logic [7:0]       queued_valid;
+  logic [7:0][10:0] queued_tag;
+  logic [7:0]       queued_retry;
+  logic [7:0][4:0]  queued_stamp;
   logic             check_valid;
   logic [2:0]       check_macro;
   logic [7:0]       check_address;
@@ -234,11 +239,16 @@ module fatsia_cpe (
     .lookup_bank      (lookup_bank),
     .lookup_address   (lookup_address),
     .entry_data       (entry_data),
+    .queued_valid     (queued_valid),
+    .queued_tag       (queued_tag),
+    .queued_retry     (queued_retry),
+    .queued_stamp     (queued_stamp),
     .alloc_valid      (alloc_valid),
     .alloc_macro      (alloc_macro),
     .alloc_address    (alloc_address),
     .alloc_data       (alloc_data),
     .alloc_grant      (alloc_grant),
+    .alloc_tag        (alloc_tag),
     .dec_valid        (dec_valid),
     .dec_send         (dec_send),
     .dec_tag          (dec_tag),
@@ -340,6 +350,13 @@ module fatsia_cpe (
     .done_address    (done_address),
     .done_data       (done_data),
     .done_grant      (done_grant),
+    .alloc_valid     (alloc_valid),
+    .alloc_grant     (alloc_grant),
+    .alloc_tag       (alloc_tag),
+    .queued_valid    (queued_valid),
+    .queued_tag      (queued_tag),
+    .queued_retry    (queued_retry),
+    .queued_stamp    (queued_stamp),
     .check_valid     (check_valid),
     .check_macro     (check_macro),
     .check_address   (check_address),

@@ -55,3 +55,5 @@ model-variants: model-tools
 	$(call model_fail,pipeline_no_merge,pipeline,VARIANT=4,1,tag sent again while the backend holds it)
 	$(call model_fail,pipeline_early_response,pipeline,VARIANT=5 OTHER_READS=4 CIDS=2,$(MODEL_THREADS),entry still in flight after its response left)
 	$(call model_fail,pipeline_late_repeat,pipeline,VARIANT=6,1,completion taken for another command)
+	$(call model_fail,pipeline_no_done_cancel,pipeline,VARIANT=7 OTHER_READS=2 CIDS=2,1,done write to an entry that changed)
+	$(call model_fail,pipeline_forward_allocated,pipeline,VARIANT=8 OTHER_READS=2 CIDS=2,1,replay returns another command)

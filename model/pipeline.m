@@ -13,13 +13,16 @@ const
   REPEATS: 1;
   OTHER_READS: 0;
 
-  -- 0: the pipeline as specified, with each completion's response held until its done write
+  -- 0: the pipeline as specified, with queued done writes compared by the lookup and cancelled
+  --    by an allocation of their entry
   -- 1: the staging tail slot advances in the cycle after the decision instead of at the write
   -- 2: the sweeper write is never cancelled
   -- 3: the entry is written done right after the check, the record as its response leaves
   -- 4: writes presented in the cycle after the lookup read are not merged
-  -- 5: the response is not held for the done write
+  -- 5: the lookup does not compare queued done writes
   -- 6: a repeated completion may be checked after its tag was sent again
+  -- 7: an allocation does not cancel the queued done write of its entry
+  -- 8: the lookup compares a queued done write whose entry is being allocated
   VARIANT: 0;
 
 type
@@ -109,7 +112,6 @@ type
     data: CapsuleOrNone;
     number: Capsule;
     tag: Way;
-    released: boolean;
   end;
 
   LaneState: enum { READ, WRITE };
@@ -166,6 +168,7 @@ var
   check: Check;
   pending: array [Way] of boolean;
   pending_word: array [Way] of Entry;
+  done_head: Way;
   record_write: array [Way] of CapsuleOrNone;
   posted: array [Way] of boolean;
   posting_queue: array [0..WAYS-1] of PostingRequest;
@@ -365,6 +368,7 @@ begin
   completion_count := 0;
   undefine check;
   check.valid := false;
+  undefine done_head;
   undefine posting_queue;
   posting_count := 0;
   other_reads := 0;
@@ -428,6 +432,8 @@ var
   new_check: Check;
   new_staging_read: Sent;
   new_cap_ready: boolean;
+  queued: array [Way] of boolean;
+  queued_stamp: array [Way] of Epoch;
 begin
   -- tag table port requests
   lookup_reads := since_read = 3 & (decision.valid & decision.outcome = FULL | lookup_count > 0);
@@ -442,7 +448,18 @@ begin
   end;
 
   for w: Way do
-    done_wanted[w] := pending[w] & (VARIANT = 3 | posted[w] & record_write[w] = 0);
+    done_wanted[w] := pending[w] & done_head = w & (VARIANT = 3 | posted[w] & record_write[w] = 0);
+  end;
+
+  -- queued done writes as the lookup sees them while the macros are read
+  for w: Way do
+    queued[w] := VARIANT != 5 & read_stage.valid & pending[w] & posted[w]
+               & (VARIANT = 8 | !(allocation.valid & allocation.way = w));
+    undefine queued_stamp[w];
+    if queued[w] then
+      queued_stamp[w] := pending_word[w].stamp;
+      cover "lookup compares a queued done write" true;
+    end;
   end;
 
   -- arbiter, one grant per macro
@@ -526,9 +543,6 @@ begin
       new_parsed := host_offer;
       clear_command(host_offer);
       host_beats := 0;
-      for x: Capsule do
-        after_response[new_parsed.number][x] := responded[x];
-      end;
     else
       host_beats := host_beats + 1;
     end;
@@ -541,7 +555,7 @@ begin
   end;
 
   -- posting, replays first
-  response_moves[2] := response_path[2].valid & response_path[2].released & response_ready;
+  response_moves[2] := response_path[2].valid & response_ready;
   response_moves[1] := response_path[1].valid & (!response_path[2].valid | response_moves[2]);
   response_moves[0] := response_path[0].valid & (!response_path[1].valid | response_moves[1]);
 
@@ -555,7 +569,6 @@ begin
       posting.data := replay_buffer[0].data;
       posting.number := replay_buffer[0].number;
       undefine posting.tag;
-      posting.released := true;
       for i := 0 to CAPSULES - 2 do
         replay_buffer[i] := replay_buffer[i + 1];
       end;
@@ -569,8 +582,11 @@ begin
       posting.data := posting_queue[0].data;
       undefine posting.number;
       posting.tag := t;
-      posting.released := VARIANT = 5 | !pending[t];
       posted[t] := pending[t];
+      if pending[t] then
+        pending_word[t].done := true;
+        pending_word[t].stamp := epoch;
+      end;
       for i := 1 to WAYS - 1 do
         if i < posting_count then
           posting_queue[i - 1] := posting_queue[i];
@@ -606,6 +622,13 @@ begin
     end;
   end;
 
+  -- a capsule whose last beat comes at or after the edge that accepts a response
+  if new_parsed.valid then
+    for x: Capsule do
+      after_response[new_parsed.number][x] := responded[x];
+    end;
+  end;
+
   if response_moves[2] | !response_path[2].valid then
     if response_moves[1] then
       response_path[2] := response_path[1];
@@ -631,6 +654,9 @@ begin
   for w: Way do
     switch grant[w]
     case ALLOCATION:
+      if pending[w] & !posted[w] then
+        error "allocation over an entry with a completion pending";
+      end;
       new_table[w].valid := true;
       new_table[w].done := false;
       new_table[w].cid := allocation.command.cid;
@@ -642,8 +668,10 @@ begin
         error "done write to an entry that changed";
       end;
       new_table[w] := pending_word[w];
-      new_table[w].done := true;
-      new_table[w].stamp := epoch;
+      if !posted[w] then
+        new_table[w].done := true;
+        new_table[w].stamp := epoch;
+      end;
     case SWEEP_WRITE:
       if table[w].valid & !table[w].done then
         error "sweeper frees an entry in flight";
@@ -659,6 +687,10 @@ begin
     for w: Way do
       if grant[w] = ALLOCATION | grant[w] = DONE_WRITE | grant[w] = SWEEP_WRITE then
         merge(new_compare_data, w, new_table[w]);
+      end;
+      if queued[w] then
+        new_compare_data[w].done := true;
+        new_compare_data[w].stamp := queued_stamp[w];
       end;
     end;
   else
@@ -806,6 +838,9 @@ begin
       if check.word.owner != m.data then
         error "completion taken for another command";
       end;
+      if forall u: Way do !pending[u] end then
+        done_head := t;
+      end;
       pending[t] := true;
       pending_word[t] := check.word;
       posted[t] := false;
@@ -837,10 +872,22 @@ begin
       pending[w] := false;
       posted[w] := false;
       undefine pending_word[w];
-      for i: 0..2 do
-        if response_path[i].valid & response_path[i].kind = COMPLETED & response_path[i].tag = w then
-          response_path[i].released := true;
-        end;
+    end;
+    -- the allocation cancels a queued done write; the check still finds it pending in this cycle
+    if grant[w] = ALLOCATION & pending[w] & VARIANT != 7 then
+      pending[w] := false;
+      posted[w] := false;
+      undefine pending_word[w];
+    end;
+  end;
+
+  -- done writes are granted in the order of their checks
+  if forall u: Way do !pending[u] end then
+    undefine done_head;
+  elsif !pending[done_head] then
+    for u: Way do
+      if pending[u] then
+        done_head := u;
       end;
     end;
   end;
@@ -938,7 +985,7 @@ ruleset response_ready: boolean; command_ready: boolean; backend_action: 0..2*WA
         advance: boolean; other: boolean do
 
   alias
-    allowed: (!response_ready | response_path[2].valid & response_path[2].released)
+    allowed: (!response_ready | response_path[2].valid)
            & (!command_ready | output_count > 0)
            & (backend_action = 0
               | !backend_offer.valid

@@ -248,11 +248,11 @@ Every valid command is identified by its queue (``cap_in_qid``) and CID, and
 carries its signature. The outstanding table holds at most one entry per
 queue and CID. An entry is *in flight* from the command's allocation until
 its response capsule has been accepted into the response path, and *done*
-after that. At the ports: a capsule whose last beat is accepted at or after
-the edge that accepts the earlier command's response at ``rsp_out`` finds that
-command done. The bench checks this in every run; it is not bounded for
-every traffic, since the entry's done write can wait behind other accesses to
-its tag macro (``doc/design_review.rst``, M2).
+after that, whether or not the entry's write has reached the table. At the
+ports: a capsule whose last beat is accepted at or after the edge that
+accepts the earlier command's response at ``rsp_out`` finds that command
+done, for every traffic. A capsule whose last beat comes before that edge
+may find the command in flight or done.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +304,9 @@ otherwise it is a stray: dropped, counted in ``CNT_CPL_STRAY``, and the
 stored completion of that tag is left unchanged. An accepted completion is
 stored under its tag, and one response capsule is posted for it. After the
 response capsule has been accepted into the response path the entry becomes
-done, with its epoch and with its retry flag set when the status is an error
-(status code type or status code non-zero) with Do Not Retry clear.
+done, stamped with the epoch of that moment, and with its retry flag set when
+the status is an error (status code type or status code non-zero) with Do Not
+Retry clear.
 
 Completions accepted while ``CTRL.ENABLE`` is low are discarded and counted in
 ``CNT_CPL_DISCARD``.
@@ -378,8 +379,12 @@ The block accepts one capsule beat every cycle and one completion every
 cycle while its buffers have room. ``cap_in_ready`` falls when the staging
 buffer, the replay buffer or the lookup has no room for three more capsules,
 or while a command waits for a full set. ``cpl_in_ready`` falls when the
-completion path is full, which happens when ``rsp_out_ready`` is held low or
-when completions and replays together exceed one posting a cycle.
+completion path is full, which happens when ``rsp_out_ready`` is held low,
+when completions and replays together exceed one posting a cycle, or when the
+entry writes that make commands done queue up: a completion holds one of
+eight places from the read of its entry until its entry is written done, and
+while all eight are held no further completion is taken from the input
+queue. ``rsp_out`` is never held for these writes.
 
 Registers
 ---------

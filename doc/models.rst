@@ -7,9 +7,9 @@ engine, the backend and the sweeper, and treats a message that a state does
 not expect as an error. The pipeline model follows the lookup, the tag table
 port, the completion path, the posting unit and the staging buffer cycle by
 cycle, with the stalls and bypasses of the specification (Command pipeline,
-Tag table port schedule, Completion path, Replay buffer and room, Staging
-buffer). Both run at the smallest size at which requests collide: one queue
-and one set of two ways.
+Tag table port schedule, Completion path, Done-write queue, Replay buffer and
+room, Staging buffer). Both run at the smallest size at which requests
+collide: one queue and one set of two ways.
 
 ``make model`` builds both models with rumur, compiles the verifiers with
 ``-O2 -mcx16`` and runs them with four threads. It fails when a model reports
@@ -97,9 +97,11 @@ slots and a two-deep completion queue.
      - lookup request queued and read from the queue in the same cycle when
        the lookup is free; staging write presented
    * - L+2
-     - both macros read; slot written at the write pointer, which advances
+     - both macros read; slot written at the write pointer, which advances;
+       queued done writes taken for the compare
    * - L+3
-     - entries registered with every write presented in L+2 merged; compare
+     - entries registered with every write presented in L+2 merged and the
+       queued done writes of L+2 marked done with their stamps; compare
    * - L+4
      - decision and slot flag registered; allocation write presented, or in
        L+5 when the next lookup read holds the bank; staging read of the slot
@@ -109,7 +111,8 @@ slots and a two-deep completion queue.
        the replay buffer
    * - later
      - posting selected (replays first), three response stages, completion
-       entry read and check, record write, done write
+       entry read and check, record write, done write in the order of the
+       checks, or its cancel at an allocation of the entry
 
 Each of the two macros has its own arbiter in the order of the specification
 (Tag table port schedule), with one sweeper lane per macro. The model checks
@@ -117,10 +120,20 @@ the properties of the message model and, in addition, that no staging slot is
 overwritten before it is read or passed, that every decision marks its own
 capsule's slot, that commands leave ``cmd_out`` in capsule order with the tag
 of their own decision, that the sweeper never frees an entry in flight, that
-a done write finds the entry it read, and that the replay buffer never
-overflows. The response check is exact to the cycle: a capsule whose last
-beat is accepted after the edge that accepted the response at ``rsp_out``
-must not find the entry in flight.
+a done write finds the entry it read, that no allocation takes an entry
+whose completion is pending and not yet posted, and that the replay buffer
+never overflows. The response check is exact to the cycle: a capsule whose
+last beat is accepted at or after the edge that accepts the response at
+``rsp_out`` must not find the entry in flight.
+
+The response is never held. A posted completion's done write waits in the
+done-write queue with its stamp, the epoch of its posting, and is granted
+when its turn in the order of the checks comes and its macro is free. In the
+cycle after the lookup read, each queued done write of the set whose entry
+is not being allocated in that cycle marks its way, and the compare takes a
+marked way as done with the queued stamp. An allocation of an entry whose
+done write is queued cancels that write at the edge after the allocation is
+granted; a check in the allocation cycle still finds the completion pending.
 
 A second run sets ``OTHER_READS`` to 4. It adds up to four entry reads of
 other sets' completions whose tags lie in the macro of way 0, at their place
@@ -136,7 +149,8 @@ Left out
 * Queue contexts, SQ head and phase, the CQE fields, and ``rsp_out`` order
   between completions and replays, which the interface leaves free.
 * The ``retry`` bit and the late change, ``ENABLE``, resets, the clear after
-  reset, the register port and scan.
+  reset, the register port and scan. The queued ``retry`` bit is passed to
+  the compare beside the stamp in the RTL, which the model does not check.
 * ``WINDOW`` of 0 and changes of ``WINDOW`` or ``EPOCH_LEN`` at run time.
 * Latency and rate figures.
 * Full sizes: 64 staging slots are cut to 4, the four-deep completion queue
@@ -146,6 +160,15 @@ Left out
 * Repeated completions in the pipeline model, except in its variant 6. With
   even a repeat that arrives while the first completion is pending, the
   pipeline can fail (see below), so the passing run has none.
+* The cycle in which the RTL's pending list passes a cancelled entry at its
+  head. The model takes a cancelled done write out of the order at once, so
+  the RTL's done writes behind it wait one cycle longer than the model's;
+  the lookup compares them while they wait.
+* In the run without other reads no allocation meets a queued done write:
+  a cover point there was not reached, while the run with four other reads
+  reached it 87,100 times. Since every cover point must be reached in every
+  run, the model has none there; the variants ``pipeline_no_done_cancel``
+  and ``pipeline_forward_allocated`` show that the case is reached.
 
 Decisions
 ---------
@@ -159,13 +182,11 @@ listed, and the specification should take them over.
    * - subject
      - decision
    * - response and done write
-     - A completion's response capsule waits in the last response stage
-       until its done write has been presented; ``rsp_out_valid`` rises in
-       the next cycle at the earliest. This is the models' fix of fault 2.
-       The RTL does not hold the response (it broke the duplicate latency
-       limit); it grants done writes ahead of entry reads instead, and the
-       interface (Retry suppression) states the rule at the ports that the
-       bench checks (``runs/b4_done_write.rst``).
+     - The message model holds a completion's response until its done write,
+       which stands for an entry that is done from its posting. The pipeline
+       model, like the RTL, never holds the response: the lookup compares
+       the queued done writes (specification, Done-write queue). This is the
+       fix of fault 2.
    * - repeated completions
      - The backend returns exactly one completion per command. A repeated
        completion is dropped only if, when checked, its entry is free, done
@@ -195,15 +216,21 @@ listed, and the specification should take them over.
        good completion becomes pending, queues its record write and its
        posting at the following edge.
    * - level 5 of the arbiter
-     - Entry reads of completions go before done writes, as listed; reads of
-       other sets' completions share this level. The RTL's tag table grants
-       a done write ahead of every entry read.
+     - The model grants entry reads of completions, and the reads of other
+       sets' completions, ahead of done writes. The specification and the
+       RTL grant a done write first. The model's order only delays done
+       writes further, which the done-write queue covers.
    * - entered the response path
      - The edge at which the posting's CQE is registered. The done write is
        requested from that cycle once the record write has landed.
    * - done write
      - Writes the word captured by the completion's entry read, with
-       ``done``, ``stamp`` (the current epoch) and ``retry``.
+       ``done``, ``stamp`` (the epoch of the posting) and ``retry``. Done
+       writes are granted in the order of their checks.
+   * - allocation over a queued done write
+     - Cancels the done write at the edge after the allocation is granted.
+       A queued done write whose entry is being allocated in the cycle after
+       a lookup read is not taken for that lookup's compare (variant 8).
    * - sweeper lane
      - Evaluates the age with the epoch of its read cycle, asks for its write
        from the next cycle, and cancels the free if an allocation or done
@@ -222,7 +249,8 @@ listed, and the specification should take them over.
 Results
 -------
 
-Runs with four threads on the project machine:
+Runs of ``make model`` with four threads on the project machine, with the
+done-write queue:
 
 .. list-table::
    :header-rows: 1
@@ -238,14 +266,14 @@ Runs with four threads on the project machine:
      - 60 s
      - pass, all cover points reached
    * - pipeline model
-     - 267,720
-     - 684,486
-     - 60 s
+     - 263,668
+     - 677,800
+     - 64 s
      - pass, all cover points reached
    * - pipeline model, four other reads
-     - 4,484,792
-     - 18,793,444
-     - 201 s
+     - 5,235,332
+     - 22,246,874
+     - 250 s
      - pass (safety only)
 
 .. list-table::
@@ -289,13 +317,24 @@ Runs with four threads on the project machine:
      - tag sent again while the backend holds it
      - 13 cycles
    * - ``pipeline_early_response``
-     - response not held for the done write, four other reads, two CIDs
+     - queued done writes not compared by the lookup (plan as written), four
+       other reads, two CIDs
      - entry still in flight after its response left
-     - 23 cycles with one thread, 23 to 25 with four
+     - 23 cycles with one thread, 22 to 25 with four
    * - ``pipeline_late_repeat``
      - backend repeats a completion while the first is pending
      - completion taken for another command
      - 20 cycles
+   * - ``pipeline_no_done_cancel``
+     - allocation does not cancel the queued done write, two other reads,
+       two CIDs
+     - done write to an entry that changed
+     - 19 cycles
+   * - ``pipeline_forward_allocated``
+     - queued done write of an entry being allocated taken for the compare,
+       two other reads, two CIDs
+     - replay returns another command's completion
+     - 22 cycles
 
 Faults found
 ------------
@@ -374,13 +413,11 @@ same length):
 
 The message trace (``messages_early_response``) shows the consequence: the
 host receives A's response, reuses the CID with another signature, and the
-new command is dropped as a CID conflict. With the response held until its
-done write, the pipeline model passes with the same four reads and the
-message model passes. Putting done writes ahead of entry reads instead was
-tried only against these four reads, where it passes; done writes to one
-macro would still queue behind each other, behind lookup reads, allocation
-writes and sweeper lanes, so it bounds the delay only under a traffic limit
-that the specification would have to state.
+new command is dropped as a CID conflict. With the queued done writes
+compared by the lookup (specification, Done-write queue), the pipeline model
+passes with the same four reads and without holding the response, and the
+message model passes. The fix does not depend on how long a done write
+waits, so it holds for every traffic.
 
 Testbench test: reuse a completed command's CID with another signature, with
 the capsule's first beat in the cycle after its response is accepted at
@@ -390,10 +427,45 @@ tag macro (the same ``set[0]`` and the same way XOR ``set[2:1]``), and while
 capsules arrive back to back. The new command must leave ``cmd_out``
 (``CNT_CMD_SENT``), and ``CNT_CID_CONFLICT`` must not count. Repeat with a
 resend instead of a reuse: it must be replayed. This test is the ``done_before_response``
-phase of the bench's ``duplicates`` run. The RTL grants done writes ahead of
-completion entry reads, which removes this trace; holding the response for
-its done write, as the model does, broke the duplicate latency limit and was
-not kept (``doc/design_review.rst``, M2, and ``runs/b4_done_write.rst``).
+phase of the bench's ``duplicates`` run. An earlier fix that held the
+response for its done write broke the duplicate latency limit and was not
+kept (run record b4: done write before the response).
+
+Done-write queue. Two variants put back a fault of the queue. Pipeline
+traces (window 1, cycle n is the cycle after edge n, each with two reads of
+other sets' completions in the macro of way 0):
+
+* No cancel (``pipeline_no_done_cancel``). A (CID c, signature s) has its
+  last beat at edge 3, is decided new in way 0 and leaves ``cmd_out`` at
+  edge 10. Its completion is read in cycle 12, checked in cycle 13 and
+  posted in cycle 14; its done write joins the queue at edge 15 with the
+  stamp of epoch 0. A resend of A has its last beat at edge 13, is read in
+  cycle 14 and marks way 0 done from the queue in cycle 15. The epoch
+  advances at edge 16, so A is expired at the compare, and the resend is
+  decided new in the same entry at edge 17 and written in cycle 17. A's
+  done write, held by a starved sweeper lane in cycle 15, by another read in
+  cycle 16 and by the allocation in cycle 17, would land in cycle 18 over
+  the resend's entry.
+* Compare of an entry being allocated (``pipeline_forward_allocated``). As
+  above up to A's posting in cycle 14. Resend R1 has its last beat at edge
+  13, finds A expired and is decided new in way 0 at edge 17; its
+  allocation write waits for the lookup read of cycle 17 and is written in
+  cycle 18. Resend R2 has its last beat at edge 16 and is read in cycle 17,
+  so its entry takes R1's allocation, but A's done write is still queued in
+  cycle 18. Taking it for R2's compare makes R1's entry look done with A's
+  stamp. The model's epoch counter wraps at edge 19, so A's age is 0 again,
+  and R2 is replayed with A's completion at edge 20 although R1 is in
+  flight. With four threads the same fault ends instead in R2 placed in
+  the same entry and a tag sent to the backend twice.
+
+Testbench test: window 1 and the shortest epoch, with the completions of four
+other commands on A's tag macro after A's completion so that A's done write
+waits; resend A so that its lookup falls just after A's posting and just
+after an epoch advance, then resend it again three cycles later. The first
+resend must leave ``cmd_out`` with A's tag, the second must be dropped as a
+duplicate in flight (``CNT_DUP_DROP``), and the first resend's own completion
+must be accepted and answered once. The same with a CID reuse of another
+signature instead of the first resend.
 
 Design review findings. The variants show that the fixes of R1 to R3 are
 needed and, with the passing runs, that they hold at this size. Each trace is

@@ -154,11 +154,13 @@ Command pipeline
        error) registered; set presented to the four macros of its bank
      - same
    * - L+2
-     - macros read; SQE halves written to the staging slot
-     - macros read
+     - macros read; queued done writes of the set compared and registered
+       for each way; SQE halves written to the staging slot
+     - macros read; queued done writes compared
    * - L+3
      - four entries registered beside the macros, with writes presented in
-       cycle L+2 merged in; compare
+       cycle L+2 merged in; a way with a queued done write taken as done with
+       its retry bit and stamp; compare
      - same
    * - L+4
      - decision registered; allocation write presented (or in L+5 when the
@@ -204,20 +206,25 @@ order:
 2. the lookup read (all four macros of a bank in one cycle);
 3. the allocation write;
 4. a sweeper lane that has waited three cycles;
-5. the completion's entry read, then its done write;
+5. the completion's done write, then its entry read;
 6. the sweeper lane.
 
 Lookup reads come at most one in three cycles, and allocation writes at most
 one in three, so an allocation write waits at most one cycle, and every
 other requester gets its macro within three cycles of reaching priority 4.
+A lane that has been granted as a starved lane is starved again four cycles
+later at the earliest, so a done write that is presented from cycle h is
+granted by cycle h+5: in the worst case the lookup reads take h and h+3,
+the allocation writes h+1 and h+4, and a starved lane h+2.
 
 Two hazards come from the one-cycle gap between a read and its use.
 
 * Writes after a lookup read: the four entries held beside the macros take
   every write presented in the cycle after the read (the previous command's
   allocation write, a done write, a sweeper free). A write presented in the
-  compare cycle is ordered after the decision; it can only be a done write or
-  a sweeper free, neither of which changes what the decision may choose.
+  compare cycle is ordered after the decision; it can only be a done write,
+  which the decision already sees in the done-write queue, or a sweeper free,
+  which does not change what the decision may choose.
 * Sweeper against allocation: each sweeper lane holds the address it read and
   cancels its free if an allocation or done write to that address is
   presented between its read and its write.
@@ -230,10 +237,12 @@ is read through the arbiter. The completion is good when the entry is valid
 and not done and no earlier completion of the same tag is still pending; a
 pending list of eight tags covers every completion from its check to its
 done write. A good completion writes its record into the completion store
-and asks ``cpe_post`` for a posting with its queue, CID and CQE. When the
-posting's response has entered the response path and the record write has
-landed, the entry is written back with ``done`` set, ``stamp`` the current
-epoch and ``retry`` from the status. A stray completion writes nothing.
+and asks ``cpe_post`` for a posting with its queue, CID and CQE. The
+posting's response enters the response path at the edge that registers its
+CQE, after the record write has landed; from that edge the entry is done.
+Its done write sets ``done``, ``stamp`` to the epoch of that edge and
+``retry`` from the status, and keeps the other fields of the word read at
+the check. A stray completion writes nothing.
 
 The completion store grants a replay's record read ahead of a record write,
 so the read always lands in cycle L+5. A tag whose replay has been decided
@@ -243,6 +252,65 @@ never meet on one macro: a record write comes three cycles after its entry
 check, and a replay's lookup read held the whole bank in that cycle, so no
 check was granted there. The priority stays as the rule that keeps the replay
 safe if the schedule changes.
+
+Done-write queue
+----------------
+
+The entries of the pending list whose response has entered the response
+path form the done-write queue. Their done writes are presented in list
+order from the head, one a cycle, at priority 5 of the tag table port. The
+response is never held for its done write. Instead the lookup compares the
+queue:
+
+* In cycle L+2, while the macros are read, each queued entry whose tag lies
+  in the command's set marks its way. The marks, with the entry's ``retry``
+  and ``stamp``, are registered for the four ways.
+* In cycle L+3 a marked way is taken as done with the registered ``retry``
+  and ``stamp``, in place of the bits read from the macro. Valid, queue,
+  CID and signature come from the macro, which holds them unchanged while
+  the completion is pending.
+
+Cycles count as in the command pipeline; a command that waits in the lookup
+queue or reads a full set again keeps the same relations from its own read.
+The registered marks and the entries beside the macros together cover every
+done write. One granted before L+1 has landed before the read (none can be
+granted in L+1, which the lookup read holds). One granted in L+2 is both
+marked and merged into the entry, with equal values. One granted in L+3 or
+later is marked. An entry that joins the queue after edge L+2 is not
+marked; its response is accepted at ``rsp_out`` three edges after it joins
+at the earliest, so after the command's last beat, and the interface lets
+the command find it in flight.
+
+An allocation may take a way whose done write is queued: a done hit that is
+not replayed (another signature, or the window has passed), or the done way
+of greatest age. The allocation cancels the queued done write. The pending
+entry is cleared at the edge after the allocation write is granted, so that
+a completion checked against the old word until then still finds it pending
+and is dropped as a stray. The done write cannot be granted between the
+decision and that edge, because the lookup read and the allocation write
+hold the macro in the decision cycle and in the next. An entry whose tag
+matches a presented allocation is not marked, which covers a lookup that
+reads the set in the cycle before a delayed allocation write. A cancelled
+entry leaves the head of the list in one cycle without a write. The sweeper
+sees only landed words, so it frees no entry whose done write is queued,
+and its lanes cancel a free on the allocation write as before.
+
+Taking a way whose done write is queued is safe for eviction as well: after
+its posting a pending entry has nothing left to do but its done write, and
+the allocation would overwrite the landed word in the same way.
+
+An entry holds its place in the list from its entry read to its done write.
+With no wait it is granted the entry read in cycle c, checked in c+2, writes
+its record in c+3, is selected for posting in c+4, joins the queue at edge
+c+6 and is granted its done write in c+6; with the longest wait at the head
+of the list (Tag table port schedule) it is granted in c+11, so it holds a
+place for 11 cycles. At the specification's rate of one completion every two
+cycles that is six places; the list has eight, and the other two cover
+postings that wait behind replays and done writes that wait behind one
+another on one macro. When all eight places are held, no entry read is
+presented, the completion queue fills and ``cpl_in_ready`` falls. Nothing
+else in the queue stalls the completion input, and nothing stalls the
+response.
 
 Replay buffer and room
 ----------------------
@@ -344,8 +412,10 @@ a failing test, and CI runs the sign-off command's coverage check beside
 the bench and the mutants.
 
 The frozen RTL synthesizes to 33,555 cells (33,448 without buffers and ties)
-with 9,413 registers. The routed block of run s1 holds 47,299 placed cells,
-6,776 of them hold buffers, beside 8,479 taps and the 22 macros. The
+with 9,413 registers. The done-write queue changed the RTL after the freeze,
+to close design review finding M2; with it the block synthesizes to 34,022
+cells with 9,481 registers. The routed block of run s1 holds 47,299 placed
+cells, 6,776 of them hold buffers, beside 8,479 taps and the 22 macros. The
 outline that the specification's 56% gives at about 1.5:1, taller than wide,
 measured by ``scripts/outline.py`` on that routed design: core 184.032 um by
 270.000 um, die 186.192 um by 272.160 um (height over width 1.46), die area

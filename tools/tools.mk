@@ -17,6 +17,10 @@ PNR_EXE = $(LAYPNR)
 PNR_OPTIONS = CTS_ARGS="-max_skew 25"
 
 SIMULATE = $(POPPY) sim
+
+# one bench run in four states: file list, top, plusargs
+SIMULATE_BENCH = $(SIMULATE) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
+
 PROVE = $(EQCHECK)
 
 # equivalence of a netlist and the sources

@@ -8,13 +8,16 @@ include model/model.mk
 
 SIGNOFF_CONFIG = signoff/fatsia_cpe.toml
 SIM_DIR = build/sim
+SIM_4STATE_DIR = build/sim_4state
+SIM_4STATE_BAD_DIR = build/sim_4state_bad
+SIM_RUN_LIMIT_S ?= 300
 SIM_THREADS ?= 4
 SIGNOFF_THREADS ?= 8
 MODEL_FILES = $(sort $(wildcard rtl/models/*.sv))
 BENCH_FILES = tb/cpe_ref_model.sv tb/fatsia_cpe_tb.sv
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
 
-.PHONY: ci ci-steps sim xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
+.PHONY: ci ci-steps sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
 
 # the bench in Verilator, one run per plusargs entry; the simulator's own report follows the
 # bench's last line, so the verdict is the last line that starts with BENCH
@@ -35,6 +38,41 @@ $(SIM_DIR)/obj/Vfatsia_cpe_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
 		-Mdir $(SIM_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
 		|| (tail -20 $(SIM_DIR)/build.log; exit 1)
+
+# every bench run in the four-state simulator: file list, log folder; judged as in sim
+define bench_4state
+fail=0; \
+for run in $(BENCH_RUNS); do \
+	args=$$(echo $$run | tr ',' ' '); \
+	if timeout $(SIM_RUN_LIMIT_S) $(call SIMULATE_BENCH,$(1),fatsia_cpe_tb,$$args +period_ns=1.176) > $(2)/$$run.log 2>&1 \
+		&& grep '^BENCH ' $(2)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
+		echo "PASS $$run"; \
+	else \
+		echo "FAIL $$run"; tail -5 $(2)/$$run.log; fail=1; \
+	fi; \
+done; \
+exit $$fail
+endef
+
+# the bench in the four-state simulator; sign-off keeps Verilator
+sim-4state:
+	rm -rf $(SIM_4STATE_DIR)
+	mkdir -p $(SIM_4STATE_DIR)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_4STATE_DIR)/files.f
+	@$(call bench_4state,$(SIM_4STATE_DIR)/files.f,$(SIM_4STATE_DIR))
+
+# the same runs must fail on the control register without its reset, each with BENCH FAIL
+sim-4state-bad:
+	rm -rf $(SIM_4STATE_BAD_DIR)
+	mkdir -p $(SIM_4STATE_BAD_DIR)
+	sed -f tests/cases/xcheck_enable_no_reset.sed rtl/cpe_regs.sv > $(SIM_4STATE_BAD_DIR)/cpe_regs.sv
+	! cmp -s rtl/cpe_regs.sv $(SIM_4STATE_BAD_DIR)/cpe_regs.sv
+	printf '%s\n' $(subst $(PROJECT_ROOT)/rtl/cpe_regs.sv,$(SIM_4STATE_BAD_DIR)/cpe_regs.sv,$(RTL_FILES)) $(MODEL_FILES) $(BENCH_FILES) \
+		> $(SIM_4STATE_BAD_DIR)/files.f
+	@! ($(call bench_4state,$(SIM_4STATE_BAD_DIR)/files.f,$(SIM_4STATE_BAD_DIR)))
+	@for run in $(BENCH_RUNS); do \
+		grep '^BENCH ' $(SIM_4STATE_BAD_DIR)/$$run.log | tail -1 | grep -q '^BENCH FAIL' || { echo "no BENCH FAIL in $$run"; exit 1; }; \
+	done
 
 # no control output unknown after reset, in the four-state simulator
 xcheck:

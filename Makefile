@@ -11,7 +11,7 @@ SIM_DIR = build/sim
 SIM_THREADS ?= 4
 SIGNOFF_THREADS ?= 8
 MODEL_FILES = $(sort $(wildcard rtl/models/*.sv))
-BENCH_FILES = tb/cpe_ref_model.sv tb/fatsia_cpe_tb.sv
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fatsia_cpe.json"))["bench"]["files"]))')
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
 
 .PHONY: ci ci-steps sim xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks

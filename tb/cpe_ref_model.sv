@@ -303,6 +303,30 @@ package cpe_ref_pkg;
     endfunction
   endclass
 
+  // ports inside the design, kept current by the probes bound into it; the
+  // bench reads them at the clock edge as it reads the top ports
+  class lookup_view;
+    logic dec_valid;
+    logic dec_send;
+    logic [7:0] dec_qid;
+    logic replay_valid;
+    logic [7:0] replay_qid;
+    logic [15:0] replay_cid;
+    logic cnt_dup_drop;
+    logic cnt_cid_conflict;
+  endclass
+
+  class macro_view;
+    logic enable;
+    logic write;
+    logic [7:0] address;
+    logic [63:0] write_data;
+  endclass
+
+  lookup_view lookup_views[$];
+  macro_view macro_views[$];
+  int rtl_wrappers = 0;
+
   class cpe_pending_cpl;
     bit [7:0] qid;
     bit [15:0] cid;

@@ -12,6 +12,9 @@ SIM_THREADS ?= 4
 SIGNOFF_THREADS ?= 8
 MODEL_FILES = $(sort $(wildcard rtl/models/*.sv))
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fatsia_cpe.json"))["bench"]["files"]))')
+# probes bound into the RTL for the checks at internal ports; sign-off's bench may not reach
+# inside the design, so they stay out of its file list and run here alone
+PROBE_FILES = tb/cpe_lookup_probe.sv tb/cpe_macro_probe.sv
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
 
 .PHONY: ci ci-steps sim xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
@@ -22,7 +25,7 @@ sim: $(SIM_DIR)/obj/Vfatsia_cpe_tb
 	@fail=0; \
 	for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
-		if $< $$args +period_ns=1.176 > $(SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
+		if $< $$args +probes +period_ns=1.176 > $(SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 			echo "PASS $$run"; \
 		else \
 			echo "FAIL $$run"; tail -5 $(SIM_DIR)/$$run.log; fail=1; \
@@ -30,10 +33,10 @@ sim: $(SIM_DIR)/obj/Vfatsia_cpe_tb
 	done; \
 	exit $$fail
 
-$(SIM_DIR)/obj/Vfatsia_cpe_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+$(SIM_DIR)/obj/Vfatsia_cpe_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
-		-Mdir $(SIM_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 \
+		-Mdir $(SIM_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES) > $(SIM_DIR)/build.log 2>&1 \
 		|| (tail -20 $(SIM_DIR)/build.log; exit 1)
 
 # no control output unknown after reset, in the four-state simulator

@@ -52,9 +52,6 @@
     "top": "fatsia_cpe_tb",
     "files": [
       "tb/cpe_ref_model.sv",
-      "tb/cpe_lookup_probe.sv",
-      "tb/cpe_macro_probe.sv",
-      "tb/cpe_rtl_marker.sv",
       "tb/fatsia_cpe_tb.sv"
     ],
     "inc": [],

@@ -28,7 +28,7 @@ module cpe_macro_probe
 
 endmodule
 
-// the tag macros, in the RTL and in every netlist
+// the tag macros
 bind fakeram_256x64 cpe_macro_probe u_macro_probe (
   .ce_in   (ce_in),
   .we_in   (we_in),

@@ -325,7 +325,6 @@ package cpe_ref_pkg;
 
   lookup_view lookup_views[$];
   macro_view macro_views[$];
-  int rtl_wrappers = 0;
 
   class cpe_pending_cpl;
     bit [7:0] qid;

@@ -8,6 +8,15 @@ module fatsia_cpe_tb;
   localparam int HISTORY_DEPTH = 128;
   localparam int POWER_ON_EDGES = 8;
 
+  // tag macro port accesses
+  localparam int TAG_MACROS = 8;
+  localparam int PORT_LOOKUP = 0;
+  localparam int PORT_READ = 1;
+  localparam int PORT_ALLOC = 2;
+  localparam int PORT_DONE = 3;
+  localparam int PORT_FREE = 4;
+  localparam int PORT_KINDS = 5;
+
   class capsule_job;
     bit [255:0] beats[$];
     bit lasts[$];
@@ -24,8 +33,15 @@ module fatsia_cpe_tb;
     int wait_tag;
     int wait_offset;
     int early_beats;
+    // or, from early_beats on, sent while the response is held at rsp_out,
+    // and the response accepted response_gap edges after the last beat
+    int response_gap = -1;
     longint response_edge = -1;
     entry_t entry_at_response;
+    // the lookup dropped it although its command was done
+    bit dropped_done;
+    bit dropped_reuse;
+    int dropped_tag;
   endclass
 
   class backend_command;
@@ -44,6 +60,19 @@ module fatsia_cpe_tb;
     longint accept_edge;
   endclass
 
+  // a command followed through the lookup's decision, cmd_out, cpl_in,
+  // rsp_out and its done write at the tag macro
+  class command_record;
+    bit [7:0] qid;
+    bit [15:0] cid;
+    int tag = -1;
+    longint sent_edge = -1;
+    longint cpl_edge = -1;
+    longint response_edge = -1;
+    longint done_edge = -1;
+    longint port_at_response[TAG_MACROS][PORT_KINDS];
+  endclass
+
   // a null test inside && or || is folded wrongly by Verilator 5.046, so
   // handles are tested through these functions in compound conditions
   function automatic bit job_present(capsule_job job);
@@ -52,6 +81,10 @@ module fatsia_cpe_tb;
 
   function automatic bit completion_present(completion_job job);
     return job != null;
+  endfunction
+
+  function automatic bit record_present(command_record record);
+    return record != null;
   endfunction
 
   real clk_period_ns;
@@ -156,6 +189,8 @@ module fatsia_cpe_tb;
   int filler_macro;
   int filler_next;
   int filler_avoid[$];
+  // a filler of the bank when none lands on the macro
+  bit filler_fallback;
   longint fillers_made;
 
   // host state
@@ -192,6 +227,9 @@ module fatsia_cpe_tb;
   // output ports
   int cmd_ready_pct;
   int rsp_ready_pct;
+  // rsp_out_ready only for a response already seen at rsp_out, so that the
+  // host can time a capsule against it
+  bit rsp_inspect;
   longint cmd_ready_low_until;
   longint rsp_ready_low_until;
   longint cmd_ready_low_last;
@@ -212,6 +250,41 @@ module fatsia_cpe_tb;
   bit window_on;
   longint window_capsules[$];
   longint window_completions[$];
+
+  // lookup decisions and tag macro ports
+  capsule_job lookups_due[$];
+  command_record commands[int];
+  command_record sends_due[$];
+  command_record tag_command[NUM_TAGS];
+  command_record responses_due[NUM_TAGS][$];
+  command_record done_writes_due[int][$];
+  int view_macro[TAG_MACROS];
+  longint port_count[TAG_MACROS][PORT_KINDS];
+  int done_outstanding[TAG_MACROS];
+  int done_late[TAG_MACROS];
+  // over the run, and since the last clear for a directed phase
+  int run_outstanding_max;
+  int run_late_max;
+  longint run_lag_max;
+  int done_outstanding_max;
+  int done_late_max;
+  longint done_lag_max;
+  command_record done_lag_worst;
+  int done_lag_worst_macro;
+  longint done_lag_worst_port[PORT_KINDS];
+  longint done_writes_seen;
+  longint done_writes_late;
+  longint done_writes_unmatched;
+  longint lookup_decisions;
+  longint lookup_judged;
+  longint lookup_judged_near;
+  longint lookup_misses;
+  capsule_job response_holder;
+  // directed capsules dropped by the lookup, for the model to follow
+  capsule_job drops_to_follow[$];
+  // capsules accepted before the response they are timed against
+  capsule_job response_watch[$];
+  longint cpl_stall_cycles;
 
   // resets
   longint reset_edges;
@@ -532,6 +605,11 @@ module fatsia_cpe_tb;
     return job.response_edge >= 0 && cycle >= job.response_edge + longint'(job.wait_offset);
   endfunction
 
+  function automatic bit beat_with_response(capsule_job job);
+    return job.response_gap >= 0 && job.response_edge < 0 && host_beat >= job.early_beats && rsp_previous_valid &&
+           !rsp_previous_transfer && model.rsp_shown_tag == job.wait_tag;
+  endfunction
+
   // the response of the completion now at rsp_out is accepted at this edge
   function void note_response_accepted(capsule_job job);
     if (job_present(job) && job.after_response && job.response_edge < 0 && job.wait_tag == model.rsp_shown_tag) begin
@@ -540,7 +618,9 @@ module fatsia_cpe_tb;
     end
   endfunction
 
-  function automatic capsule_job filler_capsule();
+  // a filler whose allocation lands on the given tag macro, or anywhere in
+  // the bank for -1; a fallback filler may leave its way open
+  function automatic capsule_job filler_search(int macro, bit fallback);
     for (int attempt = 0; attempt < 64; attempt++) begin
       bit [15:0] cid;
       int set_index;
@@ -561,21 +641,29 @@ module fatsia_cpe_tb;
           taken = 1;
       if (taken || model.set_busy(set_index, cycle) || model.find_way(filler_qid, cid) >= 0)
         continue;
-      if (filler_macro >= 0) begin
+      if (macro >= 0) begin
         int way;
         way = certain_way(filler_qid, cid);
-        if (way < 0 || 2 * (way ^ ((set_index >> 1) % 4)) + set_index % 2 != filler_macro)
+        if (way < 0 || 2 * (way ^ ((set_index >> 1) % 4)) + set_index % 2 != macro)
           continue;
       end
       bytes = command_bytes(cid);
       model.preview(filler_qid, cid, crc32c_bytes(bytes, 72), cycle, outcomes, may_wait, may_replay, may_send);
-      if (outcomes == 1 && may_send && !may_wait) begin
+      if ((outcomes == 1 || fallback) && may_send && !may_wait && !may_replay) begin
         filler_avoid.push_back(set_index);
         fillers_made++;
         return make_job(filler_qid, bytes, 3);
       end
     end
     return null;
+  endfunction
+
+  function automatic capsule_job filler_capsule();
+    capsule_job job;
+    job = filler_search(filler_macro, 0);
+    if (!job_present(job) && filler_fallback && filler_macro >= 0)
+      job = filler_search(-1, 1);
+    return job;
   endfunction
 
   // per-edge work of the core clock
@@ -592,6 +680,10 @@ module fatsia_cpe_tb;
         void'(model.capsule(bytes, host_job.beats.size(), host_job.qid, cycle, decision));
         host_job.decision = decision;
         host_job.accepted = 1;
+        if (decision != null && lookup_views.size() > 0)
+          lookups_due.push_back(host_job);
+        if (host_job.after_response && host_job.response_edge < 0)
+          response_watch.push_back(host_job);
         capsules_accepted++;
         if (window_on)
           window_capsules.push_back(cycle);
@@ -633,6 +725,12 @@ module fatsia_cpe_tb;
       end
     end
 
+    // the response stays at rsp_out until response_gap edges after this beat
+    if (job_present(host_job) && !host_presenting && beat_with_response(host_job)) begin
+      host_presenting = 1;
+      response_holder = host_job;
+    end
+
     if (job_present(host_job) && !host_presenting && beat_released(host_job))
       if (host_beat == 0 || beat_gap_pct == 0 || !chance(beat_gap_pct)) begin
         host_presenting = 1;
@@ -666,6 +764,8 @@ module fatsia_cpe_tb;
         window_completions.push_back(cycle);
       backend_current.accepted = 1;
       backend_current.accept_edge = cycle;
+      if (result == CPL_GOOD)
+        note_completion(cpl_in_tag);
       if (backend_current.expect_result >= 0 && result != backend_current.expect_result)
         model.error($sformatf("completion of tag 0x%03h taken as %0d by the model, the test expected %0d",
                               cpl_in_tag, result, backend_current.expect_result));
@@ -734,6 +834,7 @@ module fatsia_cpe_tb;
       received.release_at = cycle + longint'(random_range(backend_delay_min, backend_delay_max));
       backend_pool.push_back(received);
       commands_sent++;
+      note_command_sent(cmd_out_tag, cmd_out_qid, cmd_out_data[31:16]);
     end
 
     cmd_previous_valid = valid;
@@ -761,8 +862,14 @@ module fatsia_cpe_tb;
     if (valid && ready) begin
       responses_sent++;
       note_response_accepted(host_job);
-      if (directed_jobs.size() > 0)
-        note_response_accepted(directed_jobs[0]);
+      foreach (directed_jobs[i])
+        note_response_accepted(directed_jobs[i]);
+      foreach (response_watch[i])
+        note_response_accepted(response_watch[i]);
+      for (int i = response_watch.size() - 1; i >= 0; i--)
+        if (response_watch[i].response_edge >= 0)
+          response_watch.delete(i);
+      note_completion_response();
       model.rsp_accepted(cycle);
     end
 
@@ -772,6 +879,301 @@ module fatsia_cpe_tb;
     rsp_previous_qid = rsp_out_qid;
     if (!ready)
       rsp_ready_low_last = cycle - 1;
+  endfunction
+
+  // the lookup's decisions, tied in order to the valid capsules, and the tag
+  // macro ports, seen through the probes bound into the design
+  function automatic int tag_macro_of(int tag);
+    return 2 * ((tag >> 9) ^ ((tag >> 1) % 4)) + tag % 2;
+  endfunction
+
+  function automatic int key_of(bit [7:0] qid, bit [15:0] cid);
+    return int'({qid, cid});
+  endfunction
+
+  function void clear_records();
+    lookups_due.delete();
+    drops_to_follow.delete();
+    commands.delete();
+    sends_due.delete();
+    for (int t = 0; t < NUM_TAGS; t++) begin
+      tag_command[t] = null;
+      responses_due[t].delete();
+    end
+    done_writes_due.delete();
+    for (int m = 0; m < TAG_MACROS; m++) begin
+      done_outstanding[m] = 0;
+      done_late[m] = 0;
+    end
+  endfunction
+
+  function void clear_queueing_figures();
+    done_outstanding_max = 0;
+    done_late_max = 0;
+    done_lag_max = 0;
+    done_lag_worst = null;
+    done_lag_worst_macro = -1;
+  endfunction
+
+  // every miss is printed, beyond the model's limit of printed errors
+  function void lookup_error(string text);
+    model.errors++;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // a lookup decided at or after the edge that accepted its command's
+  // response must find the command done: it replays or sends, never drops
+  function void lookup_edge();
+    lookup_view view;
+    int kind;
+    int key;
+    longint decided;
+    capsule_job job;
+    if (lookup_views.size() == 0)
+      return;
+    view = lookup_views[0];
+    if (view.dec_valid !== 1'b1)
+      return;
+    if (view.dec_send === 1'b1)
+      kind = OUT_NEW;
+    else if (view.replay_valid === 1'b1)
+      kind = OUT_REPLAY;
+    else if (view.cnt_dup_drop === 1'b1)
+      kind = OUT_DROP;
+    else if (view.cnt_cid_conflict === 1'b1)
+      kind = OUT_CONFLICT;
+    else
+      return;
+
+    // registered at the previous edge
+    decided = cycle - 1;
+    lookup_decisions++;
+    if (lookups_due.size() == 0) begin
+      lookup_error($sformatf("lookup decision %s for qid %0d at edge %0d with no valid capsule waiting for it",
+                             outcome_name(kind), view.dec_qid, decided));
+      return;
+    end
+    job = lookups_due.pop_front();
+    if (view.dec_qid !== job.qid || (kind == OUT_REPLAY && (view.replay_qid !== job.qid || view.replay_cid !== job.cid)))
+      lookup_error($sformatf("lookup decision %s at edge %0d for qid %0d%s out of step with the capsules: the next valid capsule is qid %0d cid 0x%04h, last beat at edge %0d",
+                             outcome_name(kind), decided, view.dec_qid,
+                             (kind == OUT_REPLAY) ? $sformatf(" cid 0x%04h", view.replay_cid) : "", job.qid, job.cid,
+                             job.decision.last_cycle));
+    key = key_of(job.qid, job.cid);
+
+    if (commands.exists(key)) begin
+      command_record record;
+      record = commands[key];
+      if (record.response_edge >= 0 && decided >= record.response_edge) begin
+        lookup_judged++;
+        if (decided - record.response_edge <= 3)
+          lookup_judged_near++;
+        if (kind == OUT_DROP || kind == OUT_CONFLICT) begin
+          string taken;
+          string done_write;
+          taken = (kind == OUT_DROP) ? "a duplicate in flight (CNT_DUP_DROP)" : "a CID conflict (CNT_CID_CONFLICT)";
+          done_write = "not yet at the tag macro";
+          if (record.done_edge >= 0)
+            done_write = $sformatf("at the tag macro at edge %0d", record.done_edge);
+          lookup_misses++;
+          if (job.after_response) begin
+            job.dropped_done = 1;
+            job.dropped_reuse = kind == OUT_CONFLICT;
+            job.dropped_tag = record.tag;
+            drops_to_follow.push_back(job);
+          end
+          lookup_error($sformatf("lookup found a done command in flight: capsule qid %0d cid 0x%04h, last beat at edge %0d, decided at edge %0d as %s; its command, tag 0x%03h on tag macro %0d, left cmd_out at edge %0d, completion accepted at edge %0d, response accepted at rsp_out at edge %0d, %0d edges before the decision; done write %s",
+                                 job.qid, job.cid, job.decision.last_cycle, decided, taken, record.tag,
+                                 tag_macro_of(record.tag), record.sent_edge, record.cpl_edge, record.response_edge,
+                                 decided - record.response_edge, done_write));
+        end
+      end
+    end
+
+    if (kind == OUT_NEW) begin
+      command_record record;
+      record = new();
+      record.qid = job.qid;
+      record.cid = job.cid;
+      commands[key] = record;
+      sends_due.push_back(record);
+    end
+  endfunction
+
+  // once the model has decided such a capsule, it follows the block, so that
+  // the replays and commands behind it are still checked
+  function void follow_lookup_drops();
+    for (int i = drops_to_follow.size() - 1; i >= 0; i--) begin
+      capsule_job job;
+      job = drops_to_follow[i];
+      if (job.decision.decided) begin
+        if (!job.decision.observed && (job.decision.all_kind(OUT_NEW) || job.decision.all_kind(OUT_REPLAY)))
+          follow_dropped(job, job.dropped_reuse, 11'(job.dropped_tag));
+        drops_to_follow.delete(i);
+      end
+    end
+  endfunction
+
+  function void note_command_sent(bit [10:0] tag, bit [7:0] qid, bit [15:0] cid);
+    command_record record;
+    record = null;
+    if (lookup_views.size() > 0) begin
+      if (sends_due.size() == 0)
+        lookup_error($sformatf("cmd_out tag 0x%03h qid %0d cid 0x%04h left with no command decided new by the lookup",
+                               tag, qid, cid));
+      else begin
+        record = sends_due.pop_front();
+        if (record.qid != qid || record.cid != cid) begin
+          lookup_error($sformatf("cmd_out tag 0x%03h qid %0d cid 0x%04h left, the lookup decided qid %0d cid 0x%04h new before it",
+                                 tag, qid, cid, record.qid, record.cid));
+          record = null;
+        end
+      end
+    end
+    if (!record_present(record)) begin
+      record = new();
+      record.qid = qid;
+      record.cid = cid;
+      commands[key_of(qid, cid)] = record;
+    end
+    record.tag = int'(tag);
+    record.sent_edge = cycle;
+    tag_command[int'(tag)] = record;
+  endfunction
+
+  function void note_completion(bit [10:0] tag);
+    command_record record;
+    int macro;
+    record = tag_command[int'(tag)];
+    if (!record_present(record) || record.cpl_edge >= 0)
+      return;
+    record.cpl_edge = cycle;
+    responses_due[int'(tag)].push_back(record);
+    done_writes_due[key_of(record.qid, record.cid)].push_back(record);
+    macro = tag_macro_of(int'(tag));
+    done_outstanding[macro]++;
+    if (done_outstanding[macro] > done_outstanding_max)
+      done_outstanding_max = done_outstanding[macro];
+    if (done_outstanding[macro] > run_outstanding_max)
+      run_outstanding_max = done_outstanding[macro];
+  endfunction
+
+  // before the model forgets which completion the response was
+  function void note_completion_response();
+    command_record record;
+    int tag;
+    tag = model.rsp_shown_tag;
+    if (tag < 0 || responses_due[tag].size() == 0)
+      return;
+    record = responses_due[tag].pop_front();
+    record.response_edge = cycle;
+    record.port_at_response = port_count;
+    if (record.done_edge < 0) begin
+      int macro;
+      macro = tag_macro_of(tag);
+      done_late[macro]++;
+      if (done_late[macro] > done_late_max)
+        done_late_max = done_late[macro];
+      if (done_late[macro] > run_late_max)
+        run_late_max = done_late[macro];
+    end
+  endfunction
+
+  function void note_done_write(int view_index, bit [63:0] data, bit [7:0] address);
+    command_record record;
+    int key;
+    int macro;
+    key = int'(data[60:37]);
+    if (!done_writes_due.exists(key) || done_writes_due[key].size() == 0) begin
+      done_writes_unmatched++;
+      return;
+    end
+    record = done_writes_due[key].pop_front();
+    record.done_edge = cycle;
+    done_writes_seen++;
+    macro = tag_macro_of(record.tag);
+    if (view_macro[view_index] < 0)
+      view_macro[view_index] = macro;
+    else if (view_macro[view_index] != macro)
+      model.error($sformatf("done write of tag 0x%03h (qid %0d cid 0x%04h) at the port of tag macro %0d, expected tag macro %0d",
+                            record.tag, record.qid, record.cid, view_macro[view_index], macro));
+    if (address != 8'(record.tag >> 1))
+      model.error($sformatf("done write of tag 0x%03h (qid %0d cid 0x%04h) at address %0d, expected %0d", record.tag,
+                            record.qid, record.cid, address, record.tag >> 1));
+    done_outstanding[macro]--;
+    if (record.response_edge >= 0) begin
+      done_late[macro]--;
+      done_writes_late++;
+      if (cycle - record.response_edge > run_lag_max)
+        run_lag_max = cycle - record.response_edge;
+      if (cycle - record.response_edge > done_lag_max) begin
+        done_lag_max = cycle - record.response_edge;
+        done_lag_worst = record;
+        done_lag_worst_macro = macro;
+        for (int k = 0; k < PORT_KINDS; k++)
+          done_lag_worst_port[k] = port_count[view_index][k] - record.port_at_response[view_index][k];
+        done_lag_worst_port[PORT_DONE]--;
+      end
+    end
+  endfunction
+
+  // accesses at the tag macro ports; a lookup reads the four macros of its
+  // bank at one address in one cycle
+  function void macro_edge();
+    bit reading[TAG_MACROS];
+    if (macro_views.size() != TAG_MACROS)
+      return;
+    for (int i = 0; i < TAG_MACROS; i++)
+      reading[i] = macro_views[i].enable === 1'b1 && macro_views[i].write !== 1'b1;
+    for (int i = 0; i < TAG_MACROS; i++) begin
+      macro_view view;
+      view = macro_views[i];
+      if (view.enable !== 1'b1)
+        continue;
+      if (view.write === 1'b1) begin
+        if (view.write_data[63] && view.write_data[62]) begin
+          port_count[i][PORT_DONE]++;
+          note_done_write(i, view.write_data, view.address);
+        end
+        else if (view.write_data[63])
+          port_count[i][PORT_ALLOC]++;
+        else
+          port_count[i][PORT_FREE]++;
+      end
+      else begin
+        int same;
+        same = 0;
+        if (view_macro[i] >= 0)
+          for (int j = 0; j < TAG_MACROS; j++)
+            if (j != i && view_macro[j] >= 0 && view_macro[j] % 2 == view_macro[i] % 2 && reading[j] &&
+                macro_views[j].address == view.address)
+              same++;
+        port_count[i][(same == 3) ? PORT_LOOKUP : PORT_READ]++;
+      end
+    end
+  endfunction
+
+  // make sim asks for the probes with +probes; sign-off's runs have none
+  function void probe_summary();
+    bit required;
+    required = $test$plusargs("probes");
+    if (lookup_views.size() == 0) begin
+      if (required)
+        model.error("the lookup decision check can't run: no probe bound into cpe_lookup");
+      else
+        $display("lookup decision check: not run, no probe bound into the lookup; the check at the ports stands");
+    end
+    else
+      $display("lookup decision check: %0d decisions, %0d taken at or after the edge that accepted their command's response (%0d within 3 edges of it), %0d found the command in flight",
+               lookup_decisions, lookup_judged, lookup_judged_near, lookup_misses);
+    if (macro_views.size() != TAG_MACROS && (required || macro_views.size() > 0))
+      model.error($sformatf("tag macro probes: %0d bound, %0d expected", macro_views.size(), TAG_MACROS));
+    else if (macro_views.size() == 0)
+      $display("tag macro ports: not measured, no probes bound");
+    else
+      $display("tag macro ports: %0d done writes, %0d after their response was accepted (longest %0d cycles after); on one macro at most %0d outstanding, %0d waiting after their response; %0d done writes of no completion followed",
+               done_writes_seen, done_writes_late, run_lag_max, run_outstanding_max, run_late_max,
+               done_writes_unmatched);
   endfunction
 
   always @(posedge clk) begin
@@ -825,13 +1227,33 @@ module fatsia_cpe_tb;
         model.error("cap_in_ready high while CTRL.ENABLE is low");
 
       model.tick(cycle);
+      lookup_edge();
+      follow_lookup_drops();
+      macro_edge();
       backend_edge(cpl_transfer);
       command_edge(cmd_valid, cmd_out_ready === 1'b1);
       response_edge(rsp_valid, rsp_out_ready === 1'b1);
       host_edge(cap_transfer);
+      if (cpl_in_valid === 1'b1 && cpl_in_ready !== 1'b1)
+        cpl_stall_cycles++;
 
       cmd_out_ready <= (cycle < cmd_ready_low_until) ? 1'b0 : (cmd_ready_pct >= 100 || chance(cmd_ready_pct));
-      rsp_out_ready <= (cycle < rsp_ready_low_until) ? 1'b0 : (rsp_ready_pct >= 100 || chance(rsp_ready_pct));
+      if (job_present(response_holder)) begin
+        bit accept_now;
+        accept_now = response_holder.response_gap == 0;
+        if (response_holder.accepted && decision_present(response_holder.decision))
+          if (cycle + 1 >= response_holder.decision.last_cycle + longint'(response_holder.response_gap))
+            accept_now = 1;
+        rsp_out_ready <= accept_now;
+        if (accept_now)
+          response_holder = null;
+      end
+      else if (cycle < rsp_ready_low_until)
+        rsp_out_ready <= 1'b0;
+      else if (rsp_inspect)
+        rsp_out_ready <= rsp_previous_valid && !rsp_previous_transfer;
+      else
+        rsp_out_ready <= rsp_ready_pct >= 100 || chance(rsp_ready_pct);
     end
   end
 
@@ -1251,6 +1673,9 @@ module fatsia_cpe_tb;
     backend_pool.delete();
     backend_directed.delete();
     backend_current = null;
+    response_holder = null;
+    response_watch.delete();
+    clear_records();
   endtask
 
   task automatic release_core_reset();
@@ -1327,6 +1752,7 @@ module fatsia_cpe_tb;
       next_cid[q] = 16'(random_word() % 64);
     filler_on = 0;
     filler_macro = -1;
+    filler_fallback = 0;
     backend_auto = 1;
     backend_in_order = 0;
     backend_delay_min = 20;
@@ -1338,6 +1764,7 @@ module fatsia_cpe_tb;
     backend_gap_pct = 0;
     cmd_ready_pct = 100;
     rsp_ready_pct = 100;
+    rsp_inspect = 0;
     cmd_ready_low_until = 0;
     rsp_ready_low_until = 0;
   endtask
@@ -1633,6 +2060,7 @@ module fatsia_cpe_tb;
     check_after_traffic();
 
     test_done_before_response();
+    test_done_write_queue();
   endtask
 
   // a new command of queue qid on the given bank with one certain outcome
@@ -1694,6 +2122,34 @@ module fatsia_cpe_tb;
   int dbr_first_at_edge[2];
   int dbr_last_after[2][8];
   int dbr_next_cid;
+
+  // the block dropped a capsule sent after its command's response: follow
+  // it from here, the command stays done and the capsule left nothing
+  function void follow_dropped(capsule_job trigger, bit reuse, bit [10:0] tag);
+    foreach (model.cmd_list[i])
+      if (model.cmd_list[i] == trigger.decision) begin
+        model.cmd_list.delete(i);
+        break;
+      end
+    foreach (model.replay_list[i])
+      if (model.replay_list[i] == trigger.decision) begin
+        model.replay_list.delete(i);
+        break;
+      end
+    trigger.decision.world_kind.delete();
+    trigger.decision.world_way.delete();
+    trigger.decision.world_waited.delete();
+    trigger.decision.world_free.delete();
+    trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
+    trigger.decision.counted = 1;
+    model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
+    trigger.decision.state_applied = 1;
+    trigger.decision.observed = 1;
+    if (decision_present(model.set_lock[trigger.decision.set_index]) &&
+        model.set_lock[trigger.decision.set_index] == trigger.decision)
+      model.set_lock[trigger.decision.set_index] = null;
+    model.entries[int'(tag)] = trigger.entry_at_response;
+  endfunction
 
   task automatic done_before_response_trial(bit reuse, bit toggle, int early_beats, int offset, int phase,
                                             int b_offset, int bank, ref longint new_expected);
@@ -1799,30 +2255,7 @@ module fatsia_cpe_tb;
     if (!trigger.decision.observed) begin
       dbr_failures++;
       model.error({"done_before_response: ", what, reuse ? " never left cmd_out" : " never replayed at rsp_out"});
-      // follow the block from here: A stays done, the capsule left nothing
-      foreach (model.cmd_list[i])
-        if (model.cmd_list[i] == trigger.decision) begin
-          model.cmd_list.delete(i);
-          break;
-        end
-      foreach (model.replay_list[i])
-        if (model.replay_list[i] == trigger.decision) begin
-          model.replay_list.delete(i);
-          break;
-        end
-      trigger.decision.world_kind.delete();
-      trigger.decision.world_way.delete();
-      trigger.decision.world_waited.delete();
-      trigger.decision.world_free.delete();
-      trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag_a[10:9]), 0, 4'd0);
-      trigger.decision.counted = 1;
-      model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
-      trigger.decision.state_applied = 1;
-      trigger.decision.observed = 1;
-      if (decision_present(model.set_lock[trigger.decision.set_index]) &&
-          model.set_lock[trigger.decision.set_index] == trigger.decision)
-        model.set_lock[trigger.decision.set_index] = null;
-      model.entries[int'(tag_a)] = trigger.entry_at_response;
+      follow_dropped(trigger, reuse, tag_a);
     end
     else if (reuse) begin
       new_expected++;
@@ -1929,6 +2362,318 @@ module fatsia_cpe_tb;
     if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
       model.error($sformatf("done_before_response: CNT_REPLAY counted %0d replays, expected %0d",
                             counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // Done writes of one tag macro at their worst. Bursts of completions whose
+  // tags all lie on one macro are offered back to back, so that the done
+  // writes queue as deep as the completion path allows and cpl_in_ready
+  // falls, while capsules of the macro's bank arrive back to back with their
+  // allocation writes on that macro. rsp_out_ready is high, toggling, or low
+  // while the completions are checked and then released, so that the
+  // postings and their done writes come back to back. Each completed command
+  // is then resent, or its CID reused with another signature, as early as
+  // its response allows: its last beat at the edge that accepts the response
+  // (held at rsp_out until then), its last beat at the edge after it, or its
+  // first beat in the cycle after it. In a fourth pattern the last beat comes
+  // one to four edges before the response edge, so that the capsule is
+  // decided after that edge: the ports allow either outcome there, the
+  // lookup decision check does not.
+  localparam int BURST_COMMANDS = 16;
+  int dwq_trials;
+  int dwq_failures;
+  int dwq_bursts;
+  int dwq_last_after[2][9];
+  int dwq_before[2][2];
+  int dwq_before_timed;
+  int dwq_next_cid;
+
+  // pattern 0: every capsule starts after its response; 1: every other
+  // capsule holds its last beat for the response; 2: every capsule does;
+  // 3: every capsule has its last beat before the response edge
+  task automatic done_write_burst(int macro, bit toggle, bit hold, int pattern, ref longint new_expected,
+                                  ref int resends, ref int drops, ref int conflicts);
+    capsule_job originals[$];
+    capsule_job triggers[$];
+    bit reuses[$];
+    bit [15:0] cids[$];
+    int ways[$];
+    bit [10:0] tags[$];
+    bit [10:0] trigger_tags[$];
+    int order[$];
+    completion_job cpl;
+    longint start;
+    int waited;
+    bit pending;
+    bit [7:0] qid;
+    qid = 8'd42;
+    dwq_bursts++;
+
+    // the commands, all on one tag macro
+    cids_on_macro(qid, macro, BURST_COMMANDS, dwq_next_cid, 0, cids, ways);
+    foreach (cids[i]) begin
+      capsule_job job;
+      job = command_job(qid, cids[i]);
+      send(job);
+      originals.push_back(job);
+      if (int'(cids[i]) >= dwq_next_cid)
+        dwq_next_cid = (int'(cids[i]) + 1) % 65536;
+    end
+    foreach (originals[i]) begin
+      bit [10:0] tag;
+      expect_sent_way(originals[i], ways[i]);
+      wait_backend(qid, originals[i].cid, tag);
+      if (tag_macro_of(int'(tag)) != macro)
+        model.error($sformatf("command qid %0d cid 0x%04h got tag 0x%03h, off tag macro %0d", qid, originals[i].cid,
+                              tag, macro));
+      tags.push_back(tag);
+    end
+    new_expected += longint'(originals.size());
+
+    // completions back to back, fillers on the macro, and the resends and reuses
+    filler_qid = 8'd43;
+    filler_bank = macro % 2;
+    filler_macro = macro;
+    filler_avoid.delete();
+    foreach (cids[i])
+      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+    start = cycle + 24;
+    foreach (originals[i])
+      complete_command(qid, originals[i].cid, completion_data(chance(30), chance(50)), start, cpl);
+
+    // after a hold the responses leave back to back, faster than capsules
+    // can follow; every third command then goes first, the others once the
+    // done writes have drained
+    for (int i = 0; i < originals.size(); i++)
+      if (!hold || i % 3 == 2)
+        order.push_back(i);
+    if (hold)
+      for (int i = 0; i < originals.size(); i++)
+        if (i % 3 != 2)
+          order.push_back(i);
+    foreach (order[position]) begin
+      capsule_job trigger;
+      bit reuse;
+      int early;
+      int i;
+      i = order[position];
+      reuse = (i + pattern + macro) % 2 == 0;
+      early = (pattern == 0) ? 0 : (pattern == 1) ? 2 * (i % 2) : 2;
+      trigger = reuse ? command_job(qid, originals[i].cid) : copy_job(originals[i]);
+      trigger.after_response = 1;
+      trigger.wait_tag = int'(tags[i]);
+      trigger.wait_offset = 0;
+      trigger.early_beats = early;
+      if (pattern == 3)
+        trigger.response_gap = 1 + i % 4;
+      else if (toggle && early > 0)
+        trigger.response_gap = 0;
+      if (early > 0)
+        trigger.not_before = start;
+      // the others wait until the done writes have drained, with fillers meanwhile
+      if (hold && i % 3 != 2)
+        trigger.not_before = start + 400;
+      send(trigger);
+      triggers.push_back(trigger);
+      reuses.push_back(reuse);
+      trigger_tags.push_back(tags[i]);
+    end
+    rsp_ready_pct = toggle ? 50 : 100;
+    rsp_inspect = pattern == 3;
+    if (hold)
+      rsp_ready_low_until = start + 120;
+    filler_on = 1;
+    foreach (triggers[i])
+      wait_accepted(triggers[i]);
+    filler_on = 0;
+    wait_host_idle();
+    rsp_ready_pct = 100;
+    rsp_inspect = 0;
+
+    // a capsule that came after its command's response finds it done
+    foreach (triggers[i]) begin
+      longint after;
+      dwq_trials++;
+      wait_decided(triggers[i]);
+      if (triggers[i].response_edge < 0 || !decision_present(triggers[i].decision)) begin
+        model.error($sformatf("done_write_queue: capsule qid %0d cid 0x%04h accepted without the response of tag 0x%03h",
+                              qid, triggers[i].cid, trigger_tags[i]));
+        continue;
+      end
+      after = triggers[i].decision.last_cycle - triggers[i].response_edge;
+      if (pattern == 3) begin
+        if (after == -longint'(triggers[i].response_gap))
+          dwq_before_timed++;
+        continue;
+      end
+      if (after < 0) begin
+        model.error($sformatf("done_write_queue: capsule qid %0d cid 0x%04h had its last beat at edge %0d, before the response of tag 0x%03h at edge %0d",
+                              qid, triggers[i].cid, triggers[i].decision.last_cycle, trigger_tags[i], triggers[i].response_edge));
+        continue;
+      end
+      dwq_last_after[reuses[i]][(after > 7) ? 8 : after]++;
+      if (!triggers[i].dropped_done && triggers[i].decision.world_kind.size() > 0 &&
+          !triggers[i].decision.all_kind(reuses[i] ? OUT_NEW : OUT_REPLAY))
+        model.error({"done_write_queue: the model did not take the command as done: ", triggers[i].decision.describe()});
+    end
+    waited = 0;
+    do begin
+      pending = 0;
+      foreach (triggers[i])
+        if (decision_present(triggers[i].decision) && !triggers[i].decision.observed)
+          pending = 1;
+      if (pending) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (pending && waited < 300);
+    foreach (triggers[i]) begin
+      if (!decision_present(triggers[i].decision))
+        continue;
+
+      // before the response edge the ports allow a drop, which the model follows
+      if (pattern == 3) begin
+        dwq_before[reuses[i]][triggers[i].decision.observed]++;
+        if (triggers[i].decision.observed) begin
+          resends += !reuses[i];
+          new_expected += reuses[i];
+        end
+        else begin
+          drops += !reuses[i];
+          conflicts += reuses[i];
+        end
+        continue;
+      end
+
+      resends += !reuses[i];
+      if (!triggers[i].decision.observed || triggers[i].dropped_done) begin
+        string what;
+        what = reuses[i] ? "CID reuse" : "resend";
+        what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h on tag macro %0d, response accepted at edge %0d, last beat at edge %0d)",
+                                qid, triggers[i].cid, trigger_tags[i], macro, triggers[i].response_edge,
+                                triggers[i].decision.last_cycle)};
+        if (hold)
+          what = {what, " after rsp_out_ready was held low"};
+        if (toggle)
+          what = {what, " with rsp_out_ready toggling"};
+        what = {what, reuses[i] ? " never left cmd_out" : " never replayed at rsp_out"};
+        dwq_failures++;
+        model.error({"done_write_queue: ", what});
+        if (!triggers[i].decision.observed)
+          follow_dropped(triggers[i], reuses[i], trigger_tags[i]);
+      end
+      else if (reuses[i]) begin
+        new_expected++;
+        if (triggers[i].decision.observed_way != int'(trigger_tags[i][10:9]))
+          model.error($sformatf("done_write_queue: CID reuse of qid %0d cid 0x%04h took way %0d, not the way of tag 0x%03h",
+                                qid, triggers[i].cid, triggers[i].decision.observed_way, trigger_tags[i]));
+      end
+    end
+    settle_backend();
+  endtask
+
+  task automatic test_done_write_queue();
+    bit [31:0] counts_start[NUM_COUNTERS];
+    bit [31:0] counts_end[NUM_COUNTERS];
+    longint t_request;
+    longint t_ack;
+    longint new_expected;
+    longint fillers_before;
+    longint stalls_before;
+    int resends;
+    int drops;
+    int conflicts;
+    int burst;
+    active_queues.push_back(8'd42);
+    active_queues.push_back(8'd43);
+    setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
+    setup_queue(8'd43, 16'd1023, 16'h2B2B, 16'd1023);
+
+    // shortest epoch, so that the sweeper lanes visit while the bursts run
+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
+    calibrate_epoch();
+    enable_engine();
+    gen_on = 0;
+    dup_pct = 0;
+    conflict_pct = 0;
+    backend_auto = 0;
+    backend_stray_pct = 0;
+    backend_double_pct = 0;
+    backend_gap_pct = 0;
+    cmd_ready_pct = 100;
+    rsp_ready_pct = 100;
+    filler_next = 0;
+    filler_fallback = 1;
+    dwq_next_cid = 0;
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+    fillers_before = fillers_made;
+    stalls_before = cpl_stall_cycles;
+    clear_queueing_figures();
+    new_expected = 0;
+    resends = 0;
+    drops = 0;
+    conflicts = 0;
+
+    // every macro four times, each pattern with each rsp_out_ready setting
+    burst = 0;
+    for (int round = 0; round < 2; round++)
+      for (int hold = 0; hold < 2; hold++)
+        for (int toggle = 0; toggle < 2; toggle++)
+          for (int pattern = 0; pattern < 4; pattern++) begin
+            done_write_burst((burst + round) % TAG_MACROS, toggle, hold, pattern, new_expected, resends, drops,
+                             conflicts);
+            burst++;
+          end
+
+    new_expected += fillers_made - fillers_before;
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_end[i], t_request, t_ack);
+    $display("done_write_queue: %0d trials, %0d failed, in %0d bursts of %0d completions on one tag macro",
+             dwq_trials, dwq_failures, dwq_bursts, BURST_COMMANDS);
+    $display("done_write_queue: last beat one to four edges before the response edge in %0d trials; %0d reuses sent, %0d dropped; %0d resends replayed, %0d dropped",
+             dwq_before_timed, dwq_before[1][1], dwq_before[1][0], dwq_before[0][1], dwq_before[0][0]);
+    if (dwq_before_timed == 0)
+      model.error("done_write_queue: no capsule had its last beat before its response edge as planned");
+    for (int reuse = 1; reuse >= 0; reuse--) begin
+      string text;
+      text = (reuse == 1) ? "done_write_queue: reuses" : "done_write_queue: resends";
+      text = {text, ", last beat edges after the response edge:"};
+      for (int d = 0; d < 9; d++)
+        if (dwq_last_after[reuse][d] > 0)
+          text = {text, $sformatf(" %s%0d: %0d", (d == 8) ? ">" : "+", (d == 8) ? 7 : d, dwq_last_after[reuse][d])};
+      $display("%s", text);
+      if (dwq_last_after[reuse][0] == 0 || dwq_last_after[reuse][1] == 0)
+        model.error({"done_write_queue: no ", (reuse == 1) ? "reuse" : "resend",
+                     " had its last beat at the response edge, or none at the edge after it"});
+    end
+    $display("done_write_queue: cpl_in_ready low with a completion offered in %0d cycles", cpl_stall_cycles - stalls_before);
+    if (macro_views.size() == TAG_MACROS)
+      $display("done_write_queue: deepest queueing at one tag macro port: %0d done writes outstanding (completion accepted, done write not yet at the port), %0d still waiting at the edge that accepted their response, a done write %0d cycles after its response",
+               done_outstanding_max, done_late_max, done_lag_max);
+    else
+      $display("done_write_queue: queueing at the tag macro ports not measured, no probes bound");
+    if (record_present(done_lag_worst))
+      $display("done_write_queue: longest wait, tag 0x%03h on tag macro %0d: response accepted at edge %0d, done write at edge %0d; the port served meanwhile %0d done writes, %0d lookup reads, %0d allocation writes, %0d other reads, %0d frees",
+               done_lag_worst.tag, done_lag_worst_macro, done_lag_worst.response_edge, done_lag_worst.done_edge,
+               done_lag_worst_port[PORT_DONE], done_lag_worst_port[PORT_LOOKUP], done_lag_worst_port[PORT_ALLOC],
+               done_lag_worst_port[PORT_READ], done_lag_worst_port[PORT_FREE]);
+    if (cpl_stall_cycles == stalls_before)
+      model.error("done_write_queue: cpl_in_ready never fell under the bursts, the done writes did not queue");
+    if (longint'(counts_end[CNT_CID_CONFLICT] - counts_start[CNT_CID_CONFLICT]) != longint'(conflicts))
+      model.error($sformatf("done_write_queue: CNT_CID_CONFLICT went from %0d to %0d, expected %0d more",
+                            counts_start[CNT_CID_CONFLICT], counts_end[CNT_CID_CONFLICT], conflicts));
+    if (longint'(counts_end[CNT_DUP_DROP] - counts_start[CNT_DUP_DROP]) != longint'(drops))
+      model.error($sformatf("done_write_queue: CNT_DUP_DROP went from %0d to %0d, expected %0d more",
+                            counts_start[CNT_DUP_DROP], counts_end[CNT_DUP_DROP], drops));
+    if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
+      model.error($sformatf("done_write_queue: CNT_CMD_SENT counted %0d new commands, expected %0d",
+                            counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
+    if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
+      model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
+                            counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
+    filler_fallback = 0;
     drain_traffic();
     check_after_traffic();
   endtask
@@ -2908,6 +3653,7 @@ module fatsia_cpe_tb;
 
   // start, pick the run, finish
   task automatic finish_bench();
+    probe_summary();
     if (model.new_latency_samples > 0)
       $display("FIGURE new_latency_cycles %0d", model.new_latency_max);
     if (model.dup_latency_samples > 0)
@@ -2977,12 +3723,31 @@ module fatsia_cpe_tb;
     reg_abort = 0;
     window_on = 0;
     since_release = 0;
+    for (int m = 0; m < TAG_MACROS; m++) begin
+      view_macro[m] = -1;
+      for (int k = 0; k < PORT_KINDS; k++)
+        port_count[m][k] = 0;
+    end
+    clear_records();
+    clear_queueing_figures();
+    run_outstanding_max = 0;
+    run_late_max = 0;
+    run_lag_max = 0;
+    done_writes_seen = 0;
+    done_writes_late = 0;
+    done_writes_unmatched = 0;
+    lookup_decisions = 0;
+    lookup_judged = 0;
+    lookup_judged_near = 0;
+    lookup_misses = 0;
+    response_holder = null;
+    cpl_stall_cycles = 0;
     reset_knobs();
     self_check();
 
     // the whole run within a fixed simulated time
     watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
-    if (test_name == "duplicates" || test_name == "done_before_response")
+    if (test_name == "duplicates" || test_name == "done_before_response" || test_name == "done_write_queue")
       watchdog_ns = 250000.0;
     fork
       begin
@@ -3006,6 +3771,7 @@ module fatsia_cpe_tb;
       "workload": test_workload();
       "duplicates": test_duplicates();
       "done_before_response": test_done_before_response();
+      "done_write_queue": test_done_write_queue();
       "errors": test_errors();
       "fullset": test_fullset();
       "sweeper": test_sweeper();

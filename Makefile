@@ -44,12 +44,13 @@ $(SIM_DIR)/obj/Vfatsia_cpe_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROB
 		-Mdir $(SIM_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES) > $(SIM_DIR)/build.log 2>&1 \
 		|| (tail -20 $(SIM_DIR)/build.log; exit 1)
 
-# every bench run in the four-state simulator: file list, log folder; judged as in sim
+# every bench run in the four-state simulator: file list, log folder, extra plusargs; judged
+# as in sim
 define bench_4state
 fail=0; \
 for run in $(BENCH_RUNS); do \
 	args=$$(echo $$run | tr ',' ' '); \
-	if timeout $(SIM_RUN_LIMIT_S) $(call SIMULATE_BENCH,$(1),fatsia_cpe_tb,$$args +period_ns=1.176) > $(2)/$$run.log 2>&1 \
+	if timeout $(SIM_RUN_LIMIT_S) $(call SIMULATE_BENCH,$(1),fatsia_cpe_tb,$$args $(3) +period_ns=1.176) > $(2)/$$run.log 2>&1 \
 		&& grep '^BENCH ' $(2)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 		echo "PASS $$run"; \
 	else \
@@ -63,8 +64,8 @@ endef
 sim-4state:
 	rm -rf $(SIM_4STATE_DIR)
 	mkdir -p $(SIM_4STATE_DIR)
-	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $(SIM_4STATE_DIR)/files.f
-	@$(call bench_4state,$(SIM_4STATE_DIR)/files.f,$(SIM_4STATE_DIR))
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(PROBE_FILES) > $(SIM_4STATE_DIR)/files.f
+	@$(call bench_4state,$(SIM_4STATE_DIR)/files.f,$(SIM_4STATE_DIR),+probes)
 
 # the same runs must fail on the control register without its reset, each with BENCH FAIL
 sim-4state-bad:

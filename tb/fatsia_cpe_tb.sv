@@ -1838,13 +1838,23 @@ module fatsia_cpe_tb;
   // way 0 only when way_zero is set
   function automatic void cids_on_macro(bit [7:0] qid, int macro, int count, int first, bit way_zero,
                                         ref bit [15:0] cids[$], ref int ways[$]);
+    find_cids_on_macro(qid, macro, count, first, way_zero, cids, ways);
+    if (cids.size() < count)
+      model.error($sformatf("only %0d of %0d commands found for tag macro %0d", cids.size(), count, macro));
+  endfunction
+
+  function automatic void find_cids_on_macro(bit [7:0] qid, int macro, int count, int first, bit way_zero,
+                                             ref bit [15:0] cids[$], ref int ways[$]);
     int sets[$];
     cids.delete();
     ways.delete();
-    for (int c = first; c < 65536 && cids.size() < count; c++) begin
+    // from first upwards, round to the cids below it once the top is reached
+    for (int n = 0; n < 65536 && cids.size() < count; n++) begin
+      int c;
       int set_index;
       int way;
       bit seen;
+      c = (first + n) % 65536;
       set_index = int'(set_hash(qid, 16'(c)));
       seen = 0;
       foreach (sets[i])
@@ -1857,8 +1867,6 @@ module fatsia_cpe_tb;
         ways.push_back(way);
       end
     end
-    if (cids.size() < count)
-      model.error($sformatf("only %0d of %0d commands found for tag macro %0d", cids.size(), count, macro));
   endfunction
 
   // a new command with one certain outcome, sent in a free way, in none of
@@ -2388,6 +2396,7 @@ module fatsia_cpe_tb;
   int dwq_before[2][2];
   int dwq_before_timed;
   int dwq_next_cid;
+  int dwq_short_bursts;
 
   // pattern 0: every capsule starts after its response; 1: every other
   // capsule holds its last beat for the response; 2: every capsule does;
@@ -2410,8 +2419,13 @@ module fatsia_cpe_tb;
     qid = 8'd42;
     dwq_bursts++;
 
-    // the commands, all on one tag macro
-    cids_on_macro(qid, macro, BURST_COMMANDS, dwq_next_cid, 0, cids, ways);
+    // the commands, all on one tag macro; the table's done entries can leave fewer sets with a
+    // certain way there, and three quarters of a burst still queue its done writes
+    find_cids_on_macro(qid, macro, BURST_COMMANDS, dwq_next_cid, 0, cids, ways);
+    if (cids.size() < BURST_COMMANDS * 3 / 4)
+      model.error($sformatf("only %0d of %0d commands found for tag macro %0d", cids.size(), BURST_COMMANDS, macro));
+    if (cids.size() < BURST_COMMANDS)
+      dwq_short_bursts++;
     foreach (cids[i]) begin
       capsule_job job;
       job = command_job(qid, cids[i]);
@@ -2632,6 +2646,7 @@ module fatsia_cpe_tb;
       reg_read(ADDR_COUNTERS + 16'(4 * i), counts_end[i], t_request, t_ack);
     $display("done_write_queue: %0d trials, %0d failed, in %0d bursts of %0d completions on one tag macro",
              dwq_trials, dwq_failures, dwq_bursts, BURST_COMMANDS);
+    $display("done_write_queue: %0d bursts held fewer than %0d commands", dwq_short_bursts, BURST_COMMANDS);
     $display("done_write_queue: last beat one to four edges before the response edge in %0d trials; %0d reuses sent, %0d dropped; %0d resends replayed, %0d dropped",
              dwq_before_timed, dwq_before[1][1], dwq_before[1][0], dwq_before[0][1], dwq_before[0][0]);
     if (dwq_before_timed == 0)
@@ -2784,7 +2799,13 @@ module fatsia_cpe_tb;
       capsule_job completed[$];
       bit [10:0] replayed_tags[$];
       longint start;
-      cids_on_macro(8'd99, random_range(0, 7), 16, 0, 0, cids, ways);
+      int first_macro;
+      // the first macro from a random one whose sets still take sixteen certain commands
+      first_macro = random_range(0, 7);
+      for (int step = 0; step < 8 && cids.size() < 16; step++)
+        find_cids_on_macro(8'd99, (first_macro + step) % 8, 16, 0, 0, cids, ways);
+      if (cids.size() < 16)
+        model.error($sformatf("no tag macro takes 16 certain commands of queue 99 (the last gave %0d)", cids.size()));
       foreach (cids[i]) begin
         job = command_job(8'd99, cids[i]);
         send(job);

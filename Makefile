@@ -22,7 +22,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 PROBE_FILES = tb/cpe_lookup_probe.sv tb/cpe_macro_probe.sv
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
 
-.PHONY: ci ci-steps sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
+.PHONY: ci ci-steps sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff \
+	own-checks eco-own-checks eco-xcheck eco-signoff-function
 
 # the bench in Verilator, one run per plusargs entry; the simulator's own report follows the
 # bench's last line, so the verdict is the last line that starts with BENCH
@@ -81,11 +82,13 @@ sim-4state-bad:
 	done
 
 # no control output unknown after reset, in the four-state simulator
+XCHECK_DIR ?= build/xcheck
+
 xcheck:
-	mkdir -p build/xcheck
-	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv > build/xcheck/files.f
-	$(SIMULATE) -f build/xcheck/files.f --top xcheck_tb --seed 1 > build/xcheck/xcheck.log 2>&1; \
-		tail -3 build/xcheck/xcheck.log; grep -q '^XCHECK PASS' build/xcheck/xcheck.log
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL_FILES) $(MODEL_FILES) tb/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(SIMULATE) -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 > $(XCHECK_DIR)/xcheck.log 2>&1; \
+		tail -3 $(XCHECK_DIR)/xcheck.log; grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # the check must find the unknown left by a control register without its reset
 xcheck-bad:
@@ -112,13 +115,17 @@ vt-share-bad:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS)
 
+# the late-change revision's lock, design and bench, on the patched sources
+eco-signoff-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
+
 # constraints and taps on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS)
 
 # what CI runs, one step at a time; the runs that show each own check refusing its bad input
 # judge the checks, not the design, so they run with the own checks of make signoff
-CI_STEPS = signoff-function xcheck place check-floorplan equiv early vt-share-placed
+CI_STEPS = signoff-function eco-signoff-function xcheck sim-4state place check-floorplan equiv early vt-share-placed
 
 ci: $(CI_STEPS)
 
@@ -127,12 +134,33 @@ ci-steps:
 
 # the project's own checks on the routed design
 own-checks: gds
-	$(MAKE) xcheck xcheck-bad vt-share vt-share-bad scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad \
-		port-skew port-skew-bad check-floorplan check-floorplan-bad equiv equiv-bad
+	$(MAKE) xcheck xcheck-bad sim-4state sim-4state-bad vt-share vt-share-bad scan-shift scan-shift-bad outline outline-bad \
+		bench-figures bench-figures-bad port-skew port-skew-bad check-floorplan check-floorplan-bad equiv equiv-bad
 
-# every stage from a clean build, the whole sign-off run, then the own checks
+# the own checks of the late-change revision: its bench, the four-state reset check on its
+# sources, equivalence with its sources, every scan chain, and the cells that the ECO touched
+ECO_SIGNOFF_CONFIG = signoff/fatsia_cpe_eco.toml
+
+eco-xcheck: eco-src
+	$(MAKE) xcheck XCHECK_DIR=$(ECO_BUILD_DIR)/xcheck RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-own-checks: eco
+	$(MAKE) eco-sim eco-sim-bad eco-xcheck eco-equiv eco-scan-shift eco-cells eco-cells-bad
+
+# the hand-off views start from the routed databases of both revisions, built if missing
+handoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
+
+# both revisions from a clean build: every stage to GDS, the ECO on the base's routed database,
+# the whole sign-off run of each, the own checks of each, and the hand-off views; every part
+# runs, and the target fails if any failed
 signoff:
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/handoff
 	$(MAKE) gds bumps
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
-	$(MAKE) own-checks
+	$(MAKE) eco-src eco-synth eco
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) handoff handoff-check-bad pin-order-bad || status=1; \
+	exit $$status

@@ -189,19 +189,52 @@ Model checking
        reuses the CID at once sees the new command dropped as a CID
        conflict, and a resend is dropped instead of replayed.
      - serious
-     - the tag table grants a done write ahead of every completion entry
-       read, so it waits only for a lookup read, an allocation write or a
-       starved sweeper lane of its macro. The rule at the ports: a command
-       whose last beat is accepted at or after the edge that accepts the
-       earlier command's response finds that command done. Holding the
-       response until its done write is granted, as the models do, was
-       built and run and took the duplicate latency to 14 cycles (limit 13)
-       in the directed test, so it was not kept (``runs/b4_done_write.rst``).
-       Done writes to one macro still queue behind each other, so the rule
-       is shown by test and not bounded for every traffic; this weakness is
-       listed in ``signoff/pending`` under ``done_write_bound``.
-     - bench ``duplicates``, phase ``done_before_response`` (120 trials:
-       CID reuse and resend from the cycle after the response, four other
-       completions on the same tag macro, allocation writes to it); the
-       reference model makes a command done from the edge that accepts its
-       response, in every run
+     - posted entries of the pending list are the queue of done writes, and
+       the lookup compares the set's queued writes in stage 1 and takes a
+       marked way as done, with the queued retry bit and stamp; an
+       allocation of a tag cancels its queued done write; the completion
+       input stalls when the list is full, the response never
+       (``doc/plan.rst``, Completion path). Holding the response until its
+       done write is granted took the duplicate latency to 14 cycles and was
+       not kept (``runs/b4_done_write.rst``).
+     - pipeline model (fault 2's trace now passes; variants
+       ``pipeline_no_done_cancel`` and ``pipeline_forward_allocated`` end in
+       their counterexamples); bench: the lookup decision check in every
+       run, ``duplicates`` phases ``done_before_response`` and
+       ``done_write_queue`` (``runs/b5_done_write_queue.rst``)
+
+Done-write queue
+----------------
+
+The change for M2 was reviewed from the specification and the changed
+pipeline alone. The review worked the windows between posting, the done
+write's grant, the entry register's merge and the lookup's stages, the
+allocation over a queued write, the sweeper, core reset, the full list and
+the logic depth of the new compare, and found them correct, except:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A repeated completion of A is accepted while A's done write is
+       queued and its entry read is held back; a CID reuse B allocates A's
+       tag and cancels the queued write; the repeat is then checked against
+       B's word, found good, and posted as B's completion. Before the
+       change B was dropped as a CID conflict and the repeat counted as a
+       stray.
+     - moderate, outside the interface
+     - none in the block: this is the class of M1, a repeat checked after
+       its tag has been given to a new command. The interface requires one
+       completion per command, and a repeat's outcome is defined only while
+       its entry is free, done or has a completion pending. A bit per
+       input-queue slot that marks a slot whose tag is allocated before its
+       check would move the boundary to the accepting edge; it was not
+       built, since the RTL changes for M2 alone.
+     - listed with M1; message and pipeline models
+       (``messages_late_repeat``, ``pipeline_late_repeat``)

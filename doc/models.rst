@@ -153,7 +153,7 @@ Left out
   the compare beside the stamp in the RTL, which the model does not check.
 * ``WINDOW`` of 0 and changes of ``WINDOW`` or ``EPOCH_LEN`` at run time.
 * Latency and rate figures.
-* Full sizes: 64 staging slots are cut to 4, the four-deep completion queue
+* Full sizes: 64 staging slots are cut to 4, the eight-deep completion queue
   to 2 (message model and pipeline), the pending list of eight tags to one
   flag per tag, and the eight-entry replay buffer keeps its room rule but
   never holds more than three replays.

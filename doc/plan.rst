@@ -232,7 +232,7 @@ Two hazards come from the one-cycle gap between a read and its use.
 Completion path
 ---------------
 
-A completion is taken into a four-deep queue when it is accepted. Its entry
+A completion is taken into an eight-deep queue when it is accepted. Its entry
 is read through the arbiter. The completion is good when the entry is valid
 and not done and no earlier completion of the same tag is still pending; a
 pending list of eight tags covers every completion from its check to its

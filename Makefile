@@ -23,7 +23,7 @@ PROBE_FILES = tb/cpe_lookup_probe.sv tb/cpe_macro_probe.sv
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
 
 .PHONY: ci ci-steps sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff \
-	own-checks eco-own-checks eco-xcheck eco-signoff-function
+	own-checks eco-own-checks eco-xcheck eco-signoff-function handoff-views
 
 # the bench in Verilator, one run per plusargs entry; the simulator's own report follows the
 # bench's last line, so the verdict is the last line that starts with BENCH
@@ -151,16 +151,27 @@ eco-own-checks: eco
 handoff: $(FINAL_GDS) $(ECO_FINAL_GDS)
 
 # both revisions from a clean build: every stage to GDS, the ECO on the base's routed database,
-# the whole sign-off run of each, the own checks of each, and the hand-off views; every part
-# runs, and the target fails if any failed
+# the whole sign-off run of each, and beside them, one after another, the own checks of each and
+# the hand-off views, each part with its own log; every part runs, and the target fails if any failed.
+# SIGNOFF_RECORD=--record writes runs/signoff.csv from the run.
+SIGNOFF_RECORD ?=
+CHECK_LOGS = build/checks
+
 signoff:
-	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/handoff
+	rm -rf $(BUILD_DIR) $(ECO_BUILD_DIR) build/handoff $(CHECK_LOGS)
+	mkdir -p $(CHECK_LOGS)
 	$(MAKE) gds bumps
 	$(MAKE) eco-src eco-synth eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) handoff handoff-check-bad pin-order-bad || status=1; \
+	( for part in own-checks eco-own-checks handoff-views; do \
+		$(MAKE) --no-print-directory $$part > $(CHECK_LOGS)/$$part.log 2>&1; echo $$? > $(CHECK_LOGS)/$$part.rc; \
+	done ) & \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || status=1; \
+	wait; \
+	for part in own-checks eco-own-checks handoff-views; do \
+		if [ "$$(cat $(CHECK_LOGS)/$$part.rc)" = 0 ]; then echo "PASS $$part"; else echo "FAIL $$part: $(CHECK_LOGS)/$$part.log"; status=1; fi; \
+	done; \
 	exit $$status
+
+handoff-views: handoff handoff-check-bad pin-order-bad

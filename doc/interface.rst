@@ -583,3 +583,113 @@ Scan
 enables are held off while ``scan_en`` is high, so a shift leaves their
 contents unchanged. In functional mode ``scan_en`` is low and the scan
 outputs carry no meaning.
+
+Late change: re-execution
+-------------------------
+
+The revision with the late change differs from the base in one outcome. A
+command whose entry is done with its retry flag set is executed again instead
+of replayed. The ports, the register map and every other rule of this
+document stay as in the base.
+
+The retry flag is the entry's ``retry`` bit. It is set by the done write when
+the status that the backend returned is an error with Do Not Retry clear, and
+cleared by every allocation. In the CQE's DW3 (``cpl_in_data[127:96]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``cpl_in_data``
+     - field
+     - use
+   * - 120:113
+     - status code (DW3 bits 24:17)
+     - error when non-zero
+   * - 123:121
+     - status code type (DW3 bits 27:25)
+     - error when non-zero
+   * - 126:124
+     - Command Retry Delay, More
+     - ignored
+   * - 127
+     - Do Not Retry (DW3 bit 31)
+     - retry flag only when clear
+
+Lookup outcomes that change, for a command whose entry is done with the same
+signature and an age below the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stored status
+     - outcome
+     - counters
+   * - error with Do Not Retry clear
+     - re-executed: the command is sent at ``cmd_out`` with the entry's own
+       tag, and no response capsule is posted for this capsule
+     - ``CNT_RETRY_HIT`` at the decision, ``CNT_CMD_SENT`` when it leaves
+       ``cmd_out``
+   * - success, or error with Do Not Retry set
+     - replayed as in the base
+     - ``CNT_REPLAY``
+
+A re-execution is a new command placed in its own entry. The entry becomes
+in flight with the same queue, CID and signature, ``done`` and ``retry``
+clear. The stored completion stays until the re-execution's completion is
+accepted. The command leaves ``cmd_out`` in capsule order with the other new
+commands and within the new-command latency bound. Its completion is
+accepted, stored and posted as one response capsule, and then makes the entry
+done with the new status, so the next resend is replayed or re-executed by
+that status.
+
+In this revision ``CNT_RETRY_HIT`` (0x0044) counts re-executed commands, and
+``CNT_REPLAY`` does not count them.
+
+Requests that meet on one entry have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - resend while the first execution is in flight, or after its
+       completion and before the edge that accepts its response at
+       ``rsp_out``
+     - dropped as a duplicate in flight (``CNT_DUP_DROP``), as in the base
+   * - resend whose last beat is accepted at or after that edge
+     - re-executed
+   * - further resends while the re-execution is in flight, back to back
+       included
+     - each dropped as a duplicate in flight (``CNT_DUP_DROP``); the first
+       resend after the response is the only one executed
+   * - the same command after the re-execution's response has been accepted
+     - replayed or re-executed by the new status
+   * - command with the same queue and CID and another signature, entry done
+       with the retry flag set
+     - new command placed in that same entry, as in the base;
+       ``CNT_RETRY_HIT`` does not count it
+   * - the same while the re-execution is in flight
+     - dropped as a CID conflict (``CNT_CID_CONFLICT``)
+   * - resend at or past the window
+     - new command as in the base; ``CNT_RETRY_HIT`` does not count it
+   * - sweeper visit of the entry
+     - the sweeper frees only entries at or past the window, which are never
+       re-executed; a free read before the re-execution's allocation write
+       is cancelled, so the re-execution is never freed while in flight
+   * - completion for the tag while the entry is done (a stray, or a repeat
+       of the first execution's completion)
+     - stray: dropped and counted in ``CNT_CPL_STRAY``; the stored
+       completion and the retry flag stay, and the next resend is still
+       re-executed
+   * - repeat of the first execution's completion after the re-execution has
+       been sent
+     - taken as the re-execution's completion, since the tag carries no
+       generation; the re-execution's own completion is then a stray
+   * - capsules of other commands, replays and completions
+     - unaffected; between the re-execution at ``cmd_out`` and replays or
+       completions at ``rsp_out`` the order is free
+
+The backend must return exactly one completion for each command sent at
+``cmd_out``, and each re-execution is a command of its own. A repeat can't be
+told from the next execution's completion (Fatsia-CPE design review, Model
+checking, M1).

@@ -513,3 +513,55 @@ one clock gate follow each other, since a scan link between two branches of
 the tree carries their skew into its hold check. No chain ends on a
 synchronizer's first stage. ``scan_en`` drives a buffer tree. ASAP7's scan
 flop has an inverted output only, so chains invert from stage to stage.
+
+Late change
+-----------
+
+The revision with the late change re-executes a command whose entry is done
+with its retry bit set, where the base replays it (Fatsia-CPE interface,
+Late change: re-execution). The base RTL, constraints and layout scripts stay
+frozen. The revision's RTL and testbench are the base's with the patches
+``eco/rtl.patch`` and ``eco/tb.patch`` applied to a copy, and it is signed off
+with its own configuration under the same limits.
+
+Only the decision in ``cpe_lookup`` changes. The hit's ``retry`` bit is read
+with the other fields of the four entries in the compare cycle (L+3), with
+the writes of the previous cycle merged in, and it enters three terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - base
+     - revision
+   * - replay
+     - hit done, same signature, not expired
+     - the same, and ``retry`` clear
+   * - send on a hit
+     - hit done and not replayed
+     - unchanged, so a retry hit is sent in the hit's way
+   * - ``CNT_RETRY_HIT`` pulse
+     - replay with ``retry`` set
+     - hit done, same signature, not expired, ``retry`` set
+       (the same function)
+
+The decision registers keep their names. The change adds no flop, and the
+counter pulse is unchanged as a function, so the netlist change is confined
+to the replay and send terms beside the tag channel.
+
+From the decision on, a re-execution takes the new-command path of the base.
+The staging slot is marked send with the hit's tag, the allocation write
+rewrites the entry in cycle L+4, or L+5 when the next lookup holds the bank,
+and the command reaches ``cmd_out`` in cycle L+6. A resend whose lookup read
+is presented in cycle L+4 gets the allocation write merged into its entries
+(Tag table port schedule), so it finds the command in flight and is dropped.
+The allocation write is a write notice to the sweeper lanes, which cancel a
+free of that address read before it.
+
+The patches are applied by ``make eco-src`` to ``build/fatsia_cpe_eco/src``,
+and the target fails when a hunk does not apply exactly. ``make eco-sim``
+runs the revision's bench runs in the simulator, ``make eco-synth``
+synthesizes the patched RTL as the base's ``synth`` target does, and ``make
+eco-patches`` writes both patches again from an edited copy in that folder.
+The revision's design description (``designs/fatsia_cpe_eco.json``) names
+the patched files and adds the directed run ``+test=reexec``.

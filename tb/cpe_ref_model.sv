@@ -208,6 +208,11 @@ package cpe_ref_pkg;
     bit replay_retry;
     bit observed;
     int observed_way;
+`ifdef CPE_REEXEC
+    // late change: worlds in which the command is re-executed
+    bit world_reexec[$];
+    longint observed_cycle;
+`endif
 
     function bit any_kind(int kind);
       foreach (world_kind[i])
@@ -223,6 +228,22 @@ package cpe_ref_pkg;
       return world_kind.size() > 0;
     endfunction
 
+`ifdef CPE_REEXEC
+    function bit any_reexec();
+      foreach (world_reexec[i])
+        if (world_reexec[i])
+          return 1;
+      return 0;
+    endfunction
+
+    function bit all_reexec();
+      foreach (world_reexec[i])
+        if (!world_reexec[i])
+          return 0;
+      return world_reexec.size() > 0;
+    endfunction
+
+`endif
     function bit any_waited();
       foreach (world_waited[i])
         if (world_waited[i])
@@ -244,14 +265,36 @@ package cpe_ref_pkg;
       return 0;
     endfunction
 
-    function void add_world(int kind, int way, bit waited, bit [3:0] free_mask);
+    function void add_world(int kind, int way, bit waited, bit [3:0] free_mask, bit reexec = 0);
       foreach (world_kind[i])
-        if (world_kind[i] == kind && world_way[i] == way && world_waited[i] == waited && world_free[i] == free_mask)
+        if (world_kind[i] == kind && world_way[i] == way && world_waited[i] == waited && world_free[i] == free_mask &&
+            world_reexec_at(i) == reexec)
           return;
       world_kind.push_back(kind);
       world_way.push_back(way);
       world_waited.push_back(waited);
       world_free.push_back(free_mask);
+`ifdef CPE_REEXEC
+      world_reexec.push_back(reexec);
+`endif
+    endfunction
+
+    function bit world_reexec_at(int i);
+`ifdef CPE_REEXEC
+      return world_reexec[i];
+`else
+      return 0;
+`endif
+    endfunction
+
+    function void clear_worlds();
+      world_kind.delete();
+      world_way.delete();
+      world_waited.delete();
+      world_free.delete();
+`ifdef CPE_REEXEC
+      world_reexec.delete();
+`endif
     endfunction
 
     // keep the worlds of one kind (keep = 1) or drop them (keep = 0)
@@ -260,17 +303,26 @@ package cpe_ref_pkg;
       int ways[$];
       bit waits[$];
       bit [3:0] frees[$];
+`ifdef CPE_REEXEC
+      bit reexecs[$];
+`endif
       foreach (world_kind[i])
         if ((world_kind[i] == kind) == keep) begin
           kinds.push_back(world_kind[i]);
           ways.push_back(world_way[i]);
           waits.push_back(world_waited[i]);
           frees.push_back(world_free[i]);
+`ifdef CPE_REEXEC
+          reexecs.push_back(world_reexec[i]);
+`endif
         end
       world_kind = kinds;
       world_way = ways;
       world_waited = waits;
       world_free = frees;
+`ifdef CPE_REEXEC
+      world_reexec = reexecs;
+`endif
     endfunction
 
     // keep the new-command worlds that can have chosen this way
@@ -279,17 +331,26 @@ package cpe_ref_pkg;
       int ways[$];
       bit waits[$];
       bit [3:0] frees[$];
+`ifdef CPE_REEXEC
+      bit reexecs[$];
+`endif
       foreach (world_kind[i])
         if (world_kind[i] == OUT_NEW && (world_way[i] == way || world_way[i] < 0)) begin
           kinds.push_back(OUT_NEW);
           ways.push_back(way);
           waits.push_back(world_waited[i]);
           frees.push_back(world_free[i]);
+`ifdef CPE_REEXEC
+          reexecs.push_back(world_reexec[i]);
+`endif
         end
       world_kind = kinds;
       world_way = ways;
       world_waited = waits;
       world_free = frees;
+`ifdef CPE_REEXEC
+      world_reexec = reexecs;
+`endif
     endfunction
 
     function string describe();
@@ -298,7 +359,8 @@ package cpe_ref_pkg;
                        id, qid, cid, set_index, last_cycle);
       foreach (world_kind[i])
         text = {text, $sformatf(" %s%s", outcome_name(world_kind[i]),
-                                (world_kind[i] == OUT_NEW) ? $sformatf("(way %0d)", world_way[i]) : "")};
+                                (world_kind[i] == OUT_NEW) ? $sformatf("(way %0d%s)", world_way[i],
+                                                                       world_reexec_at(i) ? ", re-execution" : "") : "")};
       return text;
     endfunction
   endclass
@@ -659,10 +721,7 @@ package cpe_ref_pkg;
       int w_high;
       int w_values[$];
 
-      d.world_kind.delete();
-      d.world_way.delete();
-      d.world_waited.delete();
-      d.world_free.delete();
+      d.clear_worlds();
       refresh_set(d.set_index, earliest);
       for (int w = 0; w < NUM_WAYS; w++) begin
         int tag;
@@ -752,8 +811,16 @@ package cpe_ref_pkg;
         tag = int'(make_tag(match, d.set_index));
         if (state[match] == WAY_INFLIGHT)
           d.add_world((d.sig == entries[tag].sig) ? OUT_DROP : OUT_CONFLICT, match, 0, free_mask);
-        else if (d.sig == entries[tag].sig && age[match] < window_value)
+        else if (d.sig == entries[tag].sig && age[match] < window_value) begin
+`ifdef CPE_REEXEC
+          // late change: a stored error with Do Not Retry clear is executed again in its entry
+          if (entries[tag].retry) begin
+            d.add_world(OUT_NEW, match, 0, free_mask, 1);
+            return;
+          end
+`endif
           d.add_world(OUT_REPLAY, match, 0, free_mask);
+        end
         else
           d.add_world(OUT_NEW, match, 0, free_mask);
         return;
@@ -1034,6 +1101,13 @@ package cpe_ref_pkg;
           d.filter_way(int'(tag[10:9]));
           settle(d, now);
           count_definite(CNT_CMD_SENT);
+`ifdef CPE_REEXEC
+          d.observed_cycle = first_cycle;
+          if (d.all_reexec())
+            count_definite(CNT_RETRY_HIT);
+          else if (d.any_reexec())
+            count_high[CNT_RETRY_HIT]++;
+`endif
           if (!d.any_waited() && !latency_excluded(d.last_cycle) && ready_low_last < d.last_cycle - LATENCY_LEAD) begin
             int latency;
             latency = int'(first_cycle - d.last_cycle);
@@ -1088,10 +1162,7 @@ package cpe_ref_pkg;
               replay_list.delete(j);
               break;
             end
-          d.world_kind.delete();
-          d.world_way.delete();
-          d.world_waited.delete();
-          d.world_free.delete();
+          d.clear_worlds();
           d.add_world(OUT_NEW, int'(tag[10:9]), 0, 4'd0);
           d.observed = 1;
           d.counted = 1;

@@ -22,6 +22,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 PROBE_FILES = tb/cpe_lookup_probe.sv tb/cpe_macro_probe.sv
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
 
+include eco/eco.mk
+
 .PHONY: ci ci-steps sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff own-checks
 
 # the bench in Verilator, one run per plusargs entry; the simulator's own report follows the

@@ -1,27 +1,27 @@
 {
   "top": "fatsia_cpe",
   "files": [
-    "build/fatsia_cpe_eco/src/cpe_pkg.sv",
-    "build/fatsia_cpe_eco/src/cpe_cap_parser.sv",
-    "build/fatsia_cpe_eco/src/cpe_clk_gate.sv",
-    "build/fatsia_cpe_eco/src/cpe_cpl_rx.sv",
-    "build/fatsia_cpe_eco/src/cpe_cpl_store.sv",
-    "build/fatsia_cpe_eco/src/cpe_ctx_store.sv",
-    "build/fatsia_cpe_eco/src/cpe_lookup.sv",
-    "build/fatsia_cpe_eco/src/cpe_post.sv",
-    "build/fatsia_cpe_eco/src/cpe_reg_if.sv",
-    "build/fatsia_cpe_eco/src/cpe_regfile_128x64.sv",
-    "build/fatsia_cpe_eco/src/cpe_regs.sv",
-    "build/fatsia_cpe_eco/src/cpe_rsp_builder.sv",
-    "build/fatsia_cpe_eco/src/cpe_rst_sync.sv",
-    "build/fatsia_cpe_eco/src/cpe_sram_256x128.sv",
-    "build/fatsia_cpe_eco/src/cpe_sram_256x64.sv",
-    "build/fatsia_cpe_eco/src/cpe_sram_64x256.sv",
-    "build/fatsia_cpe_eco/src/cpe_stage_buf.sv",
-    "build/fatsia_cpe_eco/src/cpe_sweeper.sv",
-    "build/fatsia_cpe_eco/src/cpe_sync.sv",
-    "build/fatsia_cpe_eco/src/cpe_tag_table.sv",
-    "build/fatsia_cpe_eco/src/fatsia_cpe.sv"
+    "build/fatsia_cpe_eco/src/rtl/cpe_pkg.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_cap_parser.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_clk_gate.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_cpl_rx.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_cpl_store.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_ctx_store.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_lookup.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_post.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_reg_if.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_regfile_128x64.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_regs.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_rsp_builder.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_rst_sync.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_sram_256x128.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_sram_256x64.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_sram_64x256.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_stage_buf.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_sweeper.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_sync.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_tag_table.sv",
+    "build/fatsia_cpe_eco/src/rtl/fatsia_cpe.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,8 +51,8 @@
   "bench": {
     "top": "fatsia_cpe_tb",
     "files": [
-      "tb/cpe_ref_model.sv",
-      "tb/fatsia_cpe_tb.sv"
+      "build/fatsia_cpe_eco/src/tb/cpe_ref_model.sv",
+      "build/fatsia_cpe_eco/src/tb/fatsia_cpe_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/cpe_ref_model.sv",
+  "model": "build/fatsia_cpe_eco/src/tb/cpe_ref_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",

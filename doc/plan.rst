@@ -564,4 +564,9 @@ runs the revision's bench runs in the simulator, ``make eco-synth``
 synthesizes the patched RTL as the base's ``synth`` target does, and ``make
 eco-patches`` writes both patches again from an edited copy in that folder.
 The revision's design description (``designs/fatsia_cpe_eco.json``) names
-the patched files and adds the directed run ``+test=reexec``.
+the patched files. The directed tests of re-execution (``+test=reexec``) run
+at the end of the duplicates run, since the sign-off command takes at most
+twelve bench runs, and ``make eco-sim`` runs them alone as well. ``make
+eco-sim-bad`` builds the revision's bench on the frozen RTL and expects that
+run to fail, because the frozen RTL replays the commands that the revision
+executes again.

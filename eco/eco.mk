@@ -1,0 +1,82 @@
+# late change: the frozen sources with eco/rtl.patch and eco/tb.patch applied to a copy; the
+# revision's folder, design description and RTL list are those of the flow's ECO rules
+ECO_SRC = $(ECO_BUILD_DIR)/src
+ECO_PATCHES = $(PROJECT_ROOT)/eco/rtl.patch $(PROJECT_ROOT)/eco/tb.patch
+ECO_BASE_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/tb/*.sv))
+ECO_PATCH_FUZZ ?= 0
+
+ECO_BENCH_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN_JSON)))
+
+# the design's runs hold the re-execution tests inside the duplicates run, since a bench has
+# twelve runs at most; the simulator runs them alone as well
+ECO_RUNS = $(shell python3 -c 'import json, sys; [print(r.replace(" ", ",")) for r in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(ECO_DESIGN_JSON)) \
+	+test=reexec
+
+ECO_SIM_DIR = $(ECO_BUILD_DIR)/sim
+
+.PHONY: eco-src eco-sim eco-sim-bad eco-synth eco-patches
+
+# a hunk that needs fuzz fails the target, so a moved base is seen at once;
+# ECO_PATCH_FUZZ=3 applies it loosely to a copy that eco-patches then writes back
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO_SRC)/
+	cd $(ECO_SRC) && for patch_file in $(ECO_PATCHES); do \
+		patch -p1 -N -s -F $(ECO_PATCH_FUZZ) --no-backup-if-mismatch -r - < $$patch_file || exit 1; \
+	done
+	cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_BASE_FILES)) > $(ECO_SRC)/base.sha256
+	touch $@
+
+# write both patches from the edited copy; the copy must stem from the present base
+eco-patches:
+	cd $(PROJECT_ROOT) && sha256sum --quiet -c $(ECO_SRC)/base.sha256
+	cd $(PROJECT_ROOT) && for part in rtl tb; do \
+		for file in $$part/*.sv; do \
+			diff -u --label a/$$file --label b/$$file $$file $(ECO_SRC)/$$file; \
+			test $$? -le 1 || exit 1; \
+		done > eco/$$part.patch || exit 1; \
+	done
+	touch $(ECO_SRC)/applied
+
+# the bench in the simulator, one run per plusargs entry of the revision's design
+eco-sim: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
+	@fail=0; \
+	for run in $(ECO_RUNS); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		if $< $$args +period_ns=1.176 > $(ECO_SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(ECO_SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
+			echo "PASS $$run"; \
+		else \
+			echo "FAIL $$run"; tail -5 $(ECO_SIM_DIR)/$$run.log; fail=1; \
+		fi; \
+	done; \
+	exit $$fail
+
+$(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb: $(ECO_SRC)/applied $(MODEL_FILES)
+	mkdir -p $(ECO_SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
+		-Mdir $(ECO_SIM_DIR)/obj $(ECO_RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) > $(ECO_SIM_DIR)/build.log 2>&1 \
+		|| (tail -20 $(ECO_SIM_DIR)/build.log; exit 1)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied $(PROJECT_ROOT)/constraints/func.sdc $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)/reports $(ECO_SYNTH_DIR)/stages
+	cd $(PROJECT_ROOT) && $(SYNTHESIZE) $(TOP) constraints/func.sdc $@ $(ECO_SYNTH_DIR)/reports $(ECO_SYNTH_DIR)/stages \
+		$(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+# the revision's bench must refuse the frozen RTL, which replays what it should execute again
+ECO_BAD_DIR = $(ECO_BUILD_DIR)/sim_base
+
+eco-sim-bad: $(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb
+	$< +test=reexec +period_ns=1.176 > $(ECO_BAD_DIR)/reexec.log 2>&1; \
+		grep '^BENCH ' $(ECO_BAD_DIR)/reexec.log | tail -1 | grep -q '^BENCH FAIL'
+	grep -m 1 '^ERROR .*command missing at cmd_out: .*re-execution' $(ECO_BAD_DIR)/reexec.log
+
+$(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb: $(ECO_SRC)/applied $(RTL_FILES) $(MODEL_FILES)
+	mkdir -p $(ECO_BAD_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
+		-Mdir $(ECO_BAD_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) > $(ECO_BAD_DIR)/build.log 2>&1 \
+		|| (tail -20 $(ECO_BAD_DIR)/build.log; exit 1)

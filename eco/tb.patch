@@ -1,0 +1,566 @@
+--- a/tb/cpe_ref_model.sv
++++ b/tb/cpe_ref_model.sv
+@@ -1,3 +1,6 @@
++// late change
++`define CPE_REEXEC
++
+ package cpe_ref_pkg;
+ 
+   timeunit 1ns;
+--- a/tb/fatsia_cpe_tb.sv
++++ b/tb/fatsia_cpe_tb.sv
+@@ -470,6 +470,13 @@
+     return completion_data(failed, failed ? chance(backend_dnr_pct) : chance(10));
+   endfunction
+ 
++  // a status that the late change still replays: success, or error with Do Not Retry set
++  function automatic bit [127:0] replayed_completion_data();
++    bit failed;
++    failed = chance(50);
++    return completion_data(failed, failed | chance(50));
++  endfunction
++
+   function automatic completion_job pick_completion();
+     int index;
+     completion_job job;
+@@ -1576,7 +1583,7 @@
+     job = copy_job(read_b);
+     send_and_wait(job);
+     expect_outcome(job, OUT_DROP, -1);
+-    complete_and_wait(8'd1, 16'd5, completion_data(1, 0));
++    complete_and_wait(8'd1, 16'd5, completion_data(1, 1));
+     job = copy_job(read_b);
+     send_and_wait(job);
+     expect_outcome(job, OUT_REPLAY, -1);
+@@ -1604,7 +1611,7 @@
+         completion_at = cycle + 3;
+         if (stalled == 1)
+           rsp_ready_low_until = cycle + 50;
+-        complete_command(8'd2, 16'd9, completion_data(chance(50), chance(50)), completion_at, cpl);
++        complete_command(8'd2, 16'd9, replayed_completion_data(), completion_at, cpl);
+         duplicate = copy_job(original);
+         duplicate.not_before = completion_at + longint'(gap) - 2;
+         send(duplicate);
+@@ -1633,6 +1640,9 @@
+     check_after_traffic();
+ 
+     test_done_before_response();
++
++    // the re-execution tests run here too, as the bench has room for no thirteenth run
++    test_reexec();
+   endtask
+ 
+   // a new command of queue qid on the given bank with one certain outcome
+@@ -1694,6 +1704,8 @@
+   int dbr_first_at_edge[2];
+   int dbr_last_after[2][8];
+   int dbr_next_cid;
++  int dbr_status = -1;
++  int dbr_reexecs;
+ 
+   task automatic done_before_response_trial(bit reuse, bit toggle, int early_beats, int offset, int phase,
+                                             int b_offset, int bank, ref longint new_expected);
+@@ -1713,6 +1725,8 @@
+     int waited;
+     string what;
+     bit [7:0] qid;
++    bit [127:0] a_data;
++    bit reexec;
+     qid = 8'd40;
+     dbr_trials++;
+ 
+@@ -1753,7 +1767,10 @@
+     rsp_ready_pct = toggle ? 50 : 100;
+     filler_on = 1;
+     start = cycle + 24 + longint'(phase);
+-    complete_command(qid, original.cid, completion_data(chance(30), chance(50)), start, cpl_a);
++    // status of A: random, or an error with Do Not Retry set (0) or clear (1)
++    a_data = (dbr_status < 0) ? completion_data(chance(30), chance(50)) : completion_data(1, dbr_status == 0);
++    reexec = !reuse && status_retry(a_data);
++    complete_command(qid, original.cid, a_data, start, cpl_a);
+     foreach (others[i])
+       complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
+ 
+@@ -1779,7 +1796,7 @@
+       dbr_first_at_edge[reuse]++;
+     if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
+       dbr_last_after[reuse][last_edge - trigger.response_edge]++;
+-    what = (reuse == 1) ? "CID reuse" : "resend";
++    what = (reuse == 1) ? "CID reuse" : reexec ? "resend for re-execution" : "resend";
+     what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
+                             qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
+                             last_edge)};
+@@ -1787,7 +1804,7 @@
+       what = {what, " with rsp_out_ready toggling"};
+ 
+     // the model must see A done, whatever the block does
+-    if (!trigger.decision.all_kind(reuse ? OUT_NEW : OUT_REPLAY))
++    if (!trigger.decision.all_kind((reuse || reexec) ? OUT_NEW : OUT_REPLAY) || (reexec && !trigger.decision.all_reexec()))
+       model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
+ 
+     // the reuse leaves cmd_out; the resend is replayed at rsp_out
+@@ -1798,7 +1815,7 @@
+     end
+     if (!trigger.decision.observed) begin
+       dbr_failures++;
+-      model.error({"done_before_response: ", what, reuse ? " never left cmd_out" : " never replayed at rsp_out"});
++      model.error({"done_before_response: ", what, (reuse || reexec) ? " never left cmd_out" : " never replayed at rsp_out"});
+       // follow the block from here: A stays done, the capsule left nothing
+       foreach (model.cmd_list[i])
+         if (model.cmd_list[i] == trigger.decision) begin
+@@ -1810,10 +1827,7 @@
+           model.replay_list.delete(i);
+           break;
+         end
+-      trigger.decision.world_kind.delete();
+-      trigger.decision.world_way.delete();
+-      trigger.decision.world_waited.delete();
+-      trigger.decision.world_free.delete();
++      trigger.decision.clear_worlds();
+       trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag_a[10:9]), 0, 4'd0);
+       trigger.decision.counted = 1;
+       model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
+@@ -1824,8 +1838,9 @@
+         model.set_lock[trigger.decision.set_index] = null;
+       model.entries[int'(tag_a)] = trigger.entry_at_response;
+     end
+-    else if (reuse) begin
++    else if (reuse || reexec) begin
+       new_expected++;
++      dbr_reexecs += reexec;
+       if (trigger.decision.observed_way != int'(tag_a[10:9]))
+         model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
+                                                                trigger.decision.observed_way)});
+@@ -1842,6 +1857,7 @@
+     longint fillers_before;
+     int resends;
+     int trial;
++    int reexecs_before;
+     active_queues.push_back(8'd40);
+     active_queues.push_back(8'd41);
+     setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
+@@ -1865,6 +1881,7 @@
+     for (int i = 0; i < NUM_COUNTERS; i++)
+       reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+     fillers_before = fillers_made;
++    reexecs_before = dbr_reexecs;
+     new_expected = 0;
+     resends = 0;
+     trial = 0;
+@@ -1926,9 +1943,13 @@
+     if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
+       model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
+                             counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
++    resends -= dbr_reexecs - reexecs_before;
+     if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
+       model.error($sformatf("done_before_response: CNT_REPLAY counted %0d replays, expected %0d",
+                             counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
++    if (counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT] != 32'(dbr_reexecs - reexecs_before))
++      model.error($sformatf("done_before_response: CNT_RETRY_HIT counted %0d re-executions, expected %0d",
++                            counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT], dbr_reexecs - reexecs_before));
+     drain_traffic();
+     check_after_traffic();
+   endtask
+@@ -1992,7 +2013,7 @@
+     job = command_job(8'd3, 16'd20);
+     send_and_wait(job);
+     wait_backend(8'd3, 16'd20, tag);
+-    complete_and_wait(8'd3, 16'd20, completion_data(1, 0));
++    complete_and_wait(8'd3, 16'd20, completion_data(1, 1));
+     send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
+     wait_completion_accepted(second);
+     wait_cycles(40);
+@@ -2005,7 +2026,7 @@
+     job = command_job(8'd3, 16'd21);
+     send_and_wait(job);
+     wait_backend(8'd3, 16'd21, tag);
+-    complete_command(8'd3, 16'd21, completion_data(1, 0), 0, cpl);
++    complete_command(8'd3, 16'd21, completion_data(1, 1), 0, cpl);
+     send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
+     wait_completion_accepted(second);
+     wait_done(8'd3, 16'd21);
+@@ -2052,7 +2073,7 @@
+         expect_sent_way(replayed[i], ways[i]);
+         wait_backend(8'd99, replayed[i].cid, tag);
+         replayed_tags.push_back(tag);
+-        complete_command(8'd99, replayed[i].cid, completion_data(chance(50), chance(50)), 0, cpl);
++        complete_command(8'd99, replayed[i].cid, replayed_completion_data(), 0, cpl);
+       end
+       foreach (completed[i])
+         expect_sent_way(completed[i], ways[8 + i]);
+@@ -2064,7 +2085,7 @@
+           send(copy_job(replayed[i]));
+       start = cycle + 8;
+       foreach (completed[i]) begin
+-        complete_command(8'd99, completed[i].cid, completion_data(chance(50), chance(50)), start, cpl);
++        complete_command(8'd99, completed[i].cid, replayed_completion_data(), start, cpl);
+         if (i % 2 == 1)
+           for (int s = 0; s < 2; s++)
+             send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
+@@ -2467,7 +2488,7 @@
+       ways.push_back(job);
+     end
+     for (int w = 0; w < 4; w++)
+-      complete_and_wait(8'd9, cids[w], completion_data(w == 0, 0));
++      complete_and_wait(8'd9, cids[w], completion_data(w == 0, w == 0));
+     rsp_ready_low_until = cycle + 200;
+     duplicate = copy_job(ways[0]);
+     send_and_wait(duplicate);
+@@ -2906,6 +2927,338 @@
+       model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
+   endtask
+ 
++  // late change: a done command whose stored status is an error with Do Not
++  // Retry clear is executed again in its own entry, at cmd_out with its tag;
++  // any other status is replayed. Resends while it runs are dropped, and a
++  // resend at the first edge after the response finds the entry done.
++  bit [31:0] step_counts[NUM_COUNTERS];
++  int reexec_latency_max = -1;
++  int reexec_latency_samples;
++
++  task automatic counter_snapshot();
++    longint t_request;
++    longint t_ack;
++    for (int i = 0; i < NUM_COUNTERS; i++)
++      reg_read(ADDR_COUNTERS + 16'(4 * i), step_counts[i], t_request, t_ack);
++  endtask
++
++  // the counters moved by exactly these steps since the last snapshot
++  task automatic expect_counter_steps(string step, int sent, int replays, int drops, int conflicts, int strays,
++                                      int retry_hits);
++    bit [31:0] previous_counts[NUM_COUNTERS];
++    int indices[6];
++    int steps[6];
++    previous_counts = step_counts;
++    counter_snapshot();
++    indices = '{CNT_CMD_SENT, CNT_REPLAY, CNT_DUP_DROP, CNT_CID_CONFLICT, CNT_CPL_STRAY, CNT_RETRY_HIT};
++    steps = '{sent, replays, drops, conflicts, strays, retry_hits};
++    foreach (indices[i])
++      if (step_counts[indices[i]] - previous_counts[indices[i]] != 32'(steps[i]))
++        model.error($sformatf("reexec, %s: %s went up by %0d, expected %0d", step, counter_name(indices[i]),
++                              step_counts[indices[i]] - previous_counts[indices[i]], steps[i]));
++  endtask
++
++  task automatic wait_observed(capsule_job job);
++    int waited;
++    wait_decided(job);
++    waited = 0;
++    while (decision_present(job.decision) && !job.decision.observed && waited < 2000) begin
++      @(posedge clk);
++      waited++;
++    end
++    if (!decision_present(job.decision) || !job.decision.observed)
++      model.error($sformatf("capsule qid %0d cid 0x%04h: its command or replay never showed", job.qid, job.cid));
++  endtask
++
++  // a resend that must be re-executed in the way of tag, with cmd_out ready throughout
++  task automatic expect_reexec(capsule_job job, bit [10:0] tag);
++    bit [10:0] sent_tag;
++    int latency;
++    expect_outcome(job, OUT_NEW, int'(tag[10:9]));
++    if (decision_present(job.decision) && !job.decision.all_reexec())
++      model.error({"reexec: the model did not take the resend as a re-execution: ", job.decision.describe()});
++    expect_sent_way(job, int'(tag[10:9]));
++    wait_backend(job.qid, job.cid, sent_tag);
++    if (sent_tag != tag)
++      model.error($sformatf("reexec: qid %0d cid 0x%04h re-executed with tag 0x%03h, its entry has tag 0x%03h", job.qid,
++                            job.cid, sent_tag, tag));
++    if (decision_present(job.decision) && job.decision.observed) begin
++      latency = int'(job.decision.observed_cycle - job.decision.last_cycle);
++      reexec_latency_samples++;
++      if (latency > reexec_latency_max)
++        reexec_latency_max = latency;
++      if (latency > 9)
++        model.error($sformatf("reexec: qid %0d cid 0x%04h at cmd_out %0d cycles after its last beat, above 9", job.qid,
++                              job.cid, latency));
++    end
++  endtask
++
++  // a command sent, completed with the given status and done
++  task automatic done_command(bit [7:0] qid, bit [15:0] cid, bit [127:0] data, output capsule_job job,
++                              output bit [10:0] tag);
++    job = command_job(qid, cid);
++    send_and_wait(job);
++    expect_outcome(job, OUT_NEW, -1);
++    wait_backend(qid, cid, tag);
++    complete_and_wait(qid, cid, data);
++  endtask
++
++  function automatic bit [127:0] status_data(bit [2:0] code_type, bit [7:0] code, bit [2:0] delay_more, bit do_not_retry);
++    bit [127:0] data;
++    data = completion_data(0, 0);
++    data[120:113] = code;
++    data[123:121] = code_type;
++    data[126:124] = delay_more;
++    data[127] = do_not_retry;
++    return data;
++  endfunction
++
++  task automatic test_reexec();
++    capsule_job original;
++    capsule_job job;
++    capsule_job resends[$];
++    completion_job cpl;
++    completion_job second;
++    bit [10:0] tag;
++    bit [127:0] first_data;
++    bit [2:0] code_types[$];
++    bit [7:0] codes[$];
++    bit [2:0] delay_mores[$];
++    bit do_not_retries[$];
++    longint new_expected;
++    longint fillers_before;
++    int reexecs_before;
++    int trials_before;
++    int failures_before;
++    int first_at_edge_before;
++    int replays;
++    int reexecs;
++    active_queues.delete();
++    active_queues.push_back(8'd50);
++    setup_queue(8'd50, 16'd63, 16'h3232, 16'd63);
++    enable_engine();
++    backend_auto = 0;
++    counter_snapshot();
++
++    // status fields: code type 123:121, code 120:113, retry delay and more
++    // 126:124 ignored, Do Not Retry 127; an error with it clear re-executes
++    code_types = '{3'd0, 3'd0, 3'd0, 3'd0, 3'd1, 3'd3, 3'd0, 3'd7, 3'd7, 3'd2};
++    codes = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h80, 8'h01, 8'hFF, 8'hFF, 8'h02};
++    delay_mores = '{3'd0, 3'd7, 3'd0, 3'd0, 3'd0, 3'd5, 3'd0, 3'd7, 3'd7, 3'd0};
++    do_not_retries = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0};
++    replays = 0;
++    reexecs = 0;
++    foreach (codes[i]) begin
++      bit [127:0] data;
++      data = status_data(code_types[i], codes[i], delay_mores[i], do_not_retries[i]);
++      done_command(8'd50, 16'h0100 + 16'(i), data, original, tag);
++      job = copy_job(original);
++      send(job);
++      if (status_retry(data)) begin
++        reexecs++;
++        expect_reexec(job, tag);
++        // the new completion is posted and makes the entry done with its status
++        complete_and_wait(8'd50, job.cid, completion_data(0, 0));
++        job = copy_job(original);
++        send(job);
++      end
++      expect_outcome(job, OUT_REPLAY, -1);
++      wait_observed(job);
++      replays++;
++    end
++    if (reexecs != 5)
++      model.error($sformatf("reexec: %0d of the status cases re-execute, expected 5", reexecs));
++    expect_counter_steps("status cases", codes.size() + reexecs, replays, 0, 0, 0, reexecs);
++
++    // three resends back to back: the first is executed again, the other two
++    // find it in flight; later a resend and a CID reuse while it runs
++    done_command(8'd50, 16'h0200, completion_data(1, 0), original, tag);
++    counter_snapshot();
++    for (int i = 0; i < 3; i++) begin
++      job = copy_job(original);
++      send(job);
++      resends.push_back(job);
++    end
++    expect_reexec(resends[0], tag);
++    expect_outcome(resends[1], OUT_DROP, -1);
++    expect_outcome(resends[2], OUT_DROP, -1);
++    if (resends[2].decision.last_cycle - resends[0].decision.last_cycle != 6)
++      model.error($sformatf("reexec: three resends not back to back, last beats at cycles %0d and %0d",
++                            resends[0].decision.last_cycle, resends[2].decision.last_cycle));
++    expect_counter_steps("back-to-back resends", 1, 0, 2, 0, 0, 1);
++    job = copy_job(original);
++    send_and_wait(job);
++    expect_outcome(job, OUT_DROP, -1);
++    job = command_job(8'd50, 16'h0200);
++    send_and_wait(job);
++    expect_outcome(job, OUT_CONFLICT, -1);
++    expect_counter_steps("resend and CID reuse in flight", 0, 0, 1, 1, 0, 0);
++
++    // a second error with Do Not Retry clear executes it again; a success is replayed
++    complete_and_wait(8'd50, 16'h0200, completion_data(1, 0));
++    job = copy_job(original);
++    send(job);
++    expect_reexec(job, tag);
++    complete_and_wait(8'd50, 16'h0200, completion_data(0, 0));
++    job = copy_job(original);
++    send(job);
++    expect_outcome(job, OUT_REPLAY, -1);
++    wait_observed(job);
++    expect_counter_steps("second re-execution, then replay", 1, 1, 0, 0, 0, 1);
++
++    // a CID reuse while the entry is done with retry set replaces it as in the base
++    done_command(8'd50, 16'h0280, completion_data(1, 0), original, tag);
++    counter_snapshot();
++    job = command_job(8'd50, 16'h0280);
++    send(job);
++    expect_outcome(job, OUT_NEW, int'(tag[10:9]));
++    if (job.decision.any_reexec())
++      model.error({"reexec: a CID reuse taken as a re-execution: ", job.decision.describe()});
++    expect_sent_way(job, int'(tag[10:9]));
++    complete_and_wait(8'd50, 16'h0280, completion_data(0, 0));
++    job = copy_job(original);
++    send_and_wait(job);
++    expect_outcome(job, OUT_NEW, int'(tag[10:9]));
++    expect_sent_way(job, int'(tag[10:9]));
++    complete_and_wait(8'd50, 16'h0280, completion_data(0, 0));
++    expect_counter_steps("CID reuse of a retry entry", 2, 0, 0, 0, 0, 0);
++
++    // a stray while done leaves the status; a repeat of the first completion
++    // after the re-execution left is taken as its completion (review M1)
++    first_data = completion_data(1, 0);
++    done_command(8'd50, 16'h0300, first_data, original, tag);
++    counter_snapshot();
++    send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
++    wait_completion_accepted(second);
++    wait_cycles(40);
++    job = copy_job(original);
++    send(job);
++    expect_reexec(job, tag);
++    if (backend_find(8'd50, 16'h0300) >= 0)
++      backend_pool.delete(backend_find(8'd50, 16'h0300));
++    send_completion(tag, first_data, CPL_GOOD, 0, cpl);
++    wait_completion_accepted(cpl);
++    wait_done(8'd50, 16'h0300);
++    send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
++    wait_completion_accepted(second);
++    wait_cycles(40);
++    expect_counter_steps("stray and repeated completions", 1, 0, 0, 0, 2, 1);
++    job = copy_job(original);
++    send(job);
++    expect_reexec(job, tag);
++    complete_and_wait(8'd50, 16'h0300, completion_data(0, 0));
++    drain_traffic();
++    check_after_traffic();
++
++    // the resend in the cycle after the response left, with the done write
++    // held back by four completions and capsules on its tag macro
++    active_queues.push_back(8'd40);
++    active_queues.push_back(8'd41);
++    setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
++    setup_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
++    reg_write(ADDR_EPOCH_LEN, 32'd4096);
++    calibrate_epoch();
++    backend_auto = 0;
++    filler_next = 0;
++    dbr_next_cid = 0;
++    counter_snapshot();
++    fillers_before = fillers_made;
++    reexecs_before = dbr_reexecs;
++    trials_before = dbr_trials;
++    failures_before = dbr_failures;
++    first_at_edge_before = dbr_first_at_edge[0];
++    new_expected = 0;
++    replays = 0;
++    for (int status = 1; status >= 0; status--) begin
++      dbr_status = status;
++      for (int toggle = 0; toggle < 2; toggle++)
++        for (int phase = 0; phase < 3; phase++)
++          for (int b_offset = 0; b_offset < 8; b_offset += (status == 1) ? 2 : 4) begin
++            done_before_response_trial(0, toggle, 0, 0, phase, b_offset, (phase + b_offset) % 2, new_expected);
++            replays += status == 0;
++          end
++      for (int held = 0; held < 3; held++)
++        for (int b_offset = 0; b_offset < 8; b_offset += 3) begin
++          done_before_response_trial(0, held % 2, (held == 2) ? 1 : 2, (held == 1) ? 1 : 0, held, b_offset,
++                                     b_offset % 2, new_expected);
++          replays += status == 0;
++        end
++    end
++    dbr_status = -1;
++    new_expected += fillers_made - fillers_before;
++    $display("reexec: %0d trials of a resend in the cycle after the response, %0d failed, %0d re-executed, first beat in that cycle: %0d",
++             dbr_trials - trials_before, dbr_failures - failures_before, dbr_reexecs - reexecs_before,
++             dbr_first_at_edge[0] - first_at_edge_before);
++    if (dbr_first_at_edge[0] == first_at_edge_before)
++      model.error("reexec: no resend had its first beat in the cycle after the response left");
++    if (dbr_reexecs - reexecs_before < 30)
++      model.error($sformatf("reexec: only %0d resends re-executed after the response", dbr_reexecs - reexecs_before));
++    expect_counter_steps("resends after the response", int'(new_expected), replays, 0, 0, 0,
++                         dbr_reexecs - reexecs_before);
++    drain_traffic();
++    check_after_traffic();
++
++    // at or past the window the resend is new and not counted; around the
++    // epoch edge either outcome is allowed
++    reg_write(ADDR_WINDOW, 32'd1);
++    backend_auto = 0;
++    done_command(8'd50, 16'h0400, completion_data(1, 0), original, tag);
++    wait_next_epoch(16);
++    wait_next_epoch(16);
++    counter_snapshot();
++    job = copy_job(original);
++    send_and_wait(job);
++    expect_outcome(job, OUT_NEW, -1);
++    if (job.decision.any_reexec())
++      model.error({"reexec: an expired entry taken for a re-execution: ", job.decision.describe()});
++    wait_observed(job);
++    expect_counter_steps("resend past the window", 1, 0, 0, 0, 0, 0);
++    for (int offset = -6; offset < 6; offset++) begin
++      longint epoch_edge;
++      wait_next_epoch(16);
++      done_command(8'd50, 16'h0410 + 16'(offset + 6), completion_data(1, 0), original, tag);
++      epoch_edge = model.epoch_origin + (model.epoch_high(cycle) + 1) * model.epoch_length;
++      job = copy_job(original);
++      job.not_before = epoch_edge + longint'(offset) - 3;
++      send(job);
++      wait_decided(job);
++      wait_cycles(40);
++    end
++    drain_traffic();
++    reg_write(ADDR_WINDOW, 32'd8);
++    check_after_traffic();
++
++    // random resends of commands that fail often, with rsp_out stalls
++    active_queues.delete();
++    active_queues.push_back(8'd60);
++    active_queues.push_back(8'd61);
++    active_queues.push_back(8'd62);
++    foreach (active_queues[i])
++      setup_queue(active_queues[i], 16'd31, 16'(active_queues[i]), 16'd31);
++    reexecs_before = int'(model.count_low[CNT_RETRY_HIT]);
++    cid_space = 24;
++    dup_pct = 45;
++    back_to_back_dup_pct = 30;
++    conflict_pct = 5;
++    avoid_ambiguity = 0;
++    backend_auto = 1;
++    backend_delay_min = 2;
++    backend_delay_max = 80;
++    backend_error_pct = 60;
++    backend_dnr_pct = 25;
++    rsp_ready_pct = 70;
++    random_traffic(5000);
++    drain_traffic();
++    check_after_traffic();
++    $display("reexec: %0d re-executions in the random mix", model.count_low[CNT_RETRY_HIT] - longint'(reexecs_before));
++    if (model.count_low[CNT_RETRY_HIT] - longint'(reexecs_before) < 40)
++      model.error("reexec: fewer than 40 re-executions in the random mix");
++
++    $display("FIGURE reexec_latency_cycles %0d", reexec_latency_max);
++    if (reexec_latency_samples == 0)
++      model.error("reexec: no re-execution latency measured");
++  endtask
++
+   // start, pick the run, finish
+   task automatic finish_bench();
+     if (model.new_latency_samples > 0)
+@@ -2981,8 +3334,8 @@
+     self_check();
+ 
+     // the whole run within a fixed simulated time
+-    watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
+-    if (test_name == "duplicates" || test_name == "done_before_response")
++    watchdog_ns = (test_name == "sweeper" || test_name == "duplicates") ? 400000.0 : 150000.0;
++    if (test_name == "done_before_response" || test_name == "reexec")
+       watchdog_ns = 250000.0;
+     fork
+       begin
+@@ -3015,6 +3368,7 @@
+       "core_reset": test_core_reset();
+       "reg_reset": test_reg_reset();
+       "registers": test_registers();
++      "reexec": test_reexec();
+       default: model.error($sformatf("unknown test %s", test_name));
+     endcase
+     finish_bench();

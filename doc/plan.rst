@@ -525,8 +525,9 @@ frozen. The revision's RTL and testbench are the base's with the patches
 with its own configuration under the same limits.
 
 Only the decision in ``cpe_lookup`` changes. The hit's ``retry`` bit is read
-with the other fields of the four entries in the compare cycle (L+3), with
-the writes of the previous cycle merged in, and it enters three terms:
+with the other fields of the four entries in the compare cycle (L+3), from
+the macro with the writes of the previous cycle merged in, or from a queued
+done write of that way (Done-write queue). It enters three terms:
 
 .. list-table::
    :header-rows: 1
@@ -557,6 +558,14 @@ is presented in cycle L+4 gets the allocation write merged into its entries
 (Tag table port schedule), so it finds the command in flight and is dropped.
 The allocation write is a write notice to the sweeper lanes, which cancel a
 free of that address read before it.
+
+A resend decided while the first execution's done write is still queued is
+one more allocation over a way with a queued done write (Done-write queue).
+The allocation cancels that done write, so it never lands over the
+re-executed entry. The pending entry is cleared at the edge after the
+allocation write is granted, before the re-execution can leave ``cmd_out``,
+so the re-execution's own completion finds no earlier completion of its tag
+pending and is accepted.
 
 The patches are applied by ``make eco-src`` to ``build/fatsia_cpe_eco/src``,
 and the target fails when a hunk does not apply exactly. ``make eco-sim``

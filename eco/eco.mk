@@ -13,21 +13,23 @@ ECO_RUNS = $(shell python3 -c 'import json, sys; [print(r.replace(" ", ",")) for
 	+test=reexec
 
 ECO_SIM_DIR = $(ECO_BUILD_DIR)/sim
+ECO_PROBE_FILES = $(addprefix $(ECO_SRC)/,$(PROBE_FILES))
 
 .PHONY: eco-src eco-sim eco-sim-bad eco-synth eco-patches
 
-# a hunk that needs fuzz fails the target, so a moved base is seen at once;
-# ECO_PATCH_FUZZ=3 applies it loosely to a copy that eco-patches then writes back
+# a hunk that needs fuzz fails the target, so a moved base is seen at once; to follow it,
+# ECO_PATCH_FUZZ=3 applies the patches loosely, the copy is mended by hand where a .rej file
+# is left, and eco-patches writes them back
 eco-src: $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/tb $(ECO_SRC)/
-	cd $(ECO_SRC) && for patch_file in $(ECO_PATCHES); do \
-		patch -p1 -N -s -F $(ECO_PATCH_FUZZ) --no-backup-if-mismatch -r - < $$patch_file || exit 1; \
-	done
 	cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_BASE_FILES)) > $(ECO_SRC)/base.sha256
+	cd $(ECO_SRC) && for patch_file in $(ECO_PATCHES); do \
+		patch -p1 -N -s -F $(ECO_PATCH_FUZZ) --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
 	touch $@
 
 # write both patches from the edited copy; the copy must stem from the present base
@@ -41,12 +43,12 @@ eco-patches:
 	done
 	touch $(ECO_SRC)/applied
 
-# the bench in the simulator, one run per plusargs entry of the revision's design
+# the bench in the simulator with the probes, one run per plusargs entry of the revision's design
 eco-sim: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
 	@fail=0; \
 	for run in $(ECO_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
-		if $< $$args +period_ns=1.176 > $(ECO_SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(ECO_SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
+		if $< $$args +probes +period_ns=1.176 > $(ECO_SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(ECO_SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 			echo "PASS $$run"; \
 		else \
 			echo "FAIL $$run"; tail -5 $(ECO_SIM_DIR)/$$run.log; fail=1; \
@@ -57,7 +59,7 @@ eco-sim: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
 $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb: $(ECO_SRC)/applied $(MODEL_FILES)
 	mkdir -p $(ECO_SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
-		-Mdir $(ECO_SIM_DIR)/obj $(ECO_RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) > $(ECO_SIM_DIR)/build.log 2>&1 \
+		-Mdir $(ECO_SIM_DIR)/obj $(ECO_RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) $(ECO_PROBE_FILES) > $(ECO_SIM_DIR)/build.log 2>&1 \
 		|| (tail -20 $(ECO_SIM_DIR)/build.log; exit 1)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -71,12 +73,12 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied $(PROJECT_ROOT)/constraints/func.sdc $(
 ECO_BAD_DIR = $(ECO_BUILD_DIR)/sim_base
 
 eco-sim-bad: $(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb
-	$< +test=reexec +period_ns=1.176 > $(ECO_BAD_DIR)/reexec.log 2>&1; \
+	$< +test=reexec +probes +period_ns=1.176 > $(ECO_BAD_DIR)/reexec.log 2>&1; \
 		grep '^BENCH ' $(ECO_BAD_DIR)/reexec.log | tail -1 | grep -q '^BENCH FAIL'
 	grep -m 1 '^ERROR .*command missing at cmd_out: .*re-execution' $(ECO_BAD_DIR)/reexec.log
 
 $(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb: $(ECO_SRC)/applied $(RTL_FILES) $(MODEL_FILES)
 	mkdir -p $(ECO_BAD_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
-		-Mdir $(ECO_BAD_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) > $(ECO_BAD_DIR)/build.log 2>&1 \
+		-Mdir $(ECO_BAD_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) $(ECO_PROBE_FILES) > $(ECO_BAD_DIR)/build.log 2>&1 \
 		|| (tail -20 $(ECO_BAD_DIR)/build.log; exit 1)

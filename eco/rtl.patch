@@ -1,6 +1,6 @@
 --- a/rtl/cpe_lookup.sv
 +++ b/rtl/cpe_lookup.sv
-@@ -252,7 +252,7 @@
+@@ -297,7 +297,7 @@
    assign oldest_way = oldest[0] ? 2'd0 : oldest[1] ? 2'd1 : oldest[2] ? 2'd2 : 2'd3;
  
    // decision
@@ -9,7 +9,7 @@
    assign decide_replay = !current_error & hit & hit_replay;
    assign decide_send = !current_error & (hit ? (hit_done & !hit_replay) : (free_any | evictable_any));
    assign decide_full = !current_error & !hit & !free_any & !evictable_any;
-@@ -290,7 +290,7 @@
+@@ -335,7 +335,7 @@
          alloc_pending <= 1'b0;
        end
        cnt_replay <= stage2_valid & decide_replay;

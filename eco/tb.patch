@@ -9,7 +9,7 @@
    timeunit 1ns;
 --- a/tb/fatsia_cpe_tb.sv
 +++ b/tb/fatsia_cpe_tb.sv
-@@ -470,6 +470,13 @@
+@@ -543,6 +543,13 @@
      return completion_data(failed, failed ? chance(backend_dnr_pct) : chance(10));
    endfunction
  
@@ -23,7 +23,7 @@
    function automatic completion_job pick_completion();
      int index;
      completion_job job;
-@@ -1576,7 +1583,7 @@
+@@ -2011,7 +2018,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_DROP, -1);
@@ -32,7 +32,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_REPLAY, -1);
-@@ -1604,7 +1611,7 @@
+@@ -2039,7 +2046,7 @@
          completion_at = cycle + 3;
          if (stalled == 1)
            rsp_ready_low_until = cycle + 50;
@@ -41,26 +41,38 @@
          duplicate = copy_job(original);
          duplicate.not_before = completion_at + longint'(gap) - 2;
          send(duplicate);
-@@ -1633,6 +1640,9 @@
-     check_after_traffic();
+@@ -2069,6 +2076,9 @@
  
      test_done_before_response();
+     test_done_write_queue();
 +
 +    // the re-execution tests run here too, as the bench has room for no thirteenth run
 +    test_reexec();
    endtask
  
    // a new command of queue qid on the given bank with one certain outcome
-@@ -1694,6 +1704,8 @@
+@@ -2130,6 +2140,8 @@
    int dbr_first_at_edge[2];
    int dbr_last_after[2][8];
    int dbr_next_cid;
 +  int dbr_status = -1;
 +  int dbr_reexecs;
  
-   task automatic done_before_response_trial(bit reuse, bit toggle, int early_beats, int offset, int phase,
-                                             int b_offset, int bank, ref longint new_expected);
-@@ -1713,6 +1725,8 @@
+   // the block dropped a capsule sent after its command's response: follow
+   // it from here, the command stays done and the capsule left nothing
+@@ -2144,10 +2156,7 @@
+         model.replay_list.delete(i);
+         break;
+       end
+-    trigger.decision.world_kind.delete();
+-    trigger.decision.world_way.delete();
+-    trigger.decision.world_waited.delete();
+-    trigger.decision.world_free.delete();
++    trigger.decision.clear_worlds();
+     trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
+     trigger.decision.counted = 1;
+     model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
+@@ -2177,6 +2186,8 @@
      int waited;
      string what;
      bit [7:0] qid;
@@ -69,7 +81,7 @@
      qid = 8'd40;
      dbr_trials++;
  
-@@ -1753,7 +1767,10 @@
+@@ -2217,7 +2228,10 @@
      rsp_ready_pct = toggle ? 50 : 100;
      filler_on = 1;
      start = cycle + 24 + longint'(phase);
@@ -81,7 +93,7 @@
      foreach (others[i])
        complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
  
-@@ -1779,7 +1796,7 @@
+@@ -2243,7 +2257,7 @@
        dbr_first_at_edge[reuse]++;
      if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
        dbr_last_after[reuse][last_edge - trigger.response_edge]++;
@@ -90,7 +102,7 @@
      what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
                              qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
                              last_edge)};
-@@ -1787,7 +1804,7 @@
+@@ -2251,7 +2265,7 @@
        what = {what, " with rsp_out_ready toggling"};
  
      // the model must see A done, whatever the block does
@@ -99,30 +111,13 @@
        model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
  
      // the reuse leaves cmd_out; the resend is replayed at rsp_out
-@@ -1798,7 +1815,7 @@
+@@ -2262,11 +2276,12 @@
      end
      if (!trigger.decision.observed) begin
        dbr_failures++;
 -      model.error({"done_before_response: ", what, reuse ? " never left cmd_out" : " never replayed at rsp_out"});
 +      model.error({"done_before_response: ", what, (reuse || reexec) ? " never left cmd_out" : " never replayed at rsp_out"});
-       // follow the block from here: A stays done, the capsule left nothing
-       foreach (model.cmd_list[i])
-         if (model.cmd_list[i] == trigger.decision) begin
-@@ -1810,10 +1827,7 @@
-           model.replay_list.delete(i);
-           break;
-         end
--      trigger.decision.world_kind.delete();
--      trigger.decision.world_way.delete();
--      trigger.decision.world_waited.delete();
--      trigger.decision.world_free.delete();
-+      trigger.decision.clear_worlds();
-       trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag_a[10:9]), 0, 4'd0);
-       trigger.decision.counted = 1;
-       model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
-@@ -1824,8 +1838,9 @@
-         model.set_lock[trigger.decision.set_index] = null;
-       model.entries[int'(tag_a)] = trigger.entry_at_response;
+       follow_dropped(trigger, reuse, tag_a);
      end
 -    else if (reuse) begin
 +    else if (reuse || reexec) begin
@@ -131,7 +126,7 @@
        if (trigger.decision.observed_way != int'(tag_a[10:9]))
          model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
                                                                 trigger.decision.observed_way)});
-@@ -1842,6 +1857,7 @@
+@@ -2283,6 +2298,7 @@
      longint fillers_before;
      int resends;
      int trial;
@@ -139,7 +134,7 @@
      active_queues.push_back(8'd40);
      active_queues.push_back(8'd41);
      setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-@@ -1865,6 +1881,7 @@
+@@ -2306,6 +2322,7 @@
      for (int i = 0; i < NUM_COUNTERS; i++)
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
@@ -147,7 +142,7 @@
      new_expected = 0;
      resends = 0;
      trial = 0;
-@@ -1926,9 +1943,13 @@
+@@ -2367,9 +2384,13 @@
      if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
        model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
                              counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
@@ -161,7 +156,130 @@
      drain_traffic();
      check_after_traffic();
    endtask
-@@ -1992,7 +2013,7 @@
+@@ -2397,6 +2418,7 @@
+   int dwq_before_timed;
+   int dwq_next_cid;
+   int dwq_short_bursts;
++  int dwq_reexecs;
+ 
+   // pattern 0: every capsule starts after its response; 1: every other
+   // capsule holds its last beat for the response; 2: every capsule does;
+@@ -2410,6 +2432,8 @@
+     int ways[$];
+     bit [10:0] tags[$];
+     bit [10:0] trigger_tags[$];
++    bit [127:0] statuses[$];
++    bit reexecs[$];
+     int order[$];
+     completion_job cpl;
+     longint start;
+@@ -2453,8 +2477,10 @@
+     foreach (cids[i])
+       filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+     start = cycle + 24;
+-    foreach (originals[i])
+-      complete_command(qid, originals[i].cid, completion_data(chance(30), chance(50)), start, cpl);
++    foreach (originals[i]) begin
++      statuses.push_back(completion_data(chance(30), chance(50)));
++      complete_command(qid, originals[i].cid, statuses[i], start, cpl);
++    end
+ 
+     // after a hold the responses leave back to back, faster than capsules
+     // can follow; every third command then goes first, the others once the
+@@ -2491,6 +2517,7 @@
+       send(trigger);
+       triggers.push_back(trigger);
+       reuses.push_back(reuse);
++      reexecs.push_back(!reuse && status_retry(statuses[i]));
+       trigger_tags.push_back(tags[i]);
+     end
+     rsp_ready_pct = toggle ? 50 : 100;
+@@ -2528,7 +2555,7 @@
+       end
+       dwq_last_after[reuses[i]][(after > 7) ? 8 : after]++;
+       if (!triggers[i].dropped_done && triggers[i].decision.world_kind.size() > 0 &&
+-          !triggers[i].decision.all_kind(reuses[i] ? OUT_NEW : OUT_REPLAY))
++          !triggers[i].decision.all_kind((reuses[i] || reexecs[i]) ? OUT_NEW : OUT_REPLAY))
+         model.error({"done_write_queue: the model did not take the command as done: ", triggers[i].decision.describe()});
+     end
+     waited = 0;
+@@ -2550,8 +2577,9 @@
+       if (pattern == 3) begin
+         dwq_before[reuses[i]][triggers[i].decision.observed]++;
+         if (triggers[i].decision.observed) begin
+-          resends += !reuses[i];
+-          new_expected += reuses[i];
++          resends += !reuses[i] && !reexecs[i];
++          new_expected += reuses[i] || reexecs[i];
++          dwq_reexecs += reexecs[i];
+         end
+         else begin
+           drops += !reuses[i];
+@@ -2560,10 +2588,10 @@
+         continue;
+       end
+ 
+-      resends += !reuses[i];
++      resends += !reuses[i] && !reexecs[i];
+       if (!triggers[i].decision.observed || triggers[i].dropped_done) begin
+         string what;
+-        what = reuses[i] ? "CID reuse" : "resend";
++        what = reuses[i] ? "CID reuse" : reexecs[i] ? "resend for re-execution" : "resend";
+         what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h on tag macro %0d, response accepted at edge %0d, last beat at edge %0d)",
+                                 qid, triggers[i].cid, trigger_tags[i], macro, triggers[i].response_edge,
+                                 triggers[i].decision.last_cycle)};
+@@ -2571,17 +2599,19 @@
+           what = {what, " after rsp_out_ready was held low"};
+         if (toggle)
+           what = {what, " with rsp_out_ready toggling"};
+-        what = {what, reuses[i] ? " never left cmd_out" : " never replayed at rsp_out"};
++        what = {what, (reuses[i] || reexecs[i]) ? " never left cmd_out" : " never replayed at rsp_out"};
+         dwq_failures++;
+         model.error({"done_write_queue: ", what});
+         if (!triggers[i].decision.observed)
+           follow_dropped(triggers[i], reuses[i], trigger_tags[i]);
+       end
+-      else if (reuses[i]) begin
++      else if (reuses[i] || reexecs[i]) begin
+         new_expected++;
++        dwq_reexecs += reexecs[i];
+         if (triggers[i].decision.observed_way != int'(trigger_tags[i][10:9]))
+-          model.error($sformatf("done_write_queue: CID reuse of qid %0d cid 0x%04h took way %0d, not the way of tag 0x%03h",
+-                                qid, triggers[i].cid, triggers[i].decision.observed_way, trigger_tags[i]));
++          model.error($sformatf("done_write_queue: %s of qid %0d cid 0x%04h took way %0d, not the way of tag 0x%03h",
++                                reuses[i] ? "CID reuse" : "re-execution", qid, triggers[i].cid,
++                                triggers[i].decision.observed_way, trigger_tags[i]));
+       end
+     end
+     settle_backend();
+@@ -2599,6 +2629,7 @@
+     int drops;
+     int conflicts;
+     int burst;
++    int reexecs_before;
+     active_queues.push_back(8'd42);
+     active_queues.push_back(8'd43);
+     setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
+@@ -2624,6 +2655,7 @@
+       reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+     fillers_before = fillers_made;
+     stalls_before = cpl_stall_cycles;
++    reexecs_before = dwq_reexecs;
+     clear_queueing_figures();
+     new_expected = 0;
+     resends = 0;
+@@ -2688,6 +2720,10 @@
+     if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
+       model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
+                             counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
++    $display("done_write_queue: %0d resends re-executed", dwq_reexecs - reexecs_before);
++    if (counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT] != 32'(dwq_reexecs - reexecs_before))
++      model.error($sformatf("done_write_queue: CNT_RETRY_HIT counted %0d re-executions, expected %0d",
++                            counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT], dwq_reexecs - reexecs_before));
+     filler_fallback = 0;
+     drain_traffic();
+     check_after_traffic();
+@@ -2752,7 +2788,7 @@
      job = command_job(8'd3, 16'd20);
      send_and_wait(job);
      wait_backend(8'd3, 16'd20, tag);
@@ -170,7 +288,7 @@
      send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_cycles(40);
-@@ -2005,7 +2026,7 @@
+@@ -2765,7 +2801,7 @@
      job = command_job(8'd3, 16'd21);
      send_and_wait(job);
      wait_backend(8'd3, 16'd21, tag);
@@ -179,7 +297,7 @@
      send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_done(8'd3, 16'd21);
-@@ -2052,7 +2073,7 @@
+@@ -2818,7 +2854,7 @@
          expect_sent_way(replayed[i], ways[i]);
          wait_backend(8'd99, replayed[i].cid, tag);
          replayed_tags.push_back(tag);
@@ -188,7 +306,7 @@
        end
        foreach (completed[i])
          expect_sent_way(completed[i], ways[8 + i]);
-@@ -2064,7 +2085,7 @@
+@@ -2830,7 +2866,7 @@
            send(copy_job(replayed[i]));
        start = cycle + 8;
        foreach (completed[i]) begin
@@ -197,7 +315,7 @@
          if (i % 2 == 1)
            for (int s = 0; s < 2; s++)
              send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
-@@ -2467,7 +2488,7 @@
+@@ -3233,7 +3269,7 @@
        ways.push_back(job);
      end
      for (int w = 0; w < 4; w++)
@@ -206,7 +324,7 @@
      rsp_ready_low_until = cycle + 200;
      duplicate = copy_job(ways[0]);
      send_and_wait(duplicate);
-@@ -2906,6 +2927,338 @@
+@@ -3672,6 +3708,338 @@
        model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
    endtask
  
@@ -544,19 +662,20 @@
 +
    // start, pick the run, finish
    task automatic finish_bench();
-     if (model.new_latency_samples > 0)
-@@ -2981,8 +3334,8 @@
-     self_check();
+     probe_summary();
+@@ -3768,8 +4136,10 @@
  
      // the whole run within a fixed simulated time
--    watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
--    if (test_name == "duplicates" || test_name == "done_before_response")
-+    watchdog_ns = (test_name == "sweeper" || test_name == "duplicates") ? 400000.0 : 150000.0;
-+    if (test_name == "done_before_response" || test_name == "reexec")
+     watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
+-    if (test_name == "duplicates" || test_name == "done_before_response" || test_name == "done_write_queue")
++    if (test_name == "done_before_response" || test_name == "done_write_queue" || test_name == "reexec")
        watchdog_ns = 250000.0;
++    if (test_name == "duplicates")
++      watchdog_ns = 600000.0;
      fork
        begin
-@@ -3015,6 +3368,7 @@
+         #(watchdog_ns);
+@@ -3802,6 +4172,7 @@
        "core_reset": test_core_reset();
        "reg_reset": test_reg_reset();
        "registers": test_registers();

@@ -4,7 +4,8 @@ Fatsia-CPE design review
 The review of the plan worked concrete cases through it (R1 to R12), and a
 second round of cases from the plan and the requirements followed (S1 to
 S5). The Murphi models of the protocol and the lookup pipeline then found two
-more faults (M1 and M2; ``doc/models.rst``). Each fault below was shown with a
+more faults (M1 and M2; ``doc/models.rst``). The fix of M2 and the late
+change had reviews of their own (D1, E1 to E5). Each fault below was shown with a
 failing case, and each has a fix in the specification or a stated interface
 rule, and a test or run that covers it. No requirement was eased. Bench runs
 are named by their ``+test=`` value.
@@ -238,3 +239,60 @@ the logic depth of the new compare, and found them correct, except:
        built, since the RTL changes for M2 alone.
      - listed with M1; message and pipeline models
        (``messages_late_repeat``, ``pipeline_late_repeat``)
+
+Late change
+-----------
+
+The late change (``doc/interface.rst``, Late change: re-execution) was
+reviewed from the specification and the ECO's plan alone (the RTL patch and
+the gate-level edit at the decision registers' D pins). The review found the
+decision, the counters, back-to-back resends, the decision on a queued done
+write, the sweeper, CID reuse, the new-command latency (6 cycles) and the
+gate-level plan, reset included, correct, and these faults in the documents:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A resend whose last beat comes after the first execution's response
+       has been posted but before ``rsp_out`` accepts it (``rsp_out_ready``
+       held low) is re-executed, while the interface said dropped.
+     - moderate
+     - the interface states the boundary at the posting and leaves the
+       outcome free between the posting and the accepting edge
+     - patched bench ``reexec`` and ``duplicates`` (``done_write_queue``
+       resends of a retry status), whose model allows either outcome there
+   * - E2
+     - A repeated completion accepted while the entry is done, but checked
+       after a resend's re-execution has written the entry, is taken as the
+       re-execution's completion, while the interface called it a stray.
+     - moderate, outside the interface
+     - the interface classifies a completion at its entry check; the class
+       is M1's and D1's, and the backend must return one completion per
+       command
+     - listed with M1
+   * - E3
+     - A resend after the done entry was evicted by a new command of a full
+       set is a new command, not a re-execution.
+     - minor
+     - the interface limits the re-execution to an entry still in the table
+       and lists the evicted case
+     - bench ``fullset`` (base rule)
+   * - E4
+     - The RTL patch applied to the base with an offset of 45 lines.
+     - minor
+     - the patches were regenerated on the base, and ``make eco-src`` fails
+       on any fuzz
+     - ``make eco-src``
+   * - E5
+     - The plan called the completion queue four deep; the RTL has eight
+       slots.
+     - minor
+     - ``doc/plan.rst`` and ``doc/models.rst`` corrected
+     -

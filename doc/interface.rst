@@ -652,12 +652,14 @@ Requests that meet on one entry have these outcomes:
 
    * - case
      - outcome
-   * - resend while the first execution is in flight, or after its
-       completion and before the edge that accepts its response at
-       ``rsp_out``
+   * - resend while the first execution is in flight, its completion not
+       yet posted
      - dropped as a duplicate in flight (``CNT_DUP_DROP``), as in the base
+   * - resend after the first execution's response has been posted (entered
+       the response path) and before the edge that accepts it at ``rsp_out``
+     - order free: dropped as a duplicate in flight or re-executed
    * - resend whose last beat is accepted at or after that edge
-     - re-executed
+     - re-executed, while the entry is still in the table
    * - further resends while the re-execution is in flight, back to back
        included
      - each dropped as a duplicate in flight (``CNT_DUP_DROP``); the first
@@ -670,21 +672,25 @@ Requests that meet on one entry have these outcomes:
        ``CNT_RETRY_HIT`` does not count it
    * - the same while the re-execution is in flight
      - dropped as a CID conflict (``CNT_CID_CONFLICT``)
-   * - resend at or past the window
-     - new command as in the base; ``CNT_RETRY_HIT`` does not count it
+   * - resend at or past the window, or after a new command of a full set
+       has taken the done entry
+     - new command as in the base, in any free or evicted way;
+       ``CNT_RETRY_HIT`` does not count it
    * - sweeper visit of the entry
      - the sweeper frees only entries at or past the window, which are never
        re-executed; a free read before the re-execution's allocation write
        is cancelled, so the re-execution is never freed while in flight
-   * - completion for the tag while the entry is done (a stray, or a repeat
-       of the first execution's completion)
+   * - completion for the tag whose entry check finds the entry done (a
+       stray, or a repeat of the first execution's completion)
      - stray: dropped and counted in ``CNT_CPL_STRAY``; the stored
        completion and the retry flag stay, and the next resend is still
        re-executed
-   * - repeat of the first execution's completion after the re-execution has
-       been sent
+   * - repeat of the first execution's completion whose entry check comes
+       after the re-execution's allocation write, whenever it was accepted
      - taken as the re-execution's completion, since the tag carries no
-       generation; the re-execution's own completion is then a stray
+       generation; the re-execution's own completion is then a stray. A
+       completion is classified at its entry check, not at the edge that
+       accepts it
    * - capsules of other commands, replays and completions
      - unaffected; between the re-execution at ``cmd_out`` and replays or
        completions at ``rsp_out`` the order is free

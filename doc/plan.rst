@@ -405,10 +405,9 @@ Size and associativity
 
 The first synthesis of the full RTL at four ways gave 31,054 cells with 8,823
 registers; barring the slow full adder raised it to 32,314. Placement then
-held 38,187 logic cells beside 8,479 taps. The clock trees, the hold buffers
-in front of about 2,800 macro input pins and timing repair add to that, so
-four ways is expected to land near the specification's 50,000 placed cells
-(the final count is in the README's results). Eight ways at the same 2,048
+held 38,187 logic cells beside 8,479 taps. The clock trees, hold buffers and
+timing repair add to that; the routed block holds 42,649 placed cells
+(RTL freeze and outline below). Eight ways at the same 2,048
 entries would read all eight tag macros for every lookup, removing the bank
 alternation that carries the completion traffic, and two ways would stall
 on full sets far more often, so the associativity stays at the planned four.
@@ -422,15 +421,19 @@ a failing test, and CI runs the sign-off command's coverage check beside
 the bench and the mutants.
 
 The frozen RTL synthesizes to 33,555 cells (33,448 without buffers and ties)
-with 9,413 registers. The done-write queue changed the RTL after the freeze,
-to close design review finding M2; with it the block synthesizes to 34,022
-cells with 9,481 registers. The routed block of run s1 holds 47,299 placed
-cells, 6,776 of them hold buffers, beside 8,479 taps and the 22 macros. The
-outline that the specification's 56% gives at about 1.5:1, taller than wide,
-measured by ``scripts/outline.py`` on that routed design: core 184.032 um by
-270.000 um, die 186.192 um by 272.160 um (height over width 1.46), die area
-50,674 um2, with cells, taps and macros filling 57.4% of the core. The
-sign-off configuration holds that die area as a goal.
+with 9,413 registers. The done-write queue changed the RTL after the freeze
+(commit e44f007), to close design review finding M2; with it the block
+synthesizes to 34,022 cells with 9,481 registers. The routed block holds
+42,649 placed cells, 1,650 of them hold buffers, beside 8,479 taps and the 22
+macros (run s4), so the specification's estimate of 50,000 placed cells
+stands at about 42,600 for this RTL. Run s2 held 47,299 placed cells with
+6,776 hold buffers, before the memories were clocked ahead of their registers
+and the scan chains were ordered by clock gate (``runs/h1_hold_buffers.rst``).
+The outline that the specification's 56% gives at about 1.5:1, taller than
+wide, was measured by ``scripts/outline.py`` on the routed design of run s1:
+core 184.032 um by 270.000 um, die 186.192 um by 272.160 um (height over width
+1.46), die area 50,674 um2. Cells, taps and macros fill 56.8% of that core in
+run s4. The locked limits hold that die area as a goal.
 
 Floorplan
 ---------

@@ -121,3 +121,65 @@ floorplan check passed.
    * - total
      - 1,784
      - 48,750
+
+Result
+------
+
+The changes of h3 stand in the flow. With the done-write queue's RTL (run s3,
+the same layout as release run s4) the block holds 1,650 hold buffers among
+42,649 placed cells, against 6,776 among 47,299 in s2, and they add 52.8 ns
+of delay at FF against 112.0 ns:
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - s2 (46c4af0)
+     - s3 (d73991f)
+   * - hold buffers
+     - 6,776
+     - 1,650
+   * - placed cells
+     - 47,299
+     - 42,649
+   * - power on the workload (sign-off)
+     - 93.75 mW
+     - 93.24 mW
+   * - setup slack (sign-off, SS)
+     - +87.4 ps
+     - +128.2 ps
+   * - hold slack (sign-off, FF)
+     - +11.7 ps
+     - +8.2 ps
+
+.. list-table:: s3 by endpoint class (``make hold-buffers``)
+   :header-rows: 1
+
+   * - endpoint class
+     - buffers
+     - delay (ps, FF)
+   * - macro write data
+     - 947
+     - 39,488
+   * - macro address and enables
+     - 21
+     - 704
+   * - output ports
+     - 69
+     - 875
+   * - scan data inputs
+     - 370
+     - 6,864
+   * - register data inputs
+     - 243
+     - 4,906
+   * - total
+     - 1,650
+     - 52,837
+
+The setup gain over s2 is mostly the RTL's (the forward registers take the
+compare off the decision stage); the port nets are now kept from repair, so
+hold on the output ports is padded after their buffers (69 buffers). The
+memory write data remain the largest class: their data come from registers
+behind clock gates, which the tree clocks up to about 40 ps after the
+ungated leaf that feeds the memory's clock.

@@ -297,15 +297,15 @@ Clocks and resets
 clock, asynchronous to each other. ``clk`` drives every core register and all
 22 memories, and ``reg_clk`` drives only the register port logic. Each
 enters at its north pin and has its own tree inside the block. At the slow corner the
-port registers of ``clk`` lie within 14.8 ps of their mean insertion delay of
-327.9 ps, and those of ``reg_clk`` within 1.1 ps of 81.1 ps (run s2, port
-skew check).
+port registers of ``clk`` lie within 27.7 ps of their mean insertion delay of
+331.7 ps, and those of ``reg_clk`` within 1.1 ps of 97.8 ps (run s4, port
+skew check, with the SDC's 5% derate).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The west ports have 470 ps outside the block and the
 east ports 590 ps, on ``clk``, and the register port has 4 ns on ``reg_clk``.
 The block's registers are clocked about one insertion delay after its clock
-pin (328 ps at the slow corner), so the chip's tree should clock the
+pin (332 ps at the slow corner), so the chip's tree should clock the
 neighbours' port registers at that time. A neighbour clocked earlier or later
 moves the difference between its own share of the period and the block's.
 
@@ -322,8 +322,10 @@ In the functional mode ``scan_en`` is held low. The shift mode runs both
 clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
 ``scan_out[0:6]`` carry the seven chains of ``clk`` flops and
 ``scan_in[7]`` and ``scan_out[7]`` the chain of ``reg_clk`` flops. The scan
-flop has an inverted output only, so chains 1, 3, 5, 6 and 7, whose lengths
-are odd, return their input inverted (run s2, scan shift check).
+flop has an inverted output only, so chains 3, 6 and 7, whose lengths (1,343,
+1,343 and 85 flops) are odd, return their input inverted; the other chains
+hold 1,342 flops (run s4, scan shift check). The late change adds no flop, so
+its chains are the same.
 
 Power
 -----
@@ -343,9 +345,10 @@ column of VSS bumps centred 1.3 um beyond the east edge feeds the easternmost
 VSS strap.
 
 The static IR drop from the bumps to the cells is at most 3% of the supply on
-each rail. Run s2 measured 1.21% on VDD and 2.38% on VSS, with 93.8 mW of power on the testbench's workload, 79.9 mW of it in the
-memories. The drop in the chip above the bumps adds to the block's, so the
-chip has 1.79% on VDD and 0.62% on VSS left under a 3% limit at the cells.
+each rail. Run s4 measured 1.20% on VDD and 2.38% on VSS on the base, with 93.2 mW of
+power on the testbench's workload, 79.8 mW of it in the memories. The drop in
+the chip above the bumps adds to the block's, so the chip has 1.80% on VDD
+and 0.62% on VSS left under a 3% limit at the cells.
 
 The specification assumes 2 mW for each 64-bit-wide memory and 4 mW for each
 wider one. Liberty gives each memory clock pin 1.345 pJ on each clock edge,

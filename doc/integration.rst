@@ -179,51 +179,35 @@ inside the die, one unplaced, one of no interface, one interface missing and
 a bus out of bit order (``tests/cases/pin_order_bad.def``). It also gives it
 a file that is no DEF, and expects each of these refused.
 
-The base views below were built by ``make handoff`` from the routed database
-of run s2 (commit 46c4af0). All 1,314 LEF pins equal the DEF's, and each
-Liberty view holds the 1,312 ports and both supply pins. Setup and hold slack
-are those of the view sessions, which leave out the port drivers and use the
-router's own extraction, and they lie within 7 ps of sign-off's.
+The views below were built by ``make handoff`` in run s4 (commit 99729dc),
+from the routed databases of both revisions. All 1,314 LEF pins equal the
+DEF's in each, each Liberty view holds the 1,312 ports and both supply pins,
+and the pin order of the late change equals the base's. The two arcs that
+the check compares are the same in both revisions, since the ECO touches no
+port path. The sign-off slack is that of the base in the same run.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` insertion, least to most (ps)
-     - ``reg_clk`` insertion (ps)
      - ``cmd_out_valid`` clock to output (ps)
      - ``cpl_in_valid`` setup (ps)
-     - setup, hold slack (ps)
-     - sign-off, run s2 (ps)
+     - sign-off setup, hold slack, ``func`` (ps)
    * - slow
-     - 282 to 352
-     - 53 to 59
-     - 557.0
-     - 137.5
-     - +83.2, +29.7
-     - +87.4, +28.3
+     - 533.7
+     - 87.0
+     - +128.2, +27.2
    * - typical
-     - 213 to 267
-     - 41 to 45
-     - 397.4
-     - 79.1
-     - +236.3, +17.7
-     - +230.2, +19.2
+     - 376.5
+     - 53.3
+     - +255.7, +15.0
    * - fast
-     - 173 to 218
-     - 33 to 37
-     - 306.5
-     - 44.1
-     - +316.5, +7.8
-     - +312.3, +11.7
+     - 287.8
+     - 35.2
+     - +321.7, +8.2
 
-Insertion delays are the model's clock tree paths at a clock transition of
-20 ps. The whole base build took 23 s of wall time with 4 threads and at
-most 1.1 GB: 2.6 s for the extraction, 3.5 to 4.1 s for each Liberty view,
-2.6 to 2.7 s for each mode's SDC, 0.5 s for the LEF, 0.7 s for the pin order
-and 1.7 s for the checks. The late-change revision's views are built the same
-way once the ECO stage has made its database, and no figure of them is given
-here yet.
+The arcs are read at a transition of 20 ps and a load of 10 fF. The views of
+one revision take about half a minute with 4 threads.
 
 Pin order
 ---------

@@ -84,7 +84,43 @@ run that decided something follows the table, in its own file.
      - 0
      - 25,950 (base); the 4 new gates add 0.31 um2
      - ``e1_eco.rst``
+   * - h1 to h3
+     - 6c1fcf6, 7814b47 (h3), on the RTL of s2
+     - GDS; h3 also ``signoff --only timing``
+     - h3: +92.8 (sign-off, SS); +89.1 in the flow's report
+     - 0
+     - h3: +11.1 (sign-off, FF)
+     - 0 (detailed route; 32 gcell edges over in the last global route
+       pass, with free tracks)
+     - 0
+     - 25,950; 41,576 placed cells in h3, 1,784 of them hold buffers
+     - ``h1_hold_buffers.rst``
+   * - s3
+     - d73991f (the done-write queue, e44f007)
+     - GDS, the whole sign-off run (``--record``, not committed)
+     - +128.2 (sign-off, SS)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0 (detailed route)
+     - 0
+     - 26,030 (34,022 cells); 42,649 placed cells, 1,650 of them hold
+       buffers
+     - ``s3_signoff.txt``
+   * - s4
+     - 99729dc
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
+       revisions to GDS, the whole sign-off run of each, every own check,
+       the hand-off views; the late change's whole sign-off run had not
+       finished when it was recorded
+     - base +128.2, late change: `slack` passed, whole run not finished (sign-off, SS)
+     - 0
+     - base +8.2, late change: see SS (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 26,030 (34,022 cells); 42,649 placed cells in the base, 4 more in
+       the late change
+     - ``s4_release.txt``, ``signoff.csv``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
-``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst`` and
-``b4_done_write.rst``.
+``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
+``b4_done_write.rst`` and ``b5_done_write_queue.rst``.

@@ -8,16 +8,16 @@ fatsia_cpe,bench_inorder_many_queues_cpl_interval_cycles,1.643
 fatsia_cpe,bench_inorder_one_queue_cmd_interval_cycles,3
 fatsia_cpe,bench_inorder_one_queue_cpl_interval_cycles,1.136
 fatsia_cpe,bench_new_latency_cycles,6
-fatsia_cpe,cell_area_um2,7195.26
+fatsia_cpe,cell_area_um2,6883.38
 fatsia_cpe,core_area_um2,49688.6
 fatsia_cpe,die_area_um2,50674
 fatsia_cpe,excepted_endpoints,332
 fatsia_cpe,exceptions,14
-fatsia_cpe,hold_slack_ns,0.011657
+fatsia_cpe,hold_slack_ns,0.008184
 fatsia_cpe,max_delays_ns,1
 fatsia_cpe,period_ns,1.176
-fatsia_cpe,power_mw,93.7526
-fatsia_cpe,setup_slack_ns,0.087444
-fatsia_cpe,synth_cells,33555
-fatsia_cpe,timed_endpoints,44708
-fatsia_cpe,wire_length_um,605702
+fatsia_cpe,power_mw,93.2434
+fatsia_cpe,setup_slack_ns,0.128179
+fatsia_cpe,synth_cells,34000
+fatsia_cpe,timed_endpoints,44980
+fatsia_cpe,wire_length_um,625900

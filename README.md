@@ -9,100 +9,118 @@ tag. Completions return by tag and leave as response capsules with their
 header digest. The block is flat, with 22 SRAM macros, and the chip carries
 four copies.
 
+Two revisions are delivered. The base replays every matched, completed
+command. The late-change revision re-executes one whose stored status is an
+error with Do Not Retry clear; it is an ECO of four gates on the base's routed
+database (`doc/integration.rst` says how to choose).
+
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of runs s1 and s2 (`make image`, commit 46c4af0; it is byte for byte the same from either build): the macro columns
-stand upright, with the signal wires of the channels between them.
+The picture is the routed base of run s4 (`make image`, commit 99729dc): the
+memory columns in grey, the placement shaded by its density (logic blue, hold
+buffers orange, clock tree green) and the pins in red, routing left out.
 
 ## Status
 
-**Signed off.** `make signoff` on a clean build of commit 46c4af0 (run s2:
-every stage to GDS, `signoff run signoff/fatsia_cpe.toml`, then the own
-checks) ended in `SIGNOFF PASS`: 29 checks passed in both modes (`func`,
-`shift`) at every corner, `record` within 2% of run s1 and `goals` with the
-die area, five had nothing to judge (frozen, antenna, rebuilt, levels,
-faults), and every own check passed and refused its bad input
-(`runs/s2_signoff.txt`). Run s1, the same design on commit ead4281 with
-`--record`, wrote `runs/signoff.csv` and gave the same figures
-(`runs/s1_signoff.txt`). The RTL is frozen at commit 3d142ae (unchanged
-since); a change to it now needs a reason from a report, a review or a
-failing test. The figures below are run s1's and equal run s2's.
+**Release 1.0 is not declared at this commit.** `make signoff SIGNOFF_RECORD=--record`
+on a clean clone of commit 99729dc (run s4) rebuilt both revisions to GDS, the
+late change as an ECO of four gates on the base's routed database, and ran
+the sign-off command on each. The base ended in `SIGNOFF PASS` (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge) and wrote its rows of `runs/signoff.csv`. The late change's whole run
+had passed lock, size, structure, design, equiv, frozen, placement, grid, lvs, crossings, electrical, parasitics, slack and corners when this commit was made, and had not finished the
+rest (bench, coverage, mutants, gate-level simulation, power, drop, routing,
+DRC and the others), so it is not signed off and has no recorded row. Every
+own check of both revisions passed and refused its bad input, and the
+hand-off views of both were built and checked (`runs/s4_release.txt`). The
+base's figures equal those of run s3 on the same layout. The RTL changed
+after the freeze (commit 3d142ae) once, for the done-write queue (commit
+e44f007, design review M2).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +87.4 ps (SS), hold +11.7 ps (FF), both modes, every corner | run s1 (commit ead4281), `slack` |
-| command rate | one every 3 cycles | 3.000 cycles | run s1 (commit ead4281), bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | run s1 (commit ead4281), bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | run s1 (commit ead4281), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload run) | run s1 (commit ead4281), bench, worst of all runs |
-| placed cells | about 50,000 | 47,299 cells (6,776 of them hold buffers), 8,479 taps, 22 macros; 33,448 at synthesis, buffers and ties aside | run s1 (commit ead4281), routed DEF; `size` |
-| utilization | 56% | 57.4% (cells, taps and macros over the core) | run s1 (commit ead4281), `scripts/outline.py` |
-| outline | about 1.5:1, taller than wide | core 184.032 x 270.000 um, die 186.192 x 272.160 um (1.46:1), die area 50,674 um2 | run s1 (commit ead4281), `scripts/outline.py` |
-| static IR drop | at most 3% per rail | VDD 1.21%, VSS 2.38% at the bump-array model | run s1 (commit ead4281), `ir` |
-| power | (reported) | 93.8 mW on the workload, 79.9 mW of it in the macros | run s1 (commit ead4281), `power` |
-| clock | skew bounded at the port registers | `clk`: 14.3 ps from the mean (limit 58.8), mean arrival 311 ps at SS; `make port-skew`: 14.8 ps and 327.9 ps at 2,218 port registers (with the SDC's 5% derate) | run s1 (commit ead4281), `clocks`; `scripts/port_skew.tcl` on the netlist of run s1 (commit ead4281) |
-| routing | no signal above M7, no router violation | 0 violations, 0 opens, 0 shorts; 31 global-route edges over adjusted capacity, all with free tracks | run s1 (commit ead4281), `routing`; flow log |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | run s1 (commit ead4281), `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run s1 (commit ead4281), `mutants`; survivors in `runs/b3_mutants.rst` |
-| SLVT share | at most 28% of cells | 1.69% | `make vt-share` on the netlist of run s1 (commit ead4281) |
-| scan | 8 chains, each within one clock domain | 8 of 8 chains shift (1,332 to 1,333 flops on `clk`, 85 on `reg_clk`) | `make scan-shift` on the netlist of run s1 (commit ead4281) |
-
-The outline above is the one that the specification's 56% gives at about
-1.5:1 (`doc/plan.rst`, RTL freeze and outline); `signoff/fatsia_cpe.toml`
-holds it as a goal on `die_area_um2` (at most 50,675 um2), which run s2
-passed.
+| target | specification | base | late change | source |
+|---|---|---|---|---|
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +128.2 ps (SS), hold +8.2 ps (FF), both modes, every corner | `slack` passed in run s4 (figures not written before the run ended) | run s4 (commit 99729dc), `slack` |
+| command rate | one every 3 cycles | 3.000 cycles | bench on the patched sources: 13 runs pass (`make eco-sim`, run s4); sign-off bench not finished | run s4 (commit 99729dc), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | as above | run s4 (commit 99729dc), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | re-executed command within the limit (`reexec` run, `make eco-sim`, run s4) | run s4 (commit 99729dc), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | as above (`make eco-sim`) | run s4 (commit 99729dc), bench, worst of all runs |
+| placed cells | about 50,000 | 42,649 cells, 1,650 of them hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | the base's and 4 gates (`make eco-cells`, run s4) | run s4 (commit 99729dc), `size`, `placement`; `make hold-buffers` |
+| utilization | 56% | 56.8% | `placement` passed (run s4) | run s4 (commit 99729dc), `placement` |
+| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same; `frozen` passed (run s4) | run s4 (commit 99729dc), `goals` (at most 50,675 um2) |
+| static IR drop | at most 3% per rail | 2.38% (16.6 mV) on the worse rail | not finished | run s4 (commit 99729dc), `ir` |
+| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | not finished | run s4 (commit 99729dc), `power` |
+| clock | skew bounded at the port registers | `clk`: 27.4 ps at the port registers (limit 58.8), 41.1 ps over all registers, insertion 316 ps at SS | clock tree frozen (`frozen` passed, run s4) | run s4 (commit 99729dc), `clocks` |
+| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | not finished (`lvs` passed, run s4) | run s4 (commit 99729dc), `routing`, `drc` |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | not finished | run s4 (commit 99729dc), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 93.3%, 80.0% in control | not finished | run s4 (commit 99729dc), `mutants` |
+| ECO size | at most 300 cells added or moved | not applicable | 4 cells added, 0 moved (`make eco-cells`, run s4; limit 300) | run s4 (commit 99729dc), `make eco-cells`, `frozen` |
 
 ### Open
 
-Items that are not met, or are met only by test, stand in `signoff/pending`
-under keys of the project's own (the sign-off command has no open item):
+Nothing stands in `signoff/pending`. These limits and weaknesses are listed:
 
-* `done_write_bound`: a command is shown done from the edge that accepts its
-  response by the bench in every run, but done writes to one tag macro queue
-  behind each other, so the rule is not bounded for every traffic
-  (`doc/design_review.rst`, M2; `runs/b4_done_write.rst`).
-* `repeat_completion`: a repeated backend completion checked after its tag
-  was given to a new command is taken as that command's completion; the
-  interface forbids the repeat (`doc/design_review.rst`, M1).
-* `eco`: the functional ECO and the hand-off are not started.
+* A repeated backend completion that is checked after its tag was given to a
+  new command is taken as that command's completion; the tag carries no
+  generation, and the interface requires one completion per command
+  (`doc/design_review.rst`, M1, D1 and E2). It was listed in `signoff/pending`
+  as `repeat_completion` until this commit, and is a limit of the interface,
+  not a missed target.
+* The lookup decision check runs in `make sim` and `make sim-4state` (CI runs
+  the latter), but not in the sign-off command's bench, whose rules keep a
+  bench out of the design (`runs/b5_done_write_queue.rst`).
+* The memories' Liberty is typical only, so every path through them is an
+  estimate with a 10% derate.
+* The late change's whole sign-off run (run s4) had not finished when this
+  commit was made, so the late change is not signed off and release 1.0 is
+  not declared; `signoff run --release` has not been run on either
+  configuration.
+* CI takes longer than the 20 minutes that it aims at: it runs the bench of
+  both revisions in Verilator (about 10 minutes of build each).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the behavioural SRAM and clock-gate models for simulation |
-| `tb/` | self-checking testbench, reference model, four-state reset check |
+| `tb/` | self-checking testbench, reference model, probes, four-state reset check |
+| `eco/` | the late change as patches to the RTL and the bench, applied to a copy by `make eco-src` |
 | `model/` | Murphi models of the retry-suppression protocol and the lookup pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and the floorplan, power grid, scan, clock tree and check scripts |
+| `flow/` | flow settings, the floorplan, power grid, scan, clock tree, ECO and hand-off scripts |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review, integration notes |
-| `runs/` | the table of flow runs and a record of each run that decided something |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the pending list |
+| `doc/` | specification (`plan.rst`), interface, design review, models, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
 
 ## Build and test
 
 The project needs the machine's tools: the `signoff` command, Verilator,
-OpenROAD and OpenSTA (`sta`) with the OpenROAD-flow-scripts ASAP7 platform in `$FLOW_HOME`, Yosys,
-Python 3, and the four tools named in `tools/README.rst`.
+OpenROAD and OpenSTA (`sta`) with the OpenROAD-flow-scripts ASAP7 platform in
+`$FLOW_HOME`, Yosys, KLayout, Python 3 with NumPy, and the four tools named
+in `tools/README.rst`.
 
 Test command (what CI runs):
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
-four-state reset check and its failing case, synthesis and the flow through
-global placement, the floorplan check and its failing case, the equivalence
-proof of the placed netlist against the RTL and its failing case, the early
-sign-off of constraints and taps on the placed design, and the SLVT share
-and its failing case.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+on the base, its lock, design and bench checks on the late change's patched
+sources, the four-state reset check, the bench in the four-state simulator
+with the lookup decision check, synthesis and the flow through global
+placement, the floorplan check, the equivalence proof of the placed netlist
+against the RTL, the early sign-off of constraints and taps, and the SLVT
+share. The runs that show each own check refusing its bad input are part of
+`make signoff`.
 
-Other targets: `make sim` (the bench in Verilator), `make place`, `make route`,
-`make gds`, `make image`, `make signoff` (every stage from a clean checkout,
-the whole sign-off run, then the own checks: four-state reset, SLVT share,
-scan shift through every chain, outline and utilization, the bench's latency
-and rate figures, skew and insertion delay at the port registers, each with
-its failing case), `make model` (Murphi, outside CI; needs Debian's `rumur`).
-The whole flow to GDS takes about two minutes at eight threads; `make
-signoff` took about 50 minutes (run s2), and CI about 23 minutes.
+Other targets: `make sim` (the bench in Verilator, with the probes),
+`make sim-4state`, `make gds`, `make eco` (the late change on the base's
+routed database), `make handoff` (GDS, LEF, Liberty and SPEF at three corners,
+netlist, SDC of each mode and the pin order of both revisions, into
+`build/handoff/`), `make image`, `make hold-buffers`, `make model` (Murphi,
+outside CI; needs Debian's `rumur`), and `make signoff`: both revisions from a
+clean build, the whole sign-off run of each, every own check with its failing
+case (four-state reset and bench, SLVT share, scan shift through every chain,
+outline and utilization, the bench's latency and rate figures, skew at the
+port registers, floorplan, equivalence, and for the late change its bench,
+equivalence, scan shift and changed-cell count), and the hand-off views.

@@ -57,7 +57,7 @@ e44f007, design review M2).
 
 ### Open
 
-Nothing stands in `signoff/pending`. These limits and weaknesses are listed:
+`signoff/pending` holds `eco_signoff`: the late change's whole sign-off run was stopped before it finished. These limits and weaknesses are listed as well:
 
 * A repeated backend completion that is checked after its tag was given to a
   new command is taken as that command's completion; the tag carries no

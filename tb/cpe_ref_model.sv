@@ -357,10 +357,13 @@ package cpe_ref_pkg;
       string text;
       text = $sformatf("capsule %0d qid %0d cid 0x%04h set %0d last beat at cycle %0d, outcomes:",
                        id, qid, cid, set_index, last_cycle);
-      foreach (world_kind[i])
-        text = {text, $sformatf(" %s%s", outcome_name(world_kind[i]),
-                                (world_kind[i] == OUT_NEW) ? $sformatf("(way %0d%s)", world_way[i],
-                                                                       world_reexec_at(i) ? ", re-execution" : "") : "")};
+      foreach (world_kind[i]) begin
+        string way;
+        way = "";
+        if (world_kind[i] == OUT_NEW)
+          way = world_reexec_at(i) ? $sformatf("(way %0d, re-execution)", world_way[i]) : $sformatf("(way %0d)", world_way[i]);
+        text = {text, " ", outcome_name(world_kind[i]), way};
+      end
       return text;
     endfunction
   endclass
@@ -545,8 +548,15 @@ package cpe_ref_pkg;
 
     // epoch boundary seen between two EPOCH reads: epoch "number" began in [earliest, latest]
     function void calibrate_epoch(int number, longint earliest, longint latest);
+      longint origin;
+      origin = (earliest + latest) / 2 - longint'(number) * longint'(epoch_len);
+      // EPOCH counts modulo 32: with the length unchanged, keep the count from the
+      // last calibration, so that the stamps of older done entries keep their epochs
+      if (epoch_length == longint'(epoch_len))
+        while (origin - epoch_origin > 16 * epoch_length)
+          origin -= 32 * epoch_length;
       epoch_length = longint'(epoch_len);
-      epoch_origin = (earliest + latest) / 2 - longint'(number) * epoch_length;
+      epoch_origin = origin;
       epoch_uncertainty = (latest - earliest) / 2 + 4;
       note($sformatf("epoch %0d began between cycles %0d and %0d; epochs of %0d cycles from cycle %0d, within %0d",
                      number, earliest, latest, epoch_length, epoch_origin, epoch_uncertainty));

@@ -23,7 +23,49 @@
    function automatic completion_job pick_completion();
      int index;
      completion_job job;
-@@ -2011,7 +2018,7 @@
+@@ -992,6 +999,8 @@
+ 
+     if (kind == OUT_NEW) begin
+       command_record record;
++      if (commands.exists(key))
++        cancel_done_write(job, commands[key]);
+       record = new();
+       record.qid = job.qid;
+       record.cid = job.cid;
+@@ -1000,6 +1009,32 @@
+     end
+   endfunction
+ 
++  // an allocation over the entry of an earlier execution whose done write is
++  // still queued cancels that write, so it is no longer awaited
++  longint done_writes_cancelled;
++  longint reexecs_on_queued;
++
++  function void cancel_done_write(capsule_job job, command_record record);
++    int key;
++    int macro;
++    if (record.cpl_edge < 0 || record.done_edge >= 0 || record.tag < 0)
++      return;
++    key = key_of(record.qid, record.cid);
++    for (int i = 0; i < done_writes_due[key].size(); i++)
++      if (done_writes_due[key][i] == record) begin
++        done_writes_due[key].delete(i);
++        break;
++      end
++    macro = tag_macro_of(record.tag);
++    done_outstanding[macro]--;
++    if (record.response_edge >= 0)
++      done_late[macro]--;
++    done_writes_cancelled++;
++    if (model.entries[record.tag].completed && model.entries[record.tag].retry &&
++        model.entries[record.tag].sig == job.decision.sig)
++      reexecs_on_queued++;
++  endfunction
++
+   // once the model has decided such a capsule, it follows the block, so that
+   // the replays and commands behind it are still checked
+   function void follow_lookup_drops();
+@@ -2011,7 +2046,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_DROP, -1);
@@ -32,7 +74,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_REPLAY, -1);
-@@ -2039,7 +2046,7 @@
+@@ -2039,7 +2074,7 @@
          completion_at = cycle + 3;
          if (stalled == 1)
            rsp_ready_low_until = cycle + 50;
@@ -41,7 +83,7 @@
          duplicate = copy_job(original);
          duplicate.not_before = completion_at + longint'(gap) - 2;
          send(duplicate);
-@@ -2069,6 +2076,9 @@
+@@ -2069,6 +2104,9 @@
  
      test_done_before_response();
      test_done_write_queue();
@@ -51,7 +93,7 @@
    endtask
  
    // a new command of queue qid on the given bank with one certain outcome
-@@ -2130,6 +2140,8 @@
+@@ -2130,6 +2168,8 @@
    int dbr_first_at_edge[2];
    int dbr_last_after[2][8];
    int dbr_next_cid;
@@ -60,7 +102,7 @@
  
    // the block dropped a capsule sent after its command's response: follow
    // it from here, the command stays done and the capsule left nothing
-@@ -2144,10 +2156,7 @@
+@@ -2144,10 +2184,7 @@
          model.replay_list.delete(i);
          break;
        end
@@ -72,7 +114,7 @@
      trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
      trigger.decision.counted = 1;
      model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
-@@ -2177,6 +2186,8 @@
+@@ -2177,6 +2214,8 @@
      int waited;
      string what;
      bit [7:0] qid;
@@ -81,7 +123,7 @@
      qid = 8'd40;
      dbr_trials++;
  
-@@ -2217,7 +2228,10 @@
+@@ -2217,7 +2256,10 @@
      rsp_ready_pct = toggle ? 50 : 100;
      filler_on = 1;
      start = cycle + 24 + longint'(phase);
@@ -93,7 +135,7 @@
      foreach (others[i])
        complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
  
-@@ -2243,7 +2257,7 @@
+@@ -2243,7 +2285,7 @@
        dbr_first_at_edge[reuse]++;
      if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
        dbr_last_after[reuse][last_edge - trigger.response_edge]++;
@@ -102,7 +144,7 @@
      what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
                              qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
                              last_edge)};
-@@ -2251,7 +2265,7 @@
+@@ -2251,7 +2293,7 @@
        what = {what, " with rsp_out_ready toggling"};
  
      // the model must see A done, whatever the block does
@@ -111,7 +153,7 @@
        model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
  
      // the reuse leaves cmd_out; the resend is replayed at rsp_out
-@@ -2262,11 +2276,12 @@
+@@ -2262,11 +2304,12 @@
      end
      if (!trigger.decision.observed) begin
        dbr_failures++;
@@ -126,7 +168,7 @@
        if (trigger.decision.observed_way != int'(tag_a[10:9]))
          model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
                                                                 trigger.decision.observed_way)});
-@@ -2283,6 +2298,7 @@
+@@ -2283,6 +2326,7 @@
      longint fillers_before;
      int resends;
      int trial;
@@ -134,7 +176,7 @@
      active_queues.push_back(8'd40);
      active_queues.push_back(8'd41);
      setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-@@ -2306,6 +2322,7 @@
+@@ -2306,6 +2350,7 @@
      for (int i = 0; i < NUM_COUNTERS; i++)
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
@@ -142,7 +184,7 @@
      new_expected = 0;
      resends = 0;
      trial = 0;
-@@ -2367,9 +2384,13 @@
+@@ -2367,9 +2412,13 @@
      if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
        model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
                              counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
@@ -156,15 +198,17 @@
      drain_traffic();
      check_after_traffic();
    endtask
-@@ -2397,6 +2418,7 @@
+@@ -2397,6 +2446,9 @@
    int dwq_before_timed;
    int dwq_next_cid;
    int dwq_short_bursts;
 +  int dwq_reexecs;
++  int dwq_status = -1;
++  int dwq_rounds = 2;
  
    // pattern 0: every capsule starts after its response; 1: every other
    // capsule holds its last beat for the response; 2: every capsule does;
-@@ -2410,6 +2432,8 @@
+@@ -2410,6 +2462,8 @@
      int ways[$];
      bit [10:0] tags[$];
      bit [10:0] trigger_tags[$];
@@ -173,20 +217,20 @@
      int order[$];
      completion_job cpl;
      longint start;
-@@ -2453,8 +2477,10 @@
+@@ -2453,8 +2507,10 @@
      foreach (cids[i])
        filler_avoid.push_back(int'(set_hash(qid, cids[i])));
      start = cycle + 24;
 -    foreach (originals[i])
 -      complete_command(qid, originals[i].cid, completion_data(chance(30), chance(50)), start, cpl);
 +    foreach (originals[i]) begin
-+      statuses.push_back(completion_data(chance(30), chance(50)));
++      statuses.push_back((dwq_status < 0) ? completion_data(chance(30), chance(50)) : completion_data(1, dwq_status == 0));
 +      complete_command(qid, originals[i].cid, statuses[i], start, cpl);
 +    end
  
      // after a hold the responses leave back to back, faster than capsules
      // can follow; every third command then goes first, the others once the
-@@ -2491,6 +2517,7 @@
+@@ -2491,6 +2547,7 @@
        send(trigger);
        triggers.push_back(trigger);
        reuses.push_back(reuse);
@@ -194,7 +238,7 @@
        trigger_tags.push_back(tags[i]);
      end
      rsp_ready_pct = toggle ? 50 : 100;
-@@ -2528,7 +2555,7 @@
+@@ -2528,7 +2585,7 @@
        end
        dwq_last_after[reuses[i]][(after > 7) ? 8 : after]++;
        if (!triggers[i].dropped_done && triggers[i].decision.world_kind.size() > 0 &&
@@ -203,7 +247,7 @@
          model.error({"done_write_queue: the model did not take the command as done: ", triggers[i].decision.describe()});
      end
      waited = 0;
-@@ -2550,8 +2577,9 @@
+@@ -2550,8 +2607,9 @@
        if (pattern == 3) begin
          dwq_before[reuses[i]][triggers[i].decision.observed]++;
          if (triggers[i].decision.observed) begin
@@ -215,7 +259,7 @@
          end
          else begin
            drops += !reuses[i];
-@@ -2560,10 +2588,10 @@
+@@ -2560,10 +2618,10 @@
          continue;
        end
  
@@ -228,7 +272,7 @@
          what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h on tag macro %0d, response accepted at edge %0d, last beat at edge %0d)",
                                  qid, triggers[i].cid, trigger_tags[i], macro, triggers[i].response_edge,
                                  triggers[i].decision.last_cycle)};
-@@ -2571,17 +2599,19 @@
+@@ -2571,17 +2629,19 @@
            what = {what, " after rsp_out_ready was held low"};
          if (toggle)
            what = {what, " with rsp_out_ready toggling"};
@@ -252,7 +296,7 @@
        end
      end
      settle_backend();
-@@ -2599,6 +2629,7 @@
+@@ -2599,6 +2659,7 @@
      int drops;
      int conflicts;
      int burst;
@@ -260,7 +304,7 @@
      active_queues.push_back(8'd42);
      active_queues.push_back(8'd43);
      setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
-@@ -2624,6 +2655,7 @@
+@@ -2624,6 +2685,7 @@
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
      stalls_before = cpl_stall_cycles;
@@ -268,7 +312,16 @@
      clear_queueing_figures();
      new_expected = 0;
      resends = 0;
-@@ -2688,6 +2720,10 @@
+@@ -2632,7 +2694,7 @@
+ 
+     // every macro four times, each pattern with each rsp_out_ready setting
+     burst = 0;
+-    for (int round = 0; round < 2; round++)
++    for (int round = 0; round < dwq_rounds; round++)
+       for (int hold = 0; hold < 2; hold++)
+         for (int toggle = 0; toggle < 2; toggle++)
+           for (int pattern = 0; pattern < 4; pattern++) begin
+@@ -2688,6 +2750,10 @@
      if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
        model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
                              counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
@@ -279,7 +332,7 @@
      filler_fallback = 0;
      drain_traffic();
      check_after_traffic();
-@@ -2752,7 +2788,7 @@
+@@ -2752,7 +2818,7 @@
      job = command_job(8'd3, 16'd20);
      send_and_wait(job);
      wait_backend(8'd3, 16'd20, tag);
@@ -288,7 +341,7 @@
      send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_cycles(40);
-@@ -2765,7 +2801,7 @@
+@@ -2765,7 +2831,7 @@
      job = command_job(8'd3, 16'd21);
      send_and_wait(job);
      wait_backend(8'd3, 16'd21, tag);
@@ -297,7 +350,7 @@
      send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_done(8'd3, 16'd21);
-@@ -2818,7 +2854,7 @@
+@@ -2818,7 +2884,7 @@
          expect_sent_way(replayed[i], ways[i]);
          wait_backend(8'd99, replayed[i].cid, tag);
          replayed_tags.push_back(tag);
@@ -306,7 +359,7 @@
        end
        foreach (completed[i])
          expect_sent_way(completed[i], ways[8 + i]);
-@@ -2830,7 +2866,7 @@
+@@ -2830,7 +2896,7 @@
            send(copy_job(replayed[i]));
        start = cycle + 8;
        foreach (completed[i]) begin
@@ -315,7 +368,7 @@
          if (i % 2 == 1)
            for (int s = 0; s < 2; s++)
              send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
-@@ -3233,7 +3269,7 @@
+@@ -3233,7 +3299,7 @@
        ways.push_back(job);
      end
      for (int w = 0; w < 4; w++)
@@ -324,7 +377,7 @@
      rsp_ready_low_until = cycle + 200;
      duplicate = copy_job(ways[0]);
      send_and_wait(duplicate);
-@@ -3672,6 +3708,338 @@
+@@ -3672,6 +3738,394 @@
        model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
    endtask
  
@@ -599,6 +652,47 @@
 +    drain_traffic();
 +    check_after_traffic();
 +
++    // a resend with a digest error right behind a re-executed resend is only
++    // a digest error, though the lookup's entries still hold the done entry
++    backend_auto = 0;
++    counter_snapshot();
++    for (int i = 0; i < 16; i++) begin
++      capsule_job faulty;
++      done_command(8'd50, 16'h0500 + 16'(i), completion_data(1, 0), original, tag);
++      job = copy_job(original);
++      faulty = copy_job(original);
++      faulty.beats[2][64] = !faulty.beats[2][64];
++      send(job);
++      send(faulty);
++      expect_reexec(job, tag);
++      wait_accepted(faulty);
++      if (decision_present(faulty.decision))
++        model.error("reexec: a resend with a wrong digest taken as a valid command");
++      complete_and_wait(8'd50, job.cid, completion_data(0, 0));
++    end
++    expect_counter_steps("digest errors behind re-executions", 32, 0, 0, 0, 0, 16);
++
++    // a window of 0 makes every done entry expired: resends are new and not
++    // counted, whether or not the sweeper has freed their entries
++    resends.delete();
++    for (int i = 0; i < 4; i++) begin
++      done_command(8'd50, 16'h0380 + 16'(i), completion_data(1, 0), original, tag);
++      resends.push_back(copy_job(original));
++    end
++    counter_snapshot();
++    reg_write(ADDR_WINDOW, 32'd0);
++    foreach (resends[i])
++      send(resends[i]);
++    foreach (resends[i]) begin
++      expect_outcome(resends[i], OUT_NEW, -1);
++      if (resends[i].decision.any_reexec())
++        model.error({"reexec: an expired entry taken for a re-execution: ", resends[i].decision.describe()});
++      wait_observed(resends[i]);
++    end
++    expect_counter_steps("resends with a window of 0", 4, 0, 0, 0, 0, 0);
++    reg_write(ADDR_WINDOW, 32'd8);
++    drain_traffic();
++
 +    // at or past the window the resend is new and not counted; around the
 +    // epoch edge either outcome is allowed
 +    reg_write(ADDR_WINDOW, 32'd1);
@@ -655,6 +749,21 @@
 +    if (model.count_low[CNT_RETRY_HIT] - longint'(reexecs_before) < 40)
 +      model.error("reexec: fewer than 40 re-executions in the random mix");
 +
++    // resends as early as the responses allow while the done writes queue on
++    // one tag macro: each re-execution cancels its command's queued done write
++    reexecs_before = dwq_reexecs;
++    dwq_status = 1;
++    dwq_rounds = 1;
++    test_done_write_queue();
++    dwq_status = -1;
++    dwq_rounds = 2;
++    $display("reexec: %0d re-executions in the bursts; %0d done writes cancelled by an allocation, %0d of them by a re-execution",
++             dwq_reexecs - reexecs_before, done_writes_cancelled, reexecs_on_queued);
++    if (dwq_reexecs - reexecs_before < 100)
++      model.error($sformatf("reexec: only %0d resends re-executed in the bursts", dwq_reexecs - reexecs_before));
++    if (macro_views.size() == TAG_MACROS && reexecs_on_queued == 0)
++      model.error("reexec: no re-execution was decided while its command's done write was queued");
++
 +    $display("FIGURE reexec_latency_cycles %0d", reexec_latency_max);
 +    if (reexec_latency_samples == 0)
 +      model.error("reexec: no re-execution latency measured");
@@ -663,19 +772,21 @@
    // start, pick the run, finish
    task automatic finish_bench();
      probe_summary();
-@@ -3768,8 +4136,10 @@
+@@ -3768,8 +4222,12 @@
  
      // the whole run within a fixed simulated time
      watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
 -    if (test_name == "duplicates" || test_name == "done_before_response" || test_name == "done_write_queue")
-+    if (test_name == "done_before_response" || test_name == "done_write_queue" || test_name == "reexec")
++    if (test_name == "done_before_response" || test_name == "done_write_queue")
        watchdog_ns = 250000.0;
++    if (test_name == "reexec")
++      watchdog_ns = 400000.0;
 +    if (test_name == "duplicates")
 +      watchdog_ns = 600000.0;
      fork
        begin
          #(watchdog_ns);
-@@ -3802,6 +4172,7 @@
+@@ -3802,6 +4260,7 @@
        "core_reset": test_core_reset();
        "reg_reset": test_reg_reset();
        "registers": test_registers();

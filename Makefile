@@ -24,7 +24,7 @@ BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r 
 
 include eco/eco.mk
 
-.PHONY: ci ci-steps sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff \
+.PHONY: ci ci-lanes sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff \
 	own-checks eco-own-checks eco-xcheck eco-signoff-function handoff-views
 
 # the bench in Verilator, one run per plusargs entry; the simulator's own report follows the
@@ -121,18 +121,28 @@ signoff-function:
 eco-signoff-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/eco_function
 
-# constraints and taps on the placed design
+# constraints and taps on the placed design, in a folder of its own so that it can run beside
+# the function checks
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# what CI runs, one step at a time; the runs that show each own check refusing its bad input
-# judge the checks, not the design, so they run with the own checks of make signoff
-CI_STEPS = signoff-function eco-signoff-function xcheck sim-4state place check-floorplan equiv early vt-share-placed
+# what CI runs: three lanes side by side, each a list of steps run one after another, with the
+# cores that its steps may use (15 in all); the runs that show each own check refusing its bad
+# input judge the checks, not the design, so they run with the own checks of make signoff
+CI_LANES = function sources layout
+CI_STEPS_function = signoff-function
+CI_THREADS_function = SIGNOFF_THREADS=8
+CI_STEPS_sources = eco-signoff-function xcheck sim-4state
+CI_THREADS_sources = SIGNOFF_THREADS=3
+CI_STEPS_layout = place check-floorplan equiv early vt-share-placed
+CI_THREADS_layout = PNR_THREADS=4 SIGNOFF_THREADS=4
+CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 ci: $(CI_STEPS)
 
-ci-steps:
-	@echo $(CI_STEPS)
+# one line a lane for .ci/run: its name, its thread settings and its steps
+ci-lanes:
+	@$(foreach lane,$(CI_LANES),echo "$(lane)|$(CI_THREADS_$(lane))|$(CI_STEPS_$(lane))";)
 
 # the project's own checks on the routed design
 own-checks: gds

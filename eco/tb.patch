@@ -772,7 +772,7 @@
    // start, pick the run, finish
    task automatic finish_bench();
      probe_summary();
-@@ -3768,8 +4222,12 @@
+@@ -3770,8 +4224,12 @@
  
      // the whole run within a fixed simulated time
      watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
@@ -786,11 +786,25 @@
      fork
        begin
          #(watchdog_ns);
-@@ -3802,6 +4260,7 @@
-       "core_reset": test_core_reset();
-       "reg_reset": test_reg_reset();
-       "registers": test_registers();
-+      "reexec": test_reexec();
-       default: model.error($sformatf("unknown test %s", test_name));
-     endcase
-     finish_bench();
+@@ -3812,6 +4270,7 @@
+       "core_reset": ;
+       "reg_reset": ;
+       "registers": ;
++      "reexec": ;
+       default: begin
+         model.error($sformatf("unknown test %s", test_name));
+         finish_bench();
+@@ -3922,5 +4381,13 @@
+       finish_bench();
+     end
+   end
++
++  initial begin
++    @(test_started);
++    if (test_name == "reexec") begin
++      test_reexec();
++      finish_bench();
++    end
++  end
+ 
+ endmodule

@@ -3709,6 +3709,8 @@ module fatsia_cpe_tb;
       model.error("bench set hash wrong");
   endtask
 
+  event test_started;
+
   initial begin
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test_name))
@@ -3788,23 +3790,137 @@ module fatsia_cpe_tb;
     powered = 1;
     wait_init_done();
 
+    -> test_started;
+  end
+
+  // each test runs in a process of its own: the simulator inlines the tasks
+  // that a process calls, and one process for every test compiled for up to
+  // 45 minutes
+  initial begin
+    @(test_started);
     case (test_name)
-      "workload": test_workload();
-      "duplicates": test_duplicates();
-      "done_before_response": test_done_before_response();
-      "done_write_queue": test_done_write_queue();
-      "errors": test_errors();
-      "fullset": test_fullset();
-      "sweeper": test_sweeper();
-      "wrap": test_wrap();
-      "backpressure": test_backpressure();
-      "inorder": test_inorder();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "registers": test_registers();
-      default: model.error($sformatf("unknown test %s", test_name));
+      "workload": ;
+      "duplicates": ;
+      "done_before_response": ;
+      "done_write_queue": ;
+      "errors": ;
+      "fullset": ;
+      "sweeper": ;
+      "wrap": ;
+      "backpressure": ;
+      "inorder": ;
+      "core_reset": ;
+      "reg_reset": ;
+      "registers": ;
+      default: begin
+        model.error($sformatf("unknown test %s", test_name));
+        finish_bench();
+      end
     endcase
-    finish_bench();
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "duplicates") begin
+      test_duplicates();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "done_before_response") begin
+      test_done_before_response();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "done_write_queue") begin
+      test_done_write_queue();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "fullset") begin
+      test_fullset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "sweeper") begin
+      test_sweeper();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "wrap") begin
+      test_wrap();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "inorder") begin
+      test_inorder();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "reg_reset") begin
+      test_reg_reset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_bench();
+    end
   end
 
 endmodule

@@ -110,11 +110,11 @@ run that decided something follows the table, in its own file.
      - 99729dc
      - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
        revisions to GDS, the whole sign-off run of each, every own check,
-       the hand-off views; the late change's whole sign-off run had not
-       finished when it was recorded
-     - base +128.2, late change: `slack` passed, whole run not finished (sign-off, SS)
+       the hand-off views; both ended in ``SIGNOFF PASS`` (the late
+       change's run finished after the first record of s4)
+     - base +128.2, late change +89.3 (sign-off, SS)
      - 0
-     - base +8.2, late change: see SS (sign-off, FF)
+     - base +8.2, late change +8.2 (sign-off, FF)
      - 0 (detailed route, both)
      - 0 (both)
      - 26,030 (34,022 cells); 42,649 placed cells in the base, 4 more in

@@ -1,0 +1,41 @@
+b6: bench build time
+====================
+
+CI took 3,621 s on commit f2d5309, against the 20 minutes that it aims at.
+Most of it was the C++ compiler on one function. Verilator inlines the tasks
+that a process calls into that process, and the bench called every test from
+one ``initial`` block, so each build held a coroutine of about 300,000 lines
+(``Vfatsia_cpe_tb_fatsia_cpe_tb__0.cpp``, 23 MB for the late change's bench,
+13 MB for the base's). The compiler spent up to 45 minutes on it in ``make sim`` and
+again in each sign-off check that builds the bench.
+
+The bench now starts each test in an ``initial`` block of its own, which waits
+for the event that the common start-up raises once reset and the block's
+initialisation are over; one more block reports an unknown test name. Verilator then
+writes 55 C++ files of at most 3.5 MB, which build in parallel. The runs, their
+plusargs and their figures are unchanged, and the late change's patch adds
+its ``reexec`` block in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (this machine, other builds beside it)
+     - before (commit 55f4589)
+     - after (commit 32d8366)
+   * - ``make sim``, build and 12 runs
+     - 563 s
+     - 71 s
+   * - ``make eco-sim``, build and 13 runs
+     - 2,689 s
+     - 286 s
+   * - ``make signoff-function`` (lock, design, bench, coverage, mutants)
+     - 1,370 s (bench 680 s)
+     - 269 s (bench 89 s)
+   * - ``make eco-signoff-function`` (lock, design, bench)
+     - 2,737 s
+     - 306 s
+
+Both versions gave the same figures (command interval 3.000 cycles,
+completion interval 1.84, 30,798 cycles in the workload, new-command latency
+6, duplicate latency 10) and the same mutant result (28 of 30, 16 of 20 in
+control). ``make sim-4state`` passes all 12 runs with the new start-up.

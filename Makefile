@@ -25,7 +25,7 @@ BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r 
 include eco/eco.mk
 
 .PHONY: ci ci-lanes sim sim-4state sim-4state-bad xcheck xcheck-bad vt-share vt-share-placed vt-share-bad early signoff-function signoff \
-	own-checks eco-own-checks eco-xcheck eco-signoff-function handoff-views
+	own-checks eco-own-checks eco-xcheck eco-signoff-function handoff-views release
 
 # the bench in Verilator, one run per plusargs entry; the simulator's own report follows the
 # bench's last line, so the verdict is the last line that starts with BENCH
@@ -187,3 +187,11 @@ signoff:
 	exit $$status
 
 handoff-views: handoff handoff-check-bad pin-order-bad
+
+# the release bars on both revisions, once make signoff has written runs/signoff.csv and it is
+# committed: every check again, its figures compared with that record, and nothing pending
+release:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff/release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --release --out build/signoff/eco_release || status=1; \
+	exit $$status

@@ -104,14 +104,15 @@ Test command (what CI runs):
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on the base, its lock, design and bench checks on the late change's patched
-sources, the four-state reset check, the bench in the four-state simulator
-with the lookup decision check, synthesis and the flow through global
-placement, the floorplan check, the equivalence proof of the placed netlist
-against the RTL, the early sign-off of constraints and taps, and the SLVT
-share. The runs that show each own check refusing its bad input are part of
-`make signoff`.
+`.ci/run` runs its steps in the three lanes that `make ci-lanes` lists, side
+by side on 15 cores: the sign-off command's lock, design, bench, coverage and
+mutant checks on the base; its lock, design and bench checks on the late
+change's patched sources, the four-state reset check and the bench in the
+four-state simulator with the lookup decision check; and synthesis with the
+flow through global placement, the floorplan check, the equivalence proof of
+the placed netlist against the RTL, the early sign-off of constraints and
+taps, and the SLVT share. The runs that show each own check refusing its bad
+input are part of `make signoff`.
 
 Other targets: `make sim` (the bench in Verilator, with the probes),
 `make sim-4state`, `make gds`, `make eco` (the late change on the base's
@@ -124,3 +125,5 @@ case (four-state reset and bench, SLVT share, scan shift through every chain,
 outline and utilization, the bench's latency and rate figures, skew at the
 port registers, floorplan, equivalence, and for the late change its bench,
 equivalence, scan shift and changed-cell count), and the hand-off views.
+`make release` runs `signoff run --release` on both revisions once that run's
+`runs/signoff.csv` is committed.

@@ -120,6 +120,20 @@ run that decided something follows the table, in its own file.
      - 26,030 (34,022 cells); 42,649 placed cells in the base, 4 more in
        the late change
      - ``s4_release.txt``, ``signoff.csv``
+   * - s5
+     - f0b80a9 (the bench with a process for each test, 32d8366)
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
+       revisions to GDS, the whole sign-off run of each, every own check,
+       the hand-off views, in 53 minutes; both ended in ``SIGNOFF PASS``,
+       then ``make release`` on the same build
+     - base +128.2, late change +89.3 (sign-off, SS)
+     - 0
+     - base +8.2, late change +8.2 (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 26,030 (34,022 cells); 42,649 placed cells in the base, 4 more in
+       the late change; the layout and every recorded figure equal run s4's
+     - ``s5_release.txt``, ``signoff.csv``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,

@@ -53,3 +53,35 @@ After the new tests (commit e88b9d5) the same draw gives 28 of 30 over all
 modules and 16 of 20 in control logic; coverage is 100% of lines and 99.1%
 of branches. Three of the survivors point at terms that do no work in this
 design (``cpe_regs.sv:109``, ``cpe_tag_table.sv:82``, ``cpe_regs.sv:126``).
+
+The done-write queue (commit e44f007) moved the draw. Runs s3 to s5 give 28
+of 30 over all modules and 16 of 20 in control logic with seven survivors
+(``mutants`` of run s5, ``build/signoff/fatsia_cpe/mutants/mutants.csv``).
+Five are of the kinds above: ``cpe_sweeper.sv:51`` (read pacing),
+``cpe_tag_table.sv:82`` (the redundant grant term), ``cpe_cap_parser.sv:194``
+(short capsule), ``cpe_regs.sv:126`` (request capture) and
+``cpe_cpl_rx.sv:231``, a bit of the record step's index, which only matters
+when ``record_ready`` is low while a record is due, and that never arises
+(as for ``cpe_cpl_rx.sv:209`` above). Two are in the queue itself and have no
+test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what it changes
+     - why no run sees it
+   * - ``cpe_lookup.sv:232``, queue slot 2 of way 0 left out of the
+       forwarded stamp, bit 1
+     - a lookup that takes way 0 as done from slot 2 of the queue sees its
+       stamp with bit 1 cleared, so the entry looks up to two epochs older
+     - the phases that resend while done writes are queued keep the window
+       at 8 epochs, where two epochs more never cross it; a phase with a
+       window of one or two epochs would
+   * - ``cpe_cpl_rx.sv:301``, stamp captured in every cycle
+     - each pending entry's stamp follows the current epoch, so a done write
+       that waits across an epoch boundary stores the later epoch and the
+       entry expires one epoch late
+     - only a resend in the one epoch after the true expiry, of a command
+       whose done write waited across a boundary, shows it; no run aims at
+       that epoch

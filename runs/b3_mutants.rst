@@ -85,3 +85,14 @@ test yet:
      - only a resend in the one epoch after the true expiry, of a command
        whose done write waited across a boundary, shows it; no run aims at
        that epoch
+
+A phase at a window of two epochs was tried after the done-write bursts
+(24 more bursts with ``rsp_out_ready`` held low, so that the resends meet
+queued done writes). It failed a hand-made copy of the RTL whose forwarded
+stamps are all zero, with 21 errors such as ``cmd_out tag 0x120: capsule
+7329 qid 42 cid 0x126e ... was sent as a new command, the model expected
+... outcomes: replay``. But on the unchanged RTL it ran short of commands
+for one tag macro (``only 2 of 16 commands found for tag macro 2``), because
+the bench's search takes only sets whose way it can predict, and entries
+close to a two-epoch window are not. It was not kept, so the two survivors
+above stand.

@@ -125,7 +125,8 @@ run that decided something follows the table, in its own file.
      - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
        revisions to GDS, the whole sign-off run of each, every own check,
        the hand-off views, in 53 minutes; both ended in ``SIGNOFF PASS``,
-       then ``make release`` on the same build
+       and ``make release`` on the same build (``signoff run --release``,
+       figures compared with the record) ended in ``SIGNOFF PASS`` on both
      - base +128.2, late change +89.3 (sign-off, SS)
      - 0
      - base +8.2, late change +8.2 (sign-off, FF)

@@ -39,3 +39,10 @@ Both versions gave the same figures (command interval 3.000 cycles,
 completion interval 1.84, 30,798 cycles in the workload, new-command latency
 6, duplicate latency 10) and the same mutant result (28 of 30, 16 of 20 in
 control). ``make sim-4state`` passes all 12 runs with the new start-up.
+
+With the three lanes of ``.ci/run`` side by side, a dry run with an empty
+``HOME`` on a clean clone of commit cf04a6a passed its 9 steps in 295 s
+(``signoff-function`` 253 s; ``eco-signoff-function`` 284 s, ``xcheck`` 2 s,
+``sim-4state`` 9 s; ``place`` 63 s, ``check-floorplan`` 3 s, ``equiv`` 13 s,
+``early`` 128 s, ``vt-share-placed`` 1 s), against 3,621 s for CI on commit
+f2d5309.

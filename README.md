@@ -16,66 +16,74 @@ database (`doc/integration.rst` says how to choose).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run s4 (`make image`, commit 99729dc): the
+The picture is the routed base of run s5 (`make image`, commit f0b80a9): the
 memory columns in grey, the placement shaded by its density (logic blue, hold
 buffers orange, clock tree green) and the pins in red, routing left out.
 
 ## Status
 
-**Release 1.0 is not declared at this commit.** `make signoff SIGNOFF_RECORD=--record`
-on a clean clone of commit 99729dc (run s4) rebuilt both revisions to GDS, the
+**This commit is release 1.0.** `make signoff SIGNOFF_RECORD=--record` on a
+clean clone of commit f0b80a9 (run s5) rebuilt both revisions to GDS, the
 late change as an ECO of four gates on the base's routed database, and ran
-the sign-off command on each. The base ended in `SIGNOFF PASS` (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge) and wrote its rows of `runs/signoff.csv`. The late change's whole run
-had passed lock, size, structure, design, equiv, frozen, placement, grid, lvs, crossings, electrical, parasitics, slack and corners when this commit was made, and had not finished the
-rest (bench, coverage, mutants, gate-level simulation, power, drop, routing,
-DRC and the others), so it is not signed off and has no recorded row. Every
-own check of both revisions passed and refused its bad input, and the
-hand-off views of both were built and checked (`runs/s4_release.txt`). The
-base's figures equal those of run s3 on the same layout. The RTL changed
-after the freeze (commit 3d142ae) once, for the done-write queue (commit
-e44f007, design review M2).
+the sign-off command on each. The base ended in `SIGNOFF PASS` with 28 checks
+passed and the late change in `SIGNOFF PASS` with 29; the checks left
+(antenna, rebuilt, levels, faults, record, and frozen for the base) had
+nothing to judge. Every own check of both revisions passed and refused its
+bad input, and the hand-off views of both were built and checked. The run
+wrote `runs/signoff.csv` for both configurations, with the same figures as
+run s4. `make release` then ran `signoff run --release` on both, on the same
+build, with the figures compared against that record: the base ended in
+`SIGNOFF PASS` with 29 checks passed and the late change with 30, `record`
+among them (`runs/s5_release.txt`). The commits after f0b80a9 change only
+documents, records and the `release` target. The RTL changed after the
+freeze (commit 3d142ae) once, for the done-write queue (commit e44f007,
+design review M2).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +128.2 ps (SS), hold +8.2 ps (FF), both modes, every corner | `slack` passed in run s4 (figures not written before the run ended) | run s4 (commit 99729dc), `slack` |
-| command rate | one every 3 cycles | 3.000 cycles | bench on the patched sources: 13 runs pass (`make eco-sim`, run s4); sign-off bench not finished | run s4 (commit 99729dc), bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | as above | run s4 (commit 99729dc), bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | re-executed command within the limit (`reexec` run, `make eco-sim`, run s4) | run s4 (commit 99729dc), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | as above (`make eco-sim`) | run s4 (commit 99729dc), bench, worst of all runs |
-| placed cells | about 50,000 | 42,649 cells, 1,650 of them hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | the base's and 4 gates (`make eco-cells`, run s4) | run s4 (commit 99729dc), `size`, `placement`; `make hold-buffers` |
-| utilization | 56% | 56.8% | `placement` passed (run s4) | run s4 (commit 99729dc), `placement` |
-| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same; `frozen` passed (run s4) | run s4 (commit 99729dc), `goals` (at most 50,675 um2) |
-| static IR drop | at most 3% per rail | 2.38% (16.6 mV) on the worse rail | not finished | run s4 (commit 99729dc), `ir` |
-| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | not finished | run s4 (commit 99729dc), `power` |
-| clock | skew bounded at the port registers | `clk`: 27.4 ps at the port registers (limit 58.8), 41.1 ps over all registers, insertion 316 ps at SS | clock tree frozen (`frozen` passed, run s4) | run s4 (commit 99729dc), `clocks` |
-| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | not finished (`lvs` passed, run s4) | run s4 (commit 99729dc), `routing`, `drc` |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | not finished | run s4 (commit 99729dc), `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 93.3%, 80.0% in control | not finished | run s4 (commit 99729dc), `mutants` |
-| ECO size | at most 300 cells added or moved | not applicable | 4 cells added, 0 moved (`make eco-cells`, run s4; limit 300) | run s4 (commit 99729dc), `make eco-cells`, `frozen` |
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +128.2 ps (SS), hold +8.2 ps (FF), both modes, every corner | setup +89.3 ps, hold +8.2 ps | run s5 (commit f0b80a9), `slack` |
+| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s5 (commit f0b80a9), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s5 (commit f0b80a9), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s5 (commit f0b80a9), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s5 (commit f0b80a9), bench, worst of all runs |
+| placed cells | about 50,000 | 42,649 cells, 1,650 of them hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | 42,653 cells | run s5 (commit f0b80a9), `size`, `placement`; hold buffers by `make hold-buffers` on the same layout in run s3 |
+| utilization | 56% | 56.8% | 56.8% | run s5 (commit f0b80a9), `placement` |
+| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s5 (commit f0b80a9), `goals` (at most 50,675 um2) |
+| static IR drop | at most 3% per rail | 2.38% (16.6 mV) on the worse rail | 2.38% (16.6 mV) | run s5 (commit f0b80a9), `ir` |
+| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | 93.3 mW, 79.8 mW | run s5 (commit f0b80a9), `power` |
+| clock | skew bounded at the port registers | `clk`: 27.4 ps at the port registers (limit 58.8), 41.1 ps over all registers, insertion 316 ps at SS | 27.4 ps, 41.1 ps, 316 ps | run s5 (commit f0b80a9), `clocks` |
+| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s5 (commit f0b80a9), `routing`, `drc` |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s5 (commit f0b80a9), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 93.3%, 80.0% in control | 93.3%, 80.0% in control | run s5 (commit f0b80a9), `mutants` |
+| ECO size | at most 300 cells added or moved | not applicable | 4 cells added, 0 moved, 8 nets rerouted | run s5 (commit f0b80a9), `frozen`; `make eco-cells` |
 
 ### Open
 
-`signoff/pending` holds `eco_signoff`: the late change's whole sign-off run was stopped before it finished. These limits and weaknesses are listed as well:
+`signoff/pending` is empty. These limits and weaknesses are listed:
 
 * A repeated backend completion that is checked after its tag was given to a
   new command is taken as that command's completion; the tag carries no
   generation, and the interface requires one completion per command
-  (`doc/design_review.rst`, M1, D1 and E2). It was listed in `signoff/pending`
-  as `repeat_completion` until this commit, and is a limit of the interface,
+  (`doc/design_review.rst`, M1, D1 and E2). It is a limit of the interface,
   not a missed target.
 * The lookup decision check runs in `make sim` and `make sim-4state` (CI runs
   the latter), but not in the sign-off command's bench, whose rules keep a
   bench out of the design (`runs/b5_done_write_queue.rst`).
+* In the base's bench, a done write that an allocation cancels stays in the
+  probes' list of awaited done writes, so their figures of queued and late
+  done writes can count it; the late change's bench takes it out. No run
+  fails on it.
+* Two mutants in the done-write queue survive with no test aimed at them:
+  one slot's share of the forwarded stamp, and the capture of the stamp.
+  Each changes only a resend at the edge of the window while its done write
+  is queued, and no run resends there (`runs/b3_mutants.rst`). The bars pass
+  with them, at 28 of 30 and 16 of 20.
 * The memories' Liberty is typical only, so every path through them is an
   estimate with a 10% derate.
-* The late change's whole sign-off run (run s4) had not finished when this
-  commit was made, so the late change is not signed off and release 1.0 is
-  not declared; `signoff run --release` has not been run on either
-  configuration.
-* CI takes longer than the 20 minutes that it aims at: it runs the bench of
-  both revisions in Verilator (about 10 minutes of build each).
+* The late change adds four gates and no flop: its event is the next state of
+  the existing `cnt_retry_hit` register, so the two flops beside the tag
+  macros that the change was planned with were not needed, and the clock
+  tree and scan chains are unchanged.
 
 ## Layout of the repository
 
@@ -111,8 +119,10 @@ change's patched sources, the four-state reset check and the bench in the
 four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
-taps, and the SLVT share. The runs that show each own check refusing its bad
-input are part of `make signoff`.
+taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
+clean clone of commit cf04a6a passed its 9 steps in 295 s, within the 20
+minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
+own check refusing its bad input are part of `make signoff`.
 
 Other targets: `make sim` (the bench in Verilator, with the probes),
 `make sim-4state`, `make gds`, `make eco` (the late change on the base's

@@ -34,10 +34,11 @@ wrote `runs/signoff.csv` for both configurations, with the same figures as
 run s4. `make release` then ran `signoff run --release` on both, on the same
 build, with the figures compared against that record: the base ended in
 `SIGNOFF PASS` with 29 checks passed and the late change with 30, `record`
-among them (`runs/s5_release.txt`). The commits after f0b80a9 change only
-documents, records and the `release` target. The RTL changed after the
-freeze (commit 3d142ae) once, for the done-write queue (commit e44f007,
-design review M2).
+among them (`runs/s5_release.txt`). `make handoff` alone, on a clean clone
+of commit c795777, built every view of both revisions from the sources in
+196 s. The commits after f0b80a9 change only documents, records and the
+`release` target. The RTL changed after the freeze (commit 3d142ae) once,
+for the done-write queue (commit e44f007, design review M2).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|

@@ -23,49 +23,38 @@
    function automatic completion_job pick_completion();
      int index;
      completion_job job;
-@@ -992,6 +999,8 @@
- 
+@@ -993,7 +1000,7 @@
      if (kind == OUT_NEW) begin
        command_record record;
-+      if (commands.exists(key))
+       if (commands.exists(key))
+-        cancel_done_write(commands[key]);
 +        cancel_done_write(job, commands[key]);
        record = new();
        record.qid = job.qid;
        record.cid = job.cid;
-@@ -1000,6 +1009,32 @@
-     end
-   endfunction
- 
-+  // an allocation over the entry of an earlier execution whose done write is
-+  // still queued cancels that write, so it is no longer awaited
-+  longint done_writes_cancelled;
+@@ -1005,8 +1012,10 @@
+   // an allocation over the entry of an earlier command whose done write is
+   // still queued cancels that write, so it is no longer awaited
+   longint done_writes_cancelled;
++  // late change: re-executions decided while their command's done write was queued
 +  longint reexecs_on_queued;
-+
+ 
+-  function void cancel_done_write(command_record record);
 +  function void cancel_done_write(capsule_job job, command_record record);
-+    int key;
-+    int macro;
-+    if (record.cpl_edge < 0 || record.done_edge >= 0 || record.tag < 0)
-+      return;
-+    key = key_of(record.qid, record.cid);
-+    for (int i = 0; i < done_writes_due[key].size(); i++)
-+      if (done_writes_due[key][i] == record) begin
-+        done_writes_due[key].delete(i);
-+        break;
-+      end
-+    macro = tag_macro_of(record.tag);
-+    done_outstanding[macro]--;
-+    if (record.response_edge >= 0)
-+      done_late[macro]--;
-+    done_writes_cancelled++;
+     int key;
+     int macro;
+     if (record.cpl_edge < 0 || record.done_edge >= 0 || record.tag < 0)
+@@ -1022,6 +1031,9 @@
+     if (record.response_edge >= 0)
+       done_late[macro]--;
+     done_writes_cancelled++;
 +    if (model.entries[record.tag].completed && model.entries[record.tag].retry &&
 +        model.entries[record.tag].sig == job.decision.sig)
 +      reexecs_on_queued++;
-+  endfunction
-+
+   endfunction
+ 
    // once the model has decided such a capsule, it follows the block, so that
-   // the replays and commands behind it are still checked
-   function void follow_lookup_drops();
-@@ -2011,7 +2046,7 @@
+@@ -2035,7 +2047,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_DROP, -1);
@@ -74,7 +63,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_REPLAY, -1);
-@@ -2039,7 +2074,7 @@
+@@ -2063,7 +2075,7 @@
          completion_at = cycle + 3;
          if (stalled == 1)
            rsp_ready_low_until = cycle + 50;
@@ -83,7 +72,7 @@
          duplicate = copy_job(original);
          duplicate.not_before = completion_at + longint'(gap) - 2;
          send(duplicate);
-@@ -2069,6 +2104,9 @@
+@@ -2093,6 +2105,9 @@
  
      test_done_before_response();
      test_done_write_queue();
@@ -93,7 +82,7 @@
    endtask
  
    // a new command of queue qid on the given bank with one certain outcome
-@@ -2130,6 +2168,8 @@
+@@ -2154,6 +2169,8 @@
    int dbr_first_at_edge[2];
    int dbr_last_after[2][8];
    int dbr_next_cid;
@@ -102,7 +91,7 @@
  
    // the block dropped a capsule sent after its command's response: follow
    // it from here, the command stays done and the capsule left nothing
-@@ -2144,10 +2184,7 @@
+@@ -2168,10 +2185,7 @@
          model.replay_list.delete(i);
          break;
        end
@@ -114,7 +103,7 @@
      trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
      trigger.decision.counted = 1;
      model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
-@@ -2177,6 +2214,8 @@
+@@ -2201,6 +2215,8 @@
      int waited;
      string what;
      bit [7:0] qid;
@@ -123,7 +112,7 @@
      qid = 8'd40;
      dbr_trials++;
  
-@@ -2217,7 +2256,10 @@
+@@ -2241,7 +2257,10 @@
      rsp_ready_pct = toggle ? 50 : 100;
      filler_on = 1;
      start = cycle + 24 + longint'(phase);
@@ -135,7 +124,7 @@
      foreach (others[i])
        complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
  
-@@ -2243,7 +2285,7 @@
+@@ -2267,7 +2286,7 @@
        dbr_first_at_edge[reuse]++;
      if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
        dbr_last_after[reuse][last_edge - trigger.response_edge]++;
@@ -144,7 +133,7 @@
      what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
                              qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
                              last_edge)};
-@@ -2251,7 +2293,7 @@
+@@ -2275,7 +2294,7 @@
        what = {what, " with rsp_out_ready toggling"};
  
      // the model must see A done, whatever the block does
@@ -153,7 +142,7 @@
        model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
  
      // the reuse leaves cmd_out; the resend is replayed at rsp_out
-@@ -2262,11 +2304,12 @@
+@@ -2286,11 +2305,12 @@
      end
      if (!trigger.decision.observed) begin
        dbr_failures++;
@@ -168,7 +157,7 @@
        if (trigger.decision.observed_way != int'(tag_a[10:9]))
          model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
                                                                 trigger.decision.observed_way)});
-@@ -2283,6 +2326,7 @@
+@@ -2307,6 +2327,7 @@
      longint fillers_before;
      int resends;
      int trial;
@@ -176,7 +165,7 @@
      active_queues.push_back(8'd40);
      active_queues.push_back(8'd41);
      setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-@@ -2306,6 +2350,7 @@
+@@ -2330,6 +2351,7 @@
      for (int i = 0; i < NUM_COUNTERS; i++)
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
@@ -184,7 +173,7 @@
      new_expected = 0;
      resends = 0;
      trial = 0;
-@@ -2367,9 +2412,13 @@
+@@ -2391,9 +2413,13 @@
      if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
        model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
                              counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
@@ -198,7 +187,7 @@
      drain_traffic();
      check_after_traffic();
    endtask
-@@ -2397,6 +2446,9 @@
+@@ -2421,6 +2447,9 @@
    int dwq_before_timed;
    int dwq_next_cid;
    int dwq_short_bursts;
@@ -208,7 +197,7 @@
  
    // pattern 0: every capsule starts after its response; 1: every other
    // capsule holds its last beat for the response; 2: every capsule does;
-@@ -2410,6 +2462,8 @@
+@@ -2434,6 +2463,8 @@
      int ways[$];
      bit [10:0] tags[$];
      bit [10:0] trigger_tags[$];
@@ -217,7 +206,7 @@
      int order[$];
      completion_job cpl;
      longint start;
-@@ -2453,8 +2507,10 @@
+@@ -2477,8 +2508,10 @@
      foreach (cids[i])
        filler_avoid.push_back(int'(set_hash(qid, cids[i])));
      start = cycle + 24;
@@ -230,7 +219,7 @@
  
      // after a hold the responses leave back to back, faster than capsules
      // can follow; every third command then goes first, the others once the
-@@ -2491,6 +2547,7 @@
+@@ -2515,6 +2548,7 @@
        send(trigger);
        triggers.push_back(trigger);
        reuses.push_back(reuse);
@@ -238,7 +227,7 @@
        trigger_tags.push_back(tags[i]);
      end
      rsp_ready_pct = toggle ? 50 : 100;
-@@ -2528,7 +2585,7 @@
+@@ -2552,7 +2586,7 @@
        end
        dwq_last_after[reuses[i]][(after > 7) ? 8 : after]++;
        if (!triggers[i].dropped_done && triggers[i].decision.world_kind.size() > 0 &&
@@ -247,7 +236,7 @@
          model.error({"done_write_queue: the model did not take the command as done: ", triggers[i].decision.describe()});
      end
      waited = 0;
-@@ -2550,8 +2607,9 @@
+@@ -2574,8 +2608,9 @@
        if (pattern == 3) begin
          dwq_before[reuses[i]][triggers[i].decision.observed]++;
          if (triggers[i].decision.observed) begin
@@ -259,7 +248,7 @@
          end
          else begin
            drops += !reuses[i];
-@@ -2560,10 +2618,10 @@
+@@ -2584,10 +2619,10 @@
          continue;
        end
  
@@ -272,7 +261,7 @@
          what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h on tag macro %0d, response accepted at edge %0d, last beat at edge %0d)",
                                  qid, triggers[i].cid, trigger_tags[i], macro, triggers[i].response_edge,
                                  triggers[i].decision.last_cycle)};
-@@ -2571,17 +2629,19 @@
+@@ -2595,17 +2630,19 @@
            what = {what, " after rsp_out_ready was held low"};
          if (toggle)
            what = {what, " with rsp_out_ready toggling"};
@@ -296,7 +285,7 @@
        end
      end
      settle_backend();
-@@ -2599,6 +2659,7 @@
+@@ -2623,6 +2660,7 @@
      int drops;
      int conflicts;
      int burst;
@@ -304,7 +293,7 @@
      active_queues.push_back(8'd42);
      active_queues.push_back(8'd43);
      setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
-@@ -2624,6 +2685,7 @@
+@@ -2648,6 +2686,7 @@
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
      stalls_before = cpl_stall_cycles;
@@ -312,7 +301,7 @@
      clear_queueing_figures();
      new_expected = 0;
      resends = 0;
-@@ -2632,7 +2694,7 @@
+@@ -2656,7 +2695,7 @@
  
      // every macro four times, each pattern with each rsp_out_ready setting
      burst = 0;
@@ -321,7 +310,7 @@
        for (int hold = 0; hold < 2; hold++)
          for (int toggle = 0; toggle < 2; toggle++)
            for (int pattern = 0; pattern < 4; pattern++) begin
-@@ -2688,6 +2750,10 @@
+@@ -2712,6 +2751,10 @@
      if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
        model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
                              counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
@@ -332,7 +321,7 @@
      filler_fallback = 0;
      drain_traffic();
      check_after_traffic();
-@@ -2752,7 +2818,7 @@
+@@ -2776,7 +2819,7 @@
      job = command_job(8'd3, 16'd20);
      send_and_wait(job);
      wait_backend(8'd3, 16'd20, tag);
@@ -341,7 +330,7 @@
      send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_cycles(40);
-@@ -2765,7 +2831,7 @@
+@@ -2789,7 +2832,7 @@
      job = command_job(8'd3, 16'd21);
      send_and_wait(job);
      wait_backend(8'd3, 16'd21, tag);
@@ -350,7 +339,7 @@
      send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_done(8'd3, 16'd21);
-@@ -2818,7 +2884,7 @@
+@@ -2842,7 +2885,7 @@
          expect_sent_way(replayed[i], ways[i]);
          wait_backend(8'd99, replayed[i].cid, tag);
          replayed_tags.push_back(tag);
@@ -359,7 +348,7 @@
        end
        foreach (completed[i])
          expect_sent_way(completed[i], ways[8 + i]);
-@@ -2830,7 +2896,7 @@
+@@ -2854,7 +2897,7 @@
            send(copy_job(replayed[i]));
        start = cycle + 8;
        foreach (completed[i]) begin
@@ -368,7 +357,7 @@
          if (i % 2 == 1)
            for (int s = 0; s < 2; s++)
              send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
-@@ -3233,7 +3299,7 @@
+@@ -3257,7 +3300,7 @@
        ways.push_back(job);
      end
      for (int w = 0; w < 4; w++)
@@ -377,7 +366,7 @@
      rsp_ready_low_until = cycle + 200;
      duplicate = copy_job(ways[0]);
      send_and_wait(duplicate);
-@@ -3672,6 +3738,394 @@
+@@ -3696,6 +3739,394 @@
        model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
    endtask
  
@@ -772,7 +761,7 @@
    // start, pick the run, finish
    task automatic finish_bench();
      probe_summary();
-@@ -3770,8 +4224,12 @@
+@@ -3794,8 +4225,12 @@
  
      // the whole run within a fixed simulated time
      watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
@@ -786,7 +775,7 @@
      fork
        begin
          #(watchdog_ns);
-@@ -3812,6 +4270,7 @@
+@@ -3836,6 +4271,7 @@
        "core_reset": ;
        "reg_reset": ;
        "registers": ;
@@ -794,7 +783,7 @@
        default: begin
          model.error($sformatf("unknown test %s", test_name));
          finish_bench();
-@@ -3922,5 +4381,13 @@
+@@ -3946,5 +4382,13 @@
        finish_bench();
      end
    end

@@ -992,12 +992,36 @@ module fatsia_cpe_tb;
 
     if (kind == OUT_NEW) begin
       command_record record;
+      if (commands.exists(key))
+        cancel_done_write(commands[key]);
       record = new();
       record.qid = job.qid;
       record.cid = job.cid;
       commands[key] = record;
       sends_due.push_back(record);
     end
+  endfunction
+
+  // an allocation over the entry of an earlier command whose done write is
+  // still queued cancels that write, so it is no longer awaited
+  longint done_writes_cancelled;
+
+  function void cancel_done_write(command_record record);
+    int key;
+    int macro;
+    if (record.cpl_edge < 0 || record.done_edge >= 0 || record.tag < 0)
+      return;
+    key = key_of(record.qid, record.cid);
+    for (int i = 0; i < done_writes_due[key].size(); i++)
+      if (done_writes_due[key][i] == record) begin
+        done_writes_due[key].delete(i);
+        break;
+      end
+    macro = tag_macro_of(record.tag);
+    done_outstanding[macro]--;
+    if (record.response_edge >= 0)
+      done_late[macro]--;
+    done_writes_cancelled++;
   endfunction
 
   // once the model has decided such a capsule, it follows the block, so that
@@ -1171,9 +1195,9 @@ module fatsia_cpe_tb;
     else if (macro_views.size() == 0)
       $display("tag macro ports: not measured, no probes bound");
     else
-      $display("tag macro ports: %0d done writes, %0d after their response was accepted (longest %0d cycles after); on one macro at most %0d outstanding, %0d waiting after their response; %0d done writes of no completion followed",
+      $display("tag macro ports: %0d done writes, %0d after their response was accepted (longest %0d cycles after); on one macro at most %0d outstanding, %0d waiting after their response; %0d done writes of no completion followed; %0d cancelled by an allocation",
                done_writes_seen, done_writes_late, run_lag_max, run_outstanding_max, run_late_max,
-               done_writes_unmatched);
+               done_writes_unmatched, done_writes_cancelled);
   endfunction
 
   always @(posedge clk) begin

@@ -9,7 +9,7 @@
    timeunit 1ns;
 --- a/tb/fatsia_cpe_tb.sv
 +++ b/tb/fatsia_cpe_tb.sv
-@@ -543,6 +543,13 @@
+@@ -548,6 +548,13 @@
      return completion_data(failed, failed ? chance(backend_dnr_pct) : chance(10));
    endfunction
  
@@ -23,7 +23,7 @@
    function automatic completion_job pick_completion();
      int index;
      completion_job job;
-@@ -993,7 +1000,7 @@
+@@ -1002,7 +1009,7 @@
      if (kind == OUT_NEW) begin
        command_record record;
        if (commands.exists(key))
@@ -32,7 +32,7 @@
        record = new();
        record.qid = job.qid;
        record.cid = job.cid;
-@@ -1005,8 +1012,10 @@
+@@ -1014,8 +1021,10 @@
    // an allocation over the entry of an earlier command whose done write is
    // still queued cancels that write, so it is no longer awaited
    longint done_writes_cancelled;
@@ -44,7 +44,7 @@
      int key;
      int macro;
      if (record.cpl_edge < 0 || record.done_edge >= 0 || record.tag < 0)
-@@ -1022,6 +1031,9 @@
+@@ -1031,6 +1040,9 @@
      if (record.response_edge >= 0)
        done_late[macro]--;
      done_writes_cancelled++;
@@ -54,7 +54,7 @@
    endfunction
  
    // once the model has decided such a capsule, it follows the block, so that
-@@ -2035,7 +2047,7 @@
+@@ -2050,7 +2062,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_DROP, -1);
@@ -63,7 +63,7 @@
      job = copy_job(read_b);
      send_and_wait(job);
      expect_outcome(job, OUT_REPLAY, -1);
-@@ -2063,7 +2075,7 @@
+@@ -2078,7 +2090,7 @@
          completion_at = cycle + 3;
          if (stalled == 1)
            rsp_ready_low_until = cycle + 50;
@@ -72,17 +72,17 @@
          duplicate = copy_job(original);
          duplicate.not_before = completion_at + longint'(gap) - 2;
          send(duplicate);
-@@ -2093,6 +2105,9 @@
- 
+@@ -2109,6 +2121,9 @@
      test_done_before_response();
      test_done_write_queue();
+     test_short_window();
 +
 +    // the re-execution tests run here too, as the bench has room for no thirteenth run
 +    test_reexec();
    endtask
  
    // a new command of queue qid on the given bank with one certain outcome
-@@ -2154,6 +2169,8 @@
+@@ -2170,6 +2185,8 @@
    int dbr_first_at_edge[2];
    int dbr_last_after[2][8];
    int dbr_next_cid;
@@ -91,7 +91,7 @@
  
    // the block dropped a capsule sent after its command's response: follow
    // it from here, the command stays done and the capsule left nothing
-@@ -2168,10 +2185,7 @@
+@@ -2184,10 +2201,7 @@
          model.replay_list.delete(i);
          break;
        end
@@ -103,7 +103,7 @@
      trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
      trigger.decision.counted = 1;
      model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
-@@ -2201,6 +2215,8 @@
+@@ -2217,6 +2231,8 @@
      int waited;
      string what;
      bit [7:0] qid;
@@ -112,7 +112,7 @@
      qid = 8'd40;
      dbr_trials++;
  
-@@ -2241,7 +2257,10 @@
+@@ -2257,7 +2273,10 @@
      rsp_ready_pct = toggle ? 50 : 100;
      filler_on = 1;
      start = cycle + 24 + longint'(phase);
@@ -124,7 +124,7 @@
      foreach (others[i])
        complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
  
-@@ -2267,7 +2286,7 @@
+@@ -2283,7 +2302,7 @@
        dbr_first_at_edge[reuse]++;
      if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
        dbr_last_after[reuse][last_edge - trigger.response_edge]++;
@@ -133,7 +133,7 @@
      what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
                              qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
                              last_edge)};
-@@ -2275,7 +2294,7 @@
+@@ -2291,7 +2310,7 @@
        what = {what, " with rsp_out_ready toggling"};
  
      // the model must see A done, whatever the block does
@@ -142,7 +142,7 @@
        model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
  
      // the reuse leaves cmd_out; the resend is replayed at rsp_out
-@@ -2286,11 +2305,12 @@
+@@ -2302,11 +2321,12 @@
      end
      if (!trigger.decision.observed) begin
        dbr_failures++;
@@ -157,7 +157,7 @@
        if (trigger.decision.observed_way != int'(tag_a[10:9]))
          model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
                                                                 trigger.decision.observed_way)});
-@@ -2307,6 +2327,7 @@
+@@ -2323,6 +2343,7 @@
      longint fillers_before;
      int resends;
      int trial;
@@ -165,7 +165,7 @@
      active_queues.push_back(8'd40);
      active_queues.push_back(8'd41);
      setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-@@ -2330,6 +2351,7 @@
+@@ -2346,6 +2367,7 @@
      for (int i = 0; i < NUM_COUNTERS; i++)
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
@@ -173,7 +173,7 @@
      new_expected = 0;
      resends = 0;
      trial = 0;
-@@ -2391,9 +2413,13 @@
+@@ -2407,9 +2429,13 @@
      if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
        model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
                              counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
@@ -187,7 +187,7 @@
      drain_traffic();
      check_after_traffic();
    endtask
-@@ -2421,6 +2447,9 @@
+@@ -2437,6 +2463,9 @@
    int dwq_before_timed;
    int dwq_next_cid;
    int dwq_short_bursts;
@@ -197,7 +197,7 @@
  
    // pattern 0: every capsule starts after its response; 1: every other
    // capsule holds its last beat for the response; 2: every capsule does;
-@@ -2434,6 +2463,8 @@
+@@ -2450,6 +2479,8 @@
      int ways[$];
      bit [10:0] tags[$];
      bit [10:0] trigger_tags[$];
@@ -206,7 +206,7 @@
      int order[$];
      completion_job cpl;
      longint start;
-@@ -2477,8 +2508,10 @@
+@@ -2493,8 +2524,10 @@
      foreach (cids[i])
        filler_avoid.push_back(int'(set_hash(qid, cids[i])));
      start = cycle + 24;
@@ -219,7 +219,7 @@
  
      // after a hold the responses leave back to back, faster than capsules
      // can follow; every third command then goes first, the others once the
-@@ -2515,6 +2548,7 @@
+@@ -2531,6 +2564,7 @@
        send(trigger);
        triggers.push_back(trigger);
        reuses.push_back(reuse);
@@ -227,7 +227,7 @@
        trigger_tags.push_back(tags[i]);
      end
      rsp_ready_pct = toggle ? 50 : 100;
-@@ -2552,7 +2586,7 @@
+@@ -2568,7 +2602,7 @@
        end
        dwq_last_after[reuses[i]][(after > 7) ? 8 : after]++;
        if (!triggers[i].dropped_done && triggers[i].decision.world_kind.size() > 0 &&
@@ -236,7 +236,7 @@
          model.error({"done_write_queue: the model did not take the command as done: ", triggers[i].decision.describe()});
      end
      waited = 0;
-@@ -2574,8 +2608,9 @@
+@@ -2590,8 +2624,9 @@
        if (pattern == 3) begin
          dwq_before[reuses[i]][triggers[i].decision.observed]++;
          if (triggers[i].decision.observed) begin
@@ -248,7 +248,7 @@
          end
          else begin
            drops += !reuses[i];
-@@ -2584,10 +2619,10 @@
+@@ -2600,10 +2635,10 @@
          continue;
        end
  
@@ -261,7 +261,7 @@
          what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h on tag macro %0d, response accepted at edge %0d, last beat at edge %0d)",
                                  qid, triggers[i].cid, trigger_tags[i], macro, triggers[i].response_edge,
                                  triggers[i].decision.last_cycle)};
-@@ -2595,17 +2630,19 @@
+@@ -2611,17 +2646,19 @@
            what = {what, " after rsp_out_ready was held low"};
          if (toggle)
            what = {what, " with rsp_out_ready toggling"};
@@ -285,7 +285,7 @@
        end
      end
      settle_backend();
-@@ -2623,6 +2660,7 @@
+@@ -2639,6 +2676,7 @@
      int drops;
      int conflicts;
      int burst;
@@ -293,7 +293,7 @@
      active_queues.push_back(8'd42);
      active_queues.push_back(8'd43);
      setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
-@@ -2648,6 +2686,7 @@
+@@ -2664,6 +2702,7 @@
        reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
      fillers_before = fillers_made;
      stalls_before = cpl_stall_cycles;
@@ -301,7 +301,7 @@
      clear_queueing_figures();
      new_expected = 0;
      resends = 0;
-@@ -2656,7 +2695,7 @@
+@@ -2672,7 +2711,7 @@
  
      // every macro four times, each pattern with each rsp_out_ready setting
      burst = 0;
@@ -310,7 +310,7 @@
        for (int hold = 0; hold < 2; hold++)
          for (int toggle = 0; toggle < 2; toggle++)
            for (int pattern = 0; pattern < 4; pattern++) begin
-@@ -2712,6 +2751,10 @@
+@@ -2728,6 +2767,10 @@
      if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
        model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
                              counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
@@ -321,7 +321,7 @@
      filler_fallback = 0;
      drain_traffic();
      check_after_traffic();
-@@ -2776,7 +2819,7 @@
+@@ -3186,7 +3229,7 @@
      job = command_job(8'd3, 16'd20);
      send_and_wait(job);
      wait_backend(8'd3, 16'd20, tag);
@@ -330,7 +330,7 @@
      send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_cycles(40);
-@@ -2789,7 +2832,7 @@
+@@ -3199,7 +3242,7 @@
      job = command_job(8'd3, 16'd21);
      send_and_wait(job);
      wait_backend(8'd3, 16'd21, tag);
@@ -339,7 +339,7 @@
      send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_done(8'd3, 16'd21);
-@@ -2842,7 +2885,7 @@
+@@ -3252,7 +3295,7 @@
          expect_sent_way(replayed[i], ways[i]);
          wait_backend(8'd99, replayed[i].cid, tag);
          replayed_tags.push_back(tag);
@@ -348,7 +348,7 @@
        end
        foreach (completed[i])
          expect_sent_way(completed[i], ways[8 + i]);
-@@ -2854,7 +2897,7 @@
+@@ -3264,7 +3307,7 @@
            send(copy_job(replayed[i]));
        start = cycle + 8;
        foreach (completed[i]) begin
@@ -357,7 +357,7 @@
          if (i % 2 == 1)
            for (int s = 0; s < 2; s++)
              send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
-@@ -3257,7 +3300,7 @@
+@@ -3667,7 +3710,7 @@
        ways.push_back(job);
      end
      for (int w = 0; w < 4; w++)
@@ -366,7 +366,7 @@
      rsp_ready_low_until = cycle + 200;
      duplicate = copy_job(ways[0]);
      send_and_wait(duplicate);
-@@ -3696,6 +3739,394 @@
+@@ -4106,6 +4149,394 @@
        model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
    endtask
  
@@ -761,21 +761,19 @@
    // start, pick the run, finish
    task automatic finish_bench();
      probe_summary();
-@@ -3794,8 +4225,12 @@
- 
-     // the whole run within a fixed simulated time
+@@ -4206,8 +4637,10 @@
      watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
--    if (test_name == "duplicates" || test_name == "done_before_response" || test_name == "done_write_queue")
-+    if (test_name == "done_before_response" || test_name == "done_write_queue")
+     if (test_name == "done_before_response" || test_name == "done_write_queue" || test_name == "short_window")
        watchdog_ns = 250000.0;
+-    if (test_name == "duplicates")
 +    if (test_name == "reexec")
-+      watchdog_ns = 400000.0;
+       watchdog_ns = 400000.0;
 +    if (test_name == "duplicates")
 +      watchdog_ns = 600000.0;
      fork
        begin
          #(watchdog_ns);
-@@ -3836,6 +4271,7 @@
+@@ -4249,6 +4682,7 @@
        "core_reset": ;
        "reg_reset": ;
        "registers": ;
@@ -783,7 +781,7 @@
        default: begin
          model.error($sformatf("unknown test %s", test_name));
          finish_bench();
-@@ -3946,5 +4382,13 @@
+@@ -4367,5 +4801,13 @@
        finish_bench();
      end
    end

@@ -192,6 +192,7 @@ module fatsia_cpe_tb;
   // a filler of the bank when none lands on the macro
   bit filler_fallback;
   longint fillers_made;
+  longint fillers_on_macro;
 
   // host state
   capsule_job directed_jobs[$];
@@ -232,6 +233,10 @@ module fatsia_cpe_tb;
   bit rsp_inspect;
   longint cmd_ready_low_until;
   longint rsp_ready_low_until;
+  // once rsp_hold_after more responses have been accepted, the next one
+  // waits at rsp_out until the edge rsp_hold_until
+  int rsp_hold_after = -1;
+  longint rsp_hold_until;
   longint cmd_ready_low_last;
   longint rsp_ready_low_last;
   bit cmd_previous_valid;
@@ -661,6 +666,8 @@ module fatsia_cpe_tb;
   function automatic capsule_job filler_capsule();
     capsule_job job;
     job = filler_search(filler_macro, 0);
+    if (job_present(job) && filler_macro >= 0)
+      fillers_on_macro++;
     if (!job_present(job) && filler_fallback && filler_macro >= 0)
       job = filler_search(-1, 1);
     return job;
@@ -861,6 +868,8 @@ module fatsia_cpe_tb;
 
     if (valid && ready) begin
       responses_sent++;
+      if (rsp_hold_after > 0)
+        rsp_hold_after--;
       note_response_accepted(host_job);
       foreach (directed_jobs[i])
         note_response_accepted(directed_jobs[i]);
@@ -1274,6 +1283,8 @@ module fatsia_cpe_tb;
       end
       else if (cycle < rsp_ready_low_until)
         rsp_out_ready <= 1'b0;
+      else if (rsp_hold_after == 0 && cycle + 1 < rsp_hold_until)
+        rsp_out_ready <= 1'b0;
       else if (rsp_inspect)
         rsp_out_ready <= rsp_previous_valid && !rsp_previous_transfer;
       else
@@ -1314,13 +1325,16 @@ module fatsia_cpe_tb;
 
   // register access, four-phase
   // a write reaches the model when it is acknowledged, since the block acts on it before
+  // raise_ns delays the request after the register clock edge, within the port's input delay
   task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
                             output bit [31:0] read_data, output longint t_request, output longint t_ack,
-                            output bit done);
+                            output bit done, input real raise_ns = 0.0);
     int waited;
     done = 0;
     read_data = 0;
     @(posedge reg_clk);
+    if (raise_ns > 0.0)
+      #(raise_ns);
     if (reg_abort)
       return;
     reg_we <= write;
@@ -1791,6 +1805,7 @@ module fatsia_cpe_tb;
     rsp_inspect = 0;
     cmd_ready_low_until = 0;
     rsp_ready_low_until = 0;
+    rsp_hold_after = -1;
   endtask
 
   task automatic random_traffic(int cycles);
@@ -2093,6 +2108,7 @@ module fatsia_cpe_tb;
 
     test_done_before_response();
     test_done_write_queue();
+    test_short_window();
   endtask
 
   // a new command of queue qid on the given bank with one certain outcome
@@ -2713,6 +2729,400 @@ module fatsia_cpe_tb;
       model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
                             counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
     filler_fallback = 0;
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
+  // Done writes against a window of one epoch. The table is emptied with a
+  // window of 0, and the window is then 1. Each trial holds thirteen
+  // completions behind a full response path, then raises rsp_out_ready while
+  // capsules on their tag macro arrive back to back, so that the responses
+  // leave at one a cycle and the done writes queue behind the capsules; the
+  // completions before a trial put its last command in a chosen place of the
+  // pending list. In the epochs numbered 2 and 3 modulo 4 the last command is
+  // resent with its last beat at its response edge, one trial for each place,
+  // and the lookup takes the queued done write at an age of 0: a replay. An
+  // EPOCH read near each epoch edge brackets the edge: a read that returns
+  // the old epoch shows that the edge comes after its request, and exactly
+  // one epoch length later in every later epoch. Three trials then end with
+  // their last response accepted just before a bracketed edge and their last
+  // done writes after it, the last command in places 1, 4 and 7; resent in
+  // the next epoch at an age of 1, every command must be sent as new.
+  localparam int EDGE_COMMANDS = 13;
+  localparam int EDGE_TRIALS = 3;
+  // bounds on the first cycle of the model's epoch 0
+  longint edge_origin_low;
+  longint edge_origin_high;
+  // requests of the reads nearest the edge that saw the old and the new epoch, from the edge
+  longint edge_old_request;
+  longint edge_new_request;
+  int edge_reads;
+  int edge_next_cid;
+  longint edge_response_lead = 24;
+  int edge_certified;
+  int edge_resent_new;
+  int edge_late;
+  int edge_replays;
+  int edge_queued;
+  longint edge_fillers_least = NEVER;
+
+  function void edge_bounds_to_model();
+    longint origin;
+    origin = model.floor_div(edge_origin_low + edge_origin_high, 2);
+    model.epoch_origin = origin;
+    model.epoch_uncertainty = (edge_origin_high - origin > origin - edge_origin_low) ? edge_origin_high - origin :
+                              origin - edge_origin_low;
+  endfunction
+
+  // an EPOCH read: the epoch it returns began by the acknowledge and ended after the request
+  task automatic edge_epoch_read(output longint number, output longint t_request, output longint t_ack);
+    bit [31:0] data;
+    longint length;
+    bit done;
+    // raised 4 ns after the register clock edge, the request is taken at the next one
+    reg_access(0, ADDR_EPOCH, 0, data, t_request, t_ack, done, 4.0);
+    number = -1;
+    if (!done)
+      return;
+    model.reg_read_check(ADDR_EPOCH, data, t_request, t_ack);
+    length = model.epoch_length;
+    for (longint n = model.epoch_low(t_request); n <= model.epoch_high(t_ack); n++)
+      if (32'(n % 32) == data)
+        number = n;
+    if (number < 0)
+      return;
+    edge_reads++;
+    if (t_ack - number * length < edge_origin_high)
+      edge_origin_high = t_ack - number * length;
+    if (t_request + 1 - (number + 1) * length > edge_origin_low)
+      edge_origin_low = t_request + 1 - (number + 1) * length;
+    if (edge_origin_low > edge_origin_high)
+      model.error($sformatf("short_window: EPOCH read %0d between cycles %0d and %0d leaves no epoch phase",
+                            data, t_request, t_ack));
+    else
+      edge_bounds_to_model();
+  endtask
+
+  // EPOCH reads at the next epoch edge: back to back across it while the
+  // bracket is wide, else one at the register clock edge nearest the middle
+  // of the bracket, skipped when no register clock edge falls inside it
+  task automatic edge_bracket_read();
+    longint edge_number;
+    longint target;
+    longint length;
+    longint number;
+    longint t_request;
+    longint t_ack;
+    longint previous;
+    length = model.epoch_length;
+    edge_number = model.epoch_high(cycle) + 1;
+    if (edge_new_request - edge_old_request > 90) begin
+      while (cycle + 20 < edge_old_request + edge_number * length)
+        @(posedge clk);
+      previous = -1;
+      do begin
+        edge_epoch_read(number, t_request, t_ack);
+        if (number == edge_number - 1)
+          previous = t_request;
+      end while (number >= 0 && number < edge_number && cycle < edge_new_request + edge_number * length + 200);
+      if (number == edge_number && previous >= 0) begin
+        edge_old_request = previous - edge_number * length;
+        edge_new_request = t_request - edge_number * length;
+      end
+    end
+    else begin
+      target = (edge_old_request + edge_new_request) / 2 + edge_number * length;
+      // the request rises 11 or 12 cycles after the register clock edge waited for
+      do
+        @(posedge reg_clk);
+      while (cycle + 16 <= target);
+      if (cycle + 11 > edge_old_request + edge_number * length && cycle + 12 < edge_new_request + edge_number * length) begin
+        edge_epoch_read(number, t_request, t_ack);
+        if (number == edge_number && t_request - edge_number * length < edge_new_request)
+          edge_new_request = t_request - edge_number * length;
+        else if (number == edge_number - 1 && t_request - edge_number * length > edge_old_request)
+          edge_old_request = t_request - edge_number * length;
+      end
+    end
+    while (model.epoch_low(cycle) < edge_number)
+      @(posedge clk);
+  endtask
+
+  // thirteen commands, twelve on tag macro macro and the last on last_macro;
+  // completions before them put the last one in place last_slot of the
+  // pending list, which a completion takes in turn from its entry check to
+  // its done write. At an epoch edge (at_edge) the last response is accepted
+  // at the latest cycle known to be before the edge and the commands are
+  // resent in the next epoch; else the last command is resent with its last
+  // beat at the edge that accepts its response
+  task automatic edge_trial(int macro, int last_macro, int last_slot, bit at_edge);
+    capsule_job originals[$];
+    capsule_job resends[$];
+    capsule_job trigger;
+    bit [15:0] cids[$];
+    bit [15:0] last_cids[$];
+    int ways[$];
+    int last_ways[$];
+    int avoid[$];
+    bit [10:0] tags[$];
+    bit before_edge[$];
+    completion_job cpl;
+    command_record last_record;
+    longint length;
+    longint edge_number;
+    longint last_response;
+    longint release_edge;
+    longint arrival;
+    int pad_count;
+    longint fillers_before;
+    int certified;
+    int late;
+    bit [7:0] qid;
+    qid = 8'd44;
+    length = model.epoch_length;
+    if (model.pending_total != 0)
+      model.error("short_window: completions still pending before a trial");
+
+    // completions that place the last command
+    pad_count = ((last_slot - (EDGE_COMMANDS - 1) - int'(model.count_low[CNT_CPL_POSTED] % 8)) % 8 + 8) % 8;
+    for (int i = 0; i < pad_count; i++) begin
+      capsule_job job;
+      job = certain_new_command(qid, edge_next_cid, avoid);
+      if (job_present(job)) begin
+        send(job);
+        originals.push_back(job);
+      end
+    end
+    foreach (originals[i]) begin
+      wait_decided(originals[i]);
+      complete_and_wait(qid, originals[i].cid, completion_data(0, chance(50)));
+    end
+    originals.delete();
+    if ((model.count_low[CNT_CPL_POSTED] + EDGE_COMMANDS - 1) % 8 != longint'(last_slot))
+      model.error($sformatf("short_window: %0d completions so far, the last command of the trial can't take place %0d",
+                            model.count_low[CNT_CPL_POSTED], last_slot));
+
+    // the commands, held at the backend
+    cids_on_macro(qid, macro, EDGE_COMMANDS - ((last_macro == macro) ? 0 : 1), edge_next_cid, 0, cids, ways);
+    if (last_macro != macro) begin
+      cids_on_macro(qid, last_macro, 1, edge_next_cid, 0, last_cids, last_ways);
+      cids = {cids, last_cids};
+      ways = {ways, last_ways};
+    end
+    foreach (cids[i]) begin
+      capsule_job job;
+      job = command_job(qid, cids[i]);
+      send(job);
+      originals.push_back(job);
+      if (int'(cids[i]) >= edge_next_cid)
+        edge_next_cid = (int'(cids[i]) + 1) % 65536;
+    end
+    foreach (originals[i]) begin
+      bit [10:0] tag;
+      expect_sent_way(originals[i], ways[i]);
+      wait_backend(qid, originals[i].cid, tag);
+      tags.push_back(tag);
+    end
+    if (originals.size() != EDGE_COMMANDS)
+      return;
+
+    // the last response at the latest edge that the old-epoch reads put
+    // before the epoch edge, or well inside one epoch
+    if (at_edge) begin
+      edge_number = model.epoch_high(cycle) + 1;
+      last_response = edge_old_request + edge_number * length - 1;
+    end
+    else begin
+      wait_epoch_certain(600);
+      last_response = cycle + 200;
+    end
+    release_edge = last_response - edge_response_lead;
+    if (cycle + 150 > release_edge)
+      model.error($sformatf("short_window: no time left before the epoch edge for the burst on tag macro %0d", macro));
+    while (cycle + 140 < release_edge)
+      @(posedge clk);
+
+    // the first five responses fill the response path while the others are
+    // checked; capsules on the macro from before rsp_out_ready rises
+    rsp_ready_low_until = release_edge;
+    rsp_hold_after = EDGE_COMMANDS - 1;
+    rsp_hold_until = at_edge ? last_response : NEVER;
+    foreach (originals[i])
+      complete_command(qid, originals[i].cid, completion_data(0, chance(50)), release_edge - 120, cpl);
+    if (!at_edge) begin
+      trigger = copy_job(originals[EDGE_COMMANDS - 1]);
+      trigger.after_response = 1;
+      trigger.wait_tag = int'(tags[EDGE_COMMANDS - 1]);
+      trigger.wait_offset = 0;
+      trigger.early_beats = 2;
+      trigger.response_gap = 0;
+      trigger.not_before = release_edge + edge_response_lead - 6;
+      send(trigger);
+    end
+    filler_qid = 8'd45;
+    filler_bank = macro % 2;
+    filler_macro = macro;
+    filler_fallback = 1;
+    filler_avoid.delete();
+    foreach (cids[i])
+      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+    while (cycle + 12 < release_edge)
+      @(posedge clk);
+    filler_on = 1;
+    fillers_before = fillers_on_macro;
+    arrival = -1;
+    last_record = commands[key_of(qid, originals[EDGE_COMMANDS - 1].cid)];
+    while (cycle < release_edge + edge_response_lead + 40) begin
+      @(posedge clk);
+      if (arrival < 0 && rsp_out_valid === 1'b1 && model.rsp_shown_tag == int'(tags[EDGE_COMMANDS - 1]))
+        arrival = cycle;
+      if (last_record.response_edge >= 0)
+        rsp_hold_after = -1;
+    end
+    filler_on = 0;
+    filler_fallback = 0;
+    rsp_hold_after = -1;
+    wait_host_idle();
+    if (fillers_on_macro - fillers_before < edge_fillers_least)
+      edge_fillers_least = fillers_on_macro - fillers_before;
+    // the next release lets the last response reach rsp_out one cycle early
+    if (arrival >= 0)
+      edge_response_lead = arrival - release_edge + 1;
+
+    if (!at_edge) begin
+      // a new command that the model adopted from cmd_out has been reported already
+      wait_decided(trigger);
+      if (decision_present(trigger.decision) && !trigger.decision.all_kind(OUT_REPLAY) &&
+          !(trigger.decision.observed && trigger.decision.all_kind(OUT_NEW)))
+        model.error({"short_window: the model did not take the resend at an age of 0 as a replay: ",
+                     trigger.decision.describe()});
+      if (last_record.done_edge > trigger.decision.last_cycle)
+        edge_queued++;
+      edge_replays++;
+      settle_backend();
+      return;
+    end
+
+    certified = 0;
+    late = 0;
+    foreach (originals[i]) begin
+      command_record record;
+      record = commands[key_of(qid, originals[i].cid)];
+      before_edge.push_back(record.response_edge >= 0 && record.response_edge <= last_response);
+      if (before_edge[i]) begin
+        certified++;
+        if (record.done_edge > edge_origin_low + edge_number * length)
+          late++;
+      end
+    end
+    edge_certified += certified;
+    edge_late += late;
+
+    // resent at an age of 1, all sent as new
+    while (model.epoch_low(cycle) < edge_number)
+      @(posedge clk);
+    foreach (originals[i]) begin
+      capsule_job job;
+      job = copy_job(originals[i]);
+      send(job);
+      resends.push_back(job);
+    end
+    foreach (resends[i]) begin
+      wait_decided(resends[i]);
+      if (before_edge[i] && decision_present(resends[i].decision) && !resends[i].decision.all_kind(OUT_NEW))
+        model.error({"short_window: the model did not take the resend at an age of 1 as new: ",
+                     resends[i].decision.describe()});
+    end
+    foreach (resends[i]) begin
+      int waited;
+      waited = 0;
+      while (decision_present(resends[i].decision) && !resends[i].decision.observed && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (before_edge[i] && decision_present(resends[i].decision) && resends[i].decision.observed)
+        edge_resent_new++;
+    end
+    $display("short_window: epoch edge %0d, %0d completions on tag macro %0d, the last in place %0d of the pending list: rsp_out_ready low until edge %0d, last response accepted at edge %0d, the edge between cycles %0d and %0d; %0d responses accepted before the edge",
+             edge_number % 32, EDGE_COMMANDS, macro, last_slot, release_edge, last_record.response_edge,
+             edge_origin_low + edge_number * length, edge_origin_high + edge_number * length, certified);
+    settle_backend();
+  endtask
+
+  task automatic test_short_window();
+    longint flush_edge;
+    int forwards;
+    int trial_macros[EDGE_TRIALS];
+    int epochs;
+    bit flushed;
+    // the bursts' queues
+    active_queues.push_back(8'd44);
+    active_queues.push_back(8'd45);
+    setup_queue(8'd44, 16'd255, 16'h2C2C, 16'd255);
+    setup_queue(8'd45, 16'd1023, 16'h2D2D, 16'd1023);
+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
+    enable_engine();
+    gen_on = 0;
+    backend_auto = 0;
+    cmd_ready_pct = 100;
+    rsp_ready_pct = 100;
+    filler_next = 0;
+    edge_next_cid = 0;
+
+    // every done entry expires, and two epoch edges later the table is empty
+    reg_write(ADDR_WINDOW, 32'd0);
+    calibrate_epoch();
+    edge_origin_low = model.epoch_origin - model.epoch_uncertainty;
+    edge_origin_high = model.epoch_origin + model.epoch_uncertainty;
+    // wide, so that the first reads go back to back across the edge
+    edge_old_request = edge_origin_low - 100;
+    edge_new_request = edge_origin_high;
+    flush_edge = model.epoch_high(cycle) + 2;
+    flushed = 0;
+
+    // the edge bracketed, and the last done write of a burst in every place
+    // of the pending list resent from the queue, in the epochs whose number
+    // is 2 or 3 modulo 4
+    forwards = 0;
+    for (epochs = 0; epochs < 16; epochs++) begin
+      if (!flushed && model.epoch_low(cycle) >= flush_edge) begin
+        reg_write(ADDR_WINDOW, 32'd1);
+        flushed = 1;
+      end
+      while (flushed && forwards < 8 && model.epoch_low(cycle) % 4 >= 2 && epoch_certain(1500)) begin
+        edge_trial(2 + forwards % 6, forwards % 2, forwards, 0);
+        forwards++;
+      end
+      if (flushed && forwards >= 8 && edge_new_request - edge_old_request <= 3)
+        break;
+      edge_bracket_read();
+    end
+    $display("short_window: %0d EPOCH reads in %0d epochs, the nearest requests to the epoch edge %0d cycles apart, the old-epoch request %0d to %0d cycles before the edge",
+             edge_reads, epochs, edge_new_request - edge_old_request, edge_origin_low - edge_old_request,
+             edge_origin_high - edge_old_request);
+    $display("short_window: %0d resends at an age of 0 with their last beat at their response edge, replayed", edge_replays);
+    if (forwards < 8)
+      model.error($sformatf("short_window: only %0d of 8 resends from the queue in epochs 2 and 3 modulo 4", forwards));
+
+    // completions whose done writes land after the epoch edge, on tag
+    // macros whose sets the trials before used least
+    trial_macros = '{0, 1, 5};
+    for (int trial = 0; trial < EDGE_TRIALS; trial++)
+      edge_trial(trial_macros[trial], trial_macros[trial], 1 + 3 * trial, 1);
+    $display("short_window: %0d responses accepted before their epoch edge, %0d resends of them at an age of 1 sent as new; at least %0d capsules allocated on the burst's tag macro in each trial",
+             edge_certified, edge_resent_new, edge_fillers_least);
+    // fewer capsules on the macro let the done writes catch up with their responses
+    if (edge_fillers_least < 10)
+      model.error($sformatf("short_window: only %0d capsules allocated on the tag macro of a burst", edge_fillers_least));
+    if (macro_views.size() == TAG_MACROS) begin
+      $display("short_window: %0d resends at an age of 0 decided before their done write, %0d done writes after the earliest epoch edge",
+               edge_queued, edge_late);
+      if (edge_queued == 0 || edge_late == 0)
+        model.error("short_window: no resend met a queued done write, or no done write came after the epoch edge");
+    end
+    if (edge_certified < EDGE_TRIALS)
+      model.error("short_window: too few responses accepted before their epoch edge");
+    reg_write(ADDR_WINDOW, 32'd8);
     drain_traffic();
     check_after_traffic();
   endtask
@@ -3794,8 +4204,10 @@ module fatsia_cpe_tb;
 
     // the whole run within a fixed simulated time
     watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
-    if (test_name == "duplicates" || test_name == "done_before_response" || test_name == "done_write_queue")
+    if (test_name == "done_before_response" || test_name == "done_write_queue" || test_name == "short_window")
       watchdog_ns = 250000.0;
+    if (test_name == "duplicates")
+      watchdog_ns = 400000.0;
     fork
       begin
         #(watchdog_ns);
@@ -3827,6 +4239,7 @@ module fatsia_cpe_tb;
       "duplicates": ;
       "done_before_response": ;
       "done_write_queue": ;
+      "short_window": ;
       "errors": ;
       "fullset": ;
       "sweeper": ;
@@ -3871,6 +4284,14 @@ module fatsia_cpe_tb;
     @(test_started);
     if (test_name == "done_write_queue") begin
       test_done_write_queue();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    @(test_started);
+    if (test_name == "short_window") begin
+      test_short_window();
       finish_bench();
     end
   end

@@ -62,37 +62,111 @@ Five are of the kinds above: ``cpe_sweeper.sv:51`` (read pacing),
 (short capsule), ``cpe_regs.sv:126`` (request capture) and
 ``cpe_cpl_rx.sv:231``, a bit of the record step's index, which only matters
 when ``record_ready`` is low while a record is due, and that never arises
-(as for ``cpe_cpl_rx.sv:209`` above). Two are in the queue itself and have no
-test yet:
+(as for ``cpe_cpl_rx.sv:209`` above). Two are in the queue itself, and each
+acts on one place of the pending list, the eight places that a completion
+takes in turn from its entry check to its done write:
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - what it changes
-     - why no run sees it
-   * - ``cpe_lookup.sv:232``, queue slot 2 of way 0 left out of the
-       forwarded stamp, bit 1
-     - a lookup that takes way 0 as done from slot 2 of the queue sees its
-       stamp with bit 1 cleared, so the entry looks up to two epochs older
-     - the phases that resend while done writes are queued keep the window
-       at 8 epochs, where two epochs more never cross it; a phase with a
-       window of one or two epochs would
-   * - ``cpe_cpl_rx.sv:301``, stamp captured in every cycle
-     - each pending entry's stamp follows the current epoch, so a done write
-       that waits across an epoch boundary stores the later epoch and the
-       entry expires one epoch late
-     - only a resend in the one epoch after the true expiry, of a command
-       whose done write waited across a boundary, shows it; no run aims at
-       that epoch
+     - what shows it
+   * - ``cpe_lookup.sv:232``, place 2 left out of the forwarded stamp of
+       way column 0, bit 1
+     - a lookup that takes the done write queued in place 2 for column 0 sees
+       its stamp with bit 1 cleared, so the entry looks two epochs older
+     - a resend at an age of 0, in an epoch whose bit 1 is set, decided while
+       that done write waits, with a window of 1 or 2
+   * - ``cpe_cpl_rx.sv:301``, stamp of place 1 captured in every cycle
+     - the stamp of a done write waiting in place 1 follows the current
+       epoch, so a write that waits across an epoch edge stores the later
+       epoch and the entry expires one epoch late
+     - a response accepted before an epoch edge whose done write lands after
+       it, then a resend at an age of 1 with a window of 1
 
-A phase at a window of two epochs was tried after the done-write bursts
-(24 more bursts with ``rsp_out_ready`` held low, so that the resends meet
-queued done writes). It failed a hand-made copy of the RTL whose forwarded
-stamps are all zero, with 21 errors such as ``cmd_out tag 0x120: capsule
-7329 qid 42 cid 0x126e ... was sent as a new command, the model expected
-... outcomes: replay``. But on the unchanged RTL it ran short of commands
-for one tag macro (``only 2 of 16 commands found for tag macro 2``), because
-the bench's search takes only sets whose way it can predict, and entries
-close to a two-epoch window are not. It was not kept, so the two survivors
-above stand.
+A first phase at a window of two epochs after the done-write bursts (24 more
+bursts with ``rsp_out_ready`` held low) failed a hand-made copy of the RTL
+whose forwarded stamps are all zero, but on the unchanged RTL it ran short of
+commands for one tag macro (``only 2 of 16 commands found for tag macro 2``),
+because the table's done entries near a two-epoch window leave few sets whose
+way the bench can predict. It was not kept.
+
+The phase ``short_window`` of the ``duplicates`` run (commit 6af1699) answers
+both. It empties the table with a window of 0 for two epochs and then sets a
+window of 1, so that new commands take the first free way. Each trial holds
+thirteen completions behind a full response path, then raises
+``rsp_out_ready`` while capsules that allocate on the same tag macro arrive
+back to back. The responses then leave at one a cycle while the last done
+writes land 15 to 24 cycles after their responses. The completions before a
+trial, counted from the core reset, put its last command in a chosen place.
+
+* Eight trials in epochs 2 and 3 modulo 4, the last command on tag macro 0 or
+  1 and in places 0 to 7, resend the last command with its last beat at the
+  edge that accepts its response. The lookup takes the queued done write,
+  and the resend must be replayed.
+* An EPOCH read near each epoch edge, its request 4 ns after a register
+  clock edge, brackets the edge. A read that returns the old epoch proves
+  that the edge comes after its request, and the edge keeps that phase in
+  every later epoch, so the model's epoch bounds are narrowed by every read.
+  After four to seven epochs the nearest old-epoch and new-epoch requests
+  are 2 or 3 cycles apart.
+* Three trials accept their last response one cycle before the latest
+  old-epoch request of the bracket, the last command in places 1, 4 and 7,
+  and resend all thirteen commands in the next epoch, where they must be
+  sent as new. With the probes, the last two or three done writes of each
+  trial land after the edge, places 0 to 7 between the three trials.
+
+Each mutant was tried on the sign-off command's mutated bench built with this
+bench (``+test=duplicates +signoff_mutant=N``); the sign-off run below fails
+them with the same lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first failing line
+   * - 23, ``cpe_lookup.sv:232``
+     - ``cmd_out tag 0x198: capsule 7355 qid 44 cid 0x00c6 (last beat at
+       cycle 124219) was sent as a new command, the model expected ...
+       outcomes: replay``
+   * - 90, ``cpe_cpl_rx.sv:301``
+     - ``rsp_out qid 44 cid 0x0347 unexpected response ...; no response
+       expected for this queue and CID``, then ``command missing at cmd_out:
+       capsule 7627 qid 44 cid 0x0347 ... outcomes: new(way 0)``
+
+``signoff run signoff/fatsia_cpe.toml --only lock,design,bench,coverage,mutants
+-j 8`` on commit 6af1699, with the same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the phase
+     - commit 6af1699
+   * - mutants, all modules
+     - 28 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 16 of 20
+     - 17 of 20
+   * - coverage, lines and branches
+     - 100%, 99.1%
+     - 100%, 99.1% (349 of 352)
+   * - ``duplicates`` run, simulated and wall time
+     - 124 us, 0.62 s
+     - 172 us, 0.75 s
+   * - twelve runs together, wall time
+     - 3.1 s
+     - 3.9 s
+
+Four survivors remain, all of the kinds above: ``cpe_sweeper.sv:51``,
+``cpe_cpl_rx.sv:231``, ``cpe_cap_parser.sv:194`` and ``cpe_regs.sv:126``.
+``cpe_tag_table.sv:82`` is proved equivalent and replaced in the draw. The late change's
+bench runs the phase too, in its own ``duplicates`` run (341 us, 1.5 s), and
+passes.
+
+The phase places the last command through the count of good completions
+since the core reset, so it depends on the pending list taking its places in
+turn, as the RTL does. A different order would still pass the phase but
+might no longer reach a given place.

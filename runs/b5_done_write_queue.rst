@@ -61,6 +61,14 @@ landing 511 cycles after its response in that simulator counts, by its
 matching rule, a later command's done write on a tag whose queued write was
 cancelled; it is a weakness of the measurement, not a late write.
 
+The base bench now takes a done write that an allocation cancels out of the
+awaited list (commit 672d623), as the late change's bench already did, so the
+next done write on that tag is matched to its own command. The longest wait
+that ``done_write_queue`` reports falls to 16 cycles in both simulators, where
+at commit 23917de the same run gave 328 cycles in Verilator and 511 in the
+four-state simulator. The ``duplicates`` run counts one cancelled done write
+in Verilator and two in the four-state simulator.
+
 Not covered: the lookup decision check does not run in the sign-off bench,
 in gate-level runs or in mutants. The review of the change found one fault
 outside the interface (``doc/design_review.rst``, D1).

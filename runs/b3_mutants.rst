@@ -170,3 +170,17 @@ The phase places the last command through the count of good completions
 since the core reset, so it depends on the pending list taking its places in
 turn, as the RTL does. A different order would still pass the phase but
 might no longer reach a given place.
+
+The catch of mutant 90 rests on a margin of a few cycles. The epoch edge
+comes about 11 cycles after the last response that the bracket certifies as
+old-epoch, and the late done writes land 15 to 24 cycles after their
+responses, so a shorter completion path would still pass the phase without
+reaching the edge. Only the probes' reach lines, in ``make sim``, show that
+the done writes crossed it. The phase sets the model's epoch bounds from its
+EPOCH reads by writing the model's epoch fields directly.
+
+The phase's EPOCH reads raise ``reg_req`` 4 ns after a register clock edge.
+Every other register access raises it at the edge, and the core cycles from
+the request to its capture differed between the two simulator builds (about
+8 in ``make sim``, about 20 in the sign-off command's bench), which the other
+phases do not depend on.

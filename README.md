@@ -22,7 +22,8 @@ buffers orange, clock tree green) and the pins in red, routing left out.
 
 ## Status
 
-**This commit is release 1.0.** `make signoff SIGNOFF_RECORD=--record` on a
+**Release 1.0 is commit 23917de.** The commits after it change the bench
+only (below). `make signoff SIGNOFF_RECORD=--record` on a
 clean clone of commit f0b80a9 (run s5) rebuilt both revisions to GDS, the
 late change as an ECO of four gates on the base's routed database, and ran
 the sign-off command on each. The base ended in `SIGNOFF PASS` with 28 checks
@@ -69,16 +70,16 @@ for the done-write queue (commit e44f007, design review M2).
   not a missed target.
 * The lookup decision check runs in `make sim` and `make sim-4state` (CI runs
   the latter), but not in the sign-off command's bench, whose rules keep a
-  bench out of the design (`runs/b5_done_write_queue.rst`).
-* In the base's bench, a done write that an allocation cancels stays in the
-  probes' list of awaited done writes, so their figures of queued and late
-  done writes can count it; the late change's bench takes it out. No run
-  fails on it.
-* Two mutants in the done-write queue survive with no test aimed at them:
-  one slot's share of the forwarded stamp, and the capture of the stamp.
-  Each changes only a resend at the edge of the window while its done write
-  is queued, and no run resends there (`runs/b3_mutants.rst`). The bars pass
-  with them, at 28 of 30 and 16 of 20.
+  bench out of the design (`runs/b5_done_write_queue.rst`). That bench's
+  reference model holds the same rule at the ports: a capsule whose last
+  beat comes at or after the edge that accepts its command's response must
+  find the command done.
+* The bench's phase that catches the two mutants of the done-write queue
+  rests on a margin of a few cycles at an epoch edge
+  (`runs/b3_mutants.rst`). After it, `signoff run --only
+  lock,design,bench,coverage,mutants` on commit 6af1699 gave 29 of 30 mutants
+  over all modules and 17 of 20 in control logic; the four survivors left are
+  answered there.
 * The memories' Liberty is typical only, so every path through them is an
   estimate with a 10% derate.
 * The late change adds four gates and no flop: its event is the next state of

@@ -46,3 +46,13 @@ With the three lanes of ``.ci/run`` side by side, a dry run with an empty
 ``sim-4state`` 9 s; ``place`` 63 s, ``check-floorplan`` 3 s, ``equiv`` 13 s,
 ``early`` 128 s, ``vt-share-placed`` 1 s), against 3,621 s for CI on commit
 f2d5309.
+
+The phase at a window of one epoch (commit 6af1699) lengthens the
+``duplicates`` run, most of all in the late change's bench. A dry run of the
+same kind on commit bc19829 passed its 9 steps in 354 s
+(``signoff-function`` 223 s; ``eco-signoff-function`` 345 s, ``xcheck`` 1 s,
+``sim-4state`` 8 s; ``place`` 46 s, ``check-floorplan`` 2 s, ``equiv`` 9 s,
+``early`` 101 s, ``vt-share-placed`` 1 s), with the machine's ``FLOW_HOME``,
+``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` in the environment. Without
+``FLOW_HOME`` the synthesis step finds no Liberty and the five steps of the
+flow lane fail.

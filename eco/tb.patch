@@ -54,16 +54,16 @@
    endfunction
  
    // once the model has decided such a capsule, it follows the block, so that
-@@ -2050,7 +2062,7 @@
+@@ -2107,7 +2119,7 @@
+     send_expect(job, OUT_CONFLICT, -1);
      job = copy_job(read_b);
-     send_and_wait(job);
-     expect_outcome(job, OUT_DROP, -1);
+     send_expect(job, OUT_DROP, -1);
 -    complete_and_wait(8'd1, 16'd5, completion_data(1, 0));
 +    complete_and_wait(8'd1, 16'd5, completion_data(1, 1));
      job = copy_job(read_b);
-     send_and_wait(job);
-     expect_outcome(job, OUT_REPLAY, -1);
-@@ -2078,7 +2090,7 @@
+     send_expect(job, OUT_REPLAY, -1);
+     job = copy_job(write_a);
+@@ -2132,7 +2144,7 @@
          completion_at = cycle + 3;
          if (stalled == 1)
            rsp_ready_low_until = cycle + 50;
@@ -72,7 +72,7 @@
          duplicate = copy_job(original);
          duplicate.not_before = completion_at + longint'(gap) - 2;
          send(duplicate);
-@@ -2109,6 +2121,9 @@
+@@ -2163,6 +2175,9 @@
      test_done_before_response();
      test_done_write_queue();
      test_short_window();
@@ -82,28 +82,16 @@
    endtask
  
    // a new command of queue qid on the given bank with one certain outcome
-@@ -2170,6 +2185,8 @@
+@@ -2223,6 +2238,8 @@
    int dbr_first_at_edge[2];
    int dbr_last_after[2][8];
    int dbr_next_cid;
 +  int dbr_status = -1;
 +  int dbr_reexecs;
  
-   // the block dropped a capsule sent after its command's response: follow
-   // it from here, the command stays done and the capsule left nothing
-@@ -2184,10 +2201,7 @@
-         model.replay_list.delete(i);
-         break;
-       end
--    trigger.decision.world_kind.delete();
--    trigger.decision.world_way.delete();
--    trigger.decision.world_waited.delete();
--    trigger.decision.world_free.delete();
-+    trigger.decision.clear_worlds();
-     trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
-     trigger.decision.counted = 1;
-     model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
-@@ -2217,6 +2231,8 @@
+   // a command for each cid, sent in order; next_cid moves past the highest
+   task automatic send_commands(bit [7:0] qid, bit [15:0] cids[$], ref capsule_job jobs[$], ref int next_cid);
+@@ -2315,6 +2332,8 @@
      int waited;
      string what;
      bit [7:0] qid;
@@ -112,7 +100,7 @@
      qid = 8'd40;
      dbr_trials++;
  
-@@ -2257,7 +2273,10 @@
+@@ -2337,7 +2356,10 @@
      rsp_ready_pct = toggle ? 50 : 100;
      filler_on = 1;
      start = cycle + 24 + longint'(phase);
@@ -124,7 +112,7 @@
      foreach (others[i])
        complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
  
-@@ -2283,7 +2302,7 @@
+@@ -2359,7 +2381,7 @@
        dbr_first_at_edge[reuse]++;
      if (last_edge > trigger.response_edge && last_edge - trigger.response_edge < 8)
        dbr_last_after[reuse][last_edge - trigger.response_edge]++;
@@ -133,7 +121,7 @@
      what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h, tag macro %0d, A's completion accepted at edge %0d, its response at edge %0d, first beat in cycle %0d, last beat at edge %0d)",
                              qid, original.cid, tag_a, macro, cpl_a_edge, trigger.response_edge, trigger.first_cycle,
                              last_edge)};
-@@ -2291,7 +2310,7 @@
+@@ -2367,7 +2389,7 @@
        what = {what, " with rsp_out_ready toggling"};
  
      // the model must see A done, whatever the block does
@@ -142,7 +130,7 @@
        model.error({"done_before_response: the model did not take A as done: ", trigger.decision.describe()});
  
      // the reuse leaves cmd_out; the resend is replayed at rsp_out
-@@ -2302,11 +2321,12 @@
+@@ -2378,11 +2400,12 @@
      end
      if (!trigger.decision.observed) begin
        dbr_failures++;
@@ -157,37 +145,34 @@
        if (trigger.decision.observed_way != int'(tag_a[10:9]))
          model.error({"done_before_response: ", what, $sformatf(" took way %0d, not A's way",
                                                                 trigger.decision.observed_way)});
-@@ -2323,6 +2343,7 @@
+@@ -2397,6 +2420,7 @@
      longint fillers_before;
      int resends;
      int trial;
 +    int reexecs_before;
-     active_queues.push_back(8'd40);
-     active_queues.push_back(8'd41);
-     setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-@@ -2346,6 +2367,7 @@
-     for (int i = 0; i < NUM_COUNTERS; i++)
-       reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+     add_queue(8'd40, 16'd255, 16'h2828, 16'd255);
+     add_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
+ 
+@@ -2407,6 +2431,7 @@
+     dbr_next_cid = 0;
+     read_counters(counts_start);
      fillers_before = fillers_made;
 +    reexecs_before = dbr_reexecs;
      new_expected = 0;
      resends = 0;
      trial = 0;
-@@ -2407,9 +2429,13 @@
-     if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
-       model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
-                             counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
+@@ -2465,7 +2490,10 @@
+       model.error($sformatf("done_before_response: CNT_DUP_DROP went from %0d to %0d", counts_start[CNT_DUP_DROP],
+                             counts_end[CNT_DUP_DROP]));
+     expect_counter_rise("done_before_response", CNT_CMD_SENT, "new commands", counts_start, counts_end, new_expected);
 +    resends -= dbr_reexecs - reexecs_before;
-     if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
-       model.error($sformatf("done_before_response: CNT_REPLAY counted %0d replays, expected %0d",
-                             counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
-+    if (counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT] != 32'(dbr_reexecs - reexecs_before))
-+      model.error($sformatf("done_before_response: CNT_RETRY_HIT counted %0d re-executions, expected %0d",
-+                            counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT], dbr_reexecs - reexecs_before));
+     expect_counter_rise("done_before_response", CNT_REPLAY, "replays", counts_start, counts_end, resends);
++    expect_counter_rise("done_before_response", CNT_RETRY_HIT, "re-executions", counts_start, counts_end,
++                        dbr_reexecs - reexecs_before);
      drain_traffic();
      check_after_traffic();
    endtask
-@@ -2437,6 +2463,9 @@
+@@ -2493,6 +2521,9 @@
    int dwq_before_timed;
    int dwq_next_cid;
    int dwq_short_bursts;
@@ -197,7 +182,7 @@
  
    // pattern 0: every capsule starts after its response; 1: every other
    // capsule holds its last beat for the response; 2: every capsule does;
-@@ -2450,6 +2479,8 @@
+@@ -2506,6 +2537,8 @@
      int ways[$];
      bit [10:0] tags[$];
      bit [10:0] trigger_tags[$];
@@ -206,9 +191,9 @@
      int order[$];
      completion_job cpl;
      longint start;
-@@ -2493,8 +2524,10 @@
-     foreach (cids[i])
-       filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+@@ -2529,8 +2562,10 @@
+     // completions back to back, fillers on the macro, and the resends and reuses
+     set_fillers(8'd43, macro % 2, macro, qid, cids);
      start = cycle + 24;
 -    foreach (originals[i])
 -      complete_command(qid, originals[i].cid, completion_data(chance(30), chance(50)), start, cpl);
@@ -219,7 +204,7 @@
  
      // after a hold the responses leave back to back, faster than capsules
      // can follow; every third command then goes first, the others once the
-@@ -2531,6 +2564,7 @@
+@@ -2563,6 +2598,7 @@
        send(trigger);
        triggers.push_back(trigger);
        reuses.push_back(reuse);
@@ -227,7 +212,7 @@
        trigger_tags.push_back(tags[i]);
      end
      rsp_ready_pct = toggle ? 50 : 100;
-@@ -2568,7 +2602,7 @@
+@@ -2600,7 +2636,7 @@
        end
        dwq_last_after[reuses[i]][(after > 7) ? 8 : after]++;
        if (!triggers[i].dropped_done && triggers[i].decision.world_kind.size() > 0 &&
@@ -236,7 +221,7 @@
          model.error({"done_write_queue: the model did not take the command as done: ", triggers[i].decision.describe()});
      end
      waited = 0;
-@@ -2590,8 +2624,9 @@
+@@ -2622,8 +2658,9 @@
        if (pattern == 3) begin
          dwq_before[reuses[i]][triggers[i].decision.observed]++;
          if (triggers[i].decision.observed) begin
@@ -248,7 +233,7 @@
          end
          else begin
            drops += !reuses[i];
-@@ -2600,10 +2635,10 @@
+@@ -2632,10 +2669,10 @@
          continue;
        end
  
@@ -261,7 +246,7 @@
          what = {what, $sformatf(" of qid %0d cid 0x%04h (tag 0x%03h on tag macro %0d, response accepted at edge %0d, last beat at edge %0d)",
                                  qid, triggers[i].cid, trigger_tags[i], macro, triggers[i].response_edge,
                                  triggers[i].decision.last_cycle)};
-@@ -2611,17 +2646,19 @@
+@@ -2643,17 +2680,19 @@
            what = {what, " after rsp_out_ready was held low"};
          if (toggle)
            what = {what, " with rsp_out_ready toggling"};
@@ -285,23 +270,23 @@
        end
      end
      settle_backend();
-@@ -2639,6 +2676,7 @@
+@@ -2669,6 +2708,7 @@
      int drops;
      int conflicts;
      int burst;
 +    int reexecs_before;
-     active_queues.push_back(8'd42);
-     active_queues.push_back(8'd43);
-     setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
-@@ -2664,6 +2702,7 @@
-       reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+     add_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
+     add_queue(8'd43, 16'd1023, 16'h2B2B, 16'd1023);
+ 
+@@ -2681,6 +2721,7 @@
+     read_counters(counts_start);
      fillers_before = fillers_made;
      stalls_before = cpl_stall_cycles;
 +    reexecs_before = dwq_reexecs;
      clear_queueing_figures();
      new_expected = 0;
      resends = 0;
-@@ -2672,7 +2711,7 @@
+@@ -2689,7 +2730,7 @@
  
      // every macro four times, each pattern with each rsp_out_ready setting
      burst = 0;
@@ -310,18 +295,17 @@
        for (int hold = 0; hold < 2; hold++)
          for (int toggle = 0; toggle < 2; toggle++)
            for (int pattern = 0; pattern < 4; pattern++) begin
-@@ -2728,6 +2767,10 @@
-     if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
-       model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
-                             counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
+@@ -2740,6 +2781,9 @@
+                             counts_start[CNT_DUP_DROP], counts_end[CNT_DUP_DROP], drops));
+     expect_counter_rise("done_write_queue", CNT_CMD_SENT, "new commands", counts_start, counts_end, new_expected);
+     expect_counter_rise("done_write_queue", CNT_REPLAY, "replays", counts_start, counts_end, resends);
 +    $display("done_write_queue: %0d resends re-executed", dwq_reexecs - reexecs_before);
-+    if (counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT] != 32'(dwq_reexecs - reexecs_before))
-+      model.error($sformatf("done_write_queue: CNT_RETRY_HIT counted %0d re-executions, expected %0d",
-+                            counts_end[CNT_RETRY_HIT] - counts_start[CNT_RETRY_HIT], dwq_reexecs - reexecs_before));
++    expect_counter_rise("done_write_queue", CNT_RETRY_HIT, "re-executions", counts_start, counts_end,
++                        dwq_reexecs - reexecs_before);
      filler_fallback = 0;
      drain_traffic();
      check_after_traffic();
-@@ -3186,7 +3229,7 @@
+@@ -3169,7 +3213,7 @@
      job = command_job(8'd3, 16'd20);
      send_and_wait(job);
      wait_backend(8'd3, 16'd20, tag);
@@ -330,7 +314,7 @@
      send_completion(tag, completion_data(0, 1), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_cycles(40);
-@@ -3199,7 +3242,7 @@
+@@ -3181,7 +3225,7 @@
      job = command_job(8'd3, 16'd21);
      send_and_wait(job);
      wait_backend(8'd3, 16'd21, tag);
@@ -339,7 +323,7 @@
      send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
      wait_completion_accepted(second);
      wait_done(8'd3, 16'd21);
-@@ -3252,7 +3295,7 @@
+@@ -3232,7 +3276,7 @@
          expect_sent_way(replayed[i], ways[i]);
          wait_backend(8'd99, replayed[i].cid, tag);
          replayed_tags.push_back(tag);
@@ -348,7 +332,7 @@
        end
        foreach (completed[i])
          expect_sent_way(completed[i], ways[8 + i]);
-@@ -3264,7 +3307,7 @@
+@@ -3244,7 +3288,7 @@
            send(copy_job(replayed[i]));
        start = cycle + 8;
        foreach (completed[i]) begin
@@ -357,16 +341,16 @@
          if (i % 2 == 1)
            for (int s = 0; s < 2; s++)
              send_completion(replayed_tags[(i + s) % 8], completion_data(1, 0), CPL_STRAY, start, second);
-@@ -3667,7 +3710,7 @@
-       ways.push_back(job);
-     end
+@@ -3607,7 +3651,7 @@
+     backend_auto = 0;
+     fill_set(8'd9, cids, ways);
      for (int w = 0; w < 4; w++)
 -      complete_and_wait(8'd9, cids[w], completion_data(w == 0, 0));
 +      complete_and_wait(8'd9, cids[w], completion_data(w == 0, w == 0));
      rsp_ready_low_until = cycle + 200;
      duplicate = copy_job(ways[0]);
-     send_and_wait(duplicate);
-@@ -4106,6 +4149,394 @@
+     send_expect(duplicate, OUT_REPLAY, -1);
+@@ -4014,6 +4058,378 @@
        model.error($sformatf("EPOCH read %0d after more than three epochs of 4096 cycles", data));
    endtask
  
@@ -378,13 +362,6 @@
 +  int reexec_latency_max = -1;
 +  int reexec_latency_samples;
 +
-+  task automatic counter_snapshot();
-+    longint t_request;
-+    longint t_ack;
-+    for (int i = 0; i < NUM_COUNTERS; i++)
-+      reg_read(ADDR_COUNTERS + 16'(4 * i), step_counts[i], t_request, t_ack);
-+  endtask
-+
 +  // the counters moved by exactly these steps since the last snapshot
 +  task automatic expect_counter_steps(string step, int sent, int replays, int drops, int conflicts, int strays,
 +                                      int retry_hits);
@@ -392,7 +369,7 @@
 +    int indices[6];
 +    int steps[6];
 +    previous_counts = step_counts;
-+    counter_snapshot();
++    read_counters(step_counts);
 +    indices = '{CNT_CMD_SENT, CNT_REPLAY, CNT_DUP_DROP, CNT_CID_CONFLICT, CNT_CPL_STRAY, CNT_RETRY_HIT};
 +    steps = '{sent, replays, drops, conflicts, strays, retry_hits};
 +    foreach (indices[i])
@@ -440,8 +417,7 @@
 +  task automatic done_command(bit [7:0] qid, bit [15:0] cid, bit [127:0] data, output capsule_job job,
 +                              output bit [10:0] tag);
 +    job = command_job(qid, cid);
-+    send_and_wait(job);
-+    expect_outcome(job, OUT_NEW, -1);
++    send_expect(job, OUT_NEW, -1);
 +    wait_backend(qid, cid, tag);
 +    complete_and_wait(qid, cid, data);
 +  endtask
@@ -477,11 +453,10 @@
 +    int replays;
 +    int reexecs;
 +    active_queues.delete();
-+    active_queues.push_back(8'd50);
-+    setup_queue(8'd50, 16'd63, 16'h3232, 16'd63);
++    add_queue(8'd50, 16'd63, 16'h3232, 16'd63);
 +    enable_engine();
 +    backend_auto = 0;
-+    counter_snapshot();
++    read_counters(step_counts);
 +
 +    // status fields: code type 123:121, code 120:113, retry delay and more
 +    // 126:124 ignored, Do Not Retry 127; an error with it clear re-executes
@@ -516,7 +491,7 @@
 +    // three resends back to back: the first is executed again, the other two
 +    // find it in flight; later a resend and a CID reuse while it runs
 +    done_command(8'd50, 16'h0200, completion_data(1, 0), original, tag);
-+    counter_snapshot();
++    read_counters(step_counts);
 +    for (int i = 0; i < 3; i++) begin
 +      job = copy_job(original);
 +      send(job);
@@ -530,11 +505,9 @@
 +                            resends[0].decision.last_cycle, resends[2].decision.last_cycle));
 +    expect_counter_steps("back-to-back resends", 1, 0, 2, 0, 0, 1);
 +    job = copy_job(original);
-+    send_and_wait(job);
-+    expect_outcome(job, OUT_DROP, -1);
++    send_expect(job, OUT_DROP, -1);
 +    job = command_job(8'd50, 16'h0200);
-+    send_and_wait(job);
-+    expect_outcome(job, OUT_CONFLICT, -1);
++    send_expect(job, OUT_CONFLICT, -1);
 +    expect_counter_steps("resend and CID reuse in flight", 0, 0, 1, 1, 0, 0);
 +
 +    // a second error with Do Not Retry clear executes it again; a success is replayed
@@ -551,7 +524,7 @@
 +
 +    // a CID reuse while the entry is done with retry set replaces it as in the base
 +    done_command(8'd50, 16'h0280, completion_data(1, 0), original, tag);
-+    counter_snapshot();
++    read_counters(step_counts);
 +    job = command_job(8'd50, 16'h0280);
 +    send(job);
 +    expect_outcome(job, OUT_NEW, int'(tag[10:9]));
@@ -560,8 +533,7 @@
 +    expect_sent_way(job, int'(tag[10:9]));
 +    complete_and_wait(8'd50, 16'h0280, completion_data(0, 0));
 +    job = copy_job(original);
-+    send_and_wait(job);
-+    expect_outcome(job, OUT_NEW, int'(tag[10:9]));
++    send_expect(job, OUT_NEW, int'(tag[10:9]));
 +    expect_sent_way(job, int'(tag[10:9]));
 +    complete_and_wait(8'd50, 16'h0280, completion_data(0, 0));
 +    expect_counter_steps("CID reuse of a retry entry", 2, 0, 0, 0, 0, 0);
@@ -570,7 +542,7 @@
 +    // after the re-execution left is taken as its completion (review M1)
 +    first_data = completion_data(1, 0);
 +    done_command(8'd50, 16'h0300, first_data, original, tag);
-+    counter_snapshot();
++    read_counters(step_counts);
 +    send_completion(tag, completion_data(0, 0), CPL_STRAY, 0, second);
 +    wait_completion_accepted(second);
 +    wait_cycles(40);
@@ -595,16 +567,13 @@
 +
 +    // the resend in the cycle after the response left, with the done write
 +    // held back by four completions and capsules on its tag macro
-+    active_queues.push_back(8'd40);
-+    active_queues.push_back(8'd41);
-+    setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-+    setup_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
-+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
-+    calibrate_epoch();
++    add_queue(8'd40, 16'd255, 16'h2828, 16'd255);
++    add_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
++    set_shortest_epoch();
 +    backend_auto = 0;
 +    filler_next = 0;
 +    dbr_next_cid = 0;
-+    counter_snapshot();
++    read_counters(step_counts);
 +    fillers_before = fillers_made;
 +    reexecs_before = dbr_reexecs;
 +    trials_before = dbr_trials;
@@ -644,7 +613,7 @@
 +    // a resend with a digest error right behind a re-executed resend is only
 +    // a digest error, though the lookup's entries still hold the done entry
 +    backend_auto = 0;
-+    counter_snapshot();
++    read_counters(step_counts);
 +    for (int i = 0; i < 16; i++) begin
 +      capsule_job faulty;
 +      done_command(8'd50, 16'h0500 + 16'(i), completion_data(1, 0), original, tag);
@@ -668,7 +637,7 @@
 +      done_command(8'd50, 16'h0380 + 16'(i), completion_data(1, 0), original, tag);
 +      resends.push_back(copy_job(original));
 +    end
-+    counter_snapshot();
++    read_counters(step_counts);
 +    reg_write(ADDR_WINDOW, 32'd0);
 +    foreach (resends[i])
 +      send(resends[i]);
@@ -689,10 +658,9 @@
 +    done_command(8'd50, 16'h0400, completion_data(1, 0), original, tag);
 +    wait_next_epoch(16);
 +    wait_next_epoch(16);
-+    counter_snapshot();
++    read_counters(step_counts);
 +    job = copy_job(original);
-+    send_and_wait(job);
-+    expect_outcome(job, OUT_NEW, -1);
++    send_expect(job, OUT_NEW, -1);
 +    if (job.decision.any_reexec())
 +      model.error({"reexec: an expired entry taken for a re-execution: ", job.decision.describe()});
 +    wait_observed(job);
@@ -761,7 +729,7 @@
    // start, pick the run, finish
    task automatic finish_bench();
      probe_summary();
-@@ -4206,8 +4637,10 @@
+@@ -4114,8 +4530,10 @@
      watchdog_ns = (test_name == "sweeper") ? 400000.0 : 150000.0;
      if (test_name == "done_before_response" || test_name == "done_write_queue" || test_name == "short_window")
        watchdog_ns = 250000.0;
@@ -773,7 +741,7 @@
      fork
        begin
          #(watchdog_ns);
-@@ -4249,6 +4682,7 @@
+@@ -4157,6 +4575,7 @@
        "core_reset": ;
        "reg_reset": ;
        "registers": ;
@@ -781,7 +749,7 @@
        default: begin
          model.error($sformatf("unknown test %s", test_name));
          finish_bench();
-@@ -4367,5 +4801,13 @@
+@@ -4275,5 +4694,13 @@
        finish_bench();
      end
    end

@@ -1467,6 +1467,21 @@ module fatsia_cpe_tb;
                             (way >= 0) ? $sformatf(" in way %0d", way) : "", job.decision.describe()));
   endtask
 
+  task automatic send_expect(capsule_job job, int kind, int way);
+    send_and_wait(job);
+    expect_outcome(job, kind, way);
+  endtask
+
+  // four new commands of one set, in ways 0 to 3
+  task automatic fill_set(bit [7:0] qid, bit [15:0] cids[$], ref capsule_job ways[$]);
+    for (int w = 0; w < 4; w++) begin
+      capsule_job job;
+      job = command_job(qid, cids[w]);
+      send_expect(job, OUT_NEW, w);
+      ways.push_back(job);
+    end
+  endtask
+
   task automatic expect_sent_way(capsule_job job, int way);
     int waited;
     wait_decided(job);
@@ -1576,6 +1591,11 @@ module fatsia_cpe_tb;
     end
   endtask
 
+  function void release_backend_pool();
+    foreach (backend_pool[i])
+      backend_pool[i].release_at = cycle;
+  endfunction
+
   // stop the host, let the backend complete everything, settle the model
   task automatic drain_traffic();
     int quiet;
@@ -1588,8 +1608,7 @@ module fatsia_cpe_tb;
     backend_gap_pct = 0;
     backend_delay_min = 0;
     backend_delay_max = 4;
-    foreach (backend_pool[i])
-      backend_pool[i].release_at = cycle;
+    release_backend_pool();
     cmd_ready_pct = 100;
     rsp_ready_pct = 100;
     quiet = 0;
@@ -1616,6 +1635,21 @@ module fatsia_cpe_tb;
       reg_check(ADDR_COUNTERS + 16'(4 * i));
   endtask
 
+  task automatic read_counters(output bit [31:0] counts[NUM_COUNTERS]);
+    longint t_request;
+    longint t_ack;
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      reg_read(ADDR_COUNTERS + 16'(4 * i), counts[i], t_request, t_ack);
+  endtask
+
+  // a counter rose by exactly the expected count between two reads
+  function void expect_counter_rise(string phase, int index, string counted, bit [31:0] counts_start[NUM_COUNTERS],
+                                    bit [31:0] counts_end[NUM_COUNTERS], longint expected);
+    if (longint'(counts_end[index] - counts_start[index]) != expected)
+      model.error($sformatf("%s: %s counted %0d %s, expected %0d", phase, counter_name(index),
+                            counts_end[index] - counts_start[index], counted, expected));
+  endfunction
+
   task automatic check_queue_contexts(bit [7:0] qid);
     reg_check(ADDR_SQ_CTX + 16'(8 * qid));
     reg_check(ADDR_SQ_CTX + 16'(8 * qid) + 16'd4);
@@ -1632,6 +1666,11 @@ module fatsia_cpe_tb;
   task automatic setup_queue(bit [7:0] qid, bit [15:0] sq_size_last, bit [15:0] sq_identifier, bit [15:0] cq_size_last);
     reg_write(ADDR_SQ_CTX + 16'(8 * qid), {sq_identifier, sq_size_last});
     reg_write(ADDR_CQ_CTX + 16'(8 * qid), {16'd0, cq_size_last});
+  endtask
+
+  task automatic add_queue(bit [7:0] qid, bit [15:0] sq_size_last, bit [15:0] sq_identifier, bit [15:0] cq_size_last);
+    active_queues.push_back(qid);
+    setup_queue(qid, sq_size_last, sq_identifier, cq_size_last);
   endtask
 
   function automatic bit [15:0] random_queue_last();
@@ -1722,11 +1761,21 @@ module fatsia_cpe_tb;
     model.core_reset_release(cycle);
   endtask
 
-  task automatic core_reset_pulse(int low_cycles);
+  task automatic hold_core_reset(int low_cycles);
     @(posedge clk);
     assert_core_reset();
     repeat (low_cycles) @(posedge clk);
-    release_core_reset();
+  endtask
+
+  // a register write raised in the first register clock cycle after the reset
+  task automatic release_core_reset_with_write(bit [15:0] address, bit [31:0] data);
+    fork
+      release_core_reset();
+      begin
+        @(posedge rst_n);
+        reg_write(address, data);
+      end
+    join
   endtask
 
   // poll EPOCH across a boundary so that the model knows its phase
@@ -1754,6 +1803,11 @@ module fatsia_cpe_tb;
         break;
       end
     end
+  endtask
+
+  task automatic set_shortest_epoch();
+    reg_write(ADDR_EPOCH_LEN, 32'd4096);
+    calibrate_epoch();
   endtask
 
   function automatic bit epoch_certain(longint margin);
@@ -1807,6 +1861,20 @@ module fatsia_cpe_tb;
     rsp_ready_low_until = 0;
     rsp_hold_after = -1;
   endtask
+
+  // directed capsules alone, commands held at the backend, both output ports ready
+  function void set_directed_knobs();
+    gen_on = 0;
+    dup_pct = 0;
+    conflict_pct = 0;
+    backend_auto = 0;
+    backend_stray_pct = 0;
+    backend_double_pct = 0;
+    backend_gap_pct = 0;
+    cmd_ready_pct = 100;
+    rsp_ready_pct = 100;
+    filler_next = 0;
+  endfunction
 
   task automatic random_traffic(int cycles);
     gen_on = 1;
@@ -1969,8 +2037,7 @@ module fatsia_cpe_tb;
     dup_pct = 20;
     conflict_pct = 2;
     digest_pct = 2;
-    foreach (backend_pool[i])
-      backend_pool[i].release_at = cycle;
+    release_backend_pool();
     backend_delay_min = 300;
     backend_delay_max = 900;
     backend_auto = 1;
@@ -2017,51 +2084,38 @@ module fatsia_cpe_tb;
     bit [10:0] tag_a;
     completion_job cpl;
     active_queues.delete();
-    active_queues.push_back(8'd1);
-    active_queues.push_back(8'd2);
-    active_queues.push_back(8'd200);
-    active_queues.push_back(8'd77);
-    setup_queue(8'd1, 16'd15, 16'h0101, 16'd15);
-    setup_queue(8'd2, 16'd3, 16'h0202, 16'd5);
-    setup_queue(8'd200, 16'hFFFF, 16'hC8C8, 16'hFFFF);
-    setup_queue(8'd77, 16'd63, 16'h4D4D, 16'd63);
+    add_queue(8'd1, 16'd15, 16'h0101, 16'd15);
+    add_queue(8'd2, 16'd3, 16'h0202, 16'd5);
+    add_queue(8'd200, 16'hFFFF, 16'hC8C8, 16'hFFFF);
+    add_queue(8'd77, 16'd63, 16'h4D4D, 16'd63);
     enable_engine();
     backend_auto = 0;
 
     // queue 1 cid 5: write A completes, read B with the same CID replaces the
     // same entry, then A again must be executed, not replayed
     write_a = command_job(8'd1, 16'd5);
-    send_and_wait(write_a);
-    expect_outcome(write_a, OUT_NEW, 0);
+    send_expect(write_a, OUT_NEW, 0);
     wait_backend(8'd1, 16'd5, tag_a);
     job = copy_job(write_a);
-    send_and_wait(job);
-    expect_outcome(job, OUT_DROP, -1);
+    send_expect(job, OUT_DROP, -1);
     complete_and_wait(8'd1, 16'd5, completion_data(0, 0));
     job = copy_job(write_a);
-    send_and_wait(job);
-    expect_outcome(job, OUT_REPLAY, -1);
+    send_expect(job, OUT_REPLAY, -1);
     read_b = command_job(8'd1, 16'd5);
-    send_and_wait(read_b);
-    expect_outcome(read_b, OUT_NEW, int'(tag_a[10:9]));
+    send_expect(read_b, OUT_NEW, int'(tag_a[10:9]));
     job = copy_job(write_a);
-    send_and_wait(job);
-    expect_outcome(job, OUT_CONFLICT, -1);
+    send_expect(job, OUT_CONFLICT, -1);
     job = copy_job(read_b);
-    send_and_wait(job);
-    expect_outcome(job, OUT_DROP, -1);
+    send_expect(job, OUT_DROP, -1);
     complete_and_wait(8'd1, 16'd5, completion_data(1, 0));
     job = copy_job(read_b);
-    send_and_wait(job);
-    expect_outcome(job, OUT_REPLAY, -1);
+    send_expect(job, OUT_REPLAY, -1);
     job = copy_job(write_a);
-    send_and_wait(job);
-    expect_outcome(job, OUT_NEW, int'(tag_a[10:9]));
+    send_expect(job, OUT_NEW, int'(tag_a[10:9]));
     expect_sent_way(job, int'(tag_a[10:9]));
     complete_and_wait(8'd1, 16'd5, completion_data(1, 1));
     job = copy_job(write_a);
-    send_and_wait(job);
-    expect_outcome(job, OUT_REPLAY, -1);
+    send_expect(job, OUT_REPLAY, -1);
     wait_cycles(60);
 
     // R3: the duplicate lands 1 to 40 cycles after the completion, with
@@ -2138,8 +2192,7 @@ module fatsia_cpe_tb;
   // let the backend complete everything it holds and the responses leave
   task automatic settle_backend();
     int waited;
-    foreach (backend_pool[i])
-      backend_pool[i].release_at = cycle;
+    release_backend_pool();
     backend_delay_min = 0;
     backend_delay_max = 4;
     backend_auto = 1;
@@ -2171,6 +2224,54 @@ module fatsia_cpe_tb;
   int dbr_last_after[2][8];
   int dbr_next_cid;
 
+  // a command for each cid, sent in order; next_cid moves past the highest
+  task automatic send_commands(bit [7:0] qid, bit [15:0] cids[$], ref capsule_job jobs[$], ref int next_cid);
+    foreach (cids[i]) begin
+      capsule_job job;
+      job = command_job(qid, cids[i]);
+      send(job);
+      jobs.push_back(job);
+      if (int'(cids[i]) >= next_cid)
+        next_cid = (int'(cids[i]) + 1) % 65536;
+    end
+  endtask
+
+  // each command leaves cmd_out in its way; its tag lies on the tag macro, unless that is -1
+  task automatic wait_sent_commands(capsule_job jobs[$], int ways[$], int macro, ref bit [10:0] tags[$]);
+    foreach (jobs[i]) begin
+      bit [10:0] tag;
+      expect_sent_way(jobs[i], ways[i]);
+      wait_backend(jobs[i].qid, jobs[i].cid, tag);
+      if (macro >= 0 && tag_macro_of(int'(tag)) != macro)
+        model.error($sformatf("command qid %0d cid 0x%04h got tag 0x%03h, off tag macro %0d", jobs[i].qid, jobs[i].cid,
+                              tag, macro));
+      tags.push_back(tag);
+    end
+  endtask
+
+  // filler capsules of filler_queue on the tag macro, outside the sets of the commands
+  function void set_fillers(bit [7:0] filler_queue, int bank, int macro, bit [7:0] qid, bit [15:0] cids[$]);
+    filler_qid = filler_queue;
+    filler_bank = bank;
+    filler_macro = macro;
+    filler_avoid.delete();
+    foreach (cids[i])
+      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+  endfunction
+
+  // a resend of the original, or a reuse of its CID with another signature,
+  // held for the response of tag
+  function automatic capsule_job response_trigger(capsule_job original, bit reuse, bit [10:0] tag, int offset,
+                                                  int early_beats);
+    capsule_job trigger;
+    trigger = reuse ? command_job(original.qid, original.cid) : copy_job(original);
+    trigger.after_response = 1;
+    trigger.wait_tag = int'(tag);
+    trigger.wait_offset = offset;
+    trigger.early_beats = early_beats;
+    return trigger;
+  endfunction
+
   // the block dropped a capsule sent after its command's response: follow
   // it from here, the command stays done and the capsule left nothing
   function void follow_dropped(capsule_job trigger, bit reuse, bit [10:0] tag);
@@ -2184,10 +2285,7 @@ module fatsia_cpe_tb;
         model.replay_list.delete(i);
         break;
       end
-    trigger.decision.world_kind.delete();
-    trigger.decision.world_way.delete();
-    trigger.decision.world_waited.delete();
-    trigger.decision.world_free.delete();
+    trigger.decision.clear_worlds();
     trigger.decision.add_world(reuse ? OUT_CONFLICT : OUT_DROP, int'(tag[10:9]), 0, 4'd0);
     trigger.decision.counted = 1;
     model.count_definite(reuse ? CNT_CID_CONFLICT : CNT_DUP_DROP);
@@ -2207,7 +2305,7 @@ module fatsia_cpe_tb;
     bit [15:0] cids[$];
     int ways[$];
     bit [10:0] tag_a;
-    bit [10:0] tag;
+    bit [10:0] tags[$];
     completion_job cpl;
     completion_job cpl_a;
     longint cpl_a_edge;
@@ -2227,33 +2325,15 @@ module fatsia_cpe_tb;
     send(original);
     expect_outcome(original, OUT_NEW, -1);
     wait_backend(qid, original.cid, tag_a);
-    macro = 2 * (int'(tag_a[10:9]) ^ int'(tag_a[2:1])) + int'(tag_a[0]);
+    macro = tag_macro_of(int'(tag_a));
     cids_on_macro(qid, macro, 4, dbr_next_cid, 0, cids, ways);
-    foreach (cids[i]) begin
-      capsule_job job;
-      job = command_job(qid, cids[i]);
-      send(job);
-      others.push_back(job);
-      if (int'(cids[i]) >= dbr_next_cid)
-        dbr_next_cid = (int'(cids[i]) + 1) % 65536;
-    end
-    foreach (others[i]) begin
-      expect_sent_way(others[i], ways[i]);
-      wait_backend(qid, others[i].cid, tag);
-      if (2 * (int'(tag[10:9]) ^ int'(tag[2:1])) + int'(tag[0]) != macro)
-        model.error($sformatf("command qid %0d cid 0x%04h got tag 0x%03h, off tag macro %0d", qid, others[i].cid,
-                              tag, macro));
-    end
+    send_commands(qid, cids, others, dbr_next_cid);
+    wait_sent_commands(others, ways, macro, tags);
     new_expected += 1 + longint'(others.size());
 
     // capsules of A's bank back to back; A's completion, then the other four
-    filler_qid = 8'd41;
-    filler_bank = bank;
-    filler_macro = macro;
-    filler_avoid.delete();
+    set_fillers(8'd41, bank, macro, qid, cids);
     filler_avoid.push_back(int'(tag_a[8:0]));
-    foreach (cids[i])
-      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
     rsp_ready_pct = toggle ? 50 : 100;
     filler_on = 1;
     start = cycle + 24 + longint'(phase);
@@ -2261,11 +2341,7 @@ module fatsia_cpe_tb;
     foreach (others[i])
       complete_command(qid, others[i].cid, completion_data(chance(30), chance(50)), start + 1 + longint'(b_offset), cpl);
 
-    trigger = reuse ? command_job(qid, original.cid) : copy_job(original);
-    trigger.after_response = 1;
-    trigger.wait_tag = int'(tag_a);
-    trigger.wait_offset = offset;
-    trigger.early_beats = early_beats;
+    trigger = response_trigger(original, reuse, tag_a, offset, early_beats);
     if (early_beats > 0)
       trigger.not_before = start + 2;
     send(trigger);
@@ -2317,34 +2393,19 @@ module fatsia_cpe_tb;
   task automatic test_done_before_response();
     bit [31:0] counts_start[NUM_COUNTERS];
     bit [31:0] counts_end[NUM_COUNTERS];
-    longint t_request;
-    longint t_ack;
     longint new_expected;
     longint fillers_before;
     int resends;
     int trial;
-    active_queues.push_back(8'd40);
-    active_queues.push_back(8'd41);
-    setup_queue(8'd40, 16'd255, 16'h2828, 16'd255);
-    setup_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
+    add_queue(8'd40, 16'd255, 16'h2828, 16'd255);
+    add_queue(8'd41, 16'd1023, 16'h2929, 16'd1023);
 
     // shortest epoch, so that the sweeper lanes visit while the trials run
-    reg_write(ADDR_EPOCH_LEN, 32'd4096);
-    calibrate_epoch();
+    set_shortest_epoch();
     enable_engine();
-    gen_on = 0;
-    dup_pct = 0;
-    conflict_pct = 0;
-    backend_auto = 0;
-    backend_stray_pct = 0;
-    backend_double_pct = 0;
-    backend_gap_pct = 0;
-    cmd_ready_pct = 100;
-    rsp_ready_pct = 100;
-    filler_next = 0;
+    set_directed_knobs();
     dbr_next_cid = 0;
-    for (int i = 0; i < NUM_COUNTERS; i++)
-      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+    read_counters(counts_start);
     fillers_before = fillers_made;
     new_expected = 0;
     resends = 0;
@@ -2382,8 +2443,7 @@ module fatsia_cpe_tb;
           end
 
     new_expected += fillers_made - fillers_before;
-    for (int i = 0; i < NUM_COUNTERS; i++)
-      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_end[i], t_request, t_ack);
+    read_counters(counts_end);
     $display("done_before_response: %0d trials, %0d failed; first beat in the cycle after the response left: %0d reuses, %0d resends",
              dbr_trials, dbr_failures, dbr_first_at_edge[1], dbr_first_at_edge[0]);
     for (int reuse = 1; reuse >= 0; reuse--) begin
@@ -2404,12 +2464,8 @@ module fatsia_cpe_tb;
     if (counts_end[CNT_DUP_DROP] != counts_start[CNT_DUP_DROP])
       model.error($sformatf("done_before_response: CNT_DUP_DROP went from %0d to %0d", counts_start[CNT_DUP_DROP],
                             counts_end[CNT_DUP_DROP]));
-    if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
-      model.error($sformatf("done_before_response: CNT_CMD_SENT counted %0d new commands, expected %0d",
-                            counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
-    if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
-      model.error($sformatf("done_before_response: CNT_REPLAY counted %0d replays, expected %0d",
-                            counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
+    expect_counter_rise("done_before_response", CNT_CMD_SENT, "new commands", counts_start, counts_end, new_expected);
+    expect_counter_rise("done_before_response", CNT_REPLAY, "replays", counts_start, counts_end, resends);
     drain_traffic();
     check_after_traffic();
   endtask
@@ -2466,32 +2522,12 @@ module fatsia_cpe_tb;
       model.error($sformatf("only %0d of %0d commands found for tag macro %0d", cids.size(), BURST_COMMANDS, macro));
     if (cids.size() < BURST_COMMANDS)
       dwq_short_bursts++;
-    foreach (cids[i]) begin
-      capsule_job job;
-      job = command_job(qid, cids[i]);
-      send(job);
-      originals.push_back(job);
-      if (int'(cids[i]) >= dwq_next_cid)
-        dwq_next_cid = (int'(cids[i]) + 1) % 65536;
-    end
-    foreach (originals[i]) begin
-      bit [10:0] tag;
-      expect_sent_way(originals[i], ways[i]);
-      wait_backend(qid, originals[i].cid, tag);
-      if (tag_macro_of(int'(tag)) != macro)
-        model.error($sformatf("command qid %0d cid 0x%04h got tag 0x%03h, off tag macro %0d", qid, originals[i].cid,
-                              tag, macro));
-      tags.push_back(tag);
-    end
+    send_commands(qid, cids, originals, dwq_next_cid);
+    wait_sent_commands(originals, ways, macro, tags);
     new_expected += longint'(originals.size());
 
     // completions back to back, fillers on the macro, and the resends and reuses
-    filler_qid = 8'd43;
-    filler_bank = macro % 2;
-    filler_macro = macro;
-    filler_avoid.delete();
-    foreach (cids[i])
-      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
+    set_fillers(8'd43, macro % 2, macro, qid, cids);
     start = cycle + 24;
     foreach (originals[i])
       complete_command(qid, originals[i].cid, completion_data(chance(30), chance(50)), start, cpl);
@@ -2514,11 +2550,7 @@ module fatsia_cpe_tb;
       i = order[position];
       reuse = (i + pattern + macro) % 2 == 0;
       early = (pattern == 0) ? 0 : (pattern == 1) ? 2 * (i % 2) : 2;
-      trigger = reuse ? command_job(qid, originals[i].cid) : copy_job(originals[i]);
-      trigger.after_response = 1;
-      trigger.wait_tag = int'(tags[i]);
-      trigger.wait_offset = 0;
-      trigger.early_beats = early;
+      trigger = response_trigger(originals[i], reuse, tags[i], 0, early);
       if (pattern == 3)
         trigger.response_gap = 1 + i % 4;
       else if (toggle && early > 0)
@@ -2630,8 +2662,6 @@ module fatsia_cpe_tb;
   task automatic test_done_write_queue();
     bit [31:0] counts_start[NUM_COUNTERS];
     bit [31:0] counts_end[NUM_COUNTERS];
-    longint t_request;
-    longint t_ack;
     longint new_expected;
     longint fillers_before;
     longint stalls_before;
@@ -2639,29 +2669,16 @@ module fatsia_cpe_tb;
     int drops;
     int conflicts;
     int burst;
-    active_queues.push_back(8'd42);
-    active_queues.push_back(8'd43);
-    setup_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
-    setup_queue(8'd43, 16'd1023, 16'h2B2B, 16'd1023);
+    add_queue(8'd42, 16'd511, 16'h2A2A, 16'd511);
+    add_queue(8'd43, 16'd1023, 16'h2B2B, 16'd1023);
 
     // shortest epoch, so that the sweeper lanes visit while the bursts run
-    reg_write(ADDR_EPOCH_LEN, 32'd4096);
-    calibrate_epoch();
+    set_shortest_epoch();
     enable_engine();
-    gen_on = 0;
-    dup_pct = 0;
-    conflict_pct = 0;
-    backend_auto = 0;
-    backend_stray_pct = 0;
-    backend_double_pct = 0;
-    backend_gap_pct = 0;
-    cmd_ready_pct = 100;
-    rsp_ready_pct = 100;
-    filler_next = 0;
+    set_directed_knobs();
     filler_fallback = 1;
     dwq_next_cid = 0;
-    for (int i = 0; i < NUM_COUNTERS; i++)
-      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_start[i], t_request, t_ack);
+    read_counters(counts_start);
     fillers_before = fillers_made;
     stalls_before = cpl_stall_cycles;
     clear_queueing_figures();
@@ -2682,8 +2699,7 @@ module fatsia_cpe_tb;
           end
 
     new_expected += fillers_made - fillers_before;
-    for (int i = 0; i < NUM_COUNTERS; i++)
-      reg_read(ADDR_COUNTERS + 16'(4 * i), counts_end[i], t_request, t_ack);
+    read_counters(counts_end);
     $display("done_write_queue: %0d trials, %0d failed, in %0d bursts of %0d completions on one tag macro",
              dwq_trials, dwq_failures, dwq_bursts, BURST_COMMANDS);
     $display("done_write_queue: %0d bursts held fewer than %0d commands", dwq_short_bursts, BURST_COMMANDS);
@@ -2722,12 +2738,8 @@ module fatsia_cpe_tb;
     if (longint'(counts_end[CNT_DUP_DROP] - counts_start[CNT_DUP_DROP]) != longint'(drops))
       model.error($sformatf("done_write_queue: CNT_DUP_DROP went from %0d to %0d, expected %0d more",
                             counts_start[CNT_DUP_DROP], counts_end[CNT_DUP_DROP], drops));
-    if (longint'(counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT]) != new_expected)
-      model.error($sformatf("done_write_queue: CNT_CMD_SENT counted %0d new commands, expected %0d",
-                            counts_end[CNT_CMD_SENT] - counts_start[CNT_CMD_SENT], new_expected));
-    if (longint'(counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY]) != longint'(resends))
-      model.error($sformatf("done_write_queue: CNT_REPLAY counted %0d replays, expected %0d",
-                            counts_end[CNT_REPLAY] - counts_start[CNT_REPLAY], resends));
+    expect_counter_rise("done_write_queue", CNT_CMD_SENT, "new commands", counts_start, counts_end, new_expected);
+    expect_counter_rise("done_write_queue", CNT_REPLAY, "replays", counts_start, counts_end, resends);
     filler_fallback = 0;
     drain_traffic();
     check_after_traffic();
@@ -2909,20 +2921,8 @@ module fatsia_cpe_tb;
       cids = {cids, last_cids};
       ways = {ways, last_ways};
     end
-    foreach (cids[i]) begin
-      capsule_job job;
-      job = command_job(qid, cids[i]);
-      send(job);
-      originals.push_back(job);
-      if (int'(cids[i]) >= edge_next_cid)
-        edge_next_cid = (int'(cids[i]) + 1) % 65536;
-    end
-    foreach (originals[i]) begin
-      bit [10:0] tag;
-      expect_sent_way(originals[i], ways[i]);
-      wait_backend(qid, originals[i].cid, tag);
-      tags.push_back(tag);
-    end
+    send_commands(qid, cids, originals, edge_next_cid);
+    wait_sent_commands(originals, ways, -1, tags);
     if (originals.size() != EDGE_COMMANDS)
       return;
 
@@ -2950,22 +2950,13 @@ module fatsia_cpe_tb;
     foreach (originals[i])
       complete_command(qid, originals[i].cid, completion_data(0, chance(50)), release_edge - 120, cpl);
     if (!at_edge) begin
-      trigger = copy_job(originals[EDGE_COMMANDS - 1]);
-      trigger.after_response = 1;
-      trigger.wait_tag = int'(tags[EDGE_COMMANDS - 1]);
-      trigger.wait_offset = 0;
-      trigger.early_beats = 2;
+      trigger = response_trigger(originals[EDGE_COMMANDS - 1], 0, tags[EDGE_COMMANDS - 1], 0, 2);
       trigger.response_gap = 0;
       trigger.not_before = release_edge + edge_response_lead - 6;
       send(trigger);
     end
-    filler_qid = 8'd45;
-    filler_bank = macro % 2;
-    filler_macro = macro;
+    set_fillers(8'd45, macro % 2, macro, qid, cids);
     filler_fallback = 1;
-    filler_avoid.delete();
-    foreach (cids[i])
-      filler_avoid.push_back(int'(set_hash(qid, cids[i])));
     while (cycle + 12 < release_edge)
       @(posedge clk);
     filler_on = 1;
@@ -3056,17 +3047,11 @@ module fatsia_cpe_tb;
     int epochs;
     bit flushed;
     // the bursts' queues
-    active_queues.push_back(8'd44);
-    active_queues.push_back(8'd45);
-    setup_queue(8'd44, 16'd255, 16'h2C2C, 16'd255);
-    setup_queue(8'd45, 16'd1023, 16'h2D2D, 16'd1023);
+    add_queue(8'd44, 16'd255, 16'h2C2C, 16'd255);
+    add_queue(8'd45, 16'd1023, 16'h2D2D, 16'd1023);
     reg_write(ADDR_EPOCH_LEN, 32'd4096);
     enable_engine();
-    gen_on = 0;
-    backend_auto = 0;
-    cmd_ready_pct = 100;
-    rsp_ready_pct = 100;
-    filler_next = 0;
+    set_directed_knobs();
     edge_next_cid = 0;
 
     // every done entry expires, and two epoch edges later the table is empty
@@ -3136,8 +3121,7 @@ module fatsia_cpe_tb;
     completion_job second;
     bit [10:0] tag;
     setup_random_queues(6);
-    active_queues.push_back(8'd3);
-    setup_queue(8'd3, 16'd31, 16'h0303, 16'd31);
+    add_queue(8'd3, 16'd31, 16'h0303, 16'd31);
     enable_engine();
     junk_idle = 1;
 
@@ -3165,8 +3149,7 @@ module fatsia_cpe_tb;
       bytes[15:8] = 8'hFF;
       bytes[607:576] = crc32c_bytes(bytes, 72);
       job = make_job(8'd3, bytes, 3);
-      send_and_wait(job);
-      expect_outcome(job, OUT_NEW, -1);
+      send_expect(job, OUT_NEW, -1);
     end
 
     // random faulty mix under traffic
@@ -3191,8 +3174,7 @@ module fatsia_cpe_tb;
     wait_completion_accepted(second);
     wait_cycles(40);
     job = copy_job(job);
-    send_and_wait(job);
-    expect_outcome(job, OUT_REPLAY, -1);
+    send_expect(job, OUT_REPLAY, -1);
     wait_cycles(40);
 
     // two completions of one tag back to back: the second is a stray
@@ -3204,8 +3186,7 @@ module fatsia_cpe_tb;
     wait_completion_accepted(second);
     wait_done(8'd3, 16'd21);
     job = copy_job(job);
-    send_and_wait(job);
-    expect_outcome(job, OUT_REPLAY, -1);
+    send_expect(job, OUT_REPLAY, -1);
 
     // completions for tags never allocated
     for (int i = 0; i < 6; i++) begin
@@ -3223,8 +3204,7 @@ module fatsia_cpe_tb;
     // with two strays, second completions of the replayed tags, after every
     // two: the replays keep the first records, and the replays of the newly
     // completed commands show theirs
-    active_queues.push_back(8'd99);
-    setup_queue(8'd99, 16'd127, 16'h6363, 16'd127);
+    add_queue(8'd99, 16'd127, 16'h6363, 16'd127);
     backend_auto = 0;
     begin
       bit [15:0] cids[$];
@@ -3274,8 +3254,7 @@ module fatsia_cpe_tb;
         wait_done(8'd99, completed[i].cid);
       foreach (completed[i]) begin
         job = copy_job(completed[i]);
-        send_and_wait(job);
-        expect_outcome(job, OUT_REPLAY, -1);
+        send_expect(job, OUT_REPLAY, -1);
       end
     end
     drain_traffic();
@@ -3293,26 +3272,16 @@ module fatsia_cpe_tb;
     longint accepted_before;
     int set_index;
     active_queues.delete();
-    active_queues.push_back(8'd4);
-    active_queues.push_back(8'd5);
-    active_queues.push_back(8'd6);
-    setup_queue(8'd4, 16'd255, 16'h0404, 16'd255);
-    setup_queue(8'd5, 16'd255, 16'h0505, 16'd255);
-    setup_queue(8'd6, 16'd255, 16'h0606, 16'd255);
-    reg_write(ADDR_EPOCH_LEN, 32'd4096);
-    calibrate_epoch();
+    add_queue(8'd4, 16'd255, 16'h0404, 16'd255);
+    add_queue(8'd5, 16'd255, 16'h0505, 16'd255);
+    add_queue(8'd6, 16'd255, 16'h0606, 16'd255);
+    set_shortest_epoch();
     enable_engine();
     backend_auto = 0;
 
     set_index = quiet_set();
     cids_of_set(8'd4, set_index, 5, cids);
-    for (int w = 0; w < 4; w++) begin
-      capsule_job job;
-      job = command_job(8'd4, cids[w]);
-      send_and_wait(job);
-      expect_outcome(job, OUT_NEW, w);
-      ways.push_back(job);
-    end
+    fill_set(8'd4, cids, ways);
     waiting = command_job(8'd4, cids[4]);
     send(waiting);
     for (int i = 0; i < 12; i++) begin
@@ -3345,13 +3314,7 @@ module fatsia_cpe_tb;
     cids_of_set(8'd5, set_index, 7, cids);
     ways.delete();
     backend_auto = 0;
-    for (int w = 0; w < 4; w++) begin
-      capsule_job job;
-      job = command_job(8'd5, cids[w]);
-      send_and_wait(job);
-      expect_outcome(job, OUT_NEW, w);
-      ways.push_back(job);
-    end
+    fill_set(8'd5, cids, ways);
     wait_epoch_certain(400);
     complete_and_wait(8'd5, cids[3], completion_data(0, 0));
     wait_next_epoch(400);
@@ -3359,14 +3322,12 @@ module fatsia_cpe_tb;
       complete_and_wait(8'd5, cids[w], completion_data(0, 0));
     wait_epoch_certain(200);
     waiting = command_job(8'd5, cids[4]);
-    send_and_wait(waiting);
-    expect_outcome(waiting, OUT_NEW, 3);
+    send_expect(waiting, OUT_NEW, 3);
     expect_sent_way(waiting, 3);
     complete_and_wait(8'd5, cids[4], completion_data(0, 0));
     wait_epoch_certain(200);
     waiting = command_job(8'd5, cids[5]);
-    send_and_wait(waiting);
-    expect_outcome(waiting, OUT_NEW, 0);
+    send_expect(waiting, OUT_NEW, 0);
     expect_sent_way(waiting, 0);
     drain_traffic();
 
@@ -3382,12 +3343,7 @@ module fatsia_cpe_tb;
       set_index = quiet_set();
       avoid.push_back(set_index);
       cids_of_set(8'd4, set_index, 34, cids);
-      for (int w = 0; w < 4; w++) begin
-        capsule_job job;
-        job = command_job(8'd4, cids[w]);
-        send_and_wait(job);
-        expect_outcome(job, OUT_NEW, w);
-      end
+      fill_set(8'd4, cids, ways);
       held_cid = cids[0];
       next_other = 3000;
       for (int trial = 0; trial < 30; trial++) begin
@@ -3471,14 +3427,12 @@ module fatsia_cpe_tb;
       qid = active_queues[0];
       wait_epoch_certain(600);
       original = command_job(qid, 16'h7777);
-      send_and_wait(original);
-      expect_outcome(original, OUT_NEW, -1);
+      send_expect(original, OUT_NEW, -1);
       complete_and_wait(qid, 16'h7777, completion_data(0, 0));
       for (int e = 0; e < 32; e++)
         wait_next_epoch(600);
       duplicate = copy_job(original);
-      send_and_wait(duplicate);
-      expect_outcome(duplicate, OUT_NEW, -1);
+      send_expect(duplicate, OUT_NEW, -1);
     end
     drain_traffic();
     check_counters();
@@ -3529,8 +3483,7 @@ module fatsia_cpe_tb;
           if (!job_present(job) && cids[c] != placed[i].cid && model.find_way(qid, cids[c]) < 0)
             job = command_job(qid, cids[c]);
         if (job_present(job)) begin
-          send_and_wait(job);
-          expect_outcome(job, OUT_NEW, 0);
+          send_expect(job, OUT_NEW, 0);
           expect_sent_way(job, 0);
         end
       end
@@ -3544,16 +3497,12 @@ module fatsia_cpe_tb;
   task automatic test_wrap();
     capsule_job job;
     active_queues.delete();
-    active_queues.push_back(8'd10);
-    active_queues.push_back(8'd200);
-    active_queues.push_back(8'd72);
-    active_queues.push_back(8'd5);
-    setup_queue(8'd10, 16'd0, 16'h00AA, 16'd0);
-    setup_queue(8'd200, 16'hFFFF, 16'hBEEF, 16'hFFFF);
+    add_queue(8'd10, 16'd0, 16'h00AA, 16'd0);
+    add_queue(8'd200, 16'hFFFF, 16'hBEEF, 16'hFFFF);
     reg_write(ADDR_SQ_CTX + 16'(8 * 200) + 16'd4, 32'h0000_FFF9);
     reg_write(ADDR_CQ_CTX + 16'(8 * 200) + 16'd4, 32'h0000_FFFA);
-    setup_queue(8'd72, 16'd2, 16'h0048, 16'd1);
-    setup_queue(8'd5, 16'd7, 16'h0005, 16'd3);
+    add_queue(8'd72, 16'd2, 16'h0048, 16'd1);
+    add_queue(8'd5, 16'd7, 16'h0005, 16'd3);
     reg_write(ADDR_CQ_CTX + 16'(8 * 5) + 16'd4, 32'h0001_0002);
     enable_engine();
 
@@ -3569,8 +3518,7 @@ module fatsia_cpe_tb;
       backend_in_order = (q % 2) == 0;
       backend_delay_min = 0;
       backend_delay_max = 0;
-      foreach (backend_pool[i])
-        backend_pool[i].release_at = cycle;
+      release_backend_pool();
       backend_auto = 1;
       drain_traffic();
       check_queue_contexts(active_queues[q]);
@@ -3585,8 +3533,7 @@ module fatsia_cpe_tb;
     wait_host_idle();
     wait_cycles(30);
     backend_in_order = 1;
-    foreach (backend_pool[i])
-      backend_pool[i].release_at = cycle;
+    release_backend_pool();
     backend_auto = 1;
     drain_traffic();
 
@@ -3654,30 +3601,31 @@ module fatsia_cpe_tb;
 
     // a replay decided while rsp_out is stalled keeps the old completion when
     // its way is given to a new command that completes at once
-    active_queues.push_back(8'd9);
-    setup_queue(8'd9, 16'd63, 16'h0909, 16'd63);
+    add_queue(8'd9, 16'd63, 16'h0909, 16'd63);
     set_index = quiet_set();
     cids_of_set(8'd9, set_index, 5, cids);
     backend_auto = 0;
-    for (int w = 0; w < 4; w++) begin
-      capsule_job job;
-      job = command_job(8'd9, cids[w]);
-      send_and_wait(job);
-      expect_outcome(job, OUT_NEW, w);
-      ways.push_back(job);
-    end
+    fill_set(8'd9, cids, ways);
     for (int w = 0; w < 4; w++)
       complete_and_wait(8'd9, cids[w], completion_data(w == 0, 0));
     rsp_ready_low_until = cycle + 200;
     duplicate = copy_job(ways[0]);
-    send_and_wait(duplicate);
-    expect_outcome(duplicate, OUT_REPLAY, -1);
+    send_expect(duplicate, OUT_REPLAY, -1);
     newcomer = command_job(8'd9, cids[4]);
-    send_and_wait(newcomer);
-    expect_outcome(newcomer, OUT_NEW, 0);
+    send_expect(newcomer, OUT_NEW, 0);
     complete_command(8'd9, cids[4], completion_data(0, 1), 0, cpl);
     drain_traffic();
     check_after_traffic();
+  endtask
+
+  // commands with the next CIDs, the active queues in turn
+  task automatic send_in_order(int count);
+    for (int i = 0; i < count; i++) begin
+      bit [7:0] qid;
+      qid = active_queues[i % active_queues.size()];
+      send(command_job(qid, next_cid[qid]));
+      next_cid[qid] = next_cid[qid] + 1;
+    end
   endtask
 
   // in-order CIDs on one queue and on many queues at the full rates (review
@@ -3702,12 +3650,7 @@ module fatsia_cpe_tb;
 
       // first half held at the backend
       backend_auto = 0;
-      for (int i = 0; i < 200; i++) begin
-        bit [7:0] qid;
-        qid = active_queues[i % active_queues.size()];
-        send(command_job(qid, next_cid[qid]));
-        next_cid[qid] = next_cid[qid] + 1;
-      end
+      send_in_order(200);
       wait_host_idle();
       wait_cycles(20);
 
@@ -3717,16 +3660,10 @@ module fatsia_cpe_tb;
       backend_in_order = 1;
       backend_delay_min = 0;
       backend_delay_max = 0;
-      foreach (backend_pool[i])
-        backend_pool[i].release_at = cycle;
+      release_backend_pool();
       window_on = 1;
       backend_auto = 1;
-      for (int i = 0; i < 200; i++) begin
-        bit [7:0] qid;
-        qid = active_queues[i % active_queues.size()];
-        send(command_job(qid, next_cid[qid]));
-        next_cid[qid] = next_cid[qid] + 1;
-      end
+      send_in_order(200);
       wait_host_idle();
       window_on = 0;
       cmd_interval = mean_interval(window_capsules);
@@ -3764,8 +3701,7 @@ module fatsia_cpe_tb;
     int set_index;
     bit [10:0] stale_tag;
     setup_random_queues(8);
-    active_queues.push_back(8'd11);
-    setup_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
+    add_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
     reg_write(ADDR_WINDOW, 32'd5);
     enable_engine();
     dup_pct = 20;
@@ -3811,23 +3747,11 @@ module fatsia_cpe_tb;
 
     // a capsule, a completion of a command sent before the reset and a
     // context write in the first cycle after the reset
-    @(posedge clk);
-    assert_core_reset();
-    repeat (20) @(posedge clk);
+    hold_core_reset(20);
     job = copy_job(lost[4]);
     send(job);
     send_completion(stale_tag, completion_data(0, 0), CPL_DISCARD, 0, stale);
-    fork
-      begin
-        #(clk_period_ns * 0.4);
-        rst_n = 1'b1;
-        model.core_reset_release(cycle);
-      end
-      begin
-        @(posedge rst_n);
-        reg_write(ADDR_SQ_CTX + 16'(8 * 255), {16'h55AA, 16'd9});
-      end
-    join
+    release_core_reset_with_write(ADDR_SQ_CTX + 16'(8 * 255), {16'h55AA, 16'd9});
     wait_init_done();
     wait_completion_accepted(stale);
     reg_check(ADDR_COUNTERS + 16'(4 * CNT_CPL_DISCARD));
@@ -3838,9 +3762,8 @@ module fatsia_cpe_tb;
     if (job.accepted)
       model.error("capsule accepted before CTRL.ENABLE was set");
     active_queues.delete();
-    active_queues.push_back(8'd11);
+    add_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
     active_queues.push_back(8'd255);
-    setup_queue(8'd11, 16'd63, 16'h0B0B, 16'd63);
     reg_write(ADDR_CQ_CTX + 16'(8 * 255), 32'd3);
     enable_engine();
 
@@ -3849,8 +3772,7 @@ module fatsia_cpe_tb;
     for (int w = 0; w < 3; w++) begin
       capsule_job retry;
       retry = copy_job(lost[w]);
-      send_and_wait(retry);
-      expect_outcome(retry, OUT_NEW, w + 1);
+      send_expect(retry, OUT_NEW, w + 1);
     end
     backend_auto = 1;
     for (int i = 0; i < 6; i++)
@@ -3860,20 +3782,8 @@ module fatsia_cpe_tb;
 
     // a queue set-up written in the first cycle after a reset survives the
     // clear at the other end of the context address range
-    @(posedge clk);
-    assert_core_reset();
-    repeat (20) @(posedge clk);
-    fork
-      begin
-        #(clk_period_ns * 0.4);
-        rst_n = 1'b1;
-        model.core_reset_release(cycle);
-      end
-      begin
-        @(posedge rst_n);
-        reg_write(ADDR_CQ_CTX, 32'd7);
-      end
-    join
+    hold_core_reset(20);
+    release_core_reset_with_write(ADDR_CQ_CTX, 32'd7);
     reg_write(ADDR_SQ_CTX, {16'h1234, 16'd7});
     active_queues.delete();
     active_queues.push_back(8'd0);
@@ -4067,8 +3977,7 @@ module fatsia_cpe_tb;
 
     // CTRL.ENABLE low: cap_in_ready low, completions discarded
     active_queues.delete();
-    active_queues.push_back(8'd64);
-    setup_queue(8'd64, 16'd15, 16'h4040, 16'd15);
+    add_queue(8'd64, 16'd15, 16'h4040, 16'd15);
     reg_write(ADDR_SQ_CTX + 16'(8 * 64) + 16'd4, 32'd0);
     reg_write(ADDR_CQ_CTX + 16'(8 * 64) + 16'd4, 32'd0);
     job = command_job(8'd64, 16'd99);
@@ -4097,8 +4006,7 @@ module fatsia_cpe_tb;
     check_after_traffic();
 
     // the epoch advances every EPOCH_LEN cycles
-    reg_write(ADDR_EPOCH_LEN, 32'd4096);
-    calibrate_epoch();
+    set_shortest_epoch();
     wait_cycles(2 * 4096 + 300);
     reg_check(ADDR_EPOCH);
     reg_read(ADDR_EPOCH, data, t_request, t_ack);

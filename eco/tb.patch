@@ -741,7 +741,7 @@
      fork
        begin
          #(watchdog_ns);
-@@ -4157,6 +4575,7 @@
+@@ -4154,6 +4572,7 @@
        "core_reset": ;
        "reg_reset": ;
        "registers": ;
@@ -749,17 +749,11 @@
        default: begin
          model.error($sformatf("unknown test %s", test_name));
          finish_bench();
-@@ -4275,5 +4694,13 @@
-       finish_bench();
-     end
-   end
-+
-+  initial begin
-+    @(test_started);
-+    if (test_name == "reexec") begin
-+      test_reexec();
-+      finish_bench();
-+    end
-+  end
+@@ -4187,6 +4606,7 @@
+   `BENCH_TEST("core_reset", test_core_reset)
+   `BENCH_TEST("reg_reset", test_reg_reset)
+   `BENCH_TEST("registers", test_registers)
++  `BENCH_TEST("reexec", test_reexec)
+ `undef BENCH_TEST
  
  endmodule

@@ -4137,9 +4137,6 @@ module fatsia_cpe_tb;
     -> test_started;
   end
 
-  // each test runs in a process of its own: the simulator inlines the tasks
-  // that a process calls, and one process for every test compiled for up to
-  // 45 minutes
   initial begin
     @(test_started);
     case (test_name)
@@ -4164,116 +4161,32 @@ module fatsia_cpe_tb;
     endcase
   end
 
-  initial begin
-    @(test_started);
-    if (test_name == "workload") begin
-      test_workload();
-      finish_bench();
-    end
+  // each test runs in a process of its own: the simulator inlines the tasks
+  // that a process calls, and one process for every test compiled for up to
+  // 45 minutes
+`define BENCH_TEST(name, test_task) \
+  initial begin \
+    @(test_started); \
+    if (test_name == name) begin \
+      test_task(); \
+      finish_bench(); \
+    end \
   end
 
-  initial begin
-    @(test_started);
-    if (test_name == "duplicates") begin
-      test_duplicates();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "done_before_response") begin
-      test_done_before_response();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "done_write_queue") begin
-      test_done_write_queue();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "short_window") begin
-      test_short_window();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "errors") begin
-      test_errors();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "fullset") begin
-      test_fullset();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "sweeper") begin
-      test_sweeper();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "wrap") begin
-      test_wrap();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "inorder") begin
-      test_inorder();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "core_reset") begin
-      test_core_reset();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "reg_reset") begin
-      test_reg_reset();
-      finish_bench();
-    end
-  end
-
-  initial begin
-    @(test_started);
-    if (test_name == "registers") begin
-      test_registers();
-      finish_bench();
-    end
-  end
+  `BENCH_TEST("workload", test_workload)
+  `BENCH_TEST("duplicates", test_duplicates)
+  `BENCH_TEST("done_before_response", test_done_before_response)
+  `BENCH_TEST("done_write_queue", test_done_write_queue)
+  `BENCH_TEST("short_window", test_short_window)
+  `BENCH_TEST("errors", test_errors)
+  `BENCH_TEST("fullset", test_fullset)
+  `BENCH_TEST("sweeper", test_sweeper)
+  `BENCH_TEST("wrap", test_wrap)
+  `BENCH_TEST("backpressure", test_backpressure)
+  `BENCH_TEST("inorder", test_inorder)
+  `BENCH_TEST("core_reset", test_core_reset)
+  `BENCH_TEST("reg_reset", test_reg_reset)
+  `BENCH_TEST("registers", test_registers)
+`undef BENCH_TEST
 
 endmodule

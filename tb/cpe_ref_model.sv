@@ -297,8 +297,8 @@ package cpe_ref_pkg;
 `endif
     endfunction
 
-    // keep the worlds of one kind (keep = 1) or drop them (keep = 0)
-    function void filter_kind(int kind, bit keep);
+    // keep the marked worlds; a way of 0 or more replaces the way of each
+    function void keep_worlds(bit marked[$], int way);
       int kinds[$];
       int ways[$];
       bit waits[$];
@@ -307,9 +307,9 @@ package cpe_ref_pkg;
       bit reexecs[$];
 `endif
       foreach (world_kind[i])
-        if ((world_kind[i] == kind) == keep) begin
+        if (marked[i]) begin
           kinds.push_back(world_kind[i]);
-          ways.push_back(world_way[i]);
+          ways.push_back((way >= 0) ? way : world_way[i]);
           waits.push_back(world_waited[i]);
           frees.push_back(world_free[i]);
 `ifdef CPE_REEXEC
@@ -325,32 +325,20 @@ package cpe_ref_pkg;
 `endif
     endfunction
 
+    // keep the worlds of one kind (keep = 1) or drop them (keep = 0)
+    function void filter_kind(int kind, bit keep);
+      bit marked[$];
+      foreach (world_kind[i])
+        marked.push_back((world_kind[i] == kind) == keep);
+      keep_worlds(marked, -1);
+    endfunction
+
     // keep the new-command worlds that can have chosen this way
     function void filter_way(int way);
-      int kinds[$];
-      int ways[$];
-      bit waits[$];
-      bit [3:0] frees[$];
-`ifdef CPE_REEXEC
-      bit reexecs[$];
-`endif
+      bit marked[$];
       foreach (world_kind[i])
-        if (world_kind[i] == OUT_NEW && (world_way[i] == way || world_way[i] < 0)) begin
-          kinds.push_back(OUT_NEW);
-          ways.push_back(way);
-          waits.push_back(world_waited[i]);
-          frees.push_back(world_free[i]);
-`ifdef CPE_REEXEC
-          reexecs.push_back(world_reexec[i]);
-`endif
-        end
-      world_kind = kinds;
-      world_way = ways;
-      world_waited = waits;
-      world_free = frees;
-`ifdef CPE_REEXEC
-      world_reexec = reexecs;
-`endif
+        marked.push_back(world_kind[i] == OUT_NEW && (world_way[i] == way || world_way[i] < 0));
+      keep_worlds(marked, way);
     endfunction
 
     function string describe();
@@ -1027,12 +1015,12 @@ package cpe_ref_pkg;
       end
     endfunction
 
-    function void deny_send(cpe_decision d, longint now);
-      string text;
-      text = d.describe();
-      d.filter_kind(OUT_NEW, 0);
+    // the port did not show an outcome of this kind; with no world left the
+    // capsule is reported as missing
+    function void deny_kind(cpe_decision d, int kind, string missing, longint now);
+      d.filter_kind(kind, 0);
       if (d.world_kind.size() == 0) begin
-        error({"command missing at cmd_out: ", text});
+        error(missing);
         d.state_applied = 1;
         d.counted = 1;
         if (set_lock[d.set_index] == d)
@@ -1042,18 +1030,13 @@ package cpe_ref_pkg;
         settle(d, now);
     endfunction
 
+    function void deny_send(cpe_decision d, longint now);
+      deny_kind(d, OUT_NEW, {"command missing at cmd_out: ", d.describe()}, now);
+    endfunction
+
     function void deny_replay(cpe_decision d, longint now);
-      d.filter_kind(OUT_REPLAY, 0);
-      if (d.world_kind.size() == 0) begin
-        error($sformatf("replay missing at rsp_out (capsule %0d qid %0d cid 0x%04h, last beat at cycle %0d)",
-                        d.id, d.qid, d.cid, d.last_cycle));
-        d.state_applied = 1;
-        d.counted = 1;
-        if (set_lock[d.set_index] == d)
-          set_lock[d.set_index] = null;
-      end
-      else
-        settle(d, now);
+      deny_kind(d, OUT_REPLAY, $sformatf("replay missing at rsp_out (capsule %0d qid %0d cid 0x%04h, last beat at cycle %0d)",
+                                         d.id, d.qid, d.cid, d.last_cycle), now);
     endfunction
 
     function bit cmd_matches(cpe_decision d, bit [10:0] tag, bit [7:0] qid, bit [511:0] data);

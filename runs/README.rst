@@ -154,4 +154,5 @@ run that decided something follows the table, in its own file.
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
-``b4_done_write.rst``, ``b5_done_write_queue.rst`` and ``b6_bench_build.rst``.
+``b4_done_write.rst``, ``b5_done_write_queue.rst``, ``b6_bench_build.rst`` and
+``b7_bench_steps.rst``.

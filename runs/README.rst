@@ -151,6 +151,22 @@ run that decided something follows the table, in its own file.
        the late change; the layout and every recorded figure equal run s5's,
        mutants 96.7% and 85.0% in control against 93.3% and 80.0%
      - ``s6_release.txt``, ``signoff.csv``
+   * - s7
+     - 629b4a7 (the bench's repeated steps written once, 91d121a to 12f5f27)
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
+       revisions to GDS, the whole sign-off run of each, every own check,
+       the hand-off views, in 50 minutes; both ended in ``SIGNOFF PASS``,
+       and ``make release`` on the same build ended in ``SIGNOFF PASS`` on
+       both
+     - base +128.2, late change +89.3 (sign-off, SS)
+     - 0
+     - base +8.2, late change +8.2 (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 26,030 (34,022 cells); 42,649 placed cells in the base, 4 more in
+       the late change; the layout picture and every recorded figure equal
+       run s6's
+     - ``s7_release.txt``, ``signoff.csv``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,

@@ -160,9 +160,10 @@ them with the same lines:
      - 3.1 s
      - 3.9 s
 
-Run s6 (``make signoff`` on a clean clone of commit 479887a) gave the same
-figures in the whole sign-off run of each revision: 96.7% over all modules
-and 85.0% in control logic, for the base and for the late change.
+Runs s6 and s7 (``make signoff`` on clean clones of commits 479887a and
+629b4a7) gave the same figures in the whole sign-off run of each revision:
+96.7% over all modules and 85.0% in control logic, for the base and for the
+late change.
 
 Four survivors remain, all of the kinds above: ``cpe_sweeper.sv:51``,
 ``cpe_cpl_rx.sv:231``, ``cpe_cap_parser.sv:194`` and ``cpe_regs.sv:126``.

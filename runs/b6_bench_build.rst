@@ -56,3 +56,11 @@ same kind on commit bc19829 passed its 9 steps in 354 s
 ``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` in the environment. Without
 ``FLOW_HOME`` the synthesis step finds no Liberty and the five steps of the
 flow lane fail.
+
+With the bench's repeated steps written once (run record b7), a dry run of
+the same kind on commit 20721e5 passed its 9 steps in 402 s
+(``signoff-function`` 247 s; ``eco-signoff-function`` 394 s, ``xcheck`` 1 s,
+``sim-4state`` 7 s; ``place`` 54 s, ``check-floorplan`` 2 s, ``equiv`` 10 s,
+``early`` 105 s, ``vt-share-placed`` 1 s). The late change's bench check
+took 393 s of its lane, against about 340 s before; whether the build or the
+runs grew was not measured.

@@ -149,15 +149,16 @@ own-checks: gds
 	$(MAKE) xcheck xcheck-bad sim-4state sim-4state-bad vt-share vt-share-bad scan-shift scan-shift-bad outline outline-bad \
 		bench-figures bench-figures-bad port-skew port-skew-bad check-floorplan check-floorplan-bad equiv equiv-bad
 
-# the own checks of the late-change revision: its bench, the four-state reset check on its
-# sources, equivalence with its sources, every scan chain, and the cells that the ECO touched
+# the own checks of the late-change revision: its bench, the mutants of its change, the
+# four-state reset check on its sources, equivalence with its sources, every scan chain, and the
+# cells that the ECO touched
 ECO_SIGNOFF_CONFIG = signoff/fatsia_cpe_eco.toml
 
 eco-xcheck: eco-src
 	$(MAKE) xcheck XCHECK_DIR=$(ECO_BUILD_DIR)/xcheck RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-own-checks: eco
-	$(MAKE) eco-sim eco-sim-bad eco-xcheck eco-equiv eco-scan-shift eco-cells eco-cells-bad
+	$(MAKE) eco-sim eco-sim-bad eco-mutants eco-mutants-bad eco-xcheck eco-equiv eco-scan-shift eco-cells eco-cells-bad
 
 # the hand-off views start from the routed databases of both revisions, built if missing
 handoff: $(FINAL_GDS) $(ECO_FINAL_GDS)

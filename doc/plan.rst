@@ -582,3 +582,17 @@ twelve bench runs, and ``make eco-sim`` runs them alone as well. ``make
 eco-sim-bad`` builds the revision's bench on the frozen RTL and expects that
 run to fail, because the frozen RTL replays the commands that the revision
 executes again.
+
+The sign-off command draws its mutants over the whole RTL, and its draw
+reaches neither the changed terms nor the ``retry`` bit that feeds them.
+``make eco-mutants`` therefore builds the revision's bench on 18 mutants of
+that logic, listed in ``tests/cases/eco_mutants.toml``: the replay term, each
+term of the ``CNT_RETRY_HIT`` pulse, the ``retry`` bit's selection and
+forwarding in the lookup, and its decode and queueing in ``cpe_cpl_rx``. Each
+mutant replaces one line of a copy of the patched sources, and a run of the
+bench must fail on it. Two of them change no value that any input can reach,
+and their entries give the reason: ``hit_done`` is low whenever ``hit`` is,
+and a valid entry with ``retry`` set is always done, since only the done
+write sets ``retry`` and the allocation clears it. ``make eco-mutants-bad``
+shows the check refusing a line that the sources lack, an entry without its
+change and a survivor without a reason.

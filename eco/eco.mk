@@ -82,3 +82,29 @@ $(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb: $(ECO_SRC)/applied $(RTL_FILES) $(MODEL_FILES
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module fatsia_cpe_tb \
 		-Mdir $(ECO_BAD_DIR)/obj $(RTL_FILES) $(MODEL_FILES) $(ECO_BENCH_FILES) $(ECO_PROBE_FILES) > $(ECO_BAD_DIR)/build.log 2>&1 \
 		|| (tail -20 $(ECO_BAD_DIR)/build.log; exit 1)
+
+# mutants of the changed decision and of the retry bit that reaches it, each on a copy of the
+# patched sources: the revision's bench must fail on each, but for those whose entry gives the
+# reason why no run can see them
+ECO_MUTANT_LIST = $(PROJECT_ROOT)/tests/cases/eco_mutants.toml
+ECO_MUTANT_DIR = $(ECO_BUILD_DIR)/mutants
+ECO_MUTANT_JOBS ?= 4
+ECO_MUTANT_RUN = python3 $(PROJECT_ROOT)/scripts/eco_mutants.py --source $(ECO_SRC) \
+	--files $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PROBE_FILES) --models $(addprefix $(PROJECT_ROOT)/,$(MODEL_FILES)) \
+	--runs $(ECO_RUNS) --reference $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb --jobs $(ECO_MUTANT_JOBS) --threads $(SIM_THREADS)
+
+.PHONY: eco-mutants eco-mutants-bad
+
+eco-mutants: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
+	$(ECO_MUTANT_RUN) --list $(ECO_MUTANT_LIST) --out $(ECO_MUTANT_DIR) | tee $(ECO_BUILD_DIR)/mutants.log
+	grep -q '^MUTANTS PASS' $(ECO_BUILD_DIR)/mutants.log
+
+# the check must refuse a list with a line that the sources lack, an entry without its change,
+# and a mutant that survives with no reason given
+eco-mutants-bad: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
+	! $(ECO_MUTANT_RUN) --list $(PROJECT_ROOT)/tests/cases/eco_mutants_bad.toml --out $(ECO_MUTANT_DIR)_bad \
+		> $(ECO_BUILD_DIR)/mutants_bad.log
+	grep '^FAIL absent_line: the line is found 0 times in rtl/cpe_lookup.sv, not once' $(ECO_BUILD_DIR)/mutants_bad.log
+	grep '^FAIL no_change lacks mutated' $(ECO_BUILD_DIR)/mutants_bad.log
+	grep '^FAIL count_hit_unlisted survived every run' $(ECO_BUILD_DIR)/mutants_bad.log
+	grep '^MUTANTS FAIL: 3 of 3 entries not met' $(ECO_BUILD_DIR)/mutants_bad.log

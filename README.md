@@ -142,6 +142,7 @@ clean build, the whole sign-off run of each, every own check with its failing
 case (four-state reset and bench, SLVT share, scan shift through every chain,
 outline and utilization, the bench's latency and rate figures, skew at the
 port registers, floorplan, equivalence, and for the late change its bench,
-equivalence, scan shift and changed-cell count), and the hand-off views.
+the mutants of its change (`make eco-mutants`), equivalence, scan shift and
+changed-cell count), and the hand-off views.
 `make release` runs `signoff run --release` on both revisions once that run's
 `runs/signoff.csv` is committed.

@@ -88,7 +88,7 @@ $(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb: $(ECO_SRC)/applied $(RTL_FILES) $(MODEL_FILES
 # reason why no run can see them
 ECO_MUTANT_LIST = $(PROJECT_ROOT)/tests/cases/eco_mutants.toml
 ECO_MUTANT_DIR = $(ECO_BUILD_DIR)/mutants
-ECO_MUTANT_JOBS ?= 4
+ECO_MUTANT_JOBS ?= 3
 ECO_MUTANT_RUN = python3 $(PROJECT_ROOT)/scripts/eco_mutants.py --source $(ECO_SRC) \
 	--files $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PROBE_FILES) --models $(addprefix $(PROJECT_ROOT)/,$(MODEL_FILES)) \
 	--runs $(ECO_RUNS) --reference $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb --jobs $(ECO_MUTANT_JOBS) --threads $(SIM_THREADS)

@@ -181,8 +181,8 @@ a file that is no DEF, and expects each of these refused.
 
 The views below were built by ``make handoff`` in run s4 (commit 99729dc),
 from the routed databases of both revisions, and again with the same
-figures in runs s5 (commit f0b80a9), s6 (commit 479887a) and s7 (commit
-629b4a7). All 1,314
+figures in runs s5 (commit f0b80a9), s6 (commit 479887a), s7 (commit
+629b4a7) and s8 (commit 8dec562). All 1,314
 LEF pins equal the
 DEF's in each, each Liberty view holds the 1,312 ports and both supply pins,
 and the pin order of the late change equals the base's. The two arcs that

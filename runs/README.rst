@@ -167,8 +167,25 @@ run that decided something follows the table, in its own file.
        the late change; the layout picture and every recorded figure equal
        run s6's
      - ``s7_release.txt``, ``signoff.csv``
+   * - s8
+     - 8dec562 (the late change's mutant check, f74626e and 8dec562)
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
+       revisions to GDS, the whole sign-off run of each, every own check
+       with the late change's 18 mutants, the hand-off views, in 56
+       minutes; both ended in ``SIGNOFF PASS``, and ``make release`` on the
+       same build ended in ``SIGNOFF PASS`` on both
+     - base +128.2, late change +89.3 (sign-off, SS)
+     - 0
+     - base +8.2, late change +8.2 (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 26,030 (34,022 cells); the routed DEF and layout picture of the base
+       are the same files as in run s7, and every recorded figure equals
+       run s7's
+     - ``s8_release.txt``, ``signoff.csv``, ``e2_eco_mutants.rst``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
 ``b4_done_write.rst``, ``b5_done_write_queue.rst``, ``b6_bench_build.rst`` and
-``b7_bench_steps.rst``.
+``b7_bench_steps.rst``. The late change's own mutants are recorded in
+``e2_eco_mutants.rst``.

@@ -16,52 +16,55 @@ database (`doc/integration.rst` says how to choose).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run s7 (`make image`, commit 629b4a7), the
-same file as runs s5 and s6 gave: the memory columns in grey, the placement shaded by
+The picture is the routed base of run s8 (`make image`, commit 8dec562), the
+same file as runs s5 to s7 gave: the memory columns in grey, the placement shaded by
 its density (logic blue, hold buffers orange, clock tree green) and the pins
 in red, routing left out.
 
 ## Status
 
-**This commit is release 1.0.2.** Release 1.0 is commit 23917de and release
-1.0.1 commit bc19829. Release 1.0.2 has the RTL, scripts and layout of both,
-and the bench of release 1.0.1 with its repeated steps written once, which
-simulates exactly as before (`runs/b7_bench_steps.rst`). `make signoff
-SIGNOFF_RECORD=--record` on a clean clone of commit 629b4a7 (run s7) rebuilt
-both revisions to GDS, the late change as an ECO of four gates on the base's
-routed database, and ran the sign-off command on each, in 50 minutes. The
-base ended in `SIGNOFF PASS` with 28 checks passed and the late change in
-`SIGNOFF PASS` with 29; the checks left (antenna, rebuilt, levels, faults,
-record, and frozen for the base) had nothing to judge. Every own check of
-both revisions passed and refused its bad input, and the hand-off views of
-both were built and checked. The run wrote `runs/signoff.csv` for both
-configurations, unchanged from runs s5 and s6. `make release` then ran
-`signoff run --release` on both, on the same build, with the figures
-compared against that record: the base ended in `SIGNOFF PASS` with 29
-checks passed and the late change with 30, `record` among them
-(`runs/s7_release.txt`). `make handoff` alone, on a clean clone of commit
-c795777, built every view of both revisions from the sources in 196 s. The
-commits after 629b4a7 change only documents and records. The RTL changed
-after the freeze (commit 3d142ae) once, for the done-write queue (commit
-e44f007, design review M2).
+**This commit is release 1.0.3.** Release 1.0 is commit 23917de, release
+1.0.1 commit bc19829 and release 1.0.2 commit 20721e5. Release 1.0.3 has the
+RTL, scripts, bench and layout of release 1.0.2, and adds a check of the late
+change: 18 mutants of its decision and of the retry bit that feeds it, each
+built into the revision's bench (`make eco-mutants`,
+`runs/e2_eco_mutants.rst`). `make signoff SIGNOFF_RECORD=--record` on a
+clean clone of commit 8dec562 (run s8) rebuilt both revisions to GDS, the
+late change as an ECO of four gates on the base's routed database, and ran
+the sign-off command on each, in 56 minutes. The base ended in `SIGNOFF
+PASS` with 28 checks passed and the late change in `SIGNOFF PASS` with 29;
+the checks left (antenna, rebuilt, levels, faults, record, and frozen for the
+base) had nothing to judge. Every own check of both revisions passed and
+refused its bad input, 16 of the 18 mutants were caught and the two that no
+input can reach survived as listed, and the hand-off views of both were
+built and checked. The run wrote `runs/signoff.csv` for both configurations,
+unchanged from runs s5 to s7, and the routed DEF and layout picture of the
+base are the same files as in run s7. `make release` then ran `signoff run
+--release` on both, on the same build, with the figures compared against
+that record: the base ended in `SIGNOFF PASS` with 29 checks passed and the
+late change with 30, `record` among them (`runs/s8_release.txt`). `make
+handoff` alone, on a clean clone of commit c795777, built every view of both
+revisions from the sources in 196 s. The commits after 8dec562 change only
+documents and records. The RTL changed after the freeze (commit 3d142ae)
+once, for the done-write queue (commit e44f007, design review M2).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +128.2 ps (SS), hold +8.2 ps (FF), both modes, every corner | setup +89.3 ps, hold +8.2 ps | run s7 (commit 629b4a7), `slack` |
-| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s7 (commit 629b4a7), bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s7 (commit 629b4a7), bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s7 (commit 629b4a7), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s7 (commit 629b4a7), bench, worst of all runs |
-| placed cells | about 50,000 | 42,649 cells, 1,650 of them hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | 42,653 cells | run s7 (commit 629b4a7), `size`, `placement`; hold buffers by `make hold-buffers` on the same layout in run s3 |
-| utilization | 56% | 56.8% | 56.8% | run s7 (commit 629b4a7), `placement` |
-| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s7 (commit 629b4a7), `goals` (at most 50,675 um2) |
-| static IR drop | at most 3% per rail | 2.38% (16.6 mV) on the worse rail | 2.38% (16.6 mV) | run s7 (commit 629b4a7), `ir` |
-| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | 93.3 mW, 79.8 mW | run s7 (commit 629b4a7), `power` |
-| clock | skew bounded at the port registers | `clk`: 27.4 ps at the port registers (limit 58.8), 41.1 ps over all registers, insertion 316 ps at SS | 27.4 ps, 41.1 ps, 316 ps | run s7 (commit 629b4a7), `clocks` |
-| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s7 (commit 629b4a7), `routing`, `drc` |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s7 (commit 629b4a7), `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 96.7%, 85.0% in control | 96.7%, 85.0% in control | run s7 (commit 629b4a7), `mutants` |
-| ECO size | at most 300 cells added or moved | not applicable | 4 cells added, 0 moved, 8 nets rerouted | run s7 (commit 629b4a7), `frozen`; `make eco-cells` |
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +128.2 ps (SS), hold +8.2 ps (FF), both modes, every corner | setup +89.3 ps, hold +8.2 ps | run s8 (commit 8dec562), `slack` |
+| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s8 (commit 8dec562), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s8 (commit 8dec562), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s8 (commit 8dec562), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s8 (commit 8dec562), bench, worst of all runs |
+| placed cells | about 50,000 | 42,649 cells, 1,650 of them hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | 42,653 cells | run s8 (commit 8dec562), `size`, `placement`; hold buffers by `make hold-buffers` on the same layout in run s3 |
+| utilization | 56% | 56.8% | 56.8% | run s8 (commit 8dec562), `placement` |
+| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s8 (commit 8dec562), `goals` (at most 50,675 um2) |
+| static IR drop | at most 3% per rail | 2.38% (16.6 mV) on the worse rail | 2.38% (16.6 mV) | run s8 (commit 8dec562), `ir` |
+| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | 93.3 mW, 79.8 mW | run s8 (commit 8dec562), `power` |
+| clock | skew bounded at the port registers | `clk`: 27.4 ps at the port registers (limit 58.8), 41.1 ps over all registers, insertion 316 ps at SS | 27.4 ps, 41.1 ps, 316 ps | run s8 (commit 8dec562), `clocks` |
+| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s8 (commit 8dec562), `routing`, `drc` |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s8 (commit 8dec562), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7%, 85.0% in control | 96.7%, 85.0% in control; of 18 mutants of the change, 16 caught and 2 that no input reaches | run s8 (commit 8dec562), `mutants`; `make eco-mutants` |
+| ECO size | at most 300 cells added or moved | not applicable | 4 cells added, 0 moved, 8 nets rerouted | run s8 (commit 8dec562), `frozen`; `make eco-cells` |
 
 ### Open
 
@@ -82,6 +85,9 @@ e44f007, design review M2).
   rests on a margin of a few cycles at an epoch edge
   (`runs/b3_mutants.rst`). Four survivors are left in each revision, each
   answered there.
+* Two of the 18 mutants of the late change survive its bench
+  (`runs/e2_eco_mutants.rst`). Their answer, that no input reaches them, is
+  reasoned from the RTL and not proved.
 * Three flow scripts repeat two net-query procedures: `flow/eco_change.tcl`
   holds its own copy of those in `flow/macro_clocks_attach.tcl` and
   `flow/scan_stitch.tcl`, which belong to the frozen base and stay as they

@@ -64,3 +64,11 @@ the same kind on commit 20721e5 passed its 9 steps in 402 s
 ``early`` 105 s, ``vt-share-placed`` 1 s). The late change's bench check
 took 393 s of its lane, against about 340 s before; whether the build or the
 runs grew was not measured.
+
+A dry run of the same kind on commit 19a3544 (release 1.0.3, whose late
+change's mutant check is not part of CI) passed its 9 steps in 454 s
+(``signoff-function`` 278 s; ``eco-signoff-function`` 444 s, ``xcheck`` 1 s,
+``sim-4state`` 9 s; ``place`` 64 s, ``check-floorplan`` 3 s, ``equiv`` 13 s,
+``early`` 113 s, ``vt-share-placed`` 0 s). The bench and the CI steps did not
+change since commit 20721e5, and the cause of the 52 s more was not
+looked into.

@@ -134,7 +134,7 @@ four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit 20721e5 passed its 9 steps in 402 s, within the 20
+clean clone of commit 19a3544 passed its 9 steps in 454 s, within the 20
 minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 

@@ -35,8 +35,8 @@ the sign-off command on each, in 56 minutes. The base ended in `SIGNOFF
 PASS` with 28 checks passed and the late change in `SIGNOFF PASS` with 29;
 the checks left (antenna, rebuilt, levels, faults, record, and frozen for the
 base) had nothing to judge. Every own check of both revisions passed and
-refused its bad input, 16 of the 18 mutants were caught and the two that no
-input can reach survived as listed, and the hand-off views of both were
+refused its bad input, 16 of the 18 mutants were caught and the two listed
+as out of reach of any input survived, and the hand-off views of both were
 built and checked. The run wrote `runs/signoff.csv` for both configurations,
 unchanged from runs s5 to s7, and the routed DEF and layout picture of the
 base are the same files as in run s7. `make release` then ran `signoff run

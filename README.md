@@ -23,7 +23,7 @@ in red, routing left out.
 
 ## Status
 
-**This commit is release 1.0.3.** Release 1.0 is commit 23917de, release
+**Release 1.0.3 is commit 19a3544.** Release 1.0 is commit 23917de, release
 1.0.1 commit bc19829 and release 1.0.2 commit 20721e5. Release 1.0.3 has the
 RTL, scripts, bench and layout of release 1.0.2, and adds a check of the late
 change: 18 mutants of its decision and of the retry bit that feeds it, each

@@ -57,7 +57,18 @@ export SCAN_CHAINS = 8
 export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk reg_clk
 export SCAN_SYNC_PATTERNS = *sync*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
+
+# spare cells
+# groups of spare gates and a spare scan flop, placed after global placement so that a
+# metal-only change finds one within the reach of any point of the logic, with groups beside
+# the lookup decision, the completion check and the posting unit's context registers
+export SPARE_REACH_UM = 30
+export SPARE_SAMPLE_UM = 2
+export SPARE_ANCHORS = u_lookup.decision_* u_cpl_rx.check* u_post.ctx_*
+export SPARE_ANCHOR_GROUPS = 2
+export SPARE_ANCHOR_SPREAD_UM = 6
+export SPARE_CLOCK_PORT = clk
 
 # placement
 export PLACE_DENSITY = 0.45

@@ -17,6 +17,8 @@ MACRO_FILL = (200, 200, 200)
 MACRO_EDGE = (60, 60, 60)
 CORE_EDGE = (150, 150, 150)
 PIN = (210, 0, 0)
+SPARE = (190, 0, 190)
+SPARE_GROUP = re.compile(r"spare_(\d+)_")
 BACKGROUND = (255, 255, 255)
 BIN = 4
 
@@ -44,7 +46,7 @@ def read_lef_sizes(paths):
 
 
 def kind_of(name, master):
-    if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")) or SPARE_GROUP.match(name):
         return None
     if re.match(r"hold\d+$", name):
         return "hold"
@@ -129,6 +131,7 @@ def main():
 
     area = {kind: numpy.zeros((height, width)) for kind in KINDS}
     macros = []
+    spares = {}
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -140,6 +143,9 @@ def main():
         if master in blocks:
             macros.append((x, y, x + size_x * units, y + size_y * units))
             continue
+        group = SPARE_GROUP.match(name)
+        if group:
+            spares.setdefault(group.group(1), []).append((x + size_x * units / 2, y + size_y * units / 2))
         kind = kind_of(name, master)
         if kind is None:
             continue
@@ -185,6 +191,13 @@ def main():
     image[-1, :] = CORE_EDGE
     image[:, 0] = CORE_EDGE
     image[:, -1] = CORE_EDGE
+    # spare groups are too small to shade: each is marked by a square at its centre
+    for members in spares.values():
+        column, row = pixel(sum(x for x, y in members) / len(members), sum(y for x, y in members) / len(members))
+        column = min(max(int(column), 2), width - 3)
+        row = min(max(int(row), 2), height - 3)
+        image[row - 2:row + 3, column - 2:column + 3] = SPARE
+
     for name, x, y in pins:
         column, row = pixel(x, y)
         column = min(max(int(column), 1), width - 2)
@@ -193,7 +206,8 @@ def main():
 
     write_png(args.out, image)
     cells = sum(1 for name, master, x, y, orient in components if master not in blocks and kind_of(name, master))
-    print("%s: %d x %d pixels, %d memories, %d cells, %d pins" % (args.out, width, height, len(macros), cells, len(pins)))
+    print("%s: %d x %d pixels, %d memories, %d cells, %d spare groups, %d pins"
+          % (args.out, width, height, len(macros), cells, len(spares), len(pins)))
 
 
 if __name__ == "__main__":

@@ -81,20 +81,27 @@ eco-equiv: $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 eco-scan-shift: $(ECO_FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLISTS=$(ECO_FINAL_NETLIST) SCAN_SHIFT_DIR=$(ECO_BUILD_DIR)/scan_shift
 
-# cells added, removed, resized or moved between the two routed DEFs, against the limit of 300
+# a metal-only change: no cell or fill added, removed, resized or moved between the two routed
+# DEFs, and the spares whose connections changed, by name
 ECO_CELLS_BAD_DIR = $(ECO_BUILD_DIR)/eco_cells_bad
 
 eco-cells: $(ECO_FINAL_DEF)
-	python3 $(PROJECT_ROOT)/scripts/eco_cells.py $(FINAL_DEF) $(ECO_FINAL_DEF)
+	python3 $(PROJECT_ROOT)/scripts/eco_cells.py --metal-only $(FINAL_DEF) $(ECO_FINAL_DEF)
 
-# the count must refuse a revision with a few thousand gates mirrored in place, and a file
-# that is no DEF
+# the count must refuse a revision with one spare moved by a site, one with an inverter added,
+# and a file that is no DEF
 eco-cells-bad: $(ECO_FINAL_DEF)
 	rm -rf $(ECO_CELLS_BAD_DIR)
 	mkdir -p $(ECO_CELLS_BAD_DIR)
-	sed -f $(PROJECT_ROOT)/tests/cases/eco_cells_flipped.sed $(ECO_FINAL_DEF) > $(ECO_CELLS_BAD_DIR)/flipped.def
-	test $$(diff $(ECO_FINAL_DEF) $(ECO_CELLS_BAD_DIR)/flipped.def | grep -c '^>') -gt 300
-	! python3 $(PROJECT_ROOT)/scripts/eco_cells.py $(FINAL_DEF) $(ECO_CELLS_BAD_DIR)/flipped.def > $(ECO_CELLS_BAD_DIR)/flipped.log
-	grep '^ECO CELLS FAIL: .* over the limit of 300' $(ECO_CELLS_BAD_DIR)/flipped.log
-	! python3 $(PROJECT_ROOT)/scripts/eco_cells.py /dev/null $(ECO_FINAL_DEF) > $(ECO_CELLS_BAD_DIR)/empty.log
+	for case in moved added; do \
+		awk -f $(PROJECT_ROOT)/tests/cases/eco_cells_$$case.awk $(ECO_FINAL_DEF) > $(ECO_CELLS_BAD_DIR)/$$case.def || exit 1; \
+		test $$(diff $(ECO_FINAL_DEF) $(ECO_CELLS_BAD_DIR)/$$case.def | grep -c '^>') -ge 1 || exit 1; \
+		! python3 $(PROJECT_ROOT)/scripts/eco_cells.py --metal-only $(FINAL_DEF) $(ECO_CELLS_BAD_DIR)/$$case.def \
+			> $(ECO_CELLS_BAD_DIR)/$$case.log || exit 1; \
+	done
+	grep '^FIGURE eco_cells_moved 1$$' $(ECO_CELLS_BAD_DIR)/moved.log
+	grep '^ECO CELLS FAIL: 1 cells and 0 fill cells .* a metal-only change allows none' $(ECO_CELLS_BAD_DIR)/moved.log
+	grep '^FIGURE eco_cells_added 1$$' $(ECO_CELLS_BAD_DIR)/added.log
+	grep '^ECO CELLS FAIL: 1 cells and 0 fill cells .* a metal-only change allows none' $(ECO_CELLS_BAD_DIR)/added.log
+	! python3 $(PROJECT_ROOT)/scripts/eco_cells.py --metal-only /dev/null $(ECO_FINAL_DEF) > $(ECO_CELLS_BAD_DIR)/empty.log
 	grep '^ECO CELLS FAIL: /dev/null: no complete COMPONENTS section' $(ECO_CELLS_BAD_DIR)/empty.log

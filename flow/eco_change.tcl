@@ -104,80 +104,31 @@ foreach {kind names} [list set $set_registers clear $clear_registers] {
   }
 }
 
-# drive strengths, smallest first, and the flavours that sizing may try
-set families {set OR2 clear AND2 invert INV}
-set flavours {R L SL}
-proc masters {family flavour} {
-  set found {}
-  foreach lib [$::db getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp "^${family}x(\\d+)_ASAP7_75t_${flavour}\$" [$master getName] -> drive]} {
-        lappend found [list $drive $master]
-      }
-    }
-  }
-  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
-}
-
-proc add_gate {name family inputs output} {
-  set inst [odb::dbInst_create $::block [lindex [masters $family R] 0] $name]
-  set index 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect [lindex $inputs $index]
-      incr index
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
-  return $inst
-}
-
-global_route -start_incremental
-set added {}
-set touched [list $event_net]
-set retry_low ""
-foreach key [dict keys $groups] {
-  lassign $key kind net_name
-  set pins [dict get $groups $key]
-  set register_name [regsub {\$.*} [string range [[[lindex $pins 0] getInst] getName] [string length $change_module.] end] ""]
-  set old_net [$block findNet $net_name]
-  set new_net [odb::dbNet_create $block eco_${register_name}_next]
-  if {$kind eq "set"} {
-    lappend added [add_gate eco_or_$register_name [dict get $families set] [list $old_net $event_net] $new_net]
-  } else {
-    if {$retry_low eq ""} {
-      set retry_low [odb::dbNet_create $block eco_${event_register}_n]
-      lappend added [add_gate eco_inv_$event_register [dict get $families invert] [list $event_net] $retry_low]
-    }
-    lappend added [add_gate eco_and_$register_name [dict get $families clear] [list $old_net $retry_low] $new_net]
-  }
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $new_net
-    utl::info FLW 122 "[[$pin getInst] getName]/D: [$old_net getName] -> [$new_net getName]"
-  }
-  lappend touched $old_net
-}
-step_done edit
-
-# free sites
-# fill cells and the gaps that the new gates leave, by row, as {x width fill_cell} in x order
-set free_rows {}
+# spare cells
+# the change takes free spares of the base, nearest first, and adds, moves or resizes no
+# cell; a spare is free while its output is open and its inputs are on its group's tie net
+set functions {set or2 clear and2 invert inv}
+set spares {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} {
-    lassign [$inst getLocation] x y
-    dict lappend free_rows $y [list $x [$master getWidth] $inst]
+  if {[regexp {^spare_\d+_([a-z0-9]+?)(_\d+)?$} [$inst getName] -> kind]} {
+    dict lappend spares $kind $inst
   }
 }
-foreach y [dict keys $free_rows] {
-  dict set free_rows $y [lsort -integer -index 0 [dict get $free_rows $y]]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_orient {}
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie_low [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc center {inst} {
@@ -185,158 +136,133 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the centre of the pins that a gate joins, new gates at their own targets
-proc target {gate} {
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# the centre of the pins that a gate joins, on nets that exist, and of spares already taken
+proc target {nets {insts {}}} {
   set xs {}
   set ys {}
-  foreach iterm [$gate getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      lappend insts [$iterm getInst]
     }
-    foreach other [$net getITerms] {
-      set inst [$other getInst]
-      if {$inst eq $gate} {
-        continue
-      }
-      if {[dict exists $::targets $inst]} {
-        lassign [dict get $::targets $inst] x y
-      } elseif {[lsearch -exact $::added $inst] < 0} {
-        lassign [center $inst] x y
-      } else {
-        continue
-      }
-      lappend xs $x
-      lappend ys $y
-    }
+  }
+  foreach inst $insts {
+    lassign [center $inst] x y
+    lappend xs $x
+    lappend ys $y
   }
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# the gate takes the nearest run of free sites that fits it; the fill cells there are removed
-# and what the gate leaves of the run stays free
-set search_rows 20
-set removed_fill {}
-proc place_gate {gate} {
-  lassign [dict get $::targets $gate] target_x target_y
-  set width [[$gate getMaster] getWidth]
-  set height $::row_height
+proc take_spare {function name nets {insts {}}} {
+  lassign [target $nets $insts] target_x target_y
   set best ""
-  set best_distance 0
-  dict for {y spans} $::free_rows {
-    if {abs($y + $height / 2 - $target_y) > $::search_rows * $height} {
+  foreach inst [dict get $::spares [dict get $::functions $function]] {
+    if {![is_free $inst] || $inst in $::used} {
       continue
     }
-    set count [llength $spans]
-    for {set first 0} {$first < $count} {incr first} {
-      set x [lindex $spans $first 0]
-      if {abs($x - $target_x) > 4 * $::search_rows * $height} {
-        continue
-      }
-      set end $x
-      set last $first
-      while {$last < $count && [lindex $spans $last 0] == $end} {
-        set end [expr {$end + [lindex $spans $last 1]}]
-        if {$end - $x >= $width} {
-          break
-        }
-        incr last
-      }
-      if {$end - $x < $width} {
-        continue
-      }
-      set distance [expr {abs($x + $width / 2 - $target_x) + abs($y + $height / 2 - $target_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [list $y $first $last $end]
-        set best_distance $distance
-      }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no free sites for [$gate getName] near ([expr {$target_x / $::dbu}], [expr {$target_y / $::dbu}]) um"
+    error "no free spare for $name ($function)"
   }
-  lassign $best y first last end
-  set spans [dict get $::free_rows $y]
-  set x [lindex $spans $first 0]
-  foreach span [lrange $spans $first $last] {
-    set fill [lindex $span 2]
-    if {$fill ne ""} {
-      lappend ::removed_fill [$fill getName]
-      odb::dbInst_destroy $fill
+  utl::info FLW 123 [format "%s: spare %s (%s), %.2f um from the centre of its pins." $name [$best getName] \
+    [[$best getMaster] getName] [expr {double($best_distance) / $::dbu}]]
+  return $best
+}
+
+# the spare leaves its tie net for the change's nets; the tie net stays kept for the other
+# spares of the group
+proc connect_spare {inst inputs output} {
+  set tie_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set tie_net [$iterm getNet]
     }
   }
-  set rest {}
-  if {$end > $x + $width} {
-    set rest [list [list [expr {$x + $width}] [expr {$end - $x - $width}] ""]]
-  }
-  dict set ::free_rows $y [lreplace $spans $first $last {*}$rest]
-  $gate setOrient [dict get $::row_orient $y]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  utl::info FLW 123 [format "%s (%s) at (%.3f, %.3f) um, %.2f um from the centre of its pins." [$gate getName] \
-    [[$gate getMaster] getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] \
-    [expr {double($best_distance) / $::dbu}]]
-}
-
-proc free_gate {gate} {
-  lassign [$gate getLocation] x y
-  set spans [dict get $::free_rows $y]
-  lappend spans [list $x [[$gate getMaster] getWidth] ""]
-  dict set ::free_rows $y [lsort -integer -index 0 $spans]
-  $gate setPlacementStatus NONE
-}
-
-# the new gates move alone; every other cell is locked meanwhile
-proc legalize {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::added $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  $tie_net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  set index 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect [lindex $inputs $index]
+      incr index
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  $tie_net setDoNotTouch 1
+  lappend ::touched $tie_net
 }
 
-set targets {}
-foreach pass {1 2} {
-  set found {}
-  foreach gate $added {
-    dict set found $gate [target $gate]
+global_route -start_incremental
+set used {}
+set touched [list $event_net]
+set clear_gates {}
+foreach key [dict keys $groups] {
+  lassign $key kind net_name
+  set pins [dict get $groups $key]
+  set register_name [regsub {\$.*} [string range [[[lindex $pins 0] getInst] getName] [string length $change_module.] end] ""]
+  set old_net [$block findNet $net_name]
+  set new_net [odb::dbNet_create $block eco_${register_name}_next]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $new_net
+    utl::info FLW 122 "[[$pin getInst] getName]/D: [$old_net getName] -> [$new_net getName]"
   }
-  set targets $found
+  if {$kind eq "set"} {
+    set spare [take_spare set $register_name [list $old_net $event_net $new_net]]
+    connect_spare $spare [list $old_net $event_net] $new_net
+  } else {
+    set spare [take_spare clear $register_name [list $old_net $new_net]]
+    lappend clear_gates [list $spare $old_net $new_net]
+  }
+  lappend used $spare
+  lappend touched $old_net $new_net
 }
-foreach gate $added {
-  place_gate $gate
+
+# the inverted event feeds the clearing gates, so its spare is chosen between them and the
+# event's pins
+if {$clear_gates ne ""} {
+  set retry_low [odb::dbNet_create $block eco_${event_register}_n]
+  set inverter [take_spare invert $event_register [list $event_net] [lmap entry $clear_gates {lindex $entry 0}]]
+  connect_spare $inverter [list $event_net] $retry_low
+  foreach entry $clear_gates {
+    lassign $entry spare old_net new_net
+    connect_spare $spare [list $old_net $retry_low] $new_net
+  }
+  lappend used $inverter
+  lappend touched $retry_low
 }
-legalize
-utl::info FLW 124 "[llength $removed_fill] fill cells removed."
-step_done placement
+step_done edit
 
 # routing of the nets whose pins changed
-foreach gate $added {
-  foreach iterm [$gate getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getNet] ni $touched} {
-      lappend touched [$iterm getNet]
-    }
-  }
-}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set touched [lsort -unique $touched]
 utl::info FLW 126 "[llength $touched] nets to route: [lmap net $touched {$net getName}]"
 global_route -end_incremental
 step_done global_route
 
-# sizing on global routes
-# the smallest RVT gate stays unless a path through it misses setup (with the flow's margin)
-# or hold; such a gate takes the next size, then the next flavour, and is placed again
+# slack through the spares on global routes; the change can't resize them, so this is a
+# report, and sign-off judges the extracted layout
 proc gate_slack {gate} {
   foreach iterm [$gate getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -346,41 +272,22 @@ proc gate_slack {gate} {
   }
 }
 
-set setup_margin [expr {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-set sizes {}
-foreach gate $added {
-  set family [regsub {x\d+_.*} [[$gate getMaster] getName] ""]
-  dict set sizes $gate [concat {*}[lmap flavour $flavours {masters $family $flavour}]]
-}
-while {1} {
-  estimate_parasitics -global_routing
-  set failing {}
-  foreach gate $added {
-    lassign [gate_slack $gate] setup hold
-    utl::info FLW 125 [format "%s %s: setup slack %.1f, hold slack %.1f (global routes)" [$gate getName] \
-      [[$gate getMaster] getName] $setup $hold]
-    if {$setup < $setup_margin || $hold < 0} {
-      lappend failing $gate
+estimate_parasitics -global_routing
+foreach gate $used {
+  lassign [gate_slack $gate] setup hold
+  lassign [center $gate] gate_x gate_y
+  set registers {}
+  foreach iterm [[[output_iterm $gate] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lassign [center $inst] x y
+      lappend registers [format "%s at %.2f um" [$inst getName] [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]]
     }
   }
-  if {$failing eq ""} {
-    break
-  }
-  global_route -start_incremental
-  foreach gate $failing {
-    set options [dict get $sizes $gate]
-    set next [expr {[lsearch -exact $options [$gate getMaster]] + 1}]
-    if {$next >= [llength $options]} {
-      error "no size of [$gate getName] meets setup and hold"
-    }
-    free_gate $gate
-    replace_cell [$gate getName] [[lindex $options $next] getName]
-    place_gate $gate
-  }
-  legalize
-  global_route -end_incremental
+  utl::info FLW 125 [format "%s %s: setup slack %.1f, hold slack %.1f (global routes); registers fed: %s" [$gate getName] \
+    [[$gate getMaster] getName] $setup $hold [expr {$registers eq "" ? "none" : [join $registers ", "]}]]
 }
-step_done sizing
+step_done timing
 
 # the router can stop on a pin without an access point (DRT-1231) on nets that the change did
 # not touch; their wires are destroyed as well, and the route runs again
@@ -407,8 +314,7 @@ while {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
 step_done detailed_route
 check_antennas -report_file $reports/6_0_eco_antennas.log
 
-# fill, supplies and the revision's database
-filler_placement -prefix FILLER_ECO_ $::env(FILL_CELLS)
+# the fill stays as the base has it; supplies and the revision's database
 global_connect
 check_placement -verbose
 if {[file size $drc_report] > 0} {

@@ -1,4 +1,4 @@
-# slack through the gates of the change, for sta
+# slack through the spare gates that the change uses, for sta
 # the environment names the netlist (ECO_NETLIST), its parasitics (ECO_SPEF), the functional
 # constraints (ECO_SDC) and the Liberty corner (ECO_CORNER, SS or FF)
 proc fail {message} {
@@ -24,7 +24,8 @@ if {[catch {
   set_propagated_clock [all_clocks]
   read_spef $::env(ECO_SPEF)
 
-  set gates [get_cells eco_*]
+  # the spares that drive the change's nets
+  set gates [get_cells -of_objects [get_pins -of_objects [get_nets eco_*] -filter "direction == output"]]
   if {[llength $gates] == 0} {
     fail "no gate of the change in $::env(ECO_NETLIST)"
   }

@@ -8,20 +8,24 @@ def = "build/fatsia_cpe_eco/final/fatsia_cpe.def"
 gds = "build/fatsia_cpe_eco/final/fatsia_cpe.gds"
 
 # against the base's final layout
-# the supply layers above the signal routing stay as they were; the signal layers M1 to M7 are
-# left out, since the nets that the change reroutes are named by synthesis, not by the RTL
+# a metal-only change: the base's cells stand where they stood, fill included, and the grid
+# layers above the signal routing are unchanged; the signal layers M1 to M7 are left out, since
+# the nets that the change reroutes are named by synthesis, not by the RTL
 [frozen]
 start = "build/fatsia_cpe/final/fatsia_cpe.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  "eco_*",                      # the gates of the change
+  "spare_1_or2",                # spare OR gate, now the set term of alloc_pending
+  "spare_2_or2",                # spare OR gate, now the set term of decision_send
+  "spare_2_and2",               # spare AND gate, now the clear term of decision_replay and cnt_replay
+  "spare_2_inv_2",              # spare inverter, now the inverted re-execution event
   "u_lookup.decision_send*",    # sends on the re-execution event
   "u_lookup.alloc_pending*",    # allocates on the re-execution event
   "u_lookup.decision_replay*",  # no replay on the re-execution event
   "u_lookup.cnt_replay*",       # no replay count on the re-execution event
 ]
-reason = "the late change adds gates before the D pins of four decision registers of the lookup unit, so that a matched, completed command whose stored status is an error with Do Not Retry clear is sent again with an allocation instead of replayed"
+reason = "the late change joins four spare gates of the base before the D pins of four decision registers of the lookup unit, by metal alone, so that a matched, completed command whose stored status is an error with Do Not Retry clear is sent again with an allocation instead of replayed"
 
 [[mode]]
 name = "func"

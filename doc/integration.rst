@@ -40,11 +40,14 @@ with Do Not Retry clear. For that status they differ as follows.
 The rules where a re-execution meets resends, CID reuse, the sweeper and
 repeated completions are given in the interface document (Fatsia-CPE
 interface, Late change: re-execution). Ports, register map, timing at the
-ports and power stay as in the base. The late change is an ECO on the base's
-routed database, with at most 300 cells added or moved and the macros,
-pins, grid and clock tree frozen. The two revisions therefore have the same
-outline and pin order, which ``make handoff`` compares, and their timing
-views differ only where the change touched the layout.
+ports and power stay as in the base. The late change is a metal-only ECO on
+the base's routed database: it joins four spare gates of the base to its
+nets and adds, moves, removes or resizes no cell, so the macros, pins, grid,
+clock tree, placement and fill are the base's, and only the routing layers
+differ. The two revisions therefore have the same outline and pin order,
+which ``make handoff`` compares, and their timing views differ only where the
+change touched the wiring. Release 1.0.3 (commit 19a3544) is the last release
+whose base carries no spare cells; its late change placed four new gates.
 
 The base ships until the customer's host-driver team approves the late
 change. Both revisions carry the same cell name, so the chip takes the views
@@ -179,15 +182,14 @@ inside the die, one unplaced, one of no interface, one interface missing and
 a bus out of bit order (``tests/cases/pin_order_bad.def``). It also gives it
 a file that is no DEF, and expects each of these refused.
 
-The views below were built by ``make handoff`` in run s4 (commit 99729dc),
-from the routed databases of both revisions, and again with the same
-figures in runs s5 (commit f0b80a9), s6 (commit 479887a), s7 (commit
-629b4a7) and s8 (commit 8dec562). All 1,314
-LEF pins equal the
-DEF's in each, each Liberty view holds the 1,312 ports and both supply pins,
-and the pin order of the late change equals the base's. The two arcs that
-the check compares are the same in both revisions, since the ECO touches no
-port path. The sign-off slack is that of the base in the same run.
+The views below were built by ``make handoff`` in run s9 (commit 86f2269),
+from the routed databases of both revisions with the spare cells. All 1,314
+LEF pins equal the DEF's in each, each Liberty view holds the 1,312 ports and
+both supply pins, and the pin order of the late change equals the base's.
+The two arcs that the check compares are the same in both revisions, since
+the ECO touches no port path. The sign-off slack is that of the base in the
+same run. Release 1.0.3's views, without spares, were built in runs s4 to s8
+and gave a clock to output of 533.7, 376.5 and 287.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -197,17 +199,17 @@ port path. The sign-off slack is that of the base in the same run.
      - ``cpl_in_valid`` setup (ps)
      - sign-off setup, hold slack, ``func`` (ps)
    * - slow
-     - 533.7
-     - 87.0
-     - +128.2, +27.2
+     - 515.9
+     - 79.8
+     - +133.2, +26.7
    * - typical
-     - 376.5
-     - 53.3
-     - +255.7, +15.0
+     - 370.2
+     - 46.5
+     - +261.0, +16.8
    * - fast
-     - 287.8
-     - 35.2
-     - +321.7, +8.2
+     - 286.1
+     - 26.2
+     - +326.8, +9.8
 
 The arcs are read at a transition of 20 ps and a load of 10 fF. The views of
 one revision take about half a minute with 4 threads.
@@ -284,15 +286,15 @@ Clocks and resets
 clock, asynchronous to each other. ``clk`` drives every core register and all
 22 memories, and ``reg_clk`` drives only the register port logic. Each
 enters at its north pin and has its own tree inside the block. At the slow corner the
-port registers of ``clk`` lie within 27.7 ps of their mean insertion delay of
-331.7 ps, and those of ``reg_clk`` within 1.1 ps of 97.8 ps (run s4, port
+port registers of ``clk`` lie within 15.5 ps of their mean insertion delay of
+333.9 ps, and those of ``reg_clk`` within 1.6 ps of 108.5 ps (run s9, port
 skew check, with the SDC's 5% derate).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The west ports have 470 ps outside the block and the
 east ports 590 ps, on ``clk``, and the register port has 4 ns on ``reg_clk``.
 The block's registers are clocked about one insertion delay after its clock
-pin (332 ps at the slow corner), so the chip's tree should clock the
+pin (334 ps at the slow corner), so the chip's tree should clock the
 neighbours' port registers at that time. A neighbour clocked earlier or later
 moves the difference between its own share of the period and the block's.
 
@@ -309,10 +311,11 @@ In the functional mode ``scan_en`` is held low. The shift mode runs both
 clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
 ``scan_out[0:6]`` carry the seven chains of ``clk`` flops and
 ``scan_in[7]`` and ``scan_out[7]`` the chain of ``reg_clk`` flops. The scan
-flop has an inverted output only, so chains 3, 6 and 7, whose lengths (1,343,
-1,343 and 85 flops) are odd, return their input inverted; the other chains
-hold 1,342 flops (run s4, scan shift check). The late change adds no flop, so
-its chains are the same.
+flop has an inverted output only, so chains 0, 2, 4 and 7, whose lengths
+(1,349 flops each, and 85) are odd, return their input inverted; chains 1, 3,
+5 and 6 hold 1,350 flops (run s9, scan shift check). The chains of ``clk``
+include the 51 spare flops. The late change adds no flop, so its chains are
+the same.
 
 Power
 -----
@@ -332,10 +335,10 @@ column of VSS bumps centred 1.3 um beyond the east edge feeds the easternmost
 VSS strap.
 
 The static IR drop from the bumps to the cells is at most 3% of the supply on
-each rail. Run s4 measured 1.20% on VDD and 2.38% on VSS on the base, with 93.2 mW of
+each rail. Run s9 measured 1.20% on VDD and 2.37% on VSS on the base, with 93.2 mW of
 power on the testbench's workload, 79.8 mW of it in the memories. The drop in
 the chip above the bumps adds to the block's, so the chip has 1.80% on VDD
-and 0.62% on VSS left under a 3% limit at the cells.
+and 0.63% on VSS left under a 3% limit at the cells.
 
 The specification assumes 2 mW for each 64-bit-wide memory and 4 mW for each
 wider one. Liberty gives each memory clock pin 1.345 pJ on each clock edge,
@@ -380,3 +383,63 @@ share that Liberty lacks (``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``):
 The memories draw about 77 mW together by this model. Their Liberty has a
 typical corner only, so every power figure that passes through a memory is
 an estimate.
+
+Spare cells
+-----------
+
+The base carries 51 groups of spare cells for changes in metal alone
+(Fatsia-CPE specification, Spare cells). Each group stands in one row: a tie
+cell, two inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21 and XOR2
+gates, and a scan flop. Groups 1 and 2 stand beside the lookup decision
+registers, 3 and 4 beside the completion check and 5 and 6 beside the posting
+unit's context registers. The others cover the core, so that every point of
+the logic lies within 30 um of a group.
+
+Cells are named ``spare_N_KIND``, with ``N`` the group and ``KIND`` one of
+``tie``, ``inv_1``, ``inv_2``, ``buf``, ``nand2``, ``nor2``, ``and2``,
+``or2``, ``aoi21``, ``oai21``, ``xor2`` and ``flop``. The group's tie net is
+``spare_N_tie_low``. A spare gate is free while its output is open and its
+inputs are on its tie net. The flops are clocked by ``clk`` and linked in the
+scan chains like every other flop, and a free flop has its D pin on the tie
+net. In OpenROAD the free gates are found by name and connection, for
+example::
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {![string match spare_* [$inst getName]]} {
+       continue
+     }
+     set free 1
+     foreach iterm [$inst getITerms] {
+       set net [$iterm getNet]
+       if {[$iterm isOutputSignal] && $net ne "NULL"} {
+         set free 0
+       }
+     }
+     if {$free} {
+       puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+     }
+   }
+
+The gates, tie cells and tie nets are marked dont_touch, so a change must
+clear the mark on a spare and its tie net before it rewires them, and set it
+again on the tie net. A metal-only change takes these steps on the base's
+routed database (``flow/eco_change.tcl`` is the late change's):
+
+1. Synthesize the changed RTL and express each changed next state as the
+   base's net with gates of the spares' functions added.
+2. Start an incremental global route.
+3. For each gate, take the free spare of its function nearest the centre of
+   the pins that it joins; disconnect its inputs from the tie net, join them
+   and its output to the change's nets, and move the registers' pins to the
+   new nets.
+4. Destroy the wires of every net whose pins changed, the tie nets of the
+   spares used included, end the incremental global route and run the
+   detailed router.
+5. Leave the placement and fill as they are, write the database, and run the
+   extraction and the GDS merge.
+6. Sign off with ``base_layers`` kept in the ``[frozen]`` table and only the
+   spares used and the registers changed under ``except``, and compare the
+   two routed DEFs with ``scripts/eco_cells.py --metal-only``.
+
+A change that needs a register uses a spare flop by its D pin and its output
+alone; it stays on its leaf of the clock tree and in its scan chain.

@@ -424,16 +424,17 @@ The frozen RTL synthesizes to 33,555 cells (33,448 without buffers and ties)
 with 9,413 registers. The done-write queue changed the RTL after the freeze
 (commit e44f007), to close design review finding M2; with it the block
 synthesizes to 34,022 cells with 9,481 registers. The routed block holds
-42,649 placed cells, 1,650 of them hold buffers, beside 8,479 taps and the 22
-macros (run s4), so the specification's estimate of 50,000 placed cells
-stands at about 42,600 for this RTL. Run s2 held 47,299 placed cells with
+42,620 placed cells, 1,643 of them hold buffers and 612 spare cells, beside
+8,479 taps and the 22 macros (run s9), so the specification's estimate of
+50,000 placed cells stands at about 42,600 for this RTL. Before the spare
+cells it held 42,649 (runs s4 to s8). Run s2 held 47,299 placed cells with
 6,776 hold buffers, before the memories were clocked ahead of their registers
 and the scan chains were ordered by clock gate (``runs/h1_hold_buffers.rst``).
 The outline that the specification's 56% gives at about 1.5:1, taller than
 wide, was measured by ``scripts/outline.py`` on the routed design of run s1:
 core 184.032 um by 270.000 um, die 186.192 um by 272.160 um (height over width
-1.46), die area 50,674 um2. Cells, taps and macros fill 56.8% of that core in
-run s4. The locked limits hold that die area as a goal.
+1.46), die area 50,674 um2. Cells, taps and macros fill 56.7% of that core in
+run s9, spare cells included. The locked limits hold that die area as a goal.
 
 Floorplan
 ---------
@@ -517,6 +518,97 @@ the tree carries their skew into its hold check. No chain ends on a
 synchronizer's first stage. ``scan_en`` drives a buffer tree. ASAP7's scan
 flop has an inverted output only, so chains invert from stage to stage.
 
+Spare cells
+-----------
+
+The base carries groups of spare cells, so that a functional change after its
+masks exist can be made in metal alone. A group holds these cells of the
+kit, all RVT, side by side in one row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - reason
+   * - two INVx2
+     - a polarity fix, and an inverted term for a gate that the group also
+       gives, as the late change needs
+   * - BUFx2
+     - a buffer where a rerouted net is long, or a delay for hold
+   * - NAND2x1, NOR2x1
+     - the smallest gates that make any function, two stages at most
+   * - AND2x2, OR2x2
+     - a term added to or taken from a next state in one stage, the usual
+       control fix (enable, clear, set)
+   * - AOI21x1, OAI21x1
+     - a qualified set or clear in one inverting stage
+   * - XOR2x1
+     - a polarity or parity fix on a data or digest bit
+   * - SDFHx1
+     - a register for a fix that adds a state or a pipeline stage; the
+       base's own flop, so it scans like every other flop
+   * - TIELOx1
+     - the low level on every gate input and on the flop's D pin
+
+A group is 12 cells, 5.0 um of one row and 1.356 um2. The gates' outputs are
+left open and their inputs, with the flop's D pin, are on the group's tie
+cell. The gates, tie cells and tie nets are kept from every resizer and repair
+step (dont_touch), and the flops are left free, because the clock tree builder
+stops on a sink that is kept. Spares are ordinary placed cells from detailed
+placement on, so the filler step fills around them, and a metal-only change
+leaves that fill as it is.
+
+The groups are spaced by the wire that a fix may add. A fix that takes a
+spare adds the spare's gate and a detour, from the source net to the spare
+and from the spare to the register, each leg about as long as the distance
+from the register to the spare. At SS, with the platform's estimate for
+signal wires (32 ohm/um, 0.173 fF/um), the source's x1 driver (about 6.4
+ps/fF) and the spare's x2 output (about 3.2 ps/fF) load the two legs, so a
+spare at distance d adds about 1.66 ps/um times d, plus 0.0056 ps/um2 times
+d squared, of wire delay, times the 1.05 late derate. The spare gate itself (AND2x2 or OR2x2, 30
+to 37 ps at a small load at SS) costs about 35 ps with the derate. Fixes are
+most likely at the lookup decision registers, the completion check and the
+posting unit's context registers. Their worst setup slack on the routed base
+without spares (commit 9e99685, flow extraction, SS with OCV and the 35 ps
+uncertainty within the 1.176 ns period) is 125 ps, at ``alloc_pending``.
+Keeping 30 ps of that for extraction and repair, a fix may spend about 60 ps
+on its detour, which gives d = 30 um (57.6 ps), so every point of the logic
+must lie within 30 um of a group.
+
+``flow/spare_cells.tcl`` places the groups after global placement, ahead of
+the scan stitch, the clock tree and every repair step. It samples the core
+outside the macros and their halos on a 2 um lattice, puts two groups beside
+each of the three register sets named above (6 um apart, at the free sample
+nearest the centre of the set's registers), and then adds a group at the
+sample farthest from every group so far until no sample is farther than 30
+um, Manhattan, from its nearest group. That gives 51 groups (45 covering the
+core and 6 beside the registers), 612 cells including the 51 tie cells, and
+69.2 um2 of cell area, which adds 0.14 points to the utilization. The settings
+are ``SPARE_REACH_UM``, ``SPARE_ANCHORS`` and ``SPARE_ANCHOR_GROUPS`` in
+``flow/config.mk``. With the spares in, the routed base of run s9 fills 56.74%
+of the core by the project's outline check, within 3 points of the
+specification's 56%, and timing repair took another course on the changed
+placement, so the base holds 29 placed cells fewer than before
+(``runs/e3_spare_cells.rst``).
+
+A spare flop can join the design in two ways. Clocked and stitched from the
+start, it is a sink of the tree and a link of a scan chain, so a change that
+uses it rewires only its D pin and its output, and the tree's skew and the
+chains stay as signed off. The cost is one clock sink and its clock power for
+each group, and about seven more shift cycles in each chain of ``clk``.
+Tied off instead, its clock pin would have to be joined to the nearest leaf
+net by metal, which adds a pin and a wire to a leaf balanced without them,
+and its scan input and enable would have to cut into a chain between two
+neighbours, which inverts the rest of that chain and changes the test
+patterns and the chain listing. The base takes the first way: the spare flops
+take the core clock's net when they are created and the scan stitch links
+them with every other flop, so the specification's rule that new flops join
+existing clock leaves and scan chains holds without a change to either. They add 51
+sinks to the 9,396 registers of the core clock. In run s9 the clock network's
+power rose from 2.92 to 2.97 mW and the registers' from 5.56 to 5.62 mW on the
+workload, about 0.12 mW in all, while the block's total moved by 0.01 mW,
+since timing repair inserted fewer buffers (``runs/e3_spare_cells.rst``).
+
 Late change
 -----------
 
@@ -552,6 +644,24 @@ done write of that way (Done-write queue). It enters three terms:
 The decision registers keep their names. The change adds no flop, and the
 counter pulse is unchanged as a function, so the netlist change is confined
 to the replay and send terms beside the tag channel.
+
+The change is made in metal alone on the base's routed database
+(``flow/eco_change.tcl``, ``make eco``). The revision's next states are the
+base's with the re-execution event folded in: an OR gate for ``decision_send``
+and one for ``alloc_pending``, an AND gate with the inverted event for
+``decision_replay`` and ``cnt_replay``, which share one next-state net, and the
+inverter. For each gate the stage takes the free spare of that function
+nearest the centre of the pins that it joins, disconnects the spare's inputs
+from its tie net, joins them and its output to the change's nets, and moves
+the registers' D pins to the new nets. It adds, moves, removes and resizes no
+cell and leaves the fill in place. Only the nets whose pins changed lose their
+wires and are routed again, by an incremental global route and the detailed
+router, and the supply layers are not touched. The revision is signed off
+with ``base_layers`` among the kept items of its ``[frozen]`` table, and
+``make eco-cells`` compares the two routed DEFs, finds no cell or fill cell
+added, removed, resized or moved, and names the spares whose connections
+changed. Release 1.0.3 and earlier placed four new gates in fill space
+instead (``runs/e1_eco.rst``), which changed the base layers.
 
 From the decision on, a re-execution takes the new-command path of the base.
 The staging slot is marked send with the hit's tag, the allocation write

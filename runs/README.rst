@@ -183,9 +183,39 @@ run that decided something follows the table, in its own file.
        are the same files as in run s7, and every recorded figure equals
        run s7's
      - ``s8_release.txt``, ``signoff.csv``, ``e2_eco_mutants.rst``
+   * - x1
+     - working tree of 8ecfd62 with the flow and configurations of 3b56fcb
+     - trial ``make signoff``: the base with 51 spare groups and the late
+       change on four of them in metal alone, both to GDS; both ended in
+       ``SIGNOFF PASS`` and every own check passed, in 70 minutes beside
+       other work
+     - base +133.2, late change +91.4 (sign-off, SS)
+     - 0
+     - base +9.8, late change +9.8 (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 26,030 (34,022 cells); 42,620 placed cells, 612 of them spares
+     - ``e3_spare_cells.rst``
+   * - s9
+     - 86f2269 (spare cells 8ecfd62, metal-only ECO 3b56fcb)
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
+       revisions to GDS, the whole sign-off run of each, every own check,
+       the hand-off views, in 67 minutes beside other work; both ended in
+       ``SIGNOFF PASS``, and ``make release`` on the same build ended in
+       ``SIGNOFF PASS`` on both, ``record`` among the checks
+     - base +133.2, late change +91.4 (sign-off, SS)
+     - 0
+     - base +9.8, late change +9.8 (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 26,030 (34,022 cells); 42,620 placed cells in both revisions, 612 of
+       them spares, 4 of those in use in the late change; every figure
+       equals run x1's
+     - ``s9_release.txt``, ``signoff.csv``, ``e3_spare_cells.rst``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
 ``b4_done_write.rst``, ``b5_done_write_queue.rst``, ``b6_bench_build.rst`` and
 ``b7_bench_steps.rst``. The late change's own mutants are recorded in
-``e2_eco_mutants.rst``.
+``e2_eco_mutants.rst``, and the spare cells and the metal-only late change
+in ``e3_spare_cells.rst``.

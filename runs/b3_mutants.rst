@@ -167,7 +167,12 @@ late change.
 
 Four survivors remain, all of the kinds above: ``cpe_sweeper.sv:51``,
 ``cpe_cpl_rx.sv:231``, ``cpe_cap_parser.sv:194`` and ``cpe_regs.sv:126``.
-``cpe_tag_table.sv:82`` is proved equivalent and replaced in the draw. The late change's
+``cpe_tag_table.sv:82`` is proved equivalent and replaced in the draw in
+runs s6 to s8. In runs x1 and s9 and in run s9's release run, on another
+machine and with the spare cells in the base, the same four survivors stood
+and the check left ``cpe_tag_table.sv:82`` as a survivor instead of proving
+it equivalent, so control logic reads 16 of 20 (80.0%) there, against the bar
+of 14; its answer in the first table stands. The late change's
 bench runs the phase too, in its own ``duplicates`` run (341 us, 1.5 s), and
 passes.
 

@@ -8,19 +8,19 @@ fatsia_cpe,bench_inorder_many_queues_cpl_interval_cycles,1.643
 fatsia_cpe,bench_inorder_one_queue_cmd_interval_cycles,3
 fatsia_cpe,bench_inorder_one_queue_cpl_interval_cycles,1.136
 fatsia_cpe,bench_new_latency_cycles,6
-fatsia_cpe,cell_area_um2,6883.38
+fatsia_cpe,cell_area_um2,6855.31
 fatsia_cpe,core_area_um2,49688.6
 fatsia_cpe,die_area_um2,50674
 fatsia_cpe,excepted_endpoints,332
 fatsia_cpe,exceptions,14
-fatsia_cpe,hold_slack_ns,0.008184
+fatsia_cpe,hold_slack_ns,0.00982
 fatsia_cpe,max_delays_ns,1
 fatsia_cpe,period_ns,1.176
-fatsia_cpe,power_mw,93.2434
-fatsia_cpe,setup_slack_ns,0.128179
+fatsia_cpe,power_mw,93.249
+fatsia_cpe,setup_slack_ns,0.133161
 fatsia_cpe,synth_cells,34000
-fatsia_cpe,timed_endpoints,44980
-fatsia_cpe,wire_length_um,625900
+fatsia_cpe,timed_endpoints,45082
+fatsia_cpe,wire_length_um,621964
 fatsia_cpe_eco,bench_cmd_interval_cycles,3
 fatsia_cpe_eco,bench_cpl_interval_cycles,1.84
 fatsia_cpe_eco,bench_cycles,30798
@@ -31,16 +31,16 @@ fatsia_cpe_eco,bench_inorder_one_queue_cmd_interval_cycles,3
 fatsia_cpe_eco,bench_inorder_one_queue_cpl_interval_cycles,1.136
 fatsia_cpe_eco,bench_new_latency_cycles,6
 fatsia_cpe_eco,bench_reexec_latency_cycles,6
-fatsia_cpe_eco,cell_area_um2,6883.68
+fatsia_cpe_eco,cell_area_um2,6855.31
 fatsia_cpe_eco,core_area_um2,49688.6
 fatsia_cpe_eco,die_area_um2,50674
 fatsia_cpe_eco,excepted_endpoints,332
 fatsia_cpe_eco,exceptions,14
-fatsia_cpe_eco,hold_slack_ns,0.008184
+fatsia_cpe_eco,hold_slack_ns,0.00982
 fatsia_cpe_eco,max_delays_ns,1
 fatsia_cpe_eco,period_ns,1.176
-fatsia_cpe_eco,power_mw,93.2661
-fatsia_cpe_eco,setup_slack_ns,0.089331
+fatsia_cpe_eco,power_mw,93.2717
+fatsia_cpe_eco,setup_slack_ns,0.091376
 fatsia_cpe_eco,synth_cells,34149
-fatsia_cpe_eco,timed_endpoints,44980
-fatsia_cpe_eco,wire_length_um,625905
+fatsia_cpe_eco,timed_endpoints,45082
+fatsia_cpe_eco,wire_length_um,622011

@@ -11,60 +11,65 @@ four copies.
 
 Two revisions are delivered. The base replays every matched, completed
 command. The late-change revision re-executes one whose stored status is an
-error with Do Not Retry clear; it is an ECO of four gates on the base's routed
-database (`doc/integration.rst` says how to choose).
+error with Do Not Retry clear; it is a metal-only ECO on the base's routed
+database, which joins four of the base's spare gates to the decision logic
+(`doc/integration.rst` says how to choose).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run s8 (`make image`, commit 8dec562), the
-same file as runs s5 to s7 gave: the memory columns in grey, the placement shaded by
-its density (logic blue, hold buffers orange, clock tree green) and the pins
-in red, routing left out.
+The picture is the routed base of run s9 (`make image`, commit 86f2269): the
+memory columns in grey, the placement shaded by its density (logic blue, hold
+buffers orange, clock tree green), the 51 spare cell groups as magenta
+squares and the pins in red, routing left out.
 
 ## Status
 
-**Release 1.0.3 is commit 19a3544.** Release 1.0 is commit 23917de, release
-1.0.1 commit bc19829 and release 1.0.2 commit 20721e5. Release 1.0.3 has the
-RTL, scripts, bench and layout of release 1.0.2, and adds a check of the late
-change: 18 mutants of its decision and of the retry bit that feeds it, each
-built into the revision's bench (`make eco-mutants`,
-`runs/e2_eco_mutants.rst`). `make signoff SIGNOFF_RECORD=--record` on a
-clean clone of commit 8dec562 (run s8) rebuilt both revisions to GDS, the
-late change as an ECO of four gates on the base's routed database, and ran
-the sign-off command on each, in 56 minutes. The base ended in `SIGNOFF
-PASS` with 28 checks passed and the late change in `SIGNOFF PASS` with 29;
-the checks left (antenna, rebuilt, levels, faults, record, and frozen for the
-base) had nothing to judge. Every own check of both revisions passed and
-refused its bad input, 16 of the 18 mutants were caught and the two listed
-as out of reach of any input survived, and the hand-off views of both were
-built and checked. The run wrote `runs/signoff.csv` for both configurations,
-unchanged from runs s5 to s7, and the routed DEF and layout picture of the
-base are the same files as in run s7. `make release` then ran `signoff run
---release` on both, on the same build, with the figures compared against
-that record: the base ended in `SIGNOFF PASS` with 29 checks passed and the
-late change with 30, `record` among them (`runs/s8_release.txt`). `make
-handoff` alone, on a clean clone of commit c795777, built every view of both
-revisions from the sources in 196 s. The commits after 8dec562 change only
-documents and records. The RTL changed after the freeze (commit 3d142ae)
-once, for the done-write queue (commit e44f007, design review M2).
+**Release 1.1** is the commit that adds run s9's record. It adds spare cells to the base and
+makes the late change in metal alone on them (`runs/e3_spare_cells.rst`). The
+RTL, the bench and the locked limits are those of release 1.0.3. Release
+1.0.3 (commit 19a3544) is the last release whose base carries no spare cells;
+its late change placed four new gates, and it stays buildable from its
+commit: on a clean clone of 19a3544, `make gds` and `make eco-src eco-synth
+eco` rebuilt both of its revisions to GDS in 4.4 minutes. Releases 1.0, 1.0.1 and 1.0.2 are commits 23917de, bc19829 and
+20721e5.
+
+`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 86f2269
+(run s9) rebuilt both revisions to GDS and ran the sign-off command on each,
+in 67 minutes beside other runs on the machine. The base, with 51 spare groups of 12 cells, ended in
+`SIGNOFF PASS` with 28 checks passed. The late change took the nearest free
+spare of each gate's function (two OR2, one AND2 and one inverter), routed
+the 10 nets whose pins changed again, and ended in `SIGNOFF PASS` with 29,
+its `frozen` check keeping `base_layers`: no cell or fill cell was added,
+moved, removed or resized. The checks left (antenna, rebuilt, levels, faults,
+record, and frozen for the base) had nothing to judge. Every own check of
+both revisions passed and refused its bad input, 16 of the late change's 18
+mutants were caught and the two listed as out of reach of any input
+survived, and the hand-off views of both were built from the new layouts
+and checked. The run wrote `runs/signoff.csv` for both configurations. `make
+release` then ran `signoff run --release` on both, on the same build, with
+the figures compared against that record: the base ended in `SIGNOFF PASS`
+with 29 checks passed and the late change with 30, `record` among them
+(`runs/s9_release.txt`). The commits after 86f2269 change only documents and
+records. The RTL changed after the freeze (commit 3d142ae) once, for the
+done-write queue (commit e44f007, design review M2).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +128.2 ps (SS), hold +8.2 ps (FF), both modes, every corner | setup +89.3 ps, hold +8.2 ps | run s8 (commit 8dec562), `slack` |
-| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s8 (commit 8dec562), bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s8 (commit 8dec562), bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s8 (commit 8dec562), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s8 (commit 8dec562), bench, worst of all runs |
-| placed cells | about 50,000 | 42,649 cells, 1,650 of them hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | 42,653 cells | run s8 (commit 8dec562), `size`, `placement`; hold buffers by `make hold-buffers` on the same layout in run s3 |
-| utilization | 56% | 56.8% | 56.8% | run s8 (commit 8dec562), `placement` |
-| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s8 (commit 8dec562), `goals` (at most 50,675 um2) |
-| static IR drop | at most 3% per rail | 2.38% (16.6 mV) on the worse rail | 2.38% (16.6 mV) | run s8 (commit 8dec562), `ir` |
-| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | 93.3 mW, 79.8 mW | run s8 (commit 8dec562), `power` |
-| clock | skew bounded at the port registers | `clk`: 27.4 ps at the port registers (limit 58.8), 41.1 ps over all registers, insertion 316 ps at SS | 27.4 ps, 41.1 ps, 316 ps | run s8 (commit 8dec562), `clocks` |
-| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s8 (commit 8dec562), `routing`, `drc` |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s8 (commit 8dec562), `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 96.7%, 85.0% in control | 96.7%, 85.0% in control; of 18 mutants of the change, 16 caught and 2 that no input reaches | run s8 (commit 8dec562), `mutants`; `make eco-mutants` |
-| ECO size | at most 300 cells added or moved | not applicable | 4 cells added, 0 moved, 8 nets rerouted | run s8 (commit 8dec562), `frozen`; `make eco-cells` |
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +133.2 ps (SS), hold +9.8 ps (FF), both modes, every corner | setup +91.4 ps, hold +9.8 ps; through the spares +83.2 ps setup, +78.1 ps hold | run s9 (commit 86f2269), `slack`; `make eco-paths` |
+| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s9 (commit 86f2269), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s9 (commit 86f2269), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s9 (commit 86f2269), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s9 (commit 86f2269), bench, worst of all runs |
+| placed cells | about 50,000 | 42,620 cells: 612 spare cells in 51 groups, 1,643 hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | 42,620 cells, 4 of the spares in use | run s9 (commit 86f2269), `size`, `placement`; hold buffers by `make hold-buffers` |
+| utilization | 56% | 56.7% | 56.7% | run s9 (commit 86f2269), `placement` |
+| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s9 (commit 86f2269), `goals` (at most 50,675 um2) |
+| static IR drop | at most 3% per rail | 2.37% (16.6 mV) on the worse rail | 2.37% (16.6 mV) | run s9 (commit 86f2269), `ir` |
+| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | 93.3 mW, 79.8 mW | run s9 (commit 86f2269), `power` |
+| clock | skew bounded at the port registers | `clk`: 15.0 ps at the port registers (limit 58.8), 36.0 ps over all registers, insertion 317 ps at SS | 15.0 ps, 36.0 ps, 317 ps | run s9 (commit 86f2269), `clocks` |
+| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s9 (commit 86f2269), `routing`, `drc` |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s9 (commit 86f2269), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7%, 80.0% in control | 96.7%, 80.0% in control; of 18 mutants of the change, 16 caught and 2 that no input reaches | run s9 (commit 86f2269), `mutants`; `make eco-mutants` |
+| ECO size | at most 300 cells added or moved | not applicable | metal-only: 0 cells added, moved, removed or resized, fill unchanged, 4 spares used, 10 nets rerouted, base layers unchanged | run s9 (commit 86f2269), `frozen`; `make eco-cells` |
 
 ### Open
 
@@ -84,20 +89,26 @@ once, for the done-write queue (commit e44f007, design review M2).
 * The bench's phase that catches the two mutants of the done-write queue
   rests on a margin of a few cycles at an epoch edge
   (`runs/b3_mutants.rst`). Four survivors are left in each revision, each
-  answered there.
+  answered there, and a fifth in run s9, `cpe_tag_table.sv:82`, which runs
+  s6 to s8 proved equivalent and run s9 did not; it is answered there too.
 * Two of the 18 mutants of the late change survive its bench
   (`runs/e2_eco_mutants.rst`). Their answer, that no input reaches them, is
   reasoned from the RTL and not proved.
 * Three flow scripts repeat two net-query procedures: `flow/eco_change.tcl`
   holds its own copy of those in `flow/macro_clocks_attach.tcl` and
-  `flow/scan_stitch.tcl`, which belong to the frozen base and stay as they
-  are so that make rebuilds its database.
+  `flow/scan_stitch.tcl`, so that the ECO stage sources none of the base's
+  flow hooks.
 * The memories' Liberty is typical only, so every path through them is an
   estimate with a 10% derate.
-* The late change adds four gates and no flop: its event is the next state of
-  the existing `cnt_retry_hit` register, so the two flops beside the tag
-  macros that the change was planned with were not needed, and the clock
-  tree and scan chains are unchanged.
+* The late change uses four spare gates and no flop: its event is the next
+  state of the existing `cnt_retry_hit` register, so the two flops beside the
+  tag macros that the change was planned with were not needed, and the
+  spare flops stay free.
+* The metal-only change rewires M1 to M5 and the vias V1 to V4: the sign-off
+  command's `frozen` check, run once with every layer listed, found those
+  changed and V5 to M9 unchanged (`runs/e3_spare_cells.rst`). The revision's
+  configuration keeps only the grid layers V7 to M9 frozen, so a later route
+  of the change may touch M6 and M7 as well.
 
 ## Layout of the repository
 
@@ -140,7 +151,7 @@ own check refusing its bad input are part of `make signoff`.
 
 Other targets: `make sim` (the bench in Verilator, with the probes),
 `make sim-4state`, `make gds`, `make eco` (the late change on the base's
-routed database), `make handoff` (GDS, LEF, Liberty and SPEF at three corners,
+spare cells, in metal alone), `make handoff` (GDS, LEF, Liberty and SPEF at three corners,
 netlist, SDC of each mode and the pin order of both revisions, into
 `build/handoff/`), `make image`, `make hold-buffers`, `make model` (Murphi,
 outside CI; needs Debian's `rumur`), and `make signoff`: both revisions from a
@@ -149,6 +160,6 @@ case (four-state reset and bench, SLVT share, scan shift through every chain,
 outline and utilization, the bench's latency and rate figures, skew at the
 port registers, floorplan, equivalence, and for the late change its bench,
 the mutants of its change (`make eco-mutants`), equivalence, scan shift and
-changed-cell count), and the hand-off views.
+the metal-only cell comparison with the spares used, `make eco-cells`), and the hand-off views.
 `make release` runs `signoff run --release` on both revisions once that run's
 `runs/signoff.csv` is committed.

@@ -24,7 +24,7 @@ squares and the pins in red, routing left out.
 
 ## Status
 
-**Release 1.1** is the commit that adds run s9's record. It adds spare cells to the base and
+**Release 1.1 is commit da88928.** It adds spare cells to the base and
 makes the late change in metal alone on them (`runs/e3_spare_cells.rst`). The
 RTL, the bench and the locked limits are those of release 1.0.3. Release
 1.0.3 (commit 19a3544) is the last release whose base carries no spare cells;
@@ -49,8 +49,8 @@ and checked. The run wrote `runs/signoff.csv` for both configurations. `make
 release` then ran `signoff run --release` on both, on the same build, with
 the figures compared against that record: the base ended in `SIGNOFF PASS`
 with 29 checks passed and the late change with 30, `record` among them
-(`runs/s9_release.txt`). The commits after 86f2269 change only documents and
-records. The RTL changed after the freeze (commit 3d142ae) once, for the
+(`runs/s9_release.txt`). The commits after 86f2269 change only documents,
+records and the script that writes the run excerpt. The RTL changed after the freeze (commit 3d142ae) once, for the
 done-write queue (commit e44f007, design review M2).
 
 | target | specification | base | late change | source |
@@ -145,8 +145,8 @@ four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit 19a3544 passed its 9 steps in 454 s, within the 20
-minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
+clean clone of commit da88928 (release 1.1) passed its 9 steps in 409 s,
+within the 20 minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 
 Other targets: `make sim` (the bench in Verilator, with the probes),

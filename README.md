@@ -50,8 +50,8 @@ release` then ran `signoff run --release` on both, on the same build, with
 the figures compared against that record: the base ended in `SIGNOFF PASS`
 with 29 checks passed and the late change with 30, `record` among them
 (`runs/s9_release.txt`). The commits after 86f2269 change only documents,
-records and the script that writes the run excerpt. The RTL changed after the freeze (commit 3d142ae) once, for the
-done-write queue (commit e44f007, design review M2).
+records and the script that writes the run excerpt. The RTL changed after
+the freeze (commit 3d142ae) once, for the done-write queue (commit e44f007, design review M2).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|

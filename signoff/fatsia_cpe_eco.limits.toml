@@ -21,14 +21,16 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-# SRAM power assumptions: at least 2 mW for each 64-bit-wide macro and 4 mW
-# for each wider one. Sign-off adds macro_mw to each macro's Liberty power.
-# Liberty gives each macro clock pin 2 x 1.345 pJ a cycle, 2.29 mW at
-# 850 MHz, with the macro clocks ungated: the 64-bit-wide macros
-# (fakeram_256x64; fakeregfile_128x64, with two clock pins) already draw more
-# than 2 mW, and each wider one gets the 1.72 mW that it lacks of 4 mW.
-macro_mw.fakeram_256x128 = 1.72
-macro_mw.fakeram7_64x256 = 1.72
+# SRAM power assumptions for the static IR drop: 2 mW for each 64-bit-wide
+# macro and 4 mW for each wider one. The memory clocks are gated, so a
+# memory's Liberty power follows its activity and can fall below those
+# figures. Sign-off therefore adds each macro's whole assumed power to its
+# Liberty power: 64 mW over the 22 macros (8 x 2 + 4 x 2 + 8 x 4 + 2 x 4).
+# The IR drop judged at that power can only be overstated.
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_64x256 = 4.0
 
 [timing]
 # Longest set_max_delay on a clock-domain crossing or an asynchronous input.
@@ -127,3 +129,11 @@ max = 9
 [[goal]]
 figure = "die_area_um2"
 max = 50675
+
+# Power on the testbench's workload by Liberty alone: the sign-off power less
+# the 64 mW of SRAM assumptions added above. With every memory clocked in
+# every cycle the block drew 76.0 mW so (run s9: 93.2 mW with 17.2 mW added).
+[[goal]]
+figure = "liberty_power_mw"
+value = "power_mw - 64.0"
+max = 48.0

@@ -8,6 +8,7 @@
     "rtl/cpe_cpl_store.sv",
     "rtl/cpe_ctx_store.sv",
     "rtl/cpe_lookup.sv",
+    "rtl/cpe_mem_clk_gate.sv",
     "rtl/cpe_post.sv",
     "rtl/cpe_reg_if.sv",
     "rtl/cpe_regfile_128x64.sv",

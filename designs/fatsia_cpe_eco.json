@@ -8,6 +8,7 @@
     "build/fatsia_cpe_eco/src/rtl/cpe_cpl_store.sv",
     "build/fatsia_cpe_eco/src/rtl/cpe_ctx_store.sv",
     "build/fatsia_cpe_eco/src/rtl/cpe_lookup.sv",
+    "build/fatsia_cpe_eco/src/rtl/cpe_mem_clk_gate.sv",
     "build/fatsia_cpe_eco/src/rtl/cpe_post.sv",
     "build/fatsia_cpe_eco/src/rtl/cpe_reg_if.sv",
     "build/fatsia_cpe_eco/src/rtl/cpe_regfile_128x64.sv",

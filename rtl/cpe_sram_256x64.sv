@@ -8,11 +8,25 @@ module cpe_sram_256x64 (
   output logic [63:0]    read_data
 );
 
-  // shift must leave the contents unchanged
+  // the chip enable and write enable are forced off in scan shift, so that shift leaves the
+  // contents unchanged; the macro's clock runs only in a cycle with an access
+  logic macro_enable;
+  logic macro_write;
+  logic macro_clk;
+
+  assign macro_enable = enable & ~scan_en;
+  assign macro_write = write & ~scan_en;
+
+  cpe_mem_clk_gate u_clk_gate (
+    .clk       (clk),
+    .enable    (macro_enable),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
-    .ce_in   (enable & ~scan_en),
-    .we_in   (write & ~scan_en),
+    .clk     (macro_clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)

@@ -128,9 +128,14 @@ $(LAYOUT_IMAGE): $(FINAL_GDS) $(PROJECT_ROOT)/scripts/layout_image.py
 check-floorplan: $(PLACED_DEF)
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
 
-# the check must refuse a pin moved to the south edge
+# the check must refuse a pin moved to the south edge, and a memory clock gate too weak and
+# another too far from its pin
 check-floorplan-bad: $(PLACED_DEF)
 	sed -f $(PROJECT_ROOT)/tests/cases/floorplan_pin_south.sed $(PLACED_DEF) > $(BUILD_DIR)/floorplan_pin_south.def
 	! python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(BUILD_DIR)/floorplan_pin_south.def --config $(FLOW_CONFIG) \
 		> $(BUILD_DIR)/floorplan_pin_south.log
 	grep '^FAIL pin_edges: .*cap_in_data\[5\] on the south edge' $(BUILD_DIR)/floorplan_pin_south.log
+	sed -f $(PROJECT_ROOT)/tests/cases/floorplan_memory_gate_weak.sed $(PLACED_DEF) > $(BUILD_DIR)/floorplan_memory_gate_weak.def
+	! python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --def $(BUILD_DIR)/floorplan_memory_gate_weak.def --config $(FLOW_CONFIG) \
+		> $(BUILD_DIR)/floorplan_memory_gate_weak.log
+	grep '^FAIL memory_clock_gates: .*weaker than ICGx4.*stands [0-9]*\.[0-9] um from' $(BUILD_DIR)/floorplan_memory_gate_weak.log

@@ -1,11 +1,14 @@
-# memory clock pins onto the register tree
-# each pin taken off before the tree (clock_tree_prepare.tcl) gets a copy of the nearest leaf
-# buffer that drives registers of the same clock port without a clock gate or an inversion
-# on the way. The copy drives the memory pin alone, so its 25 fF do not slow that leaf's
-# edges. It is fed MACRO_CLOCK_ADVANCE buffer levels above that leaf's own input, so that the
-# memory is clocked that much ahead of the registers around it: the memories ask 50 ps of hold
-# at every input, which the registers' clock-to-output alone does not give, while their inputs
-# keep setup slack to spare.
+# memory clock gates onto the register tree
+# each gate taken off before the tree (clock_tree_prepare.tcl) is joined to the feed of the
+# nearest leaf buffer that drives registers of the same clock port without a clock gate or an
+# inversion on the way; it stands beside its memory's clock pin since placement
+# (memory_clock_gates_place.tcl) and drives that pin alone. It is fed MACRO_CLOCK_ADVANCE buffer levels above that leaf's own input and, at
+# about the delay of a buffer, takes that buffer's place, so that the memory is clocked that
+# much ahead of the registers around it: the memories ask 50 ps of hold at every input, which
+# the registers' clock-to-output alone does not give, while their inputs keep setup slack to
+# spare. The gate's enable is then sampled one level above the leaves, which is what it
+# costs the enable paths. Each gate must be of MEMORY_CLOCK_GATE_MIN_DRIVE or stronger, since
+# a weaker one breaks the slew limit on the macro's clock pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -77,14 +80,29 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-# a copy of the nearest leaf buffer for each pin
-set copies 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
+# each gate beside its pin, fed from above the nearest leaf
+set attached 0
+foreach entry $::memory_clock_gates {
+  lassign $entry gate_name inst_name pin_name net_name
+  set gate [$block findInst $gate_name]
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set master_name [[$gate getMaster] getName]
+  if {![regexp {^ICGx(\d+)} $master_name -> drive] || $drive < $::env(MEMORY_CLOCK_GATE_MIN_DRIVE)} {
+    error "$gate_name ($master_name) is weaker than ICGx$::env(MEMORY_CLOCK_GATE_MIN_DRIVE) for $inst_name/$pin_name"
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$gated_net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [$load getName]
+    }
+  }
+  if {$loads ne [list [$iterm getName]]} {
+    error "$gate_name drives [join $loads {, }], not $inst_name/$pin_name alone"
+  }
   set port [ungated_source [$block findNet $net_name]]
   if {$port eq "" || ![dict exists $leaves $port]} {
-    error "no leaf of the tree for $inst_name/$pin_name, which was on $net_name"
+    error "no leaf of the tree for $gate_name, which was on $net_name"
   }
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -109,22 +127,16 @@ foreach entry $::macro_clock_pins {
     set feed [[input_iterm [$source getInst]] getNet]
   }
 
-  # the copy stands at the pin; detailed placement moves it into the rows beside the memory
-  incr copies
-  set copy [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_$copies]
-  set net [odb::dbNet_create $block clknet_memory_$copies]
-  $net setSigType CLOCK
-  foreach copy_iterm [$copy getITerms] {
-    if {[$copy_iterm isInputSignal]} {
-      $copy_iterm connect $feed
-    } elseif {[$copy_iterm isOutputSignal]} {
-      $copy_iterm connect $net
-    }
-  }
-  $iterm connect $net
-  $copy setLocation $pin_x $pin_y
-  $copy setPlacementStatus PLACED
-  utl::info FLW 111 [format "%s/%s on %s, a copy of leaf buffer %s %.1f um away, fed from %s." $inst_name \
-    $pin_name [$copy getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}] [$feed getName]]
+  # the gate already stands beside the pin; its distance is reported
+  incr attached
+  [$gate findITerm CLK] connect $feed
+  $gated_net setSigType CLOCK
+  set gate_box [$gate getBBox]
+  set gate_distance [expr {max(0, [$gate_box xMin] - $pin_x, $pin_x - [$gate_box xMax]) + \
+    max(0, [$gate_box yMin] - $pin_y, $pin_y - [$gate_box yMax])}]
+  utl::info FLW 111 [format "%s/%s gated by %s (%s) %.1f um from the pin, fed from %s above leaf buffer %s %.1f um away." \
+    $inst_name $pin_name $gate_name $master_name [expr {double($gate_distance) / $dbu}] [$feed getName] \
+    [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
 }
+utl::info FLW 112 "Joined $attached memory clock gates to the register tree."
 global_connect

@@ -14,6 +14,8 @@ EDGES = [
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 SUPPLY_WIRE_LAYERS = {"M1", "M2", "M8", "M9"}
 METALS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+# the memories' clock pins, by their names in the memory LEFs
+MEMORY_CLOCK_PINS = ("clk", "rclk", "wclk")
 
 
 def read_config(path):
@@ -30,6 +32,7 @@ def read_lefs(paths):
     sizes = {}
     classes = {}
     outputs = {}
+    pin_centres = {}
     for path in paths:
         macro = None
         pin = None
@@ -49,9 +52,14 @@ def read_lefs(paths):
                     pin = words[1]
                 elif macro and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     outputs[macro].add(pin)
+                elif macro and pin and words[0] == "RECT" and (macro, pin) not in pin_centres:
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    pin_centres[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+                elif macro and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
-    return sizes, classes, outputs
+    return sizes, classes, outputs, pin_centres
 
 
 def sections(path):
@@ -84,7 +92,7 @@ def main():
     lef_dir = os.path.join(arguments.platform, "lef")
     lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
             if name.startswith("asap7sc7p5t_28_") or name.startswith("fake")]
-    sizes, classes, outputs = read_lefs(lefs)
+    sizes, classes, outputs, pin_centres = read_lefs(lefs)
     parts = sections(arguments.def_file)
     failures = []
 
@@ -303,6 +311,45 @@ def main():
     if plain:
         broken.append("%d flops without scan, such as %s" % (len(plain), plain[0]))
     judge("scan_chains", not broken and scan_flops, "%d chains over %d of %d scan flops" % (chains, len(stitched), len(scan_flops)) + (": %s" % "; ".join(broken[:6]) if broken else ""))
+
+    # memory clock gates: each memory clock pin driven by its own clock gate of at least the
+    # stated drive, alone on the gated net and within the stated reach of the pin
+    minimum_drive = int(settings["MEMORY_CLOCK_GATE_MIN_DRIVE"])
+    reach = float(settings["MEMORY_CLOCK_GATE_REACH_UM"])
+    boxes = {c[0]: c[3] for c in cells}
+    gate_faults = []
+    gate_count = 0
+    farthest = 0.0
+    for name, master, orient, box in macros:
+        width = sizes[master][0]
+        for pin in MEMORY_CLOCK_PINS:
+            if (master, pin) not in pin_centres:
+                continue
+            px, py = pin_centres[(master, pin)]
+            pin_x = box[0] + (width - px if orient == "FN" else px)
+            pin_y = box[1] + py
+            net = connections.get((name, pin))
+            inst, _ = driver(net) if net else (None, None)
+            gate_master = masters.get(inst, "")
+            drive = re.match(r"^ICGx(\d+)", gate_master)
+            if inst is None or inst == "PIN" or not drive:
+                gate_faults.append("%s/%s not driven by a clock gate" % (name, pin))
+                continue
+            gate_count += 1
+            if int(drive.group(1)) < minimum_drive:
+                gate_faults.append("%s of %s/%s is %s, weaker than ICGx%d" % (inst, name, pin, gate_master, minimum_drive))
+            others = [member for member in net_pins.get(net, []) if member not in ((inst, "GCLK"), (name, pin))]
+            if others:
+                gate_faults.append("%s also drives %s" % (inst, "/".join(others[0])))
+            gate_box = boxes[inst]
+            distance = max(0.0, gate_box[0] - pin_x, pin_x - gate_box[2]) + max(0.0, gate_box[1] - pin_y, pin_y - gate_box[3])
+            farthest = max(farthest, distance)
+            if distance > reach:
+                gate_faults.append("%s stands %.1f um from %s/%s" % (inst, distance, name, pin))
+    print("FIGURE memory_clock_gate_distance_max_um %.2f" % farthest)
+    judge("memory_clock_gates", not gate_faults and gate_count > 0,
+          "%d memory clock pins, each on its own gate of ICGx%d or stronger within %.1f um (farthest %.2f um)" % (gate_count, minimum_drive, reach, farthest)
+          + (": %s" % "; ".join(gate_faults[:6]) if gate_faults else ""))
 
     print("FLOORPLAN %s" % ("FAIL: " + ", ".join(failures) if failures else "PASS"))
     return 1 if failures else 0

@@ -9,7 +9,8 @@ SCAN_SHIFT_THREADS ?= 4
 OUTLINE_DEF ?= $(or $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF))),$(FINAL_DEF))
 OUTLINE_BAD_DIR ?= $(BUILD_DIR)/outline_bad
 
-.PHONY: scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad port-skew port-skew-bad
+.PHONY: scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad port-skew port-skew-bad \
+	memory-gate-paths memory-gate-paths-bad
 
 # every chain shifted in the shift mode, on the gate-level netlist
 scan-shift:
@@ -25,6 +26,7 @@ scan-shift-bad:
 		$(firstword $(wildcard $(SCAN_NETLISTS))) > $(SCAN_SHIFT_BAD_DIR)/broken.v
 	test $$(grep -c '\.SI(scan_en)' $(SCAN_SHIFT_BAD_DIR)/broken.v) -eq 1
 	test $$(grep -c '\.ce_in(scan_en)' $(SCAN_SHIFT_BAD_DIR)/broken.v) -eq 1
+	test $$(grep -c '\.ENA(scan_en)' $(SCAN_SHIFT_BAD_DIR)/broken.v) -eq 1
 	! python3 $(CHECKS_ROOT)/scripts/scan_shift.py --netlist $(SCAN_SHIFT_BAD_DIR)/broken.v --listing $(SCAN_LISTING) \
 		--work $(SCAN_SHIFT_BAD_DIR)/work --threads $(SCAN_SHIFT_THREADS) > $(SCAN_SHIFT_BAD_DIR)/scan_shift.log
 	grep '^FAIL chain [0-7]: ' $(SCAN_SHIFT_BAD_DIR)/scan_shift.log
@@ -76,6 +78,28 @@ port-skew-bad: $(FINAL_GDS)
 		sta -no_init -exit $(CHECKS_ROOT)/scripts/port_skew.tcl > $(SKEW_BAD_DIR)/port_skew.log 2>&1
 	grep '^FAIL clk: u_cpl_rx.g_queue\[7\].cqe\[122\]' $(SKEW_BAD_DIR)/port_skew.log
 	grep '^PASS reg_clk' $(SKEW_BAD_DIR)/port_skew.log
+
+# the memory clock gates of the routed block: setup slack at each gate's enable and hold slack
+# at the memories' inputs, at the slow and the fast corner; a negative slack or a memory clock
+# pin without its gate fails
+GATE_PATHS_BAD_DIR ?= $(BUILD_DIR)/memory_gate_paths_bad
+
+memory-gate-paths: $(FINAL_GDS)
+	@status=0; for corner in SS FF; do \
+		GATE_NETLIST=$(FINAL_NETLIST) GATE_SPEF=$(SKEW_SPEF) GATE_SDC=$(CHECKS_ROOT)/constraints/func.sdc GATE_CORNER=$$corner \
+			sta -no_init -exit $(CHECKS_ROOT)/scripts/memory_gate_paths.tcl > $(BUILD_DIR)/memory_gate_paths_$$corner.log 2>&1 || status=1; \
+		grep -E '^MEMORY GATES' $(BUILD_DIR)/memory_gate_paths_$$corner.log; \
+	done; exit $$status
+
+# the check must fail with the clock period cut to 500 ps, where the enables can't meet setup
+memory-gate-paths-bad: $(FINAL_GDS)
+	rm -rf $(GATE_PATHS_BAD_DIR)
+	mkdir -p $(GATE_PATHS_BAD_DIR)
+	sed -f $(CHECKS_ROOT)/tests/cases/memory_gate_period_cut.sed $(CHECKS_ROOT)/constraints/func.sdc > $(GATE_PATHS_BAD_DIR)/func.sdc
+	! cmp -s $(CHECKS_ROOT)/constraints/func.sdc $(GATE_PATHS_BAD_DIR)/func.sdc
+	! GATE_NETLIST=$(FINAL_NETLIST) GATE_SPEF=$(SKEW_SPEF) GATE_SDC=$(GATE_PATHS_BAD_DIR)/func.sdc GATE_CORNER=SS \
+		sta -no_init -exit $(CHECKS_ROOT)/scripts/memory_gate_paths.tcl > $(GATE_PATHS_BAD_DIR)/memory_gate_paths.log 2>&1
+	grep '^MEMORY GATES FAIL: negative slack at SS' $(GATE_PATHS_BAD_DIR)/memory_gate_paths.log
 
 # hold buffers of the routed block by the endpoint class that they serve, with their delay at
 # the fast corner (a report for the run records, not a check)

@@ -4,8 +4,9 @@ Fatsia-CPE design review
 The review of the plan worked concrete cases through it (R1 to R12), and a
 second round of cases from the plan and the requirements followed (S1 to
 S5). The Murphi models of the protocol and the lookup pipeline then found two
-more faults (M1 and M2; ``doc/models.rst``). The fix of M2 and the late
-change had reviews of their own (D1, E1 to E5). Each fault below was shown with a
+more faults (M1 and M2; ``doc/models.rst``). The fix of M2, the late change
+and the memory clock gating of release 2.0 had reviews of their own (D1, E1
+to E5, G1 to G5). Each fault below was shown with a
 failing case, and each has a fix in the specification or a stated interface
 rule, and a test or run that covers it. No requirement was eased. Bench runs
 are named by their ``+test=`` value.
@@ -296,3 +297,89 @@ gate-level plan, reset included, correct, and these faults in the documents:
      - minor
      - ``doc/plan.rst`` and ``doc/models.rst`` corrected
      -
+
+Memory clock gating
+-------------------
+
+The review of the memory clock gating plan (``doc/plan.rst``, Memory clock
+gating) worked cases across ordinary operation, resets, mode changes and the
+budgets, and found these faults in the plan. Each is covered as the last
+column says; the figures are those of the builds and runs named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The project's clock gate ``cpe_clk_gate`` is an ICGx1. Alone on a
+       memory clock pin (about 26 fF) it gives 188 ps and a 371 ps slew at
+       SS, over the 320 ps limit, on all 26 gated nets, and repair does not
+       size clock nets; the pins would be clocked 46 to 64 ps later at FF,
+       undoing the memories' advance over their registers and bringing back
+       the hold buffers of run s2.
+     - serious
+     - the memory gates are ICGx4 in a wrapper of their own
+       (``cpe_mem_clk_gate``); the attach stage refuses a weaker gate, and
+       the gate is fed two buffer levels above the nearest leaf, since even
+       the ICGx4 is slower than the buffer that it replaces (44.5 against
+       39.6 ps at FF, 92.3 against 75.3 ps at SS)
+     - sign-off ``electrical`` and ``slack``; the floorplan check's
+       ``memory_clock_gates`` item, which names the cell and refuses an
+       ICGx2; hold buffers against run s9's 1,643 in
+       ``runs/g1_memory_clock_gates.rst`` (1,920 one level above the leaf,
+       1,204 two levels above)
+   * - G2
+     - A timing fallback could break the late change: a registered superset
+       taken from the next state of ``alloc_pending`` stays on the base term
+       after the metal-only change rewires that register, so a re-executed
+       command's allocation write gets no clock edge, the entry stays done
+       and its completion is dropped as a stray; a staging gate on the same
+       term sends the previous SQE under the new tag.
+     - serious
+     - every gate's enable is the access term itself, the net that drives
+       the macro's chip, read or write enable; no superset was needed
+     - the late change's bench with its re-execution tests on the gated
+       design (``make eco-sim``), its equivalence, its mutants and its
+       sign-off
+   * - G3
+     - The enable budget started from a figure measured with the memories
+       clocked with their registers (150 ps); at the gate's clock pin the
+       worst memory input had +42.0 ps (run h2), less the gate's extra enable
+       setup: about 30 to 40 ps, with the tag grant, the record read, the
+       staging read and the register file read at risk.
+     - minor
+     - budget restated; repair after the tree treats each enable as a
+       gating check; a registered superset of terms that the late change
+       leaves alone was held in reserve and not used
+     - ``make memory-gate-paths`` (each gate's enable slack at SS, failing
+       on a negative one): +169.1 ps at worst, the staging read, in build
+       g1c; the run record's worst endpoints
+   * - G4
+     - The plan's pacing of the sweeper was already in the RTL (each lane
+       reads at most once in four cycles), and its tag estimate assumed
+       every cycle.
+     - minor
+     - pacing left as it is; estimate corrected to 38 to 43 mW by Liberty
+     - ``scripts/memory_power.py`` on sign-off's instance list: tags 9.10
+       mW at 0.436 of the cycles, 29.4 mW in all (run g1a)
+   * - G5
+     - A power goal of 55 mW would have allowed an IR failure: scaled by
+       current, 55 mW and the 64 mW of assumptions give 3.03% against 3%.
+     - minor
+     - goal of 48 mW by Liberty; the register file column, the hot spot,
+       draws no more than before
+     - sign-off ``ir`` and ``goals`` of both revisions
+
+Found sound in the same review: each read's data is used in the next cycle,
+and a gated clock holds a macro's output as a low chip enable does; the
+clears after reset keep their gates open; the register file's separate read
+and write gates; staging never reads and writes in one cycle; the gated
+clocks rise in the same time step as the registers' in the models and the
+zero-delay netlist; the enables are known after reset; resets of either
+domain alone; scan shift leaves the contents unchanged; the enables' hold;
+the power arithmetic (59.5, 76.0 and 64.0 mW).

@@ -37,7 +37,12 @@ Targets
    * - layers
      - signals on M1 to M7, power grid on M8 and M9
    * - static IR drop
-     - at most 3% on each rail
+     - at most 3% on each rail, with each memory's whole assumed power (2 mW
+       on each 256x64 and 128x64, 4 mW on each 256x128 and 64x256, 64 mW in
+       all) added to its Liberty power
+   * - power
+     - at most 48 mW on the bench's workload by Liberty alone
+       (``liberty_power_mw``, the sign-off power less those 64 mW)
    * - SLVT share
      - at most 28% of cells
    * - rates
@@ -374,8 +379,10 @@ Memories
      - 2
      - 33.25 x 46.8
 
-All are clocked by ``clk`` with registered reads of one cycle. Chip and write
-enables are forced off inside the wrappers while ``scan_en`` is high. Their
+All are clocked by ``clk`` with registered reads of one cycle. Each clock pin
+runs only in a cycle with an access on its port, through a clock gate in the
+wrapper (see Memory clock gating). Chip and write enables are forced off
+inside the wrappers while ``scan_en`` is high, and so are the gates. Their
 Liberty has one typical corner only, so timing through them carries a 10%
 derate and is an estimate.
 
@@ -390,15 +397,181 @@ qualifies them is asserted. Each reset is asynchronous at its pin and is
 synchronized in its own domain (``cpe_rst_sync``); every functional flop
 resets synchronously.
 
-The tree builder balances the registers only. The memories' clock pins are
-taken off the net before it runs and then hung on the register tree, each
-through a buffer of its own fed one level above the nearest leaf that clocks
-registers without a gate. A memory is so clocked about one buffer stage
-ahead of the registers around it. Its inputs ask 50 ps of hold (55 ps with
-the 10% derate), which a register's clock-to-output alone does not give,
-while they had at least 150 ps of setup slack at SS in run s2. Its read data
-gains the same stage. Hold repair may use the kit's delay cells (HB1 to HB4),
-which the platform's list of weak cells would bar.
+The tree builder balances the registers only. The clock inputs of the
+memories' clock gates are taken off the net before it runs and then joined
+to the register tree, each gate fed two buffer levels above the nearest leaf
+that clocks registers without a gate (see Memory clock gating). A memory is
+so clocked ahead of the registers around it. Its inputs ask 50 ps of hold
+(55 ps with the 10% derate), which a register's clock-to-output alone does
+not give, while they had at least 150 ps of setup slack at SS in run s2. Its
+read data gains the same time. Hold repair may use the kit's delay cells
+(HB1 to HB4), which the platform's list of weak cells would bar.
+
+Up to release 1.1 each memory clock pin hung on a buffer of its own, a copy
+of that leaf's buffer fed one level above it.
+
+Memory clock gating
+-------------------
+
+Release 1.1 drew 93.2 mW on the workload (run s9, sign-off ``power``), 79.8
+mW of it in the 22 memories. Liberty charges each memory clock pin 2 x 1.345
+pJ a cycle, 2.29 mW at 850 MHz, whether or not the memory is accessed, and
+the 26 clock pins (the four register files have two) drew 59.5 mW in every
+cycle. By Liberty alone the block drew 76.0 mW. From release 2.0 each memory
+clock pin runs only in a cycle with an access on its port. That report is the
+reason for the RTL change after the freeze; macros, floorplan, pins, ports,
+function, latencies and rates are as before.
+
+Access rates and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+The share of cycles in which each clock pin takes an edge, from the activity
+that the sign-off power check drew from the bench's workload, and the power
+that follows (``scripts/memory_power.py`` on sign-off's instance list; run
+g1a, whose activity is that of every later build, since it comes from the
+function alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - clock pins
+     - share of cycles (plan estimate)
+     - clock energy, 2.29 mW x share x pins
+     - Liberty power on the workload
+     - ungated (run s9)
+   * - tags, 8 x 256x64
+     - 8
+     - 0.436 (0.6)
+     - 8.0 mW
+     - 9.10 mW
+     - 19.42 mW
+   * - records, 8 x 256x128
+     - 8
+     - 0.026 (0.1)
+     - 0.5 mW
+     - 1.52 mW
+     - 19.35 mW
+   * - contexts, 4 x 128x64
+     - 8
+     - read 0.142 and 0.063, write 0.149 and 0.070 (0.3 to 0.55)
+     - 1.9 mW
+     - 2.48 mW
+     - 18.84 mW
+   * - staging, 2 x 64x256
+     - 2
+     - 0.443 (0.67)
+     - 2.0 mW
+     - 2.51 mW
+     - 5.01 mW
+
+A tag macro takes sweeper reads, lookup reads, allocation writes and
+completion accesses; a record macro is read for a replay and written for a
+completion, each on one macro of eight; a context bank is read and written
+for the queues that it holds, bank 0 more than bank 1 on the workload's queue
+mix; a staging macro is read and written for each command sent. The rest of
+each memory's figure is its leakage and its input pins. The 26 gates draw
+0.08 mW. With 13.7 mW in the other cells the block draws 29.4 mW by Liberty
+(run g1a), against the goal of 48 mW and the plan's estimate of 38 to 43 mW:
+every memory kind is accessed less often than the plan assumed.
+
+Gate cell
+~~~~~~~~~
+
+Each memory clock pin is driven by its own gate, ``cpe_mem_clk_gate``, an
+ICGx4 (``ICGx4_ASAP7_75t_R``). The gate alone drives the pin, about 26 fF
+with its wire. The ICGx1 of ``cpe_clk_gate`` would give 188 ps and a 371 ps
+slew into it at SS, over the 320 ps slew limit, and repair does not size
+clock nets; the ICGx4 gives about 74 ps and 99 ps. The flow's attach stage
+refuses a gate weaker than ICGx4 (``MEMORY_CLOCK_GATE_MIN_DRIVE``) and a gate
+that drives anything but its pin, and the floorplan check does the same on
+the placed design.
+
+Place in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates are moved onto their memories' clock pins after global placement
+(``flow/memory_clock_gates_place.tcl``) and detailed placement puts each in
+the nearest free row beside its memory: 2.1 to 2.7 um from the pin after the
+tree; the floorplan check holds them within 5 um
+(``MEMORY_CLOCK_GATE_REACH_UM``). Before the tree is built their clock inputs
+leave the clock net, and afterwards each is joined to the tree
+(``flow/macro_clocks_attach.tcl``).
+
+Up to release 1.1 the memory pin hung on a copy of its nearest leaf buffer,
+fed one level above that leaf, so the memory was clocked about one buffer
+stage ahead of its registers. The ICGx4 is slower than that buffer (a
+BUFx4, LVT): from its clock input to the memory pin it takes 44.5 ps at FF
+and 92.3 ps at SS on average over the 26, against the buffer's 39.6 ps and
+75.3 ps in run s9. Fed in the buffer's place (build g1a), the gates clocked
+the memories 5.3 ps after the registers on average at FF (mean clock arrival
+216.8 ps against 211.5 ps; 198.7 ps against 199.2 ps in run s9), and hold
+repair took 1,920 buffers against 1,643 in run s9, 1,094 of them on memory
+data inputs (878 in run s9). An LVT gate at the same place (build g1b; 34.1
+ps and 66.3 ps) took 1,638 but left 79 ps of setup slack at the flow's last
+report, against 145 ps. The gate is therefore fed two buffer levels above the nearest leaf
+(``MACRO_CLOCK_ADVANCE = 2``, build g1c and every later run): 1,204 hold
+buffers, 414 of them on memory data inputs, with the memories' inputs still
+at +15.8 ps of hold at FF at worst. Their read data gains the same time.
+``runs/g1_memory_clock_gates.rst`` gives the three builds.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate samples its enable at its own clock pin, ahead of the registers
+that launch the enable. Measured from a memory input one level above the
+leaves (run h2: +42.0 ps at worst), less the gate's enable setup over the
+macro's (about 57 to 72 ps at SS against 55 ps), the budget was estimated at
+30 to 40 ps, with the tag arbiter's grant, the record read enable, the
+staging read and the register file read enable (through the queue select) at
+risk. Repair after the tree sees each enable as a gating check and mends it
+like any other endpoint. In build g1c the worst enable had 169.1 ps of setup
+slack at SS (``u_stage_buf.u_low_sram``), the staging read; a record
+enable followed at 194.8 ps, a register file read enable at 205.4 ps and the
+first tag enable at 234.2 ps (``make memory-gate-paths``, which fails on a negative slack or on a
+memory clock pin without its gate). No enable needed the registered superset
+that the plan held in reserve, so no power is given up for it.
+
+Enable terms
+~~~~~~~~~~~~
+
+Each gate's enable is the access term itself: the wrapper's ``enable &
+~scan_en`` (for the register file, ``read_enable & ~scan_en`` for ``rclk``
+and ``write_enable & ~scan_en`` for ``wclk``), the same net that drives the
+macro's chip enable, read enable or write enable in that cycle. No gate takes
+a term of its own: no superset, and nothing from the next-state logic of
+``decision_send``, ``alloc_pending``, ``decision_replay`` or ``cnt_replay``,
+which the late change rewires in metal. In both revisions every access
+therefore falls in a cycle whose gate is open, the late change's re-executed
+command included: its allocation write and its staging read are access
+terms like any other, and the late change's bench runs its re-execution tests
+on the gated design.
+
+Test
+~~~~
+
+The gates' test enable is tied low, and their enables carry ``~scan_en``, so
+no memory takes a clock edge in scan shift, where the chip and write enables
+were already forced off. The scan shift check's bad input must now enable
+both the chip enable and the gate of one macro from ``scan_en`` to make that
+macro take an edge in shift.
+
+Power accounting and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With gated clocks a memory's Liberty figure follows its activity and can fall
+below the specification's 2 mW and 4 mW (a record macro draws 0.19 mW on the
+workload). Sign-off therefore adds each macro's whole assumed power on top of
+its Liberty figure, 64 mW over the 22 macros, and judges the static drop at
+that power, which counts each memory's access energy twice and can only
+overstate the drop. The power goal is on the Liberty figure alone
+(``liberty_power_mw`` = ``power_mw`` - 64.0). Scaled by total current from
+2.37% at 93.2 mW (run s9), the worse rail was estimated at about 2.9% at the
+goal (112 mW) and 2.7% to 2.8% at the plan's estimate. At 29.4 mW by Liberty
+the judged power is about 93.4 mW, as in run s9; the register file column,
+the hot spot, now draws 2.62 mW a macro (0.62 by Liberty and 2 assumed)
+against 4.71 mW before. The drop of each revision is in its sign-off
+record.
 
 Size and associativity
 ----------------------

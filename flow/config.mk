@@ -88,9 +88,9 @@ export CTS_CLUSTER_DIAMETER = 20
 # least the drive given here, within the reach given here of the memory's clock pin
 # (macro_clocks_attach.tcl, scripts/check_floorplan.py). Each gate is fed two buffer levels
 # above the nearest leaf: fed one level above, as the buffer that it replaces was, the ICGx4,
-# about 17 ps slower than that buffer at FF, clocked the memories after their registers on
-# average and took 1,920 hold buffers against 1,643 in run s9; two levels above took 1,204
-# and left the gates' enables at least 169 ps of setup slack at SS (run record g1)
+# about 5 ps slower than that buffer at FF and 17 ps at SS, clocked the memories after their
+# registers on average and took 1,920 hold buffers against 1,643 in run s9; two levels above
+# took 1,204 and left the gates' enables at least 169 ps of setup slack at SS (run record g1)
 export MACRO_CLOCK_ADVANCE = 2
 export MEMORY_CLOCK_GATE_MIN_DRIVE = 4
 export MEMORY_CLOCK_GATE_REACH_UM = 5

@@ -27,7 +27,8 @@ def paths_of(path):
         first = next((i for i in range(header + 1, arrival) if start + "/" in lines[i] or start + " (in)" in lines[i]
                       or "external delay" in lines[i]), max(arrival - 1, 0))
         data = [line.rstrip() for line in lines[first:arrival]]
-        found.append((float(slack.group(1)), group.group(1) if group else "", start, end, data, path))
+        # the mode, corner and report, which name the source in a run's folder
+        found.append((float(slack.group(1)), group.group(1) if group else "", start, end, data, "/".join(path.split("/")[-3:])))
     return found
 
 

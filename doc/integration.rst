@@ -46,8 +46,10 @@ nets and adds, moves, removes or resizes no cell, so the macros, pins, grid,
 clock tree, placement and fill are the base's, and only the routing layers
 differ. The two revisions therefore have the same outline and pin order,
 which ``make handoff`` compares, and their timing views differ only where the
-change touched the wiring. Release 1.0.3 (commit 19a3544) is the last release
-whose base carries no spare cells; its late change placed four new gates.
+change touched the wiring. Release 1.1 (commit da88928) is the last release
+whose memories are clocked in every cycle, and release 1.0.3 (commit
+19a3544) the last whose base carries no spare cells; its late change placed
+four new gates.
 
 The base ships until the customer's host-driver team approves the late
 change. Both revisions carry the same cell name, so the chip takes the views
@@ -182,14 +184,19 @@ inside the die, one unplaced, one of no interface, one interface missing and
 a bus out of bit order (``tests/cases/pin_order_bad.def``). It also gives it
 a file that is no DEF, and expects each of these refused.
 
-The views below were built by ``make handoff`` in run s9 (commit 86f2269),
-from the routed databases of both revisions with the spare cells. All 1,314
-LEF pins equal the DEF's in each, each Liberty view holds the 1,312 ports and
-both supply pins, and the pin order of the late change equals the base's.
-The two arcs that the check compares are the same in both revisions, since
-the ECO touches no port path. The sign-off slack is that of the base in the
-same run. Release 1.0.3's views, without spares, were built in runs s4 to s8
-and gave a clock to output of 533.7, 376.5 and 287.8 ps.
+The views below were built by ``make handoff`` in run s10 (commit 5759ece),
+from the routed databases of both revisions with the memory clock gates and
+the spare cells. All 1,314 LEF pins equal the DEF's in each, each Liberty
+view holds the 1,312 ports and both supply pins, and the pin order of the
+late change equals the base's. The two arcs that the check compares are the
+same in both revisions, since the ECO touches no port path. The sign-off
+slack is that of the base in the same run. The views of release 1.1 (run s9)
+gave a clock to output of 515.9, 370.2 and 286.1 ps and a setup of 79.8, 46.5
+and 26.2 ps; the tree of release 2.0 clocks the port registers about 27 ps
+later at the slow corner (see Clocks and resets); the clock to output moved
+by 29 ps at the slow corner and the setup by 52 ps, of which the later clock
+explains about half; the rest was not traced. Release 1.0.3's views, without spares, were built in runs
+s4 to s8 and gave a clock to output of 533.7, 376.5 and 287.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -199,17 +206,17 @@ and gave a clock to output of 533.7, 376.5 and 287.8 ps.
      - ``cpl_in_valid`` setup (ps)
      - sign-off setup, hold slack, ``func`` (ps)
    * - slow
-     - 515.9
-     - 79.8
-     - +133.2, +26.7
+     - 545.0
+     - 27.5
+     - +140.8, +35.4
    * - typical
-     - 370.2
-     - 46.5
-     - +261.0, +16.8
+     - 388.3
+     - 9.3
+     - +265.2, +20.3
    * - fast
-     - 286.1
-     - 26.2
-     - +326.8, +9.8
+     - 301.5
+     - -0.8
+     - +330.6, +10.2
 
 The arcs are read at a transition of 20 ps and a load of 10 fF. The views of
 one revision take about half a minute with 4 threads.
@@ -285,16 +292,28 @@ Clocks and resets
 ``clk`` is the 850 MHz core clock and ``reg_clk`` the 100 MHz register
 clock, asynchronous to each other. ``clk`` drives every core register and all
 22 memories, and ``reg_clk`` drives only the register port logic. Each
-enters at its north pin and has its own tree inside the block. At the slow corner the
-port registers of ``clk`` lie within 15.5 ps of their mean insertion delay of
-333.9 ps, and those of ``reg_clk`` within 1.6 ps of 108.5 ps (run s9, port
-skew check, with the SDC's 5% derate).
+enters at its north pin and has its own tree inside the block.
+
+Each of the 26 memory clock pins (the four register files have two) is driven
+by a clock gate of its own, an ICGx4 named ``<wrapper>.u_clk_gate.u_icg``
+(``u_read_clk_gate`` and ``u_write_clk_gate`` for the register files), which
+stands beside the pin and is fed from the ``clk`` tree two buffer levels
+above the nearest leaf that clocks registers, so that each memory is clocked
+ahead of the registers around it. A gate opens only in a cycle with an
+access on its port; its enable is the access term that drives the macro's
+chip, read or write enable, and its test enable is tied low, so no memory
+takes a clock edge in scan shift. The gating is inside the block and changes
+nothing at its ports. At the slow corner the
+port registers of ``clk`` lie within 32.4 ps of their mean insertion delay of
+361.2 ps, and those of ``reg_clk`` within 1.4 ps of 94.3 ps (run s10, port
+skew check, with the SDC's 5% derate; run s9, before the memory clock gates,
+gave 15.5 ps of 333.9 ps and 1.6 ps of 108.5 ps).
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The west ports have 470 ps outside the block and the
 east ports 590 ps, on ``clk``, and the register port has 4 ns on ``reg_clk``.
 The block's registers are clocked about one insertion delay after its clock
-pin (334 ps at the slow corner), so the chip's tree should clock the
+pin (361 ps at the slow corner), so the chip's tree should clock the
 neighbours' port registers at that time. A neighbour clocked earlier or later
 moves the difference between its own share of the period and the block's.
 
@@ -311,11 +330,10 @@ In the functional mode ``scan_en`` is held low. The shift mode runs both
 clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
 ``scan_out[0:6]`` carry the seven chains of ``clk`` flops and
 ``scan_in[7]`` and ``scan_out[7]`` the chain of ``reg_clk`` flops. The scan
-flop has an inverted output only, so chains 0, 2, 4 and 7, whose lengths
-(1,349 flops each, and 85) are odd, return their input inverted; chains 1, 3,
-5 and 6 hold 1,350 flops (run s9, scan shift check). The chains of ``clk``
-include the 51 spare flops. The late change adds no flop, so its chains are
-the same.
+flop has an inverted output only, so chains 0 and 7, whose lengths (1,349
+and 85 flops) are odd, return their input inverted; chains 1 to 6 hold 1,350
+flops (run s10, scan shift check). The chains of ``clk`` include the 53 spare
+flops. The late change adds no flop, so its chains are the same.
 
 Power
 -----
@@ -335,16 +353,26 @@ column of VSS bumps centred 1.3 um beyond the east edge feeds the easternmost
 VSS strap.
 
 The static IR drop from the bumps to the cells is at most 3% of the supply on
-each rail. Run s9 measured 1.20% on VDD and 2.37% on VSS on the base, with 93.2 mW of
-power on the testbench's workload, 79.8 mW of it in the memories. The drop in
-the chip above the bumps adds to the block's, so the chip has 1.80% on VDD
-and 0.63% on VSS left under a 3% limit at the cells.
+each rail. Sign-off judges it at the power on the testbench's workload with
+each memory's whole assumed power added to its Liberty figure (below). Run
+s10 measured 0.89% (6.2 mV, at a tag macro) on VDD and 1.40% (9.8 mV, at a
+context register file) on VSS on the base, at 93.3 mW, and the same on the
+late change. The drop in the chip above the bumps adds to the block's, so
+the chip has 2.11% on VDD and 1.60% on VSS left under a 3% limit at the
+cells. Release 1.1, with ungated memory clocks and a smaller addition,
+measured 1.20% and 2.37% (run s9).
 
 The specification assumes 2 mW for each 64-bit-wide memory and 4 mW for each
-wider one. Liberty gives each memory clock pin 1.345 pJ on each clock edge,
-2.29 mW at 850 MHz, and the memory clocks are never gated, so that part is
-drawn every cycle. Sign-off adds to each memory's Liberty power only the
-share that Liberty lacks (``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``):
+wider one. From release 2.0 each memory clock pin runs only in a cycle with
+an access (Fatsia-CPE specification, Memory clock gating), so a memory's
+Liberty power follows its activity and falls well below those figures on the
+workload. Sign-off therefore adds each memory's whole assumed power to its
+Liberty power (``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``, 64 mW over
+the 22 memories), which counts each memory's access energy twice and can
+only overstate the drop. The chip should budget each memory at the assumed
+power or at its own figure for its traffic, whichever is higher. The gated
+Liberty power of each memory on the workload (run s10, ``power``, from its
+instance list by ``scripts/memory_power.py``):
 
 .. list-table::
    :header-rows: 1
@@ -352,42 +380,53 @@ share that Liberty lacks (``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``):
    * - memory
      - count
      - width (bits)
-     - Liberty clock power (mW)
-     - added (mW)
-     - assumed at least (mW)
+     - share of cycles with a clock edge
+     - Liberty power on the workload, each (mW)
+     - assumed (mW)
+     - ungated, each (mW, run s9)
    * - fakeram_256x64
      - 8
      - 64
-     - 2.29
-     - 0
+     - 0.436
+     - 1.13 to 1.14
      - 2
+     - 2.43
    * - fakeregfile_128x64
      - 4
      - 64
-     - 4.57 (two clock pins)
-     - 0
+     - 0.063 to 0.149 (read and write clocks)
+     - 0.44 and 0.80
      - 2
+     - 4.71
    * - fakeram_256x128
      - 8
      - 128
-     - 2.29
-     - 1.72
+     - 0.026
+     - 0.19
      - 4
+     - 2.42
    * - fakeram7_64x256
      - 2
      - 256
-     - 2.29
-     - 1.72
+     - 0.443
+     - 1.22 and 1.30
      - 4
+     - 2.51
 
-The memories draw about 77 mW together by this model. Their Liberty has a
+By Liberty alone the base draws 29.3 mW on the workload (sign-off's
+``liberty_power_mw``; the goal is at most 48 mW): 15.6 mW in the memories,
+0.08 mW in their 26 clock gates and 13.6 mW in the other cells. Sign-off's
+``power_mw``, with the 64 mW of assumptions, is 93.3 mW. The late change
+draws the same within 0.1 mW (run s10). Release 1.1 drew 76.0 mW by Liberty
+(93.2 mW with its own addition of 17.2 mW). The memories' Liberty has a
 typical corner only, so every power figure that passes through a memory is
-an estimate.
+an estimate, and the activity comes from the bench's workload without cell
+delays.
 
 Spare cells
 -----------
 
-The base carries 51 groups of spare cells for changes in metal alone
+The base carries 53 groups of spare cells for changes in metal alone
 (Fatsia-CPE specification, Spare cells). Each group stands in one row: a tie
 cell, two inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21 and XOR2
 gates, and a scan flop. Groups 1 and 2 stand beside the lookup decision

@@ -567,11 +567,11 @@ that power, which counts each memory's access energy twice and can only
 overstate the drop. The power goal is on the Liberty figure alone
 (``liberty_power_mw`` = ``power_mw`` - 64.0). Scaled by total current from
 2.37% at 93.2 mW (run s9), the worse rail was estimated at about 2.9% at the
-goal (112 mW) and 2.7% to 2.8% at the plan's estimate. At 29.4 mW by Liberty
-the judged power is about 93.4 mW, as in run s9; the register file column,
-the hot spot, now draws 2.62 mW a macro (0.62 by Liberty and 2 assumed)
-against 4.71 mW before. The drop of each revision is in its sign-off
-record.
+goal (112 mW) and 2.7% to 2.8% at the plan's estimate. At 29.3 mW by Liberty
+the judged power is 93.3 mW, as in run s9; the register file column, the hot
+spot, now draws 2.62 mW a macro on average (0.62 by Liberty and 2 assumed)
+against 4.71 mW before. Run s10 measured 0.89% on VDD and 1.40% on VSS
+(1.20% and 2.37% in run s9).
 
 Size and associativity
 ----------------------
@@ -596,18 +596,20 @@ the bench and the mutants.
 The frozen RTL synthesizes to 33,555 cells (33,448 without buffers and ties)
 with 9,413 registers. The done-write queue changed the RTL after the freeze
 (commit e44f007), to close design review finding M2; with it the block
-synthesizes to 34,022 cells with 9,481 registers. The routed block holds
-42,620 placed cells, 1,643 of them hold buffers and 612 spare cells, beside
-8,479 taps and the 22 macros (run s9), so the specification's estimate of
-50,000 placed cells stands at about 42,600 for this RTL. Before the spare
-cells it held 42,649 (runs s4 to s8). Run s2 held 47,299 placed cells with
+synthesizes to 34,022 cells with 9,481 registers. Sign-off's size check
+counts 34,000 synthesized cells in run s9 and, with the memory clock gates of
+release 2.0 and their tie cells, 34,129 in run s10. The routed block holds 42,968 placed
+cells, 1,204 of them hold buffers and 636 spare cells, beside 8,479 taps and
+the 22 macros (run s10), so the specification's estimate of 50,000 placed
+cells stands at about 43,000 for this RTL. Before the memory clock gates it
+held 42,620 (run s9), and before the spare cells 42,649 (runs s4 to s8). Run s2 held 47,299 placed cells with
 6,776 hold buffers, before the memories were clocked ahead of their registers
 and the scan chains were ordered by clock gate (``runs/h1_hold_buffers.rst``).
 The outline that the specification's 56% gives at about 1.5:1, taller than
 wide, was measured by ``scripts/outline.py`` on the routed design of run s1:
 core 184.032 um by 270.000 um, die 186.192 um by 272.160 um (height over width
-1.46), die area 50,674 um2. Cells, taps and macros fill 56.7% of that core in
-run s9, spare cells included. The locked limits hold that die area as a goal.
+1.46), die area 50,674 um2. Cells, taps and macros fill 56.8% of that core in
+run s10, spare cells included. The locked limits hold that die area as a goal.
 
 Floorplan
 ---------
@@ -754,14 +756,16 @@ outside the macros and their halos on a 2 um lattice, puts two groups beside
 each of the three register sets named above (6 um apart, at the free sample
 nearest the centre of the set's registers), and then adds a group at the
 sample farthest from every group so far until no sample is farther than 30
-um, Manhattan, from its nearest group. That gives 51 groups (45 covering the
-core and 6 beside the registers), 612 cells including the 51 tie cells, and
-69.2 um2 of cell area, which adds 0.14 points to the utilization. The settings
-are ``SPARE_REACH_UM``, ``SPARE_ANCHORS`` and ``SPARE_ANCHOR_GROUPS`` in
-``flow/config.mk``. With the spares in, the routed base of run s9 fills 56.74%
-of the core by the project's outline check, within 3 points of the
+um, Manhattan, from its nearest group. In run s9 that gave 51 groups (45
+covering the core and 6 beside the registers), 612 cells including the 51 tie
+cells, and 69.2 um2 of cell area, which adds 0.14 points to the utilization;
+the placement of release 2.0 leaves other free points, and run s10 has 53
+groups, 636 cells and 71.9 um2. The settings are ``SPARE_REACH_UM``,
+``SPARE_ANCHORS`` and ``SPARE_ANCHOR_GROUPS`` in ``flow/config.mk``. With the
+spares in, the routed base of run s9 filled 56.74% of the core by the
+project's outline check (56.80% in run s10), within 3 points of the
 specification's 56%, and timing repair took another course on the changed
-placement, so the base holds 29 placed cells fewer than before
+placement, so the base held 29 placed cells fewer than before
 (``runs/e3_spare_cells.rst``).
 
 A spare flop can join the design in two ways. Clocked and stitched from the
@@ -776,8 +780,8 @@ neighbours, which inverts the rest of that chain and changes the test
 patterns and the chain listing. The base takes the first way: the spare flops
 take the core clock's net when they are created and the scan stitch links
 them with every other flop, so the specification's rule that new flops join
-existing clock leaves and scan chains holds without a change to either. They add 51
-sinks to the 9,396 registers of the core clock. In run s9 the clock network's
+existing clock leaves and scan chains holds without a change to either. They added 51
+sinks to the 9,396 registers of the core clock in run s9 (53 in run s10). In run s9 the clock network's
 power rose from 2.92 to 2.97 mW and the registers' from 5.56 to 5.62 mW on the
 workload, about 0.12 mW in all, while the block's total moved by 0.01 mW,
 since timing repair inserted fewer buffers (``runs/e3_spare_cells.rst``).

@@ -212,10 +212,57 @@ run that decided something follows the table, in its own file.
        them spares, 4 of those in use in the late change; every figure
        equals run x1's
      - ``s9_release.txt``, ``signoff.csv``, ``e3_spare_cells.rst``
+   * - g1a
+     - working tree of f5d5f89 with ``MACRO_CLOCK_ADVANCE = 1``
+     - ``make gds``; sign-off timing and power checks alone
+     - +147.5 (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0 (detailed route)
+     - not run
+     - 1,920 hold buffers; 29.42 mW by Liberty
+     - ``g1_memory_clock_gates.rst``
+   * - g1b
+     - as g1a with the LVT gate
+     - ``make gds``
+     - +79.4 (flow's final report)
+     - 0
+     - not taken at sign-off
+     - 0 (detailed route)
+     - not run
+     - 1,638 hold buffers
+     - ``g1_memory_clock_gates.rst``
+   * - g1c
+     - working tree of f5d5f89
+     - ``make gds``; sign-off power, ir and goals checks alone
+     - +145.0 (flow's final report)
+     - 0
+     - not taken at sign-off
+     - 0 (detailed route)
+     - not run
+     - 1,204 hold buffers; 29.26 mW by Liberty, drop 1.40%
+     - ``g1_memory_clock_gates.rst``
+   * - s10
+     - 5759ece (memory clock gates fc780f1, flow f5d5f89)
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone: both
+       revisions to GDS, the whole sign-off run of each, every own check,
+       the hand-off views, in 65 minutes; both ended in ``SIGNOFF PASS``,
+       and ``make release`` on the same build ended in ``SIGNOFF PASS`` on
+       both, ``record`` among the checks
+     - base +140.8, late change +52.2 (sign-off, SS)
+     - 0
+     - base +10.2, late change +10.2 (sign-off, FF)
+     - 0 (detailed route, both)
+     - 0 (both)
+     - 42,968 placed cells in both revisions, 636 of them spares, 1,204
+       hold buffers; 29.26 mW by Liberty on the base, 29.33 mW on the late
+       change
+     - ``s10_release.txt``, ``signoff.csv``, ``g2_gated_base.rst``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
 ``b4_done_write.rst``, ``b5_done_write_queue.rst``, ``b6_bench_build.rst`` and
 ``b7_bench_steps.rst``. The late change's own mutants are recorded in
-``e2_eco_mutants.rst``, and the spare cells and the metal-only late change
-in ``e3_spare_cells.rst``.
+``e2_eco_mutants.rst``, the spare cells and the metal-only late change in
+``e3_spare_cells.rst``, and the memory clock gates in
+``g1_memory_clock_gates.rst`` and ``g2_gated_base.rst``.

@@ -172,7 +172,10 @@ runs s6 to s8. In runs x1 and s9 and in run s9's release run, on another
 machine and with the spare cells in the base, the same four survivors stood
 and the check left ``cpe_tag_table.sv:82`` as a survivor instead of proving
 it equivalent, so control logic reads 16 of 20 (80.0%) there, against the bar
-of 14; its answer in the first table stands. The late change's
+of 14; its answer in the first table stands. Run s10, with the memory clock
+gates of release 2.0, drew over the new RTL and left the same five
+survivors in each revision: 96.7% over all modules (29 of 30) and 80.0% in
+control logic (16 of 20). The late change's
 bench runs the phase too, in its own ``duplicates`` run (341 us, 1.5 s), and
 passes.
 

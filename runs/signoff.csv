@@ -8,19 +8,20 @@ fatsia_cpe,bench_inorder_many_queues_cpl_interval_cycles,1.643
 fatsia_cpe,bench_inorder_one_queue_cmd_interval_cycles,3
 fatsia_cpe,bench_inorder_one_queue_cpl_interval_cycles,1.136
 fatsia_cpe,bench_new_latency_cycles,6
-fatsia_cpe,cell_area_um2,6855.31
+fatsia_cpe,cell_area_um2,6888.35
 fatsia_cpe,core_area_um2,49688.6
 fatsia_cpe,die_area_um2,50674
 fatsia_cpe,excepted_endpoints,332
 fatsia_cpe,exceptions,14
-fatsia_cpe,hold_slack_ns,0.00982
+fatsia_cpe,hold_slack_ns,0.010178
+fatsia_cpe,liberty_power_mw,29.2641
 fatsia_cpe,max_delays_ns,1
 fatsia_cpe,period_ns,1.176
-fatsia_cpe,power_mw,93.249
-fatsia_cpe,setup_slack_ns,0.133161
-fatsia_cpe,synth_cells,34000
-fatsia_cpe,timed_endpoints,45082
-fatsia_cpe,wire_length_um,621964
+fatsia_cpe,power_mw,93.2641
+fatsia_cpe,setup_slack_ns,0.140809
+fatsia_cpe,synth_cells,34129
+fatsia_cpe,timed_endpoints,41844
+fatsia_cpe,wire_length_um,631167
 fatsia_cpe_eco,bench_cmd_interval_cycles,3
 fatsia_cpe_eco,bench_cpl_interval_cycles,1.84
 fatsia_cpe_eco,bench_cycles,30798
@@ -31,16 +32,17 @@ fatsia_cpe_eco,bench_inorder_one_queue_cmd_interval_cycles,3
 fatsia_cpe_eco,bench_inorder_one_queue_cpl_interval_cycles,1.136
 fatsia_cpe_eco,bench_new_latency_cycles,6
 fatsia_cpe_eco,bench_reexec_latency_cycles,6
-fatsia_cpe_eco,cell_area_um2,6855.31
+fatsia_cpe_eco,cell_area_um2,6888.35
 fatsia_cpe_eco,core_area_um2,49688.6
 fatsia_cpe_eco,die_area_um2,50674
 fatsia_cpe_eco,excepted_endpoints,332
 fatsia_cpe_eco,exceptions,14
-fatsia_cpe_eco,hold_slack_ns,0.00982
+fatsia_cpe_eco,hold_slack_ns,0.01018
+fatsia_cpe_eco,liberty_power_mw,29.3336
 fatsia_cpe_eco,max_delays_ns,1
 fatsia_cpe_eco,period_ns,1.176
-fatsia_cpe_eco,power_mw,93.2717
-fatsia_cpe_eco,setup_slack_ns,0.091376
-fatsia_cpe_eco,synth_cells,34149
-fatsia_cpe_eco,timed_endpoints,45082
-fatsia_cpe_eco,wire_length_um,622011
+fatsia_cpe_eco,power_mw,93.3336
+fatsia_cpe_eco,setup_slack_ns,0.052232
+fatsia_cpe_eco,synth_cells,34034
+fatsia_cpe_eco,timed_endpoints,41844
+fatsia_cpe_eco,wire_length_um,631293

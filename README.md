@@ -13,63 +13,74 @@ Two revisions are delivered. The base replays every matched, completed
 command. The late-change revision re-executes one whose stored status is an
 error with Do Not Retry clear; it is a metal-only ECO on the base's routed
 database, which joins four of the base's spare gates to the decision logic
-(`doc/integration.rst` says how to choose).
+(`doc/integration.rst` says how to choose). From release 2.0 each memory
+clock pin runs only in a cycle with an access on its port, through a clock
+gate of its own (`doc/plan.rst`, Memory clock gating).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run s9 (`make image`, commit 86f2269): the
+The picture is the routed base of run s10 (`make image`, commit 5759ece): the
 memory columns in grey, the placement shaded by its density (logic blue, hold
-buffers orange, clock tree green), the 51 spare cell groups as magenta
+buffers orange, clock tree green), the 53 spare cell groups as magenta
 squares and the pins in red, routing left out.
 
 ## Status
 
-**Release 1.1 is commit da88928.** It adds spare cells to the base and
-makes the late change in metal alone on them (`runs/e3_spare_cells.rst`). The
-RTL, the bench and the locked limits are those of release 1.0.3. Release
-1.0.3 (commit 19a3544) is the last release whose base carries no spare cells;
-its late change placed four new gates, and it stays buildable from its
-commit: on a clean clone of 19a3544, `make gds` and `make eco-src eco-synth
-eco` rebuilt both of its revisions to GDS in 4.4 minutes. Releases 1.0, 1.0.1 and 1.0.2 are commits 23917de, bc19829 and
+**Release 2.0 is the commit that adds run s10's records.** It gates each memory clock pin by
+its access for a new base, and makes the late change again in metal alone on
+the new base's spare cells (`runs/g1_memory_clock_gates.rst`,
+`runs/g2_gated_base.rst`). By Liberty the block now draws 29.3 mW on the
+workload, against 76.0 mW in release 1.1 and the goal of 48 mW. The RTL
+changed after the freeze for the second time: the SRAM wrappers and their
+new clock gate (commit fc780f1), for the `power` report of run s9; the first
+time was the done-write queue (commit e44f007, design review M2). The bench
+and the locked limits are the specification's, copied unchanged. Release 1.1
+(commit da88928) is the last release whose memories are clocked in every
+cycle, and it stays buildable from its commit: on a clean clone of da88928,
+`make gds` and `make eco` rebuilt both of its revisions to GDS with four threads in
+4.1 minutes, and the routed DEFs of both equal those of run s9 byte for byte. Release 1.0.3 (commit 19a3544) is the last without
+spare cells; releases 1.0, 1.0.1 and 1.0.2 are commits 23917de, bc19829 and
 20721e5.
 
-`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 86f2269
-(run s9) rebuilt both revisions to GDS and ran the sign-off command on each,
-in 67 minutes beside other runs on the machine. The base, with 51 spare groups of 12 cells, ended in
-`SIGNOFF PASS` with 28 checks passed. The late change took the nearest free
-spare of each gate's function (two OR2, one AND2 and one inverter), routed
-the 10 nets whose pins changed again, and ended in `SIGNOFF PASS` with 29,
-its `frozen` check keeping `base_layers`: no cell or fill cell was added,
-moved, removed or resized. The checks left (antenna, rebuilt, levels, faults,
-record, and frozen for the base) had nothing to judge. Every own check of
-both revisions passed and refused its bad input, 16 of the late change's 18
-mutants were caught and the two listed as out of reach of any input
-survived, and the hand-off views of both were built from the new layouts
-and checked. The run wrote `runs/signoff.csv` for both configurations. `make
-release` then ran `signoff run --release` on both, on the same build, with
-the figures compared against that record: the base ended in `SIGNOFF PASS`
-with 29 checks passed and the late change with 30, `record` among them
-(`runs/s9_release.txt`). The commits after 86f2269 change only documents,
-records and the script that writes the run excerpt. The RTL changed after
-the freeze (commit 3d142ae) once, for the done-write queue (commit e44f007, design review M2).
+`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 5759ece
+(run s10) rebuilt both revisions to GDS and ran the sign-off command on each,
+in 65 minutes. The base, with its 26 memory clock gates and 53 spare groups,
+ended in `SIGNOFF PASS` with 28 checks passed, `goals` among them with
+`liberty_power_mw` at 29.26 mW. The late change took the same four spares as
+in release 1.1, routed the 10 nets whose pins changed again, and ended in
+`SIGNOFF PASS` with 29, its `frozen` check keeping `base_layers`: no cell or
+fill cell was added, moved, removed or resized. The checks left (antenna,
+rebuilt, levels, faults, record, and frozen for the base) had nothing to
+judge. Every own check of both revisions passed and refused its bad input,
+the memory clock gates' slack report and the floorplan check's gate item
+among them; 16 of the late change's 18 mutants were caught and the two
+listed as out of reach of any input survived; the late change's bench ran
+its re-execution tests on the gated design; and the hand-off views of both
+were built from the new layouts and checked. The run wrote
+`runs/signoff.csv` for both configurations. `make release` then ran `signoff
+run --release` on both, on the same build, with the figures compared
+against that record: the base ended in `SIGNOFF PASS` with 29 checks passed
+and the late change with 30, `record` among them (`runs/s10_release.txt`). The commits
+after 5759ece change only documents, records and the scripts that write
+them.
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +133.2 ps (SS), hold +9.8 ps (FF), both modes, every corner | setup +91.4 ps, hold +9.8 ps; through the spares +83.2 ps setup, +78.1 ps hold | run s9 (commit 86f2269), `slack`; `make eco-paths` |
-| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s9 (commit 86f2269), bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s9 (commit 86f2269), bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s9 (commit 86f2269), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s9 (commit 86f2269), bench, worst of all runs |
-| placed cells | about 50,000 | 42,620 cells: 612 spare cells in 51 groups, 1,643 hold buffers; 8,479 taps, 22 macros; 34,000 logic cells at synthesis | 42,620 cells, 4 of the spares in use | run s9 (commit 86f2269), `size`, `placement`; hold buffers by `make hold-buffers` |
-| utilization | 56% | 56.7% | 56.7% | run s9 (commit 86f2269), `placement` |
-| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s9 (commit 86f2269), `goals` (at most 50,675 um2) |
-| static IR drop | at most 3% per rail | 2.37% (16.6 mV) on the worse rail | 2.37% (16.6 mV) | run s9 (commit 86f2269), `ir` |
-| power | (reported) | 93.2 mW on the workload, 79.8 mW in the macros | 93.3 mW, 79.8 mW | run s9 (commit 86f2269), `power` |
-| clock | skew bounded at the port registers | `clk`: 15.0 ps at the port registers (limit 58.8), 36.0 ps over all registers, insertion 317 ps at SS | 15.0 ps, 36.0 ps, 317 ps | run s9 (commit 86f2269), `clocks` |
-| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s9 (commit 86f2269), `routing`, `drc` |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s9 (commit 86f2269), `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 96.7%, 80.0% in control | 96.7%, 80.0% in control; of 18 mutants of the change, 16 caught and 2 that no input reaches | run s9 (commit 86f2269), `mutants`; `make eco-mutants` |
-| ECO size | at most 300 cells added or moved | not applicable | metal-only: 0 cells added, moved, removed or resized, fill unchanged, 4 spares used, 10 nets rerouted, base layers unchanged | run s9 (commit 86f2269), `frozen`; `make eco-cells` |
+| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +140.8 ps (SS), hold +10.2 ps (FF), both modes, every corner; memory clock gate enables +169.1 ps at worst | setup +52.2 ps, hold +10.2 ps; through the spares +39.1 ps setup, +92.2 ps hold | run s10 (commit 5759ece), `slack`; `make memory-gate-paths`, `make eco-paths` |
+| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s10 (commit 5759ece), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s10 (commit 5759ece), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s10 (commit 5759ece), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s10 (commit 5759ece), bench, worst of all runs |
+| power | `liberty_power_mw` at most 48 mW on the workload; IR judged at `power_mw`, with 64 mW of memory assumptions added | `power_mw` 93.26 mW, `liberty_power_mw` 29.26 mW (15.61 mW in the memories, 0.08 mW in their gates) | 93.33 mW, 29.33 mW | run s10 (commit 5759ece), `power`, `goals`; `scripts/memory_power.py` |
+| static IR drop | at most 3% per rail | 1.40% (9.8 mV) on VSS, 0.89% on VDD | 1.40%, 0.89% | run s10 (commit 5759ece), `ir` |
+| placed cells | about 50,000 | 42,968 cells: 636 spare cells in 53 groups, 26 memory clock gates, 1,204 hold buffers; 8,479 taps, 22 macros; 34,129 cells at synthesis | 42,968 cells, 4 of the spares in use | run s10 (commit 5759ece), `size`, `placement`; hold buffers by `make hold-buffers` |
+| utilization | 56% | 56.8% | 56.8% | run s10 (commit 5759ece), `placement` |
+| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s10 (commit 5759ece), `goals` (at most 50,675 um2) |
+| clock | skew bounded at the port registers | `clk`: 29.3 ps at the port registers (limit 58.8), 55.0 ps over all registers, insertion 350 ps at SS | 29.3 ps, 55.0 ps, 350 ps | run s10 (commit 5759ece), `clocks` |
+| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s10 (commit 5759ece), `routing`, `drc` |
+| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s10 (commit 5759ece), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7%, 80.0% in control | 96.7%, 80.0% in control; of 18 mutants of the change, 16 caught and 2 that no input reaches | run s10 (commit 5759ece), `mutants`; `make eco-mutants` |
+| ECO size | at most 300 cells added or moved | not applicable | metal-only: 0 cells added, moved, removed or resized, fill unchanged, 4 spares used, 10 nets rerouted, base layers unchanged | run s10 (commit 5759ece), `frozen`; `make eco-cells` |
 
 ### Open
 
@@ -89,8 +100,9 @@ the freeze (commit 3d142ae) once, for the done-write queue (commit e44f007, desi
 * The bench's phase that catches the two mutants of the done-write queue
   rests on a margin of a few cycles at an epoch edge
   (`runs/b3_mutants.rst`). Four survivors are left in each revision, each
-  answered there, and a fifth in run s9, `cpe_tag_table.sv:82`, which runs
-  s6 to s8 proved equivalent and run s9 did not; it is answered there too.
+  answered there, and a fifth in runs s9 and s10, `cpe_tag_table.sv:82`,
+  which runs s6 to s8 proved equivalent and the later runs did not; it is
+  answered there too.
 * Two of the 18 mutants of the late change survive its bench
   (`runs/e2_eco_mutants.rst`). Their answer, that no input reaches them, is
   reasoned from the RTL and not proved.
@@ -98,8 +110,25 @@ the freeze (commit 3d142ae) once, for the done-write queue (commit e44f007, desi
   holds its own copy of those in `flow/macro_clocks_attach.tcl` and
   `flow/scan_stitch.tcl`, so that the ECO stage sources none of the base's
   flow hooks.
+* The memory clock gating added repeated code: `flow/clock_tree_prepare.tcl`
+  and `flow/memory_clock_gates_place.tcl` each find the gate of every memory
+  clock pin with the same loop; `scripts/memory_gate_paths.tcl` reads the
+  routed design with the same lines as `flow/eco_paths.tcl` and
+  `scripts/port_skew.tcl`; the three SRAM wrappers repeat their gate and
+  enable lines; and the ICGx4 model repeats the ICGx1 model under its own
+  name.
 * The memories' Liberty is typical only, so every path through them is an
-  estimate with a 10% derate.
+  estimate with a 10% derate, and the memories' power figures are estimates
+  from the bench's workload without cell delays.
+* The gated base's clock tree, built on the new placement, has 29.3 ps of
+  skew at the port registers (15.0 ps in release 1.1, limit 58.8 ps) and
+  55.0 ps over all registers; it was not tuned further. The hand-off views'
+  `cpl_in_valid` setup arc moved from 79.8 to 27.5 ps at the slow corner,
+  about half of it from the later clock (`doc/integration.rst`).
+* The late change's worst setup path, through the spare OR gate to
+  `decision_send`, has +52.2 ps at sign-off (+39.1 ps in `make eco-paths`),
+  against +83.2 ps through the spares in release 1.1
+  (`runs/g2_gated_base.rst`).
 * The late change uses four spare gates and no flop: its event is the next
   state of the existing `cnt_retry_hit` register, so the two flops beside the
   tag macros that the change was planned with were not needed, and the
@@ -153,12 +182,14 @@ Other targets: `make sim` (the bench in Verilator, with the probes),
 `make sim-4state`, `make gds`, `make eco` (the late change on the base's
 spare cells, in metal alone), `make handoff` (GDS, LEF, Liberty and SPEF at three corners,
 netlist, SDC of each mode and the pin order of both revisions, into
-`build/handoff/`), `make image`, `make hold-buffers`, `make model` (Murphi,
+`build/handoff/`), `make image`, `make hold-buffers`, `make memory-gate-paths`, `make model` (Murphi,
 outside CI; needs Debian's `rumur`), and `make signoff`: both revisions from a
 clean build, the whole sign-off run of each, every own check with its failing
 case (four-state reset and bench, SLVT share, scan shift through every chain,
 outline and utilization, the bench's latency and rate figures, skew at the
-port registers, floorplan, equivalence, and for the late change its bench,
+port registers, floorplan with the memory clock gates' cell and place,
+equivalence, the memory clock gates' enable and input slack (`make
+memory-gate-paths`), and for the late change its bench,
 the mutants of its change (`make eco-mutants`), equivalence, scan shift and
 the metal-only cell comparison with the spares used, `make eco-cells`), and the hand-off views.
 `make release` runs `signoff run --release` on both revisions once that run's

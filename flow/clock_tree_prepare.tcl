@@ -8,37 +8,16 @@ set_cts_config -buf_list $::env(CTS_BUF_LIST) -sink_clustering_size $::env(CTS_C
 # a gate delay after their registers, or give them a tree of their own; their clock inputs are
 # taken off the clock net here and joined to the register tree once it stands
 # (macro_clocks_attach.tcl). The gates are found from the memories' clock pins.
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] memory_clock_gates.tcl]
 set ::memory_clock_gates {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+foreach entry [memory_clock_gates] {
+  lassign $entry gate iterm
+  set clock_input [$gate findITerm CLK]
+  set clock_net [$clock_input getNet]
+  if {$clock_net eq "NULL"} {
+    error "clock gate [$gate getName] of [$iterm getName] has no clock"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    set pin [get_pins -quiet [$iterm getName]]
-    if {$net eq "NULL" || $pin eq "" || [get_property $pin clocks] eq ""} {
-      continue
-    }
-    set gate ""
-    foreach net_iterm [$net getITerms] {
-      if {[$net_iterm isOutputSignal]} {
-        set gate [$net_iterm getInst]
-      }
-    }
-    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-      error "memory clock pin [$iterm getName] is not driven by a clock gate"
-    }
-    set clock_input [$gate findITerm CLK]
-    set clock_net [$clock_input getNet]
-    if {$clock_net eq "NULL"} {
-      error "clock gate [$gate getName] of [$iterm getName] has no clock"
-    }
-    lappend ::memory_clock_gates [list [$gate getName] [$inst getName] [[$iterm getMTerm] getName] [$clock_net getName]]
-    $clock_input disconnect
-  }
-}
-if {$::memory_clock_gates eq ""} {
-  error "no memory clock pin found"
+  lappend ::memory_clock_gates [list [$gate getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$clock_net getName]]
+  $clock_input disconnect
 }
 utl::info FLW 110 "Took the clock inputs of [llength $::memory_clock_gates] memory clock gates off their clock nets."

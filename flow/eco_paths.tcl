@@ -7,22 +7,9 @@ proc fail {message} {
 }
 
 if {[catch {
-  set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  source [file join [file dirname [info script]] .. scripts read_routed.tcl]
   set corner $::env(ECO_CORNER)
-  foreach flavour {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*] 0]
-    }
-  }
-  foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} {
-    read_liberty $nldm/$memory.lib
-  }
-  read_verilog $::env(ECO_NETLIST)
-  link_design fatsia_cpe
-  set ::clock_tree_built 1
-  read_sdc $::env(ECO_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(ECO_SPEF)
+  read_routed_design $corner $::env(ECO_NETLIST) $::env(ECO_SDC) $::env(ECO_SPEF)
 
   # the spares that drive the change's nets
   set gates [get_cells -of_objects [get_pins -of_objects [get_nets eco_*] -filter "direction == output"]]

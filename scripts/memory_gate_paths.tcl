@@ -9,22 +9,9 @@ proc fail {message} {
 }
 
 if {[catch {
-  set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  source [file join [file dirname [info script]] read_routed.tcl]
   set corner $::env(GATE_CORNER)
-  foreach flavour {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*] 0]
-    }
-  }
-  foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} {
-    read_liberty $nldm/$memory.lib
-  }
-  read_verilog $::env(GATE_NETLIST)
-  link_design fatsia_cpe
-  set ::clock_tree_built 1
-  read_sdc $::env(GATE_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(GATE_SPEF)
+  read_routed_design $corner $::env(GATE_NETLIST) $::env(GATE_SDC) $::env(GATE_SPEF)
 
   # the memories and their clock pins, and the gate on each
   set memories [get_cells -filter "ref_name =~ fake*" *]

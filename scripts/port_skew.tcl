@@ -13,21 +13,8 @@ proc fail {message} {
 }
 
 if {[catch {
-  set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach flavour {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $nldm/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib*] 0]
-    }
-  }
-  foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64 fakeram7_64x256} {
-    read_liberty $nldm/$memory.lib
-  }
-  read_verilog $::env(SKEW_NETLIST)
-  link_design fatsia_cpe
-  set ::clock_tree_built 1
-  read_sdc $::env(SKEW_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SKEW_SPEF)
+  source [file join [file dirname [info script]] read_routed.tcl]
+  read_routed_design SS $::env(SKEW_NETLIST) $::env(SKEW_SDC) $::env(SKEW_SPEF)
   report_tns
 
   # data inputs: not the clocks, the scan enable or the asynchronous resets (scan inputs are

@@ -72,3 +72,12 @@ change's mutant check is not part of CI) passed its 9 steps in 454 s
 ``early`` 113 s, ``vt-share-placed`` 0 s). The bench and the CI steps did not
 change since commit 20721e5, and the cause of the 52 s more was not
 looked into.
+
+A dry run of the same kind on commit 5033511 (release 2.0 with the memory
+clock gates, and the repeats of its flow and timer scripts removed) passed
+its 9 steps in 463 s (``signoff-function`` 324 s; ``eco-signoff-function``
+455 s, ``xcheck`` 0 s, ``sim-4state`` 8 s; ``place`` 77 s,
+``check-floorplan`` 3 s, ``equiv`` 16 s, ``early`` 149 s, ``vt-share-placed``
+1 s), while no other run was on the machine. The late change's bench check
+still sets the time; why each lane took longer than on commit 19a3544 was not
+looked into.

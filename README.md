@@ -26,7 +26,7 @@ squares and the pins in red, routing left out.
 
 ## Status
 
-**Release 2.0 is the commit that adds run s10's records.** It gates each memory clock pin by
+**Release 2.0 is commit f2de225.** It gates each memory clock pin by
 its access for a new base, and makes the late change again in metal alone on
 the new base's spare cells (`runs/g1_memory_clock_gates.rst`,
 `runs/g2_gated_base.rst`). By Liberty the block now draws 29.3 mW on the
@@ -60,9 +60,14 @@ were built from the new layouts and checked. The run wrote
 `runs/signoff.csv` for both configurations. `make release` then ran `signoff
 run --release` on both, on the same build, with the figures compared
 against that record: the base ended in `SIGNOFF PASS` with 29 checks passed
-and the late change with 30, `record` among them (`runs/s10_release.txt`). The commits
-after 5759ece change only documents, records and the scripts that write
-them.
+and the late change with 30, `record` among them (`runs/s10_release.txt`).
+Between 5759ece and the release the commits change only documents, records
+and the scripts that write them. After the release, commit 5033511 moved
+the repeated query of the memory clock gates and the timer scripts' design
+reading into one procedure each; on it, `make gds` and `make eco` gave
+routed DEFs and final netlists of both revisions equal to run s10's byte
+for byte, so main builds the layout that run s10 signed off; the sign-off
+command was not run again on it.
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
@@ -110,13 +115,10 @@ them.
   holds its own copy of those in `flow/macro_clocks_attach.tcl` and
   `flow/scan_stitch.tcl`, so that the ECO stage sources none of the base's
   flow hooks.
-* The memory clock gating added repeated code: `flow/clock_tree_prepare.tcl`
-  and `flow/memory_clock_gates_place.tcl` each find the gate of every memory
-  clock pin with the same loop; `scripts/memory_gate_paths.tcl` reads the
-  routed design with the same lines as `flow/eco_paths.tcl` and
-  `scripts/port_skew.tcl`; the three SRAM wrappers repeat their gate and
-  enable lines; and the ICGx4 model repeats the ICGx1 model under its own
-  name.
+* The three SRAM wrappers repeat their enable and clock gate lines, as they
+  already repeated their macro hook-up, and the ICGx4 model repeats the
+  ICGx1 model under its own name. The other repeats that the memory clock
+  gating added were removed after release 2.0 (commit 5033511).
 * The memories' Liberty is typical only, so every path through them is an
   estimate with a 10% derate, and the memories' power figures are estimates
   from the bench's workload without cell delays.
@@ -174,8 +176,9 @@ four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit da88928 (release 1.1) passed its 9 steps in 409 s,
-within the 20 minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
+clean clone of commit 5033511 (release 2.0 with the repeats removed) passed
+its 9 steps in 463 s, within the 20 minutes that CI aims at
+(`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 
 Other targets: `make sim` (the bench in Verilator, with the probes),

@@ -258,6 +258,32 @@ run that decided something follows the table, in its own file.
        hold buffers; 29.26 mW by Liberty on the base, 29.33 mW on the late
        change
      - ``s10_release.txt``, ``signoff.csv``, ``g2_gated_base.rst``
+   * - r1
+     - da88928 (release 1.1)
+     - ``make gds`` and ``make eco`` with four threads on a clean clone, in
+       4.1 minutes, to show that release 1.1 stays buildable
+     - not taken
+     - not taken
+     - not taken
+     - 0 (detailed route, both)
+     - not run
+     - routed DEFs of both revisions equal run s9's byte for byte
+     - the README's status
+   * - v1
+     - 5033511 (the repeats of the memory clock gating removed)
+     - ``make gds`` and ``make eco`` with eight threads on the refactored
+       scripts; ``make memory-gate-paths``, ``port-skew``, ``eco-paths`` and
+       the failing cases of the first two
+     - base +169.1 at the worst gate enable, late change +39.1 through the
+       spares (the project's timer, SS)
+     - 0
+     - memory inputs +15.8 (FF)
+     - 0 (detailed route, both)
+     - not run
+     - routed DEFs and final netlists of both revisions equal run s10's byte
+       for byte; the GDS differs only in the time stamps of its library and
+       cell headers (1 and 266 records)
+     - the README's status; commit 5033511
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,

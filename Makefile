@@ -21,6 +21,8 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 # inside the design, so they stay out of its file list and run here alone
 PROBE_FILES = tb/cpe_lookup_probe.sv tb/cpe_macro_probe.sv
 BENCH_RUNS = $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("designs/fatsia_cpe.json"))["bench"]["plusargs"]]')
+# the core clock period of the bench runs, the first clock's in the design description
+CORE_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("designs/fatsia_cpe.json"))["clocks"][0]["period_ns"])')
 
 include eco/eco.mk
 
@@ -33,7 +35,7 @@ sim: $(SIM_DIR)/obj/Vfatsia_cpe_tb
 	@fail=0; \
 	for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
-		if $< $$args +probes +period_ns=1.176 > $(SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
+		if $< $$args +probes +period_ns=$(CORE_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 			echo "PASS $$run"; \
 		else \
 			echo "FAIL $$run"; tail -5 $(SIM_DIR)/$$run.log; fail=1; \
@@ -53,7 +55,7 @@ define bench_4state
 fail=0; \
 for run in $(BENCH_RUNS); do \
 	args=$$(echo $$run | tr ',' ' '); \
-	if timeout $(SIM_RUN_LIMIT_S) $(call SIMULATE_BENCH,$(1),fatsia_cpe_tb,$$args $(3) +period_ns=1.176) > $(2)/$$run.log 2>&1 \
+	if timeout $(SIM_RUN_LIMIT_S) $(call SIMULATE_BENCH,$(1),fatsia_cpe_tb,$$args $(3) +period_ns=$(CORE_PERIOD_NS)) > $(2)/$$run.log 2>&1 \
 		&& grep '^BENCH ' $(2)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 		echo "PASS $$run"; \
 	else \

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -66,7 +66,7 @@ set_output_delay {*}$register_port -max 590 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[7]}]
 
 # clock domain crossings
-# reg_clk to clk: the request crosses through a synchronizer and qualifies held write data, so 1 ns, under one core period, bounds it
+# reg_clk to clk: the request crosses through a synchronizer and qualifies held write data, so 1 ns, one core period at the 1 GHz grade, bounds it
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # clk to reg_clk: the acknowledge crosses through a synchronizer and qualifies held read data, bounded alike
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
@@ -79,7 +79,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # the resets are asynchronous at the pins, so their bound below counts from the pin
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register_port 0 [get_ports reg_rst_n]
-# 1 ns, under one core period, bounds each reset from its pin to the first stage of its reset synchronizer
+# 1 ns, one core period at the 1 GHz grade, bounds each reset from its pin to the first stage of its reset synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # the reset synchronizers resolve the capture, so the resets have no hold check
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -48,7 +48,7 @@ eco-sim: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
 	@fail=0; \
 	for run in $(ECO_RUNS); do \
 		args=$$(echo $$run | tr ',' ' '); \
-		if $< $$args +probes +period_ns=1.176 > $(ECO_SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(ECO_SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
+		if $< $$args +probes +period_ns=$(CORE_PERIOD_NS) > $(ECO_SIM_DIR)/$$run.log 2>&1 && grep '^BENCH ' $(ECO_SIM_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 			echo "PASS $$run"; \
 		else \
 			echo "FAIL $$run"; tail -5 $(ECO_SIM_DIR)/$$run.log; fail=1; \
@@ -73,7 +73,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied $(PROJECT_ROOT)/constraints/func.sdc $(
 ECO_BAD_DIR = $(ECO_BUILD_DIR)/sim_base
 
 eco-sim-bad: $(ECO_BAD_DIR)/obj/Vfatsia_cpe_tb
-	$< +test=reexec +probes +period_ns=1.176 > $(ECO_BAD_DIR)/reexec.log 2>&1; \
+	$< +test=reexec +probes +period_ns=$(CORE_PERIOD_NS) > $(ECO_BAD_DIR)/reexec.log 2>&1; \
 		grep '^BENCH ' $(ECO_BAD_DIR)/reexec.log | tail -1 | grep -q '^BENCH FAIL'
 	grep -m 1 '^ERROR .*command missing at cmd_out: .*re-execution' $(ECO_BAD_DIR)/reexec.log
 
@@ -91,7 +91,7 @@ ECO_MUTANT_DIR = $(ECO_BUILD_DIR)/mutants
 ECO_MUTANT_JOBS ?= 3
 ECO_MUTANT_RUN = python3 $(PROJECT_ROOT)/scripts/eco_mutants.py --source $(ECO_SRC) \
 	--files $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_PROBE_FILES) --models $(addprefix $(PROJECT_ROOT)/,$(MODEL_FILES)) \
-	--runs $(ECO_RUNS) --reference $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb --jobs $(ECO_MUTANT_JOBS) --threads $(SIM_THREADS)
+	--runs $(ECO_RUNS) --period $(CORE_PERIOD_NS) --reference $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb --jobs $(ECO_MUTANT_JOBS) --threads $(SIM_THREADS)
 
 .PHONY: eco-mutants eco-mutants-bad
 

@@ -284,6 +284,18 @@ run that decided something follows the table, in its own file.
        for byte; the GDS differs only in the time stamps of its library and
        cell headers (1 and 266 records)
      - the README's status; commit 5033511
+   * - t1
+     - 5759ece's routed layouts (run s10), timed with the constraints of the
+       commit that adds this row
+     - routed (no new layout); ``scripts/timing_endpoints.tcl`` at a core
+       clock of 1000 ps, SS setup and FF hold, each revision alone
+     - base -32.3 (23 endpoints), late change -123.8 (28 endpoints)
+     - not summed
+     - +5.9 (FF, 3 endpoints below +10)
+     - 0 (run s10)
+     - 0 (run s10)
+     - as run s10
+     - ``t1_failing_list.rst``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
@@ -291,4 +303,6 @@ Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b7_bench_steps.rst``. The late change's own mutants are recorded in
 ``e2_eco_mutants.rst``, the spare cells and the metal-only late change in
 ``e3_spare_cells.rst``, and the memory clock gates in
-``g1_memory_clock_gates.rst`` and ``g2_gated_base.rst``.
+``g1_memory_clock_gates.rst`` and ``g2_gated_base.rst``. The 1 GHz speed grade's
+failing list, every endpoint of run s10's layouts below the stated slack at 1000 ps, is
+``t1_failing_list.rst``.

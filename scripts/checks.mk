@@ -114,3 +114,31 @@ hold-buffers: $(FINAL_GDS)
 		openroad -exit -no_init $(CHECKS_ROOT)/scripts/hold_buffers.tcl > $(BUILD_DIR)/hold_buffers.log 2>&1 \
 		|| (tail -5 $(BUILD_DIR)/hold_buffers.log; exit 1)
 	cat $(BUILD_DIR)/hold_buffers.txt
+
+# every setup endpoint at the slow corner below ENDPOINT_SETUP_PS and every hold endpoint at the
+# fast corner below ENDPOINT_HOLD_PS, counted by class with the worst path of each; a report for
+# closure, which fails only where it cannot time the design
+ENDPOINT_SETUP_PS ?= 0
+ENDPOINT_HOLD_PS ?= 10
+ENDPOINTS_BAD_DIR ?= $(BUILD_DIR)/endpoints_bad
+
+endpoints: $(FINAL_GDS)
+	@status=0; for check in SS:max:$(ENDPOINT_SETUP_PS) FF:min:$(ENDPOINT_HOLD_PS); do \
+		corner=$${check%%:*}; rest=$${check#*:}; delay=$${rest%%:*}; slack=$${rest#*:}; \
+		ENDPOINT_NETLIST=$(FINAL_NETLIST) ENDPOINT_SPEF=$(SKEW_SPEF) ENDPOINT_SDC=$(CHECKS_ROOT)/constraints/func.sdc \
+			ENDPOINT_CORNER=$$corner ENDPOINT_DELAY=$$delay ENDPOINT_SLACK=$$slack \
+			sta -no_init -exit $(CHECKS_ROOT)/scripts/timing_endpoints.tcl > $(BUILD_DIR)/endpoints_$$corner.log 2>&1 || status=1; \
+		grep -q '^ENDPOINTS DONE' $(BUILD_DIR)/endpoints_$$corner.log || status=1; \
+		grep -E '^(ENDPOINTS|CLASS)' $(BUILD_DIR)/endpoints_$$corner.log; \
+	done; exit $$status
+
+# the report must refuse constraints without clocks, where no path is timed
+endpoints-bad: $(FINAL_GDS)
+	rm -rf $(ENDPOINTS_BAD_DIR)
+	mkdir -p $(ENDPOINTS_BAD_DIR)
+	sed -f $(CHECKS_ROOT)/tests/cases/endpoints_no_clock.sed $(CHECKS_ROOT)/constraints/func.sdc > $(ENDPOINTS_BAD_DIR)/func.sdc
+	! grep -q '^create_clock' $(ENDPOINTS_BAD_DIR)/func.sdc
+	! ENDPOINT_NETLIST=$(FINAL_NETLIST) ENDPOINT_SPEF=$(SKEW_SPEF) ENDPOINT_SDC=$(ENDPOINTS_BAD_DIR)/func.sdc \
+		ENDPOINT_CORNER=SS ENDPOINT_DELAY=max ENDPOINT_SLACK=0 \
+		sta -no_init -exit $(CHECKS_ROOT)/scripts/timing_endpoints.tcl > $(ENDPOINTS_BAD_DIR)/endpoints.log 2>&1
+	grep '^ENDPOINTS FAIL: ' $(ENDPOINTS_BAD_DIR)/endpoints.log

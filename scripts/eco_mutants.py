@@ -134,7 +134,7 @@ def main():
     parser.add_argument("--top", default="fatsia_cpe_tb")
     parser.add_argument("--runs", nargs="+", required=True, help="plusargs of each run, comma separated")
     parser.add_argument("--reference", type=pathlib.Path, required=True, help="the bench built from --source")
-    parser.add_argument("--period", default="1.176")
+    parser.add_argument("--period", required=True, help="core clock period in ns, the first clock's in the design description")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=3)

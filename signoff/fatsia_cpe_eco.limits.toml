@@ -1,7 +1,7 @@
 # Fatsia-CPE with the late change (re-execution of a completed command whose
 # stored status is an error with Do Not Retry clear): the same sign-off limits
 # as the base revision, taken from the implementation specification. Modes:
-# func (the core clock at 850 MHz, the register clock at 100 MHz) and shift
+# func (the core clock at 1 GHz, the register clock at 100 MHz) and shift
 # (scan shift, both clocks at 100 MHz).
 
 kind = "block"
@@ -22,25 +22,29 @@ top_supply_layer = "M9"
 
 [power]
 # SRAM power assumptions for the static IR drop: 2 mW for each 64-bit-wide
-# macro and 4 mW for each wider one. The memory clocks are gated, so a
-# memory's Liberty power follows its activity and can fall below those
-# figures. Sign-off therefore adds each macro's whole assumed power to its
-# Liberty power: 64 mW over the 22 macros (8 x 2 + 4 x 2 + 8 x 4 + 2 x 4).
-# The IR drop judged at that power can only be overstated.
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram7_64x256 = 4.0
+# macro and 4 mW for each wider one at 850 MHz, scaled with the clock to the
+# 1 GHz speed grade and rounded up: 2.36 mW and 4.71 mW. The memory clocks are
+# gated, so a memory's Liberty power follows its activity and can fall below
+# those figures. Sign-off therefore adds each macro's whole assumed power to
+# its Liberty power: 75.42 mW over the 22 macros (8 x 2.36 + 4 x 2.36 +
+# 8 x 4.71 + 2 x 4.71). The IR drop judged at that power can only be
+# overstated.
+macro_mw.fakeram_256x64 = 2.36
+macro_mw.fakeregfile_128x64 = 2.36
+macro_mw.fakeram_256x128 = 4.71
+macro_mw.fakeram7_64x256 = 4.71
 
 [timing]
-# Longest set_max_delay on a clock-domain crossing or an asynchronous input.
+# Longest set_max_delay on a clock-domain crossing or an asynchronous input:
+# one core period.
 max_delay_ns = 1.0
 
-# Core clock: 850 MHz at SS, 0.63 V, 100 C; uncertainty 35 ps setup, 10 ps hold.
+# Core clock: the 1 GHz speed grade (the specification's 850 MHz, 1.176 ns,
+# up to release 2.0) at SS, 0.63 V, 100 C; uncertainty 35 ps setup, 10 ps hold.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.176
+period_ns = 1.0
 uncertainty_ns = [0.010, 0.035]
 
 # Register port clock: 100 MHz, asynchronous to the core.
@@ -58,6 +62,8 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
 # West edge, adjacent transport: capsule in and response out, 470 ps outside.
+# The port budgets are absolute delays outside the block and do not scale
+# with the core clock.
 [[timing.port]]
 name = ["cap_in_*", "rsp_out_*"]
 modes = ["func"]
@@ -131,9 +137,9 @@ figure = "die_area_um2"
 max = 50675
 
 # Power on the testbench's workload by Liberty alone: the sign-off power less
-# the 64 mW of SRAM assumptions added above. With every memory clocked in
-# every cycle the block drew 76.0 mW so (run s9: 93.2 mW with 17.2 mW added).
+# the 75.42 mW of SRAM assumptions added above. Release 2.0 drew 29.3 mW so
+# at 850 MHz; release 1.1, with every memory clocked in every cycle, 76.0 mW.
 [[goal]]
 figure = "liberty_power_mw"
-value = "power_mw - 64.0"
+value = "power_mw - 75.42"
 max = 48.0

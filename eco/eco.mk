@@ -106,5 +106,5 @@ eco-mutants-bad: $(ECO_SIM_DIR)/obj/Vfatsia_cpe_tb
 		> $(ECO_BUILD_DIR)/mutants_bad.log
 	grep '^FAIL absent_line: the line is found 0 times in rtl/cpe_lookup.sv, not once' $(ECO_BUILD_DIR)/mutants_bad.log
 	grep '^FAIL no_change lacks mutated' $(ECO_BUILD_DIR)/mutants_bad.log
-	grep '^FAIL count_hit_unlisted survived every run' $(ECO_BUILD_DIR)/mutants_bad.log
+	grep '^FAIL event_hit_unlisted survived every run' $(ECO_BUILD_DIR)/mutants_bad.log
 	grep '^MUTANTS FAIL: 3 of 3 entries not met' $(ECO_BUILD_DIR)/mutants_bad.log

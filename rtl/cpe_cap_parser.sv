@@ -42,7 +42,8 @@ module cpe_cap_parser
   logic         beat_last_q;
   logic [1:0]   beat_index_q;
   logic [255:0] beat_q;
-  logic [31:0]  digest_q;
+  logic [191:0] previous_q;
+  logic         previous_clk;
   logic [7:0]   qid_q;
   logic [15:0]  cid_q;
   logic         header_ok_q;
@@ -93,22 +94,30 @@ module cpe_cap_parser
     end
   end
 
-  // beat register, holding the SQE high half on the third beat
+  // beat register: it takes the port in every cycle with cap_in_ready high, and beat_valid_q
+  // says whether a beat was accepted, so cap_in_valid reaches no clock gate's enable
   cpe_clk_gate u_beat_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (cap_in_ready),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
     qid_q <= cap_in_qid;
-    if (beat_count_q == 2'd2) begin
-      beat_q <= {cap_in_data[63:0], beat_q[255:64]};
-      digest_q <= cap_in_data[95:64];
-    end else begin
-      beat_q <= cap_in_data;
-    end
+    beat_q <= cap_in_data;
+  end
+
+  // bytes 8 to 31 of the previous beat, which start each SQE half
+  cpe_clk_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (beat_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    previous_q <= beat_q[255:64];
   end
 
   // header check and cid from the first beat
@@ -136,9 +145,9 @@ module cpe_cap_parser
     end
   end
 
-  // bytes 64 to 71 finish the digest
+  // bytes 64 to 71 finish the digest, and bytes 72 to 75 of the third beat hold it
   assign three_beats = beat_valid_q & beat_last_q & (beat_index_q == 2'd2);
-  assign signature = ~crc32c_step8(crc_q, beat_q[255:192]);
+  assign signature = ~crc32c_step8(crc_q, beat_q[63:0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +157,7 @@ module cpe_cap_parser
     end else begin
       lk_req_valid <= three_beats;
       cnt_malformed <= beat_valid_q & beat_last_q & ((beat_index_q != 2'd2) | ~header_ok_q);
-      cnt_digest_err <= three_beats & header_ok_q & (signature != digest_q);
+      cnt_digest_err <= three_beats & header_ok_q & (signature != beat_q[95:64]);
     end
   end
 
@@ -159,7 +168,7 @@ module cpe_cap_parser
       lk_req_sig <= signature;
       if (!header_ok_q) begin
         lk_req_err <= ERR_HEADER;
-      end else if (signature != digest_q) begin
+      end else if (signature != beat_q[95:64]) begin
         lk_req_err <= ERR_DIGEST;
       end else begin
         lk_req_err <= ERR_NONE;
@@ -167,8 +176,9 @@ module cpe_cap_parser
     end
   end
 
-  // sqe low half in cycle L, high half in cycle L+1
-  assign load_low = accept & (beat_count_q == 2'd1);
+  // sqe low half after the second beat, high half after the third; each half is the last 24
+  // bytes of the previous beat and the first 8 bytes of this one
+  assign load_low = beat_valid_q & (beat_index_q == 2'd1);
   assign load_high = three_beats;
 
   cpe_clk_gate u_sqe_gate (
@@ -179,11 +189,7 @@ module cpe_cap_parser
   );
 
   always_ff @(posedge sqe_clk) begin
-    if (load_high) begin
-      sqe_data <= beat_q;
-    end else begin
-      sqe_data <= {cap_in_data[63:0], beat_q[255:64]};
-    end
+    sqe_data <= {beat_q[63:0], previous_q};
   end
 
   always_ff @(posedge clk) begin

@@ -110,6 +110,9 @@ module cpe_cpl_rx
   endfunction
 
   // input queue, completions are taken but discarded while disabled
+  // The slot at the tail is free while cpl_in_ready is high, so it takes the port's tag and data
+  // in every such cycle; cpl_in_valid only moves the tail. The slot gates thus take registered
+  // state alone, and no port input reaches a clock gate's enable.
   assign accept = cpl_in_valid & cpl_in_ready;
   assign push = accept & cfg_enable;
   assign queue_count_next = queue_tail + {3'd0, push} - queue_head - {3'd0, pop};
@@ -135,7 +138,7 @@ module cpe_cpl_rx
 
     cpe_clk_gate u_queue_gate (
       .clk         (clk),
-      .enable      (push & (queue_tail[2:0] == 3'(i))),
+      .enable      (cpl_in_ready & (queue_tail[2:0] == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (queue_clock[i])
     );

@@ -11,13 +11,18 @@ module cpe_lookup
   input  logic [1:0]       lk_req_err,
   output logic             lk_room,
 
-  input  logic [4:0]       cfg_window,
-  input  logic [4:0]       epoch,
+  input  logic [4:0]       window_next,
+  input  logic [4:0]       epoch_next,
 
   output logic             lookup_read,
   output logic             lookup_bank,
   output logic [7:0]       lookup_address,
-  input  logic [7:0][63:0] entry_data,
+  output logic [7:0]       compare_qid,
+  output logic [15:0]      compare_cid,
+  output logic [31:0]      compare_sig,
+  input  logic [7:0]       entry_match,
+  input  logic [7:0]       entry_same_sig,
+  input  logic [7:0][7:0]  entry_state,
 
   input  logic [7:0]       queued_valid,
   input  logic [7:0][10:0] queued_tag,
@@ -80,9 +85,6 @@ module cpe_lookup
   logic [3:0]       queued_done;
   logic [3:0]       queued_slot_retry;
   logic [3:0][4:0]  queued_slot_stamp;
-  logic [3:0]       forward_done;
-  logic [3:0]       forward_retry;
-  logic [3:0][4:0]  forward_stamp;
 
   logic [3:0]       slot_valid;
   logic [3:0]       slot_done;
@@ -91,13 +93,25 @@ module cpe_lookup
   logic [3:0]       slot_match;
   logic [3:0]       slot_same_sig;
   logic [3:0][4:0]  slot_age;
+  logic [3:0]       read_valid;
+  logic [3:0]       read_done;
+  logic [3:0]       read_retry;
+  logic [3:0]       read_match;
+  logic [3:0]       read_same_sig;
+  logic [3:0][4:0]  read_age;
+  logic [3:0]       read_expired;
+  logic [3:0][3:0]  read_older;
+  logic [3:0]       read_onehot;
+  logic             read_hit;
+  logic             retry_hit;
+
   logic [3:0]       way_valid;
   logic [3:0]       way_done;
-  logic [3:0]       way_retry;
   logic [3:0]       way_match;
   logic [3:0]       way_same_sig;
-  logic [3:0][4:0]  way_age;
   logic [3:0]       way_expired;
+  logic [3:0][3:0]  way_older;
+  logic             retry_hit_q;
   logic [3:0]       way_evictable;
   logic [3:0]       hit_onehot;
   logic [2:0]       oldest;
@@ -105,7 +119,6 @@ module cpe_lookup
   logic             hit_done;
   logic             hit_same_sig;
   logic             hit_expired;
-  logic             hit_retry;
   logic             hit_replay;
   logic             free_any;
   logic             evictable_any;
@@ -212,9 +225,15 @@ module cpe_lookup
     end
   end
 
-  // queued done writes to the set, compared while the macros are read. One granted in this
-  // cycle is merged into the entry as well; one posted later has its response leave after this
-  // command's last beat, so the command may find it in flight.
+  // Compare, in the cycle of the read data (stage 1). The macros' compare results come from the
+  // tag table, with a write of this cycle merged in; queued done writes to the set are merged
+  // here, as if they had landed. One posted later has its response leave after this command's
+  // last beat, so the command may find it in flight. Age and expiry use the epoch and the window
+  // of the next cycle, in which the decision is taken.
+  assign compare_qid = current_qid;
+  assign compare_cid = current_cid;
+  assign compare_sig = current_sig;
+
   for (genvar k = 0; k < 4; k++) begin : g_queued
     logic [7:0] queued_hit;
 
@@ -234,48 +253,72 @@ module cpe_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      forward_done <= queued_done;
-      forward_retry <= queued_slot_retry;
-      forward_stamp <= queued_slot_stamp;
-    end
-  end
-
-  // compare the four ways, macro 2k + bank holds way k ^ set[2:1]
+  // the four slots, macro 2k + bank holds way k ^ set[2:1]
   for (genvar k = 0; k < 4; k++) begin : g_slot
-    logic [63:0] entry;
+    logic [2:0] macro;
+    logic [7:0] state;
 
-    assign entry = entry_data[{2'(k), current_set[0]}];
-    assign slot_valid[k] = entry[63];
-    assign slot_done[k] = entry[62] | forward_done[k];
-    assign slot_retry[k] = forward_done[k] ? forward_retry[k] : entry[61];
-    assign slot_match[k] = entry[63] & (entry[60:37] == {current_qid, current_cid});
-    assign slot_same_sig[k] = entry[36:5] == current_sig;
-    assign slot_stamp[k] = forward_done[k] ? forward_stamp[k] : entry[4:0];
-    assign slot_age[k] = epoch - slot_stamp[k];
+    assign macro = {2'(k), current_set[0]};
+    assign state = entry_state[macro];
+    assign slot_valid[k] = state[7];
+    assign slot_done[k] = state[6] | queued_done[k];
+    assign slot_retry[k] = queued_done[k] ? queued_slot_retry[k] : state[5];
+    assign slot_match[k] = entry_match[macro];
+    assign slot_same_sig[k] = entry_same_sig[macro];
+    assign slot_stamp[k] = queued_done[k] ? queued_slot_stamp[k] : state[4:0];
+    assign slot_age[k] = epoch_next - slot_stamp[k];
   end
 
-  for (genvar w = 0; w < 4; w++) begin : g_way
+  for (genvar w = 0; w < 4; w++) begin : g_read_way
     logic [1:0] slot;
 
     assign slot = 2'(w) ^ current_set[2:1];
-    assign way_valid[w] = slot_valid[slot];
-    assign way_done[w] = slot_done[slot];
-    assign way_retry[w] = slot_retry[slot];
-    assign way_match[w] = slot_match[slot];
-    assign way_same_sig[w] = slot_same_sig[slot];
-    assign way_age[w] = slot_age[slot];
-    assign way_expired[w] = way_age[w] >= cfg_window;
-    assign way_evictable[w] = way_valid[w] & way_done[w];
+    assign read_valid[w] = slot_valid[slot];
+    assign read_done[w] = slot_done[slot];
+    assign read_retry[w] = slot_retry[slot];
+    assign read_match[w] = slot_match[slot];
+    assign read_same_sig[w] = slot_same_sig[slot];
+    assign read_age[w] = slot_age[slot];
+    assign read_expired[w] = read_age[w] >= window_next;
+
+    for (genvar v = 0; v < 4; v++) begin : g_older
+      assign read_older[v][w] = read_age[v] > read_age[w];
+    end
   end
+
+  // the late change's event: a done hit of the same signature inside the window, with retry set
+  assign read_onehot = read_match & (~read_match + 4'd1);
+  assign read_hit = |read_match;
+  assign retry_hit = !current_error & read_hit & |(read_onehot & read_done & read_same_sig & ~read_expired & read_retry);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_hit_q <= 1'b0;
+    end else begin
+      retry_hit_q <= stage1_valid & retry_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      way_valid <= read_valid;
+      way_done <= read_done;
+      way_match <= read_match;
+      way_same_sig <= read_same_sig;
+      way_expired <= read_expired;
+      way_older <= read_older;
+    end
+  end
+
+  // way pick, stage 2
+  assign way_evictable = way_valid & way_done;
 
   // oldest done way, the encoder below takes the lowest on a tie
   always_comb begin
     for (int w = 0; w < 3; w++) begin
       oldest[w] = way_evictable[w];
       for (int v = 0; v < 4; v++) begin
-        if (way_evictable[v] & (way_age[v] > way_age[w])) begin
+        if (way_evictable[v] & way_older[v][w]) begin
           oldest[w] = 1'b0;
         end
       end
@@ -288,7 +331,6 @@ module cpe_lookup
   assign hit_done = |(hit_onehot & way_done);
   assign hit_same_sig = |(hit_onehot & way_same_sig);
   assign hit_expired = |(hit_onehot & way_expired);
-  assign hit_retry = |(hit_onehot & way_retry);
   assign free_any = !(&way_valid);
   assign evictable_any = |way_evictable;
 
@@ -335,7 +377,7 @@ module cpe_lookup
         alloc_pending <= 1'b0;
       end
       cnt_replay <= stage2_valid & decide_replay;
-      cnt_retry_hit <= stage2_valid & decide_replay & hit_retry;
+      cnt_retry_hit <= retry_hit_q;
       cnt_dup_drop <= stage2_valid & !current_error & hit & !hit_done & hit_same_sig;
       cnt_cid_conflict <= stage2_valid & !current_error & hit & !hit_done & !hit_same_sig;
       cnt_set_full <= stage2_valid & decide_full & !current_waited;

@@ -14,7 +14,9 @@ module cpe_regs (
 
   output logic        cfg_enable,
   output logic [4:0]  cfg_window,
+  output logic [4:0]  window_next,
   output logic [4:0]  epoch,
+  output logic [4:0]  epoch_next,
 
   output logic        ctx_req_valid,
   output logic        ctx_req_write,
@@ -169,12 +171,10 @@ module cpe_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
-      cfg_window <= WINDOW_RESET;
       epoch_len_q <= EPOCH_LEN_RESET;
     end else if (access_state_q == ACCESS_EXECUTE && write_q) begin
       case (word_address_q)
         ADDR_CTRL: cfg_enable <= wdata_q[0];
-        ADDR_WINDOW: cfg_window <= wdata_q[4:0];
         ADDR_EPOCH_LEN: epoch_len_q <= (wdata_q < EPOCH_LEN_MIN) ? EPOCH_LEN_MIN : wdata_q;
         default: begin
         end
@@ -182,14 +182,32 @@ module cpe_regs (
     end
   end
 
+  // the window and the epoch of the next cycle go to the lookup, which compares a cycle early
+  always_comb begin
+    window_next = cfg_window;
+    if (access_state_q == ACCESS_EXECUTE && write_q && word_address_q == ADDR_WINDOW) begin
+      window_next = wdata_q[4:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_window <= WINDOW_RESET;
+    end else begin
+      cfg_window <= window_next;
+    end
+  end
+
   // epoch counter
+  assign epoch_next = epoch + {4'd0, epoch_cycles_q == 32'd1};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_cycles_q <= EPOCH_LEN_RESET;
       epoch <= 5'd0;
     end else if (epoch_cycles_q == 32'd1) begin
       epoch_cycles_q <= epoch_len_q;
-      epoch <= epoch + 5'd1;
+      epoch <= epoch_next;
     end else begin
       epoch_cycles_q <= epoch_cycles_q - 32'd1;
     end

@@ -45,7 +45,7 @@ module cpe_rsp_builder
   logic                  out_load;
   logic                  queue_push;
   logic                  queue_pop;
-  logic                  out_take;
+  logic                  out_offer;
   logic [ENTRY_BITS-1:0] out_next;
   logic                  out_clk;
   logic [ENTRY_BITS-1:0] out_q;
@@ -92,10 +92,15 @@ module cpe_rsp_builder
   assign built = {stage_qid_q, digest, stage_cqe_q};
 
   // output queue ahead of the output register
+  // rsp_out_ready reaches no clock gate's enable: a built response is written to the entry at the
+  // write pointer whenever the stage holds one, and ready decides only whether the pointer moves
+  // past it. Credits keep that entry free: the stage, the queue and the output register hold five
+  // responses at most, and the queue holds one only while the output register does too, so with
+  // the stage full the queue holds three at most.
   assign queue_waiting = queue_count_q != 3'd0;
   assign out_load = ~rsp_out_valid | rsp_out_ready;
   assign queue_pop = out_load & queue_waiting;
-  assign out_take = out_load & (queue_waiting | stage_valid_q);
+  assign out_offer = queue_waiting | stage_valid_q;
   assign queue_push = stage_valid_q & ~(out_load & ~queue_waiting);
 
   always_ff @(posedge clk) begin
@@ -124,7 +129,7 @@ module cpe_rsp_builder
 
     cpe_clk_gate u_entry_gate (
       .clk         (clk),
-      .enable      (queue_push & (queue_write_q == 2'(i))),
+      .enable      (stage_valid_q & (queue_write_q == 2'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -147,15 +152,19 @@ module cpe_rsp_builder
     end
   end
 
+  // the output register is clocked while a response is on offer and keeps its value unless
+  // rsp_out_ready or its own empty state lets the next one in
   cpe_clk_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_take),
+    .enable      (out_offer),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_q <= out_next;
+    if (out_load) begin
+      out_q <= out_next;
+    end
   end
 
   // constant fields are tied

@@ -51,18 +51,13 @@ module cpe_stage_buf (
   logic [10:0]         read_tag;
   logic [7:0]          read_qid;
   logic                out_transfer;
-  logic                head_valid;
-  logic                spare_valid;
-  logic                head_load;
-  logic                spare_load;
-  logic                head_clock;
-  logic                spare_clock;
-  logic [511:0]        head_data;
-  logic [10:0]         head_tag;
-  logic [7:0]          head_qid;
-  logic [511:0]        spare_data;
-  logic [10:0]         spare_tag;
-  logic [7:0]          spare_qid;
+  logic [1:0]          out_valid;
+  logic                out_write;
+  logic                out_read;
+  logic [1:0]          out_clock;
+  logic [1:0][511:0]   out_data;
+  logic [1:0][10:0]    out_tag;
+  logic [1:0][7:0]     out_qid;
 
   // low half waits for the high half, both are written together
   cpe_clk_gate u_low_gate (
@@ -115,7 +110,7 @@ module cpe_stage_buf (
   // reads only in cycles without a write, and only with room in the output stage
   assign skip_now = slot_written & (slot_decided | decided_now) & !next_send;
   assign read_now = slot_written & (slot_decided | decided_now) & next_send & !write_now
-                  & ({1'b0, head_valid} + {1'b0, spare_valid} + {1'b0, read_pending} < 2'd2);
+                  & ({1'b0, out_valid[0]} + {1'b0, out_valid[1]} + {1'b0, read_pending} < 2'd2);
 
   cpe_sram_64x256 u_low_sram (
     .clk        (clk),
@@ -169,29 +164,28 @@ module cpe_stage_buf (
   end
 
   // two-entry output stage
-  // The head register drives the ports directly, so the outside budget of the east edge
-  // starts at a flop. Read data goes to the head when it is free or leaving, else to the spare.
-  assign out_transfer = head_valid & cmd_out_ready;
-  assign head_load = (read_pending & (!head_valid | out_transfer)) | (out_transfer & spare_valid);
-  assign spare_load = read_pending & head_valid & !out_transfer;
+  // Read data goes to the entry at the write pointer, and the ports show the entry at the read
+  // pointer. The entry gates take only registered state, so cmd_out_ready drives no clock gate:
+  // it moves the read pointer and the valid flags. The room check above keeps an entry free for
+  // each read in flight.
+  assign out_transfer = cmd_out_valid & cmd_out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      out_valid <= 2'b00;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
       cnt_cmd_sent <= 1'b0;
     end else begin
       read_pending <= read_now;
-      if (head_valid) begin
-        head_valid <= !out_transfer | spare_valid | read_pending;
-      end else begin
-        head_valid <= read_pending;
+      if (read_pending) begin
+        out_valid[out_write] <= 1'b1;
+        out_write <= !out_write;
       end
-      if (spare_valid) begin
-        spare_valid <= !out_transfer;
-      end else begin
-        spare_valid <= spare_load;
+      if (out_transfer) begin
+        out_valid[out_read] <= 1'b0;
+        out_read <= !out_read;
       end
       cnt_cmd_sent <= out_transfer;
     end
@@ -204,41 +198,24 @@ module cpe_stage_buf (
     end
   end
 
-  cpe_clk_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    cpe_clk_gate u_out_gate (
+      .clk         (clk),
+      .enable      (read_pending & (out_write == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (out_clock[i])
+    );
 
-  cpe_clk_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    if (read_pending) begin
-      head_data <= {high_read_data, low_read_data};
-      head_tag <= read_tag;
-      head_qid <= read_qid;
-    end else begin
-      head_data <= spare_data;
-      head_tag <= spare_tag;
-      head_qid <= spare_qid;
+    always_ff @(posedge out_clock[i]) begin
+      out_data[i] <= {high_read_data, low_read_data};
+      out_tag[i] <= read_tag;
+      out_qid[i] <= read_qid;
     end
   end
 
-  always_ff @(posedge spare_clock) begin
-    spare_data <= {high_read_data, low_read_data};
-    spare_tag <= read_tag;
-    spare_qid <= read_qid;
-  end
-
-  assign cmd_out_valid = head_valid;
-  assign cmd_out_data = head_data;
-  assign cmd_out_tag = head_tag;
-  assign cmd_out_qid = head_qid;
+  assign cmd_out_valid = out_valid[out_read];
+  assign cmd_out_data = out_data[out_read];
+  assign cmd_out_tag = out_tag[out_read];
+  assign cmd_out_qid = out_qid[out_read];
 
 endmodule

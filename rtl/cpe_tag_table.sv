@@ -31,6 +31,13 @@ module cpe_tag_table (
   input  logic [7:0][7:0]  sweep_address,
   output logic [7:0]       sweep_grant,
 
+  input  logic [7:0]       compare_qid,
+  input  logic [15:0]      compare_cid,
+  input  logic [31:0]      compare_sig,
+  output logic [7:0]       entry_match,
+  output logic [7:0]       entry_same_sig,
+  output logic [7:0][7:0]  entry_state,
+
   output logic [7:0]       write_notice,
   output logic [7:0][7:0]  write_notice_address,
   output logic [7:0][63:0] entry_data
@@ -74,6 +81,7 @@ module cpe_tag_table (
     logic        read_pending;
     logic [7:0]  read_address;
     logic        entry_clock;
+    logic [63:0] entry_next;
     logic [63:0] entry;
 
     // port arbiter
@@ -147,15 +155,25 @@ module cpe_tag_table (
       .gated_clk   (entry_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
+    always_comb begin
       if (port_write & (port_address == read_address)) begin
-        entry <= port_data;
+        entry_next = port_data;
       end else begin
-        entry <= read_data;
+        entry_next = read_data;
       end
     end
 
+    always_ff @(posedge entry_clock) begin
+      entry <= entry_next;
+    end
+
     assign entry_data[m] = entry;
+
+    // the lookup's compare, beside the macro in the cycle of the read data: valid entry of the
+    // command's qid and cid, the same signature, and valid, done, retry and stamp
+    assign entry_match[m] = entry_next[63] & (entry_next[60:37] == {compare_qid, compare_cid});
+    assign entry_same_sig[m] = entry_next[36:5] == compare_sig;
+    assign entry_state[m] = {entry_next[63:61], entry_next[4:0]};
   end
 
 endmodule

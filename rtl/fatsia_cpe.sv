@@ -49,7 +49,9 @@ module fatsia_cpe (
   // configuration and status
   logic             cfg_enable;
   logic [4:0]       cfg_window;
+  logic [4:0]       window_next;
   logic [4:0]       epoch;
+  logic [4:0]       epoch_next;
   logic             tbl_init_done;
   logic             ctx_init_done;
 
@@ -70,6 +72,12 @@ module fatsia_cpe (
   logic             lookup_bank;
   logic [7:0]       lookup_address;
   logic [7:0][63:0] entry_data;
+  logic [7:0]       compare_qid;
+  logic [15:0]      compare_cid;
+  logic [31:0]      compare_sig;
+  logic [7:0]       entry_match;
+  logic [7:0]       entry_same_sig;
+  logic [7:0][7:0]  entry_state;
   logic             alloc_valid;
   logic [2:0]       alloc_macro;
   logic [7:0]       alloc_address;
@@ -233,12 +241,17 @@ module fatsia_cpe (
     .lk_req_sig       (lk_req_sig),
     .lk_req_err       (lk_req_err),
     .lk_room          (lk_room),
-    .cfg_window       (cfg_window),
-    .epoch            (epoch),
+    .window_next      (window_next),
+    .epoch_next       (epoch_next),
     .lookup_read      (lookup_read),
     .lookup_bank      (lookup_bank),
     .lookup_address   (lookup_address),
-    .entry_data       (entry_data),
+    .compare_qid      (compare_qid),
+    .compare_cid      (compare_cid),
+    .compare_sig      (compare_sig),
+    .entry_match      (entry_match),
+    .entry_same_sig   (entry_same_sig),
+    .entry_state      (entry_state),
     .queued_valid     (queued_valid),
     .queued_tag       (queued_tag),
     .queued_retry     (queued_retry),
@@ -291,6 +304,12 @@ module fatsia_cpe (
     .sweep_starved        (sweep_starved),
     .sweep_address        (sweep_address),
     .sweep_grant          (sweep_grant),
+    .compare_qid          (compare_qid),
+    .compare_cid          (compare_cid),
+    .compare_sig          (compare_sig),
+    .entry_match          (entry_match),
+    .entry_same_sig       (entry_same_sig),
+    .entry_state          (entry_state),
     .write_notice         (write_notice),
     .write_notice_address (write_notice_address),
     .entry_data           (entry_data)
@@ -497,7 +516,9 @@ module fatsia_cpe (
     .ctx_init_done    (ctx_init_done),
     .cfg_enable       (cfg_enable),
     .cfg_window       (cfg_window),
+    .window_next      (window_next),
     .epoch            (epoch),
+    .epoch_next       (epoch_next),
     .ctx_req_valid    (ctx_req_valid),
     .ctx_req_write    (ctx_req_write),
     .ctx_req_cq       (ctx_req_cq),

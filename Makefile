@@ -150,7 +150,7 @@ ci-lanes:
 own-checks: gds
 	$(MAKE) xcheck xcheck-bad sim-4state sim-4state-bad vt-share vt-share-bad scan-shift scan-shift-bad outline outline-bad \
 		bench-figures bench-figures-bad port-skew port-skew-bad check-floorplan check-floorplan-bad equiv equiv-bad \
-		memory-gate-paths memory-gate-paths-bad
+		memory-gate-paths memory-gate-paths-bad shared-leaf shared-leaf-bad endpoints endpoints-bad
 
 # the own checks of the late-change revision: its bench, the mutants of its change, the
 # four-state reset check on its sources, equivalence with its sources, every scan chain, and the

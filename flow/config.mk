@@ -62,13 +62,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 # spare cells
 # groups of spare gates and a spare scan flop, placed after global placement so that a
 # metal-only change finds one within the reach of any point of the logic, with groups beside
-# the lookup decision, the completion check and the posting unit's context registers
+# the late change's registers (shared_leaf: the event register and the four decision registers
+# that it rewires, placed side by side), the completion check and the posting unit's context
+# registers
 export SPARE_REACH_UM = 30
 export SPARE_SAMPLE_UM = 2
-export SPARE_ANCHORS = u_lookup.decision_* u_cpl_rx.check* u_post.ctx_*
+export SPARE_ANCHORS = shared_leaf u_cpl_rx.check* u_post.ctx_*
 export SPARE_ANCHOR_GROUPS = 2
+export SPARE_STRONG_ANCHORS = shared_leaf
 export SPARE_ANCHOR_SPREAD_UM = 6
 export SPARE_CLOCK_PORT = clk
+# the late change's event register, the counter whose next state carries the event, and the four
+# decision registers that the change rewires, side by side on one leaf
+export SHARED_LEAF_REGISTERS = u_lookup.retry_hit_q u_lookup.cnt_retry_hit u_lookup.decision_send u_lookup.decision_replay u_lookup.alloc_pending u_lookup.cnt_replay
 
 # placement
 export PLACE_DENSITY = 0.45

@@ -21,9 +21,10 @@ set reports $::env(REPORTS_DIR)
 step_done load
 
 # the change
-# the re-execution event is the next state of the retry hit counter (valid, base replay
-# decision, stored retry bit and the synchronous reset); the revision turns that event from a
-# replay into a send with an allocation
+# the re-execution event is the next state of the retry hit counter: the lookup's event
+# register, set in the cycle of the read data by a done hit of the same signature inside the
+# window with retry set, and the synchronous reset; the revision turns that event from a replay
+# into a send with an allocation
 set change_module u_lookup
 set event_register cnt_retry_hit
 set set_registers {decision_send alloc_pending}
@@ -145,7 +146,7 @@ proc output_iterm {inst} {
   error "[$inst getName] has no output"
 }
 
-# the centre of the pins that a gate joins, on nets that exist, and of spares already taken
+# the centre of the pins on the nets given, and of spares already taken
 proc target {nets {insts {}}} {
   set xs {}
   set ys {}
@@ -179,7 +180,7 @@ proc take_spare {function name nets {insts {}}} {
   if {$best eq ""} {
     error "no free spare for $name ($function)"
   }
-  utl::info FLW 123 [format "%s: spare %s (%s), %.2f um from the centre of its pins." $name [$best getName] \
+  utl::info FLW 123 [format "%s: spare %s (%s), %.2f um from the centre of its target." $name [$best getName] \
     [[$best getMaster] getName] [expr {double($best_distance) / $::dbu}]]
   return $best
 }
@@ -224,11 +225,13 @@ foreach key [dict keys $groups] {
     $pin connect $new_net
     utl::info FLW 122 "[[$pin getInst] getName]/D: [$old_net getName] -> [$new_net getName]"
   }
+  # the gate is taken beside the registers that it feeds, which stand side by side on one leaf
+  # with the event register, so that their old next-state wire is kept nearly as it was
   if {$kind eq "set"} {
-    set spare [take_spare set $register_name [list $old_net $event_net $new_net]]
+    set spare [take_spare set $register_name [list $new_net]]
     connect_spare $spare [list $old_net $event_net] $new_net
   } else {
-    set spare [take_spare clear $register_name [list $old_net $new_net]]
+    set spare [take_spare clear $register_name [list $new_net]]
     lappend clear_gates [list $spare $old_net $new_net]
   }
   lappend used $spare

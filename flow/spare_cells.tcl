@@ -17,8 +17,15 @@ set group_cells {
   xor2    XOR2x1_ASAP7_75t_R  1
   flop    SDFHx1_ASAP7_75t_R  1
 }
+# the groups beside the anchors of SPARE_STRONG_ANCHORS carry x4 gates as well: a change there
+# drives registers whose slack the 1 GHz clock leaves small, and no cell may be resized in it
+set strong_cells {
+  and2x4  AND2x4_ASAP7_75t_R  1
+  or2x4   OR2x4_ASAP7_75t_R   1
+  invx4   INVx4_ASAP7_75t_R   1
+}
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
-foreach {kind name count} $group_cells {
+foreach {kind name count} [concat $group_cells $strong_cells] {
   if {[$db findMaster $name] eq "NULL"} {
     error "spare cell $name is not in the libraries"
   }
@@ -63,15 +70,25 @@ if {$samples eq ""} {
 # pattern's groups spread around the centre of its registers
 set sites {}
 set anchor_groups $::env(SPARE_ANCHOR_GROUPS)
+source [file join [file dirname [info script]] shared_leaf_registers.tcl]
 foreach pattern $::env(SPARE_ANCHORS) {
   set xs {}
   set ys {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-      set box [$inst getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  # the anchor shared_leaf stands for the late change's registers (SHARED_LEAF_REGISTERS)
+  if {$pattern eq "shared_leaf"} {
+    set anchor_registers [shared_leaf_members]
+  } else {
+    set anchor_registers {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend anchor_registers $inst
+      }
     }
+  }
+  foreach inst $anchor_registers {
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   if {$xs eq ""} {
     error "spare anchor $pattern matches no register"
@@ -141,7 +158,11 @@ foreach site $sites {
   set tie_net [odb::dbNet_create $block spare_${group}_tie_low]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
-  foreach {kind name count} $group_cells {
+  set cell_list $group_cells
+  if {$origin in $::env(SPARE_STRONG_ANCHORS)} {
+    set cell_list [concat $group_cells $strong_cells]
+  }
+  foreach {kind name count} $cell_list {
     for {set index 1} {$index <= $count} {incr index} {
       set suffix [expr {$count > 1 ? "${kind}_$index" : $kind}]
       set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group}_$suffix]

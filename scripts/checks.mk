@@ -142,3 +142,19 @@ endpoints-bad: $(FINAL_GDS)
 		ENDPOINT_CORNER=SS ENDPOINT_DELAY=max ENDPOINT_SLACK=0 \
 		sta -no_init -exit $(CHECKS_ROOT)/scripts/timing_endpoints.tcl > $(ENDPOINTS_BAD_DIR)/endpoints.log 2>&1
 	grep '^ENDPOINTS FAIL: ' $(ENDPOINTS_BAD_DIR)/endpoints.log
+
+# the late change's event register and the four decision registers that it rewires on one leaf
+SHARED_LEAF_BAD_DIR ?= $(BUILD_DIR)/shared_leaf_bad
+
+shared-leaf: $(FINAL_GDS)
+	python3 $(CHECKS_ROOT)/scripts/shared_leaf.py --netlist $(FINAL_NETLIST) --config $(CHECKS_ROOT)/flow/config.mk
+
+# the check must refuse decision_send clocked from the port
+shared-leaf-bad: $(FINAL_GDS)
+	rm -rf $(SHARED_LEAF_BAD_DIR)
+	mkdir -p $(SHARED_LEAF_BAD_DIR)
+	sed -f $(CHECKS_ROOT)/tests/cases/shared_leaf_root_clock.sed $(FINAL_NETLIST) > $(SHARED_LEAF_BAD_DIR)/netlist.v
+	! cmp -s $(FINAL_NETLIST) $(SHARED_LEAF_BAD_DIR)/netlist.v
+	! python3 $(CHECKS_ROOT)/scripts/shared_leaf.py --netlist $(SHARED_LEAF_BAD_DIR)/netlist.v \
+		--config $(CHECKS_ROOT)/flow/config.mk > $(SHARED_LEAF_BAD_DIR)/shared_leaf.log
+	grep '^SHARED LEAF FAIL: .*clock nets: .*clk (u_lookup.decision_send' $(SHARED_LEAF_BAD_DIR)/shared_leaf.log

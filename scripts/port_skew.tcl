@@ -87,8 +87,8 @@ foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] 
     puts [format "FAIL %s: %s is %.1f ps from the mean, over %.1f ps" $clock [lindex $worst 1] [lindex $worst 0] $limit]
     set failed 1
   } else {
-    puts [format "PASS %s: within %.1f ps of the mean at %d port registers (limit %.1f)" $clock [lindex $worst 0] \
-      [llength $list] $limit]
+    puts [format "PASS %s: within %.1f ps of the mean at %d port registers (limit %.1f), farthest %s" $clock \
+      [lindex $worst 0] [llength $list] $limit [lindex $worst 1]]
   }
 }
 if {$failed} {

@@ -98,10 +98,11 @@ slots and a two-deep completion queue.
        the lookup is free; staging write presented
    * - L+2
      - both macros read; slot written at the write pointer, which advances;
-       queued done writes taken for the compare
+       every write presented in L+2 merged and the queued done writes of L+2
+       marked done with their stamps; compare, with each way's age taken
+       with the epoch of the next cycle, registered at edge L+3
    * - L+3
-     - entries registered with every write presented in L+2 merged and the
-       queued done writes of L+2 marked done with their stamps; compare
+     - way pick and decision
    * - L+4
      - decision and slot flag registered; allocation write presented, or in
        L+5 when the next lookup read holds the bank; staging read of the slot
@@ -239,7 +240,9 @@ listed, and the specification should take them over.
      - Advances only after every lane has finished a visit in the current
        epoch, which is what the hardware minimum of ``EPOCH_LEN`` provides.
    * - age at lookup
-     - Computed in the compare cycle with the epoch of that cycle.
+     - Computed in the cycle of the read data with the epoch that the next
+       cycle, the decision's, will have (the 1 GHz grade's schedule); this is
+       the age that release 2.0 computed in the decision's cycle.
    * - ``cap_in_ready``
      - The registered AND of the room conditions of the specification (Replay
        buffer and room). The interface (Latency and rate) also says it falls
@@ -250,7 +253,9 @@ Results
 -------
 
 Runs of ``make model`` with four threads on the project machine, with the
-done-write queue:
+done-write queue and, from release 3.0, the ages taken in the cycle of the
+read data (``make model model-variants`` on the model of the commit that
+adds that schedule; the state counts equal those of the earlier model):
 
 .. list-table::
    :header-rows: 1
@@ -263,17 +268,17 @@ done-write queue:
    * - message model
      - 5,175,192
      - 18,830,980
-     - 60 s
+     - 62 s
      - pass, all cover points reached
    * - pipeline model
      - 263,668
      - 677,800
-     - 64 s
+     - 60 s
      - pass, all cover points reached
    * - pipeline model, four other reads
      - 5,235,332
      - 22,246,874
-     - 250 s
+     - 264 s
      - pass (safety only)
 
 .. list-table::
@@ -320,7 +325,8 @@ done-write queue:
      - queued done writes not compared by the lookup (plan as written), four
        other reads, two CIDs
      - entry still in flight after its response left
-     - 23 cycles with one thread, 22 to 25 with four
+     - 23 cycles with one thread, 22 to 27 with four (27 on the model of
+       release 3.0)
    * - ``pipeline_late_repeat``
      - backend repeats a completion while the first is pending
      - completion taken for another command

@@ -142,6 +142,7 @@ var
   read_data: array [Way] of Entry;
   compare_stage: Command;
   compare_data: array [Way] of Entry;
+  compare_age: array [Way] of Epoch;
   decision: Decision;
   late_allocation: Decision;
   record_read: ReplayRecord;
@@ -256,7 +257,9 @@ begin
   end;
 end;
 
-function decide(c: Command; data: array [Way] of Entry): Decision;
+-- the compare of the 1 GHz grade: each way's age is taken in the cycle of the read data with the
+-- epoch of the next cycle, in which the decision uses it
+function decide(c: Command; data: array [Way] of Entry; ages: array [Way] of Epoch): Decision;
 var d: Decision;
 var found: boolean;
 begin
@@ -274,7 +277,7 @@ begin
       d.way := w;
       if !data[w].done then
         d.outcome := DROP;
-      elsif data[w].sig = c.sig & age(data[w]) < WINDOW then
+      elsif data[w].sig = c.sig & ages[w] < WINDOW then
         d.outcome := REPLAY;
       else
         d.outcome := NEW;
@@ -297,7 +300,7 @@ begin
       if !found then
         d.way := w;
         found := true;
-      elsif age(data[w]) > age(data[d.way]) then
+      elsif ages[w] > ages[d.way] then
         d.way := w;
       end;
     end;
@@ -327,6 +330,7 @@ begin
   undefine read_data;
   clear_command(compare_stage);
   undefine compare_data;
+  undefine compare_age;
   undefine decision;
   decision.valid := false;
   undefine late_allocation;
@@ -425,6 +429,8 @@ var
   new_read_stage: Command;
   new_read_data: array [Way] of Entry;
   new_compare_data: array [Way] of Entry;
+  new_compare_age: array [Way] of Epoch;
+  next_epoch: Epoch;
   new_decision: Decision;
   new_late_allocation: Decision;
   new_record_read: ReplayRecord;
@@ -697,11 +703,26 @@ begin
     undefine new_compare_data;
   end;
 
+  -- ages of the compare, with the epoch that the decision's cycle will have
+  if advance then
+    next_epoch := (epoch + 1) % EPOCHS;
+  else
+    next_epoch := epoch;
+  end;
+  undefine new_compare_age;
+  if read_stage.valid then
+    for w: Way do
+      if !isundefined(new_compare_data[w].stamp) then
+        new_compare_age[w] := (next_epoch + EPOCHS - new_compare_data[w].stamp) % EPOCHS;
+      end;
+    end;
+  end;
+
   -- compare and decision
   undefine new_decision;
   new_decision.valid := false;
   if compare_stage.valid then
-    new_decision := decide(compare_stage, compare_data);
+    new_decision := decide(compare_stage, compare_data, compare_age);
     c := compare_stage;
     switch new_decision.outcome
     case DROP:
@@ -966,6 +987,7 @@ begin
   read_stage := new_read_stage;
   read_data := new_read_data;
   compare_data := new_compare_data;
+  compare_age := new_compare_age;
   decision := new_decision;
   late_allocation := new_late_allocation;
   record_read := new_record_read;

@@ -6,7 +6,8 @@ second round of cases from the plan and the requirements followed (S1 to
 S5). The Murphi models of the protocol and the lookup pipeline then found two
 more faults (M1 and M2; ``doc/models.rst``). The fix of M2, the late change
 and the memory clock gating of release 2.0 had reviews of their own (D1, E1
-to E5, G1 to G5). Each fault below was shown with a
+to E5, G1 to G5), and so had the 1 GHz speed grade of release 3.0 (speed
+grade S1 to S5). Each fault below was shown with a
 failing case, and each has a fix in the specification or a stated interface
 rule, and a test or run that covers it. No requirement was eased. Bench runs
 are named by their ``+test=`` value.
@@ -383,3 +384,111 @@ clocks rise in the same time step as the registers' in the models and the
 zero-delay netlist; the enables are known after reset; resets of either
 domain alone; scan shift leaves the contents unchanged; the enables' hold;
 the power arithmetic (59.5, 76.0 and 64.0 mW).
+
+Speed grade review (release 3.0)
+--------------------------------
+
+The review of the 1 GHz speed grade (``doc/plan.rst``, Speed grade: 1 GHz
+core clock) worked cases through the plan against the specification, the
+released design's documents, RTL and run s10's paths, in ordinary operation,
+at limits and mode changes, and against the budgets. Its findings are
+numbered S1 to S5 like the review's own list; they are not the second
+round's S1 to S5 above, and are cited as speed grade S1 and so on. The
+failing list of run t1 (``runs/t1_failing_list.rst``) decided which classes
+the RTL changes address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - An added lookup stage breaks the 3-cycle lookup loop: at one capsule
+       every 3 cycles the lookup takes a new read only with no command in
+       its stages, so a fourth stage gives one lookup in 4 cycles,
+       ``cap_in_ready`` falls and the command interval becomes 4; issuing
+       the next read early instead lets a younger command be decided ahead
+       of an older one that reads a full set again, and the staging slots,
+       assigned in decision order, send the older SQE under the younger tag.
+     - serious
+     - no stage added: the compare moves into the cycle of the read data.
+       Match and signature are compared beside each tag macro on the word
+       read (with a write of that cycle merged in); done, retry, expiry and
+       age order are formed with the queued done writes of the set in the
+       same cycle, using the epoch and window of the next cycle, and are
+       registered for the four ways at edge L+3; the way pick and the
+       decision stay in cycle L+3, registered at edge L+4. The registered
+       entries beside the macros stay for the completion check and the
+       sweeper.
+     - the workload's command interval (3.000 cycles) and the locked
+       bench's ordering checks in every run; the pipeline model run again
+       with the ages taken in the cycle of the read data (``make model``)
+   * - S2
+     - An early staging-read gate enable repeats G2: the late change
+       re-executes a done hit with ``retry`` set while its slot is at the
+       read pointer; the read term's only earlier form is
+       ``decision_send``'s D logic, which the metal-only change rewires, so
+       an early copy stays on the base net, the staging macros take no
+       edge, and ``cmd_out`` sends the previous SQE under the re-executed
+       tag.
+     - serious
+     - no memory gate enable is computed early: run t1 found none failing
+       at 1 GHz, so the enables are unchanged and ``dec_send`` stays the
+       last term before the staging gate
+     - the late change's re-execution tests on the 1 GHz design
+       (``make eco-sim``), its equivalence and its sign-off;
+       ``make memory-gate-paths``
+   * - S3
+     - Registering ``cmd_out_ready`` breaks the handshake: with ready held
+       high for two cycles and registered, the head still shows the SQE
+       accepted at the first edge during the next cycle, so one command and
+       tag are sent twice.
+     - serious
+     - no ready input is registered. ``cmd_out_ready`` moves only the read
+       pointer and the valid flags of a two-entry output stage whose entry
+       gates take registered state; ``rsp_out_ready`` selects on the data
+       side of a recirculating output register whose gate is enabled by
+       registered state. The valid inputs take no holding register either:
+       the completion queue's tail slot and the parser's beat register
+       take the port in every cycle with ready high, and the valid input
+       moves only pointers and flags, so no ready had to be lowered a place
+       earlier and no cycle was added.
+     - the bench's back-pressure runs (``backpressure``, ``backpressure``
+       with seed 2: ready held high and toggled); the failing list's port
+       classes in ``make endpoints``
+   * - S4
+     - The lock states memory power figures that the specification does
+       not give: 2.36 and 4.71 mW in place of its 2 and 4 mW.
+     - minor
+     - not taken as a fault: the specification's figures are for 850 MHz,
+       and keeping them at 1 GHz would understate the memories' current in
+       the IR drop; the scaled figures can only raise the drop judged. The
+       plan and the integration notes state both tables and the scaling.
+     - sign-off ``ir`` with 75.42 mW added
+   * - S5
+     - The IR drop was judged against the whole 3%, not the block's share:
+       at 1 GHz the block's VSS drop rises and the chip's own drop rises
+       with four engines at 1 GHz.
+     - minor
+     - the integration notes restate at 1 GHz the block's drop on each
+       rail and what it leaves of the chip's budget, beside the 850 MHz
+       figures
+     - sign-off ``ir`` of both revisions and the integration notes' table
+
+Smaller points taken into the plan: the west inputs feed clock-gate enables
+too (``cap_in_valid``, ``rsp_out_ready``) and are treated as the east ones;
+the late change's spare gate still comes last before the four rewired D
+pins, so the base keeps at least 100 ps there, the event register, the four
+registers and the spares beside them share one clock leaf, and the short
+event-to-D path's hold is checked at FF in the base; the spare groups beside
+those registers carry x4 gates as well as x2; SLVT stood at 3.04% in run s10;
+the posting loop is about 740 ps of 965; the constraints' reasons for the
+crossing and reset bounds are restated at one core period of 1.000 ns; a
+registered memory gate enable would apply ``~scan_en`` after its register
+(none is registered); faster flops cut scan-link hold; the register
+counters' increments are a likely class; the epoch length is counted in core
+cycles, so the reconnect window shortens by 15% at the same setting.

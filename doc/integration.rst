@@ -326,6 +326,34 @@ Resets). After ``rst_n`` rises, firmware waits for ``STATUS.INIT_DONE``,
 programs the queue contexts, makes sure the backend holds no command sent
 before the reset, and sets ``CTRL.ENABLE``.
 
+The epoch and the reconnect window are counted in cycles of ``clk``:
+``EPOCH_LEN`` holds the cycles of one epoch and ``WINDOW`` the epochs of the
+window (Fatsia-CPE interface, Registers). The same register setting
+therefore gives a window 15% shorter at a 1 GHz core clock than at 850 MHz
+(1.000 ns against 1.176 ns a cycle). At the reset values, ``EPOCH_LEN`` of
+65,536 cycles and ``WINDOW`` of 8 epochs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - cycles of ``clk``
+     - at 850 MHz (cycles x 1.176 ns)
+     - at 1 GHz (cycles x 1.000 ns)
+   * - one epoch
+     - 65,536
+     - 77.07 us
+     - 65.54 us
+   * - window
+     - 8 x 65,536 = 524,288
+     - 616.56 us
+     - 524.29 us
+
+Since the age of a done entry counts epoch advances, an entry stays inside
+the window for more than ``WINDOW`` - 1 and at most ``WINDOW`` epochs after
+it became done. Firmware that wants the 850 MHz times at 1 GHz writes ``EPOCH_LEN``
+1.176 times larger, 77,070 cycles in place of the reset value's 65,536.
+
 In the functional mode ``scan_en`` is held low. The shift mode runs both
 clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
 ``scan_out[0:6]`` carry the seven chains of ``clk`` flops and

@@ -35,7 +35,7 @@ Ports
      - 1
      -
      - north
-     - core clock, 850 MHz
+     - core clock, 1 GHz (850 MHz up to release 2.0)
    * - ``rst_n``
      - in
      - 1
@@ -422,12 +422,19 @@ cleared by a core reset; writes to them are ignored.
      - ``WINDOW``
      - R/W
      - 8
-     - bits 4:0: reconnect window in epochs
+     - bits 4:0: reconnect window in epochs. Its length in time is
+       ``WINDOW`` x ``EPOCH_LEN`` cycles of ``clk``, so it follows the core
+       clock's period (see ``EPOCH_LEN``).
    * - 0x000C
      - ``EPOCH_LEN``
      - R/W
      - 65536
-     - cycles of ``clk`` per epoch; a write below 4096 stores 4096
+     - cycles of ``clk`` per epoch; a write below 4096 stores 4096. The
+       epoch, and with it the reconnect window, is counted in core clock
+       cycles, so the same setting gives a time 15% shorter at a 1 GHz core
+       clock than at 850 MHz (1.000 ns against 1.176 ns a cycle); the
+       integration notes (Fatsia-CPE integration notes, Clocks and resets)
+       give both times for the reset values.
    * - 0x0010
      - ``EPOCH``
      - R

@@ -22,8 +22,9 @@ Targets
    * - target
      - value
    * - core clock ``clk``
-     - 850 MHz (1.176 ns) at SS, 0.63 V, 100 C with 5% OCV; hold also at FF;
-       uncertainty 35 ps setup, 10 ps hold
+     - 1 GHz (1.000 ns), the speed grade of release 3.0 (850 MHz, 1.176 ns,
+       up to release 2.0), at SS, 0.63 V, 100 C with 5% OCV; hold also at
+       FF; uncertainty 35 ps setup, 10 ps hold
    * - register clock ``reg_clk``
      - 100 MHz, asynchronous to ``clk``; 4 ns input and output delay
    * - modes
@@ -37,12 +38,14 @@ Targets
    * - layers
      - signals on M1 to M7, power grid on M8 and M9
    * - static IR drop
-     - at most 3% on each rail, with each memory's whole assumed power (2 mW
-       on each 256x64 and 128x64, 4 mW on each 256x128 and 64x256, 64 mW in
-       all) added to its Liberty power
+     - at most 3% on each rail, with each memory's whole assumed power added
+       to its Liberty power: the specification's 2 mW on each 256x64 and
+       128x64 and 4 mW on each 256x128 and 64x256 are for 850 MHz, and the
+       1 GHz grade scales them with the clock and rounds up, 2.36 and 4.71
+       mW, 75.42 mW in all (64 mW at 850 MHz)
    * - power
      - at most 48 mW on the bench's workload by Liberty alone
-       (``liberty_power_mw``, the sign-off power less those 64 mW)
+       (``liberty_power_mw``, the sign-off power less those 75.42 mW)
    * - SLVT share
      - at most 28% of cells
    * - rates
@@ -159,13 +162,16 @@ Command pipeline
        error) registered; set presented to the four macros of its bank
      - same
    * - L+2
-     - macros read; queued done writes of the set compared and registered
-       for each way; SQE halves written to the staging slot
-     - macros read; queued done writes compared
+     - macros read; beside each macro, the word read (with a write presented
+       in this cycle merged in) compared with the command's queue, CID and
+       signature; a way with a queued done write of the set taken as done
+       with its retry bit and stamp; age with the next cycle's epoch, expiry
+       and age order; per-way results and the late change's event
+       registered for the four ways; SQE halves written to the staging slot
+     - macros read; same compare
    * - L+3
-     - four entries registered beside the macros, with writes presented in
-       cycle L+2 merged in; a way with a queued done write taken as done with
-       its retry bit and stamp; compare
+     - way pick and decision; the words stay registered beside the macros
+       for the completion check and the sweeper
      - same
    * - L+4
      - decision registered; allocation write presented (or in L+5 when the
@@ -268,20 +274,20 @@ response is never held for its done write. Instead the lookup compares the
 queue:
 
 * In cycle L+2, while the macros are read, each queued entry whose tag lies
-  in the command's set marks its way. The marks, with the entry's ``retry``
-  and ``stamp``, are registered for the four ways.
-* In cycle L+3 a marked way is taken as done with the registered ``retry``
-  and ``stamp``, in place of the bits read from the macro. Valid, queue,
-  CID and signature come from the macro, which holds them unchanged while
-  the completion is pending.
+  in the command's set marks its way, and a marked way is taken as done
+  with the entry's ``retry`` and ``stamp``, in place of the bits read from
+  the macro. Valid, queue, CID and signature come from the macro, which
+  holds them unchanged while the completion is pending.
+* The compare's per-way results are registered at edge L+3 (Command
+  pipeline), and the decision in cycle L+3 uses them alone.
 
 Cycles count as in the command pipeline; a command that waits in the lookup
 queue or reads a full set again keeps the same relations from its own read.
-The registered marks and the entries beside the macros together cover every
-done write. One granted before L+1 has landed before the read (none can be
-granted in L+1, which the lookup read holds). One granted in L+2 is both
-marked and merged into the entry, with equal values. One granted in L+3 or
-later is marked. An entry that joins the queue after edge L+2 is not
+The marks and the merge in cycle L+2 together cover every done write. One
+granted before L+1 has landed before the read (none can be granted in L+1,
+which the lookup read holds). One granted in L+2 is both marked and merged
+into the word compared, with equal values. One granted in L+3 or later is
+marked. An entry that joins the queue after edge L+2 is not
 marked; its response is accepted at ``rsp_out`` three edges after it joins
 at the earliest, so after the command's last beat, and the interface lets
 the command find it in flight.
@@ -337,7 +343,10 @@ one cycle. Decisions arrive in capsule order and mark the slot send (with
 tag and queue) or skip. The read side passes skipped slots without reading
 the macros. Writes take priority; reads use the other two cycles of three.
 Reads feed a two-entry output stage so that a read is issued only when its
-data has a place.
+data has a place: read data goes to the entry at a write pointer, and the
+ports show the entry at a read pointer, so ``cmd_out_ready`` moves only the
+read pointer and the valid flags and reaches no clock gate (Speed grade:
+1 GHz core clock).
 
 Posting unit
 ------------
@@ -573,6 +582,255 @@ spot, now draws 2.62 mW a macro on average (0.62 by Liberty and 2 assumed)
 against 4.71 mW before. Run s10 measured 0.89% on VDD and 1.40% on VSS
 (1.20% and 2.37% in run s9).
 
+Speed grade: 1 GHz core clock
+-----------------------------
+
+The chip's faster grade clocks its four engines at 1 GHz. Release 3.0 closes
+both revisions at a core clock of 1.000 ns; everything else in this
+specification stays: the corners, OCV and uncertainty, the register port and
+scan shift at 100 MHz, the port budgets as absolute delays outside the block
+(west 470 ps, east 590 ps), the rates and latencies, the SLVT limit, the
+macros, the die, the pin order and the edges. A layout that meets 1 GHz
+meets 850 MHz; release 2.0 (commit f2de225) is the last release closed at
+850 MHz and stays buildable from its commit.
+
+Failing list
+~~~~~~~~~~~~
+
+Before any RTL change, run t1 timed run s10's routed layouts of both
+revisions at 1000 ps (``runs/t1_failing_list.rst``; ``make endpoints`` lists
+every endpoint below a stated slack, by class). The base failed setup at 23
+endpoints, to -32.3 ps: ``cmd_out_ready`` and ``cpl_in_valid`` into clock
+gate enables (10, to -32.3 ps), the register counters (8, to -14.4 ps), the
+posting unit's context write-back (-17.9 ps) and four digest and sweeper
+compares (to -10.9 ps). The late change failed as well through its spares,
+-123.8 ps at ``decision_send``: its event passed the whole lookup compare
+before the spare gate. No memory clock gate enable, memory output, output
+port or crossing failed, and hold at FF had three endpoints between +5.9 and
++9.9 ps. Only the first two classes are structural; the others are the
+misses of a layout repaired for 1.176 ns.
+
+Budgets
+~~~~~~~
+
+Times are at SS with OCV, from the mean clock arrival at the registers, to
+which the port delays count (Clocks and resets), less the 35 ps of
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - budget inside the block
+     - run t1 (s10 at 1 GHz)
+     - run u4 (flow extraction)
+   * - east input into a register
+     - 1000 - 590 - 35 = 375 ps less the flop's setup and the capture
+       clock's spread, about 300 ps
+     - no miss
+     - +8.9 ps at worst: ``cpl_in_data`` into a completion queue slot's
+       retry bit, whose gated clock arrives 90 ps ahead of the mean
+   * - east input into a clock gate's enable
+     - a gate's clock arrives about 175 ps ahead of the mean and its setup
+       is 69 ps: about 130 ps; the rule allows none
+     - -32.3 ps
+     - none left (rule below)
+   * - west inputs
+     - 120 ps more than the east ones in each case
+     - no miss
+     - as the east ones
+   * - outputs
+     - 375 ps (east) and 495 ps (west) from the mean arrival to the port:
+       clock to output, the output stage's select, the port buffer and wire
+     - no miss
+     - none below +150 ps
+   * - memory clock gate enables
+     - the gate's clock is taken two buffer levels above its leaf
+       (Memory clock gating), so its enable has about 60 ps less than a
+       register
+     - no miss
+     - +128.1 ps at worst (a completion store gate)
+   * - lookup compare, cycle of the read data
+     - the macro's clock to output, 218 ps and 240 ps with its 10% derate,
+       the merge of a write of that cycle, the compare and the event
+     - see the late change
+     - +33.9 ps at the event register; per-way results +62.0 ps and more
+   * - lookup decision, next cycle
+     - way pick and decision from registered per-way results
+     - no miss
+     - none below +150 ps, the four registers that the late change
+       rewires included
+   * - posting context loop
+     - read-forward, pointer wrap and write-back in one cycle, about 740 ps
+       of the 965 ps
+     - -17.9 ps
+     - +145.0 ps at worst
+   * - register counters
+     - a 32-bit increment in one cycle
+     - -14.4 ps
+     - +78.7 ps at worst
+
+Run u4 is the layout that release 3.0's flow gives
+(``runs/u1_speed_grade_layouts.rst``); its figures come from
+``make endpoints`` with ``ENDPOINT_SETUP_PS=150`` on the flow's extraction,
+and sign-off's own are in the run record of the release.
+
+RTL changes
+~~~~~~~~~~~
+
+Each change names the class of run t1 that it fixes. None adds a cycle to a
+command's or a completion's path, or changes a port's behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - class
+     - cycle cost
+   * - staging output stage: two entries with a write and a read pointer;
+       read data goes to the entry at the write pointer, the ports show the
+       entry at the read pointer, and ``cmd_out_ready`` moves only the read
+       pointer and the valid flags (``cpe_stage_buf``)
+     - east input into a clock gate's enable (``cmd_out_ready``)
+     - none
+   * - completion queue: the slot at the tail is free while
+       ``cpl_in_ready`` is high, so it takes the port's tag and data in every
+       such cycle, and ``cpl_in_valid`` moves only the tail (``cpe_cpl_rx``)
+     - east input into a clock gate's enable (``cpl_in_valid``)
+     - none
+   * - capsule parser: the beat register takes the port in every cycle with
+       ``cap_in_ready`` high and a flag records the accepted beat; bytes 8 to
+       31 of the previous beat wait in a register of their own, and each SQE
+       half is loaded from the two registers, the low half one cycle later
+       than before, still ahead of its write to the staging slot
+       (``cpe_cap_parser``)
+     - west input into a clock gate's enable (``cap_in_valid``; no miss in
+       run t1, 120 ps more than the east inputs, changed by the rule)
+     - none
+   * - response output register: clocked while a response is on offer and
+       loaded through its data path when ``rsp_out_ready`` or its empty state
+       lets the next one in; a built response is written to the queue entry
+       at the write pointer whenever the stage holds one, and ready decides
+       only whether the pointer moves past it (``cpe_rsp_builder``)
+     - west input into a clock gate's enable (``rsp_out_ready``, as above)
+     - none
+   * - lookup: match and signature compared beside each tag macro on the word
+       read, with a write of that cycle merged in (``cpe_tag_table``); done,
+       retry, age, expiry and age order formed with the queued done writes in
+       the same cycle; per-way results and the late change's event
+       registered at edge L+3; way pick and decision in cycle L+3, as before
+       (``cpe_lookup``). The register block hands the lookup the epoch and
+       the window of the next cycle (``cpe_regs``), so each age is the one
+       that the decision's cycle sees.
+     - the late change through its spares
+     - none: the lookup loop stays at 3 cycles
+   * - none
+     - memory clock gate enables, posting context loop, register counters,
+       other
+     - the flow repairs them (run u4); each enable stays the access term
+       itself and ``dec_send`` the last term before the staging gate
+
+A valid input and its data thus need no holding register and no ready
+lowered a place earlier: the register that takes them is the one that
+already holds them, clocked by registered state. No ready input is
+registered.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Measured by the bench at a core clock of 1.0 ns (``make sim`` on commit
+1682eea, every run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+   * - new-command latency, last beat to ``cmd_out``
+     - 9 cycles
+     - 6 cycles
+   * - duplicate latency, last beat to ``rsp_out``
+     - 13 cycles
+     - 10 cycles
+   * - command interval on the workload
+     - 3 cycles
+     - 3.000 cycles
+   * - completion interval on the workload
+     - 2 cycles
+     - 1.840 cycles
+
+Which request wins
+~~~~~~~~~~~~~~~~~~
+
+No change moves which of two requests meeting on one entry or queue wins.
+The compare takes the same words, merged writes and queued done writes as
+before, and with the next cycle's epoch and window it forms the same ages
+and expiry, so every decision is the one that release 2.0 takes in the same
+cycle; a register write of the window that lands in the cycle of the read
+data applies to that command, as it did when the compare ran a cycle later.
+The staging output stage and the response queue keep their order, and the
+completion queue's and the parser's registers take only what they took
+before, plus values that nothing reads. The interface is unchanged at its
+ports; the pipeline model was run again with the ages taken in the cycle of
+the read data (``doc/models.rst``).
+
+Late change designed in
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The event (a done hit of the same signature inside the window with
+``retry`` set) is registered in the cycle of the read data
+(``retry_hit_q``), one stage ahead of the four decision registers that the
+change rewires (``decision_send``, ``alloc_pending``, ``decision_replay``,
+``cnt_replay``); the base counts it in ``cnt_retry_hit``, whose next state
+carries it. The spare gate still comes last before those D pins, but its
+input is now a register. After global placement the event register, the
+counter and the four registers are placed side by side
+(``flow/shared_leaf_place.tcl``), two spare groups stand beside them with
+x4 gates besides the x2 ones (``SPARE_STRONG_ANCHORS``), and after the
+tree all six are moved onto one leaf (``flow/shared_leaf.tcl``; checked on
+the routed netlist by ``make shared-leaf``). The change takes the spare
+nearest the registers that each gate feeds. In run u1, before these steps,
+the placer had pulled ``decision_send`` and ``alloc_pending`` toward their
+loads, and the change took spares 93 and 102 um from them (-26.7 and -86.5 ps
+on global routes); in run u4 the spares stand 3 to 5 um from their registers
+and the paths through them have +130.4 to +480.7 ps of setup and +231.9 ps
+of hold at least (``make eco-paths``). In the base the four D pins have more
+than 150 ps of setup.
+
+Threshold voltage and sizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps with RVT, LVT and SLVT, RVT first, which also gives the flops
+and the clock buffers. After the tree, setup repair first takes only
+threshold-voltage swaps (a cell to a faster flavour of the same size,
+``repair_timing -sequence vt_swap``), then the full repair sizes, buffers
+and swaps again. In run u4 the first pass swapped 6,655 cells and took the
+worst slack at the tree from -300.0 to -156.8 ps before sizing; the final
+layout holds 10.24% SLVT cells (4,571) and 16.4% LVT (7,306) of the
+44,629 kit cells counted by ``make vt-share``, against 28% and against
+3.04% in run s10, and run u3, with the stock repair alone, 10.48%. Hold
+buffers are counted by kind by ``make hold-buffers``: 1,646 in run u4
+against 1,204 in run s10, 576 on scan links (348) and 759 on register data
+(428), of which 133 more at the capsule parser, whose beat register now
+takes ``cap_in_data`` without a select in front (``runs/u1_speed_grade_layouts.rst``).
+
+Clock and power
+~~~~~~~~~~~~~~~
+
+Skew at the port registers is held to 5% of the period, 50 ps: run u4 has
+46.3 ps by ``make port-skew``, the farthest being ``cap_in_ready``'s
+register, which also enables the parser's beat gate, whose clock arrives
+ahead of the leaves. A copy of the ready registers for the gates, so that the
+port registers drive only the ports, was tried in run u5 and gave 60.1 ps at
+another parser register: the tree builder spends skew on such paths, and the
+copy was not kept. Dynamic power
+scales with the clock, to about 35 mW by Liberty at 1 GHz on the workload
+against the goal of 48 mW. The specification's memory assumptions of 2 mW
+and 4 mW are for 850 MHz; this grade scales them and rounds up, 2.36 mW and
+4.71 mW, 75.42 mW in all, which can only raise the IR drop judged, and
+``liberty_power_mw`` = ``power_mw`` - 75.42.
+
 Size and associativity
 ----------------------
 
@@ -761,7 +1019,10 @@ covering the core and 6 beside the registers), 612 cells including the 51 tie
 cells, and 69.2 um2 of cell area, which adds 0.14 points to the utilization;
 the placement of release 2.0 leaves other free points, and run s10 has 53
 groups, 636 cells and 71.9 um2. The settings are ``SPARE_REACH_UM``,
-``SPARE_ANCHORS`` and ``SPARE_ANCHOR_GROUPS`` in ``flow/config.mk``. With the
+``SPARE_ANCHORS`` and ``SPARE_ANCHOR_GROUPS`` in ``flow/config.mk``. From
+release 3.0 the first anchor is the late change's registers, placed side by
+side, and its two groups carry an AND2x4, an OR2x4 and an INVx4 as well
+(``SPARE_STRONG_ANCHORS``; Speed grade: 1 GHz core clock). With the
 spares in, the routed base of run s9 filled 56.74% of the core by the
 project's outline check (56.80% in run s10), within 3 points of the
 specification's 56%, and timing repair took another course on the changed
@@ -820,7 +1081,9 @@ done write of that way (Done-write queue). It enters three terms:
 
 The decision registers keep their names. The change adds no flop, and the
 counter pulse is unchanged as a function, so the netlist change is confined
-to the replay and send terms beside the tag channel.
+to the replay and send terms beside the tag channel. From release 3.0 the
+event is a register of its own, set in the cycle of the read data, and the
+change's gates take it there (Speed grade: 1 GHz core clock).
 
 The change is made in metal alone on the base's routed database
 (``flow/eco_change.tcl``, ``make eco``). The revision's next states are the
@@ -828,7 +1091,8 @@ base's with the re-execution event folded in: an OR gate for ``decision_send``
 and one for ``alloc_pending``, an AND gate with the inverted event for
 ``decision_replay`` and ``cnt_replay``, which share one next-state net, and the
 inverter. For each gate the stage takes the free spare of that function
-nearest the centre of the pins that it joins, disconnects the spare's inputs
+nearest the registers that it feeds (from release 3.0; nearest the centre of
+the pins that it joins before), disconnects the spare's inputs
 from its tie net, joins them and its output to the change's nets, and moves
 the registers' D pins to the new nets. It adds, moves, removes and resizes no
 cell and leaves the fill in place. Only the nets whose pins changed lose their

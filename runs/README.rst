@@ -296,6 +296,58 @@ run that decided something follows the table, in its own file.
      - 0 (run s10)
      - as run s10
      - ``t1_failing_list.rst``
+   * - u1
+     - 1682eea (the RTL of the 1 GHz grade), the flow of release 2.0
+     - GDS and the late change
+     - +33.5 (final, flow extraction)
+     - 0 (final)
+     - +15.0 (global route)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``u1_speed_grade_layouts.rst``
+   * - u2
+     - the late change's registers side by side, one leaf, x4 spares
+     - GDS and the late change
+     - +35.3
+     - 0 (final)
+     - +15.0 (global route)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``u1_speed_grade_layouts.rst``
+   * - u3
+     - with ``cnt_retry_hit`` in the group, spares taken beside the
+       registers
+     - GDS and the late change
+     - +31.8
+     - 0 (final)
+     - +15.0 (global route)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``u1_speed_grade_layouts.rst``
+   * - u4
+     - threshold-voltage swaps first after the tree (the flow of the
+       commit that adds ``u1_speed_grade_layouts.rst``)
+     - GDS and the late change
+     - +33.0 (own report +8.9 at a port input)
+     - 0 (final)
+     - +15.0 (global route); 1,646 hold buffers
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``u1_speed_grade_layouts.rst``
+   * - u5
+     - u4 with copies of the ready registers for the gates (not kept)
+     - GDS
+     - +21.2
+     - 0 (final)
+     - +15.0 (global route); port skew 60.1 ps, over 50
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``u1_speed_grade_layouts.rst``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,

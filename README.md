@@ -19,55 +19,26 @@ gate of its own (`doc/plan.rst`, Memory clock gating).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base of run s10 (`make image`, commit 5759ece): the
-memory columns in grey, the placement shaded by its density (logic blue, hold
-buffers orange, clock tree green), the 53 spare cell groups as magenta
-squares and the pins in red, routing left out.
+The routed base of run s10 (`make image`, commit 5759ece): memories grey,
+logic blue, hold buffers orange, clock tree green, the 53 spare cell groups
+magenta, pins red, routing left out.
 
 ## Status
 
-**Release 2.0 is commit f2de225.** It gates each memory clock pin by
-its access for a new base, and makes the late change again in metal alone on
-the new base's spare cells (`runs/g1_memory_clock_gates.rst`,
-`runs/g2_gated_base.rst`). By Liberty the block now draws 29.3 mW on the
-workload, against 76.0 mW in release 1.1 and the goal of 48 mW. The RTL
-changed after the freeze for the second time: the SRAM wrappers and their
-new clock gate (commit fc780f1), for the `power` report of run s9; the first
-time was the done-write queue (commit e44f007, design review M2). The bench
-and the locked limits are the specification's, copied unchanged. Release 1.1
-(commit da88928) is the last release whose memories are clocked in every
-cycle, and it stays buildable from its commit: on a clean clone of da88928,
-`make gds` and `make eco` rebuilt both of its revisions to GDS with four threads in
-4.1 minutes, and the routed DEFs of both equal those of run s9 byte for byte. Release 1.0.3 (commit 19a3544) is the last without
-spare cells; releases 1.0, 1.0.1 and 1.0.2 are commits 23917de, bc19829 and
-20721e5.
+**Release 2.0 is commit f2de225.** Closed: run s10 (`make signoff
+SIGNOFF_RECORD=--record` on a clean clone of commit 5759ece) ended in
+`SIGNOFF PASS` on both revisions, every own check passed and refused its bad
+input, and `make release` passed both with the record compared
+(`runs/s10_release.txt`); the table gives its figures. Open: the list below.
+On commit 5033511, after the release, `make gds` and `make eco` gave routed
+DEFs and final netlists equal to run s10's byte for byte; the sign-off
+command was not run again on it. On a clean clone of release 1.1 (commit
+da88928) they gave routed DEFs equal to run s9's. Release 3.0, the 1 GHz
+speed grade, is in progress and not yet signed off; release 2.0 (commit
+f2de225) is the latest 850 MHz release and stays buildable from its commit.
 
-`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 5759ece
-(run s10) rebuilt both revisions to GDS and ran the sign-off command on each,
-in 65 minutes. The base, with its 26 memory clock gates and 53 spare groups,
-ended in `SIGNOFF PASS` with 28 checks passed, `goals` among them with
-`liberty_power_mw` at 29.26 mW. The late change took the same four spares as
-in release 1.1, routed the 10 nets whose pins changed again, and ended in
-`SIGNOFF PASS` with 29, its `frozen` check keeping `base_layers`: no cell or
-fill cell was added, moved, removed or resized. The checks left (antenna,
-rebuilt, levels, faults, record, and frozen for the base) had nothing to
-judge. Every own check of both revisions passed and refused its bad input,
-the memory clock gates' slack report and the floorplan check's gate item
-among them; 16 of the late change's 18 mutants were caught and the two
-listed as out of reach of any input survived; the late change's bench ran
-its re-execution tests on the gated design; and the hand-off views of both
-were built from the new layouts and checked. The run wrote
-`runs/signoff.csv` for both configurations. `make release` then ran `signoff
-run --release` on both, on the same build, with the figures compared
-against that record: the base ended in `SIGNOFF PASS` with 29 checks passed
-and the late change with 30, `record` among them (`runs/s10_release.txt`).
-Between 5759ece and the release the commits change only documents, records
-and the scripts that write them. After the release, commit 5033511 moved
-the repeated query of the memory clock gates and the timer scripts' design
-reading into one procedure each; on it, `make gds` and `make eco` gave
-routed DEFs and final netlists of both revisions equal to run s10's byte
-for byte, so main builds the layout that run s10 signed off; the sign-off
-command was not run again on it.
+The history of each release, with the runs and commits behind its figures,
+is in [`doc/release_notes.rst`](doc/release_notes.rst).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
@@ -91,71 +62,52 @@ command was not run again on it.
 
 `signoff/pending` is empty. These limits and weaknesses are listed:
 
-* A repeated backend completion that is checked after its tag was given to a
-  new command is taken as that command's completion; the tag carries no
-  generation, and the interface requires one completion per command
-  (`doc/design_review.rst`, M1, D1 and E2). It is a limit of the interface,
-  not a missed target.
-* The lookup decision check runs in `make sim` and `make sim-4state` (CI runs
-  the latter), but not in the sign-off command's bench, whose rules keep a
-  bench out of the design (`runs/b5_done_write_queue.rst`). That bench's
-  reference model holds the same rule at the ports: a capsule whose last
-  beat comes at or after the edge that accepts its command's response must
-  find the command done.
-* The bench's phase that catches the two mutants of the done-write queue
-  rests on a margin of a few cycles at an epoch edge
-  (`runs/b3_mutants.rst`). Four survivors are left in each revision, each
-  answered there, and a fifth in runs s9 and s10, `cpe_tag_table.sv:82`,
-  which runs s6 to s8 proved equivalent and the later runs did not; it is
-  answered there too.
-* Two of the 18 mutants of the late change survive its bench
-  (`runs/e2_eco_mutants.rst`). Their answer, that no input reaches them, is
-  reasoned from the RTL and not proved.
-* Three flow scripts repeat two net-query procedures: `flow/eco_change.tcl`
-  holds its own copy of those in `flow/macro_clocks_attach.tcl` and
-  `flow/scan_stitch.tcl`, so that the ECO stage sources none of the base's
-  flow hooks.
-* The three SRAM wrappers repeat their enable and clock gate lines, as they
-  already repeated their macro hook-up, and the ICGx4 model repeats the
-  ICGx1 model under its own name. The other repeats that the memory clock
-  gating added were removed after release 2.0 (commit 5033511).
-* The memories' Liberty is typical only, so every path through them is an
-  estimate with a 10% derate, and the memories' power figures are estimates
-  from the bench's workload without cell delays.
-* The gated base's clock tree, built on the new placement, has 29.3 ps of
-  skew at the port registers (15.0 ps in release 1.1, limit 58.8 ps) and
-  55.0 ps over all registers; it was not tuned further. The hand-off views'
-  `cpl_in_valid` setup arc moved from 79.8 to 27.5 ps at the slow corner,
-  about half of it from the later clock (`doc/integration.rst`).
+* A repeated backend completion checked after its tag went to a new command
+  is taken as that command's completion (no tag generation; the interface
+  requires one completion per command): a limit of the interface, not a
+  missed target (`doc/design_review.rst`, M1, D1 and E2).
+* The lookup decision check runs in `make sim` and `make sim-4state`, not in
+  the sign-off command's bench, whose reference model holds the same rule at
+  the ports (`runs/b5_done_write_queue.rst`).
+* The bench's phase that catches the done-write queue's two mutants rests on
+  a margin of a few cycles at an epoch edge; four survivors in each revision
+  and a fifth in runs s9 and s10 are answered in `runs/b3_mutants.rst`.
+* Two of the late change's 18 mutants survive its bench; that no input
+  reaches them is reasoned, not proved (`runs/e2_eco_mutants.rst`).
+* `flow/eco_change.tcl` repeats two net-query procedures of
+  `flow/macro_clocks_attach.tcl` and `flow/scan_stitch.tcl`.
+* The three SRAM wrappers repeat their enable, clock gate and macro hook-up
+  lines; the ICGx4 model repeats the ICGx1 model.
+* The memories' Liberty is typical only: paths through them are estimates
+  with a 10% derate, and their power is estimated from the bench's workload.
+* Port register skew is 29.3 ps (15.0 ps in release 1.1, limit 58.8 ps), not
+  tuned further; the views' `cpl_in_valid` setup arc moved from 79.8 to
+  27.5 ps at the slow corner, about half of it from the later clock
+  (`doc/integration.rst`).
 * The late change's worst setup path, through the spare OR gate to
-  `decision_send`, has +52.2 ps at sign-off (+39.1 ps in `make eco-paths`),
-  against +83.2 ps through the spares in release 1.1
+  `decision_send`, has +52.2 ps, against +83.2 ps in release 1.1
   (`runs/g2_gated_base.rst`).
-* The late change uses four spare gates and no flop: its event is the next
-  state of the existing `cnt_retry_hit` register, so the two flops beside the
-  tag macros that the change was planned with were not needed, and the
-  spare flops stay free.
-* The metal-only change rewires M1 to M5 and the vias V1 to V4: the sign-off
-  command's `frozen` check, run once with every layer listed, found those
-  changed and V5 to M9 unchanged (`runs/e3_spare_cells.rst`). The revision's
-  configuration keeps only the grid layers V7 to M9 frozen, so a later route
-  of the change may touch M6 and M7 as well.
+* The late change uses four spare gates and no flop; the spare flops stay
+  free.
+* The metal-only change rewires M1 to M5 and V1 to V4; its configuration
+  keeps only the grid layers V7 to M9 frozen, so a later route of the change
+  may touch M6 and M7 (`runs/e3_spare_cells.rst`).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/models/` the behavioural SRAM and clock-gate models for simulation |
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` simulation models of the SRAMs and clock gates |
 | `tb/` | self-checking testbench, reference model, probes, four-state reset check |
-| `eco/` | the late change as patches to the RTL and the bench, applied to a copy by `make eco-src` |
-| `model/` | Murphi models of the retry-suppression protocol and the lookup pipeline (`make model`) |
+| `eco/` | the late change as patches, applied to a copy by `make eco-src` |
+| `model/` | Murphi models of the protocol and the lookup pipeline (`make model`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings, the floorplan, power grid, scan, clock tree, ECO and hand-off scripts |
-| `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
+| `flow/` | flow settings and the layout and hand-off scripts |
+| `tools/` | all that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks and helpers |
-| `signoff/` | sign-off configurations of both revisions, locked limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review, models, integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `doc/` | specification (`plan.rst`), interface, design review, models, integration notes, release notes |
+| `runs/` | the table of runs and their records |
 
 ## Build and test
 
@@ -169,31 +121,31 @@ Test command (what CI runs):
     make ci
 
 `.ci/run` runs its steps in the three lanes that `make ci-lanes` lists, side
-by side on 15 cores: the sign-off command's lock, design, bench, coverage and
-mutant checks on the base; its lock, design and bench checks on the late
+by side on 15 cores: the sign-off command's lock, design, bench, coverage
+and mutant checks on the base; its lock, design and bench checks on the late
 change's patched sources, the four-state reset check and the bench in the
 four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit 5033511 (release 2.0 with the repeats removed) passed
-its 9 steps in 463 s, within the 20 minutes that CI aims at
-(`runs/b6_bench_build.rst`). The runs that show each
+clean clone of commit 5033511 passed its 9 steps in 463 s, within the 20
+minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 
-Other targets: `make sim` (the bench in Verilator, with the probes),
-`make sim-4state`, `make gds`, `make eco` (the late change on the base's
-spare cells, in metal alone), `make handoff` (GDS, LEF, Liberty and SPEF at three corners,
-netlist, SDC of each mode and the pin order of both revisions, into
-`build/handoff/`), `make image`, `make hold-buffers`, `make memory-gate-paths`, `make model` (Murphi,
-outside CI; needs Debian's `rumur`), and `make signoff`: both revisions from a
-clean build, the whole sign-off run of each, every own check with its failing
-case (four-state reset and bench, SLVT share, scan shift through every chain,
-outline and utilization, the bench's latency and rate figures, skew at the
-port registers, floorplan with the memory clock gates' cell and place,
+Other targets: `make sim` (the bench in Verilator, with the probes), `make
+sim-4state`, `make gds`, `make eco` (the late change on the base's spare
+cells, in metal alone), `make handoff` (GDS, LEF, Liberty and SPEF at three
+corners, netlist, SDC of each mode and the pin order of both revisions, into
+`build/handoff/`), `make image`, `make hold-buffers`, `make
+memory-gate-paths`, `make model` (Murphi, outside CI; needs Debian's
+`rumur`), and `make signoff`: both revisions from a clean build, the whole
+sign-off run of each, every own check with its failing case (four-state
+reset and bench, SLVT share, scan shift through every chain, outline and
+utilization, the bench's latency and rate figures, skew at the port
+registers, floorplan with the memory clock gates' cell and place,
 equivalence, the memory clock gates' enable and input slack (`make
-memory-gate-paths`), and for the late change its bench,
-the mutants of its change (`make eco-mutants`), equivalence, scan shift and
-the metal-only cell comparison with the spares used, `make eco-cells`), and the hand-off views.
-`make release` runs `signoff run --release` on both revisions once that run's
-`runs/signoff.csv` is committed.
+memory-gate-paths`), and for the late change its bench, the mutants of its
+change (`make eco-mutants`), equivalence, scan shift and the metal-only cell
+comparison with the spares used, `make eco-cells`), and the hand-off views.
+`make release` runs `signoff run --release` on both revisions once that
+run's `runs/signoff.csv` is committed.

@@ -190,7 +190,7 @@ signoff:
 	done; \
 	exit $$status
 
-handoff-views: handoff handoff-check-bad pin-order-bad
+handoff-views: handoff handoff-check-bad pin-order-bad port-arcs port-arcs-bad
 
 # the release bars on both revisions, once make signoff has written runs/signoff.csv and it is
 # committed: every check again, its figures compared with that record, and nothing pending

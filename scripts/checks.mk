@@ -10,7 +10,7 @@ OUTLINE_DEF ?= $(or $(firstword $(wildcard $(FINAL_DEF) $(PLACED_DEF))),$(FINAL_
 OUTLINE_BAD_DIR ?= $(BUILD_DIR)/outline_bad
 
 .PHONY: scan-shift scan-shift-bad outline outline-bad bench-figures bench-figures-bad port-skew port-skew-bad \
-	memory-gate-paths memory-gate-paths-bad
+	memory-gate-paths memory-gate-paths-bad endpoints endpoints-bad shared-leaf shared-leaf-bad port-arcs port-arcs-bad
 
 # every chain shifted in the shift mode, on the gate-level netlist
 scan-shift:
@@ -158,3 +158,26 @@ shared-leaf-bad: $(FINAL_GDS)
 	! python3 $(CHECKS_ROOT)/scripts/shared_leaf.py --netlist $(SHARED_LEAF_BAD_DIR)/netlist.v \
 		--config $(CHECKS_ROOT)/flow/config.mk > $(SHARED_LEAF_BAD_DIR)/shared_leaf.log
 	grep '^SHARED LEAF FAIL: .*clock nets: .*clk (u_lookup.decision_send' $(SHARED_LEAF_BAD_DIR)/shared_leaf.log
+
+# each west and east port's arc in the base's slow view against its budget: the core period
+# and the setup uncertainty of the functional constraints, the budgets outside the block that
+# they give each edge, and the mean clock arrival at the port registers from the port skew check
+PORT_ARC_PERIOD_PS = $(shell python3 -c 'print(round($(CORE_PERIOD_NS) * 1000))')
+PORT_ARC_ARGS = --liberty $(HANDOFF_DIR)/base/$(TOP)_slow.lib --pins $(HANDOFF_DIR)/base/$(TOP)_pins.csv \
+	--uncertainty-ps 35 --outside west=470 east=590
+PORT_ARCS_BAD_DIR ?= $(BUILD_DIR)/port_arcs_bad
+
+port-arcs: port-skew handoff-base
+	insertion=$$(sed -n 's/^FIGURE insertion_delay_clk_ps //p' $(BUILD_DIR)/port_skew.log); \
+	test -n "$$insertion" || { echo "PORT ARCS FAIL: no insertion delay in $(BUILD_DIR)/port_skew.log"; exit 1; }; \
+	python3 $(CHECKS_ROOT)/scripts/port_arcs.py $(PORT_ARC_ARGS) --period-ps $(PORT_ARC_PERIOD_PS) --insertion-ps $$insertion \
+		| tee $(BUILD_DIR)/port_arcs.log; exit $${PIPESTATUS[0]}
+
+# the check must refuse the arcs at a period of 600 ps, where the east inputs have no budget left
+port-arcs-bad: port-skew handoff-base
+	mkdir -p $(PORT_ARCS_BAD_DIR)
+	insertion=$$(sed -n 's/^FIGURE insertion_delay_clk_ps //p' $(BUILD_DIR)/port_skew.log); \
+	! python3 $(CHECKS_ROOT)/scripts/port_arcs.py $(PORT_ARC_ARGS) --period-ps 600 --insertion-ps $$insertion \
+		> $(PORT_ARCS_BAD_DIR)/port_arcs.log
+	grep '^FAIL east input cpl_in_valid: setup' $(PORT_ARCS_BAD_DIR)/port_arcs.log
+	grep '^PORT ARCS FAIL: ' $(PORT_ARCS_BAD_DIR)/port_arcs.log

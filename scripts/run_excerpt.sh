@@ -9,7 +9,7 @@ commit=$4
 run=$5
 verdicts='^(signoff 1\.|PASS  |FAIL  |N/A   |SIGNOFF )'
 # lines that name the tools stay in tools/ (tools/tool_names.txt lists the names)
-checks='^(XCHECK|PASS|FAIL|SCAN SHIFT|OUTLINE|BENCH FIGURES|PORT SKEW|FLOORPLAN|MEMORY GATES|MUTANTS|SURVIVED|FIGURE eco_|ECO CELLS|STEP|VIEWS|HANDOFF|  spare|FIGURE utilization|FIGURE slvt)'
+checks='^(XCHECK|PASS|FAIL|SCAN SHIFT|OUTLINE|BENCH FIGURES|PORT SKEW|PORT ARCS|SHARED LEAF|ENDPOINTS|CLASS|FLOORPLAN|MEMORY GATES|MUTANTS|SURVIVED|FIGURE eco_|ECO CELLS|STEP|VIEWS|HANDOFF|  spare|FIGURE utilization|FIGURE slvt)'
 
 echo "Run $run: make signoff SIGNOFF_RECORD=--record on a clean clone of commit $commit, then make release on the same build."
 echo "Written by scripts/run_excerpt.sh from the run's logs: the verdict lines of both sign-off runs, the own checks, the five worst setup and hold endpoints of each revision and the hand-off views."

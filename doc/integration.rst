@@ -454,17 +454,22 @@ delays.
 Spare cells
 -----------
 
-The base carries 53 groups of spare cells for changes in metal alone
-(Fatsia-CPE specification, Spare cells). Each group stands in one row: a tie
-cell, two inverters, a buffer, NAND2, NOR2, AND2, OR2, AOI21, OAI21 and XOR2
-gates, and a scan flop. Groups 1 and 2 stand beside the lookup decision
-registers, 3 and 4 beside the completion check and 5 and 6 beside the posting
-unit's context registers. The others cover the core, so that every point of
-the logic lies within 30 um of a group.
+The base carries 49 groups of spare cells for changes in metal alone
+(Fatsia-CPE specification, Spare cells; 53 in release 2.0). Each group stands
+in one row: a tie cell, two inverters, a buffer, NAND2, NOR2, AND2, OR2,
+AOI21, OAI21 and XOR2 gates, and a scan flop. Groups 1 and 2 stand beside the
+late change's registers (the lookup's event register ``retry_hit_q``,
+``cnt_retry_hit`` and the decision registers ``decision_send``,
+``alloc_pending``, ``decision_replay`` and ``cnt_replay``, which stand side
+by side on one clock leaf) and carry an AND2x4, an OR2x4 and an INVx4 as
+well; 3 and 4 stand beside the completion check and 5 and 6 beside the
+posting unit's context registers. The others cover the core, so that every
+point of the logic lies within 30 um of a group.
 
 Cells are named ``spare_N_KIND``, with ``N`` the group and ``KIND`` one of
 ``tie``, ``inv_1``, ``inv_2``, ``buf``, ``nand2``, ``nor2``, ``and2``,
-``or2``, ``aoi21``, ``oai21``, ``xor2`` and ``flop``. The group's tie net is
+``or2``, ``aoi21``, ``oai21``, ``xor2`` and ``flop``, and in groups 1 and 2
+also ``and2x4``, ``or2x4`` and ``invx4``. The group's tie net is
 ``spare_N_tie_low``. A spare gate is free while its output is open and its
 inputs are on its tie net. The flops are clocked by ``clk`` and linked in the
 scan chains like every other flop, and a free flop has its D pin on the tie
@@ -495,8 +500,8 @@ routed database (``flow/eco_change.tcl`` is the late change's):
 1. Synthesize the changed RTL and express each changed next state as the
    base's net with gates of the spares' functions added.
 2. Start an incremental global route.
-3. For each gate, take the free spare of its function nearest the centre of
-   the pins that it joins; disconnect its inputs from the tie net, join them
+3. For each gate, take the free spare of its function nearest the registers
+   that it feeds; disconnect its inputs from the tie net, join them
    and its output to the change's nets, and move the registers' pins to the
    new nets.
 4. Destroy the wires of every net whose pins changed, the tie nets of the

@@ -16,9 +16,9 @@ start = "build/fatsia_cpe/final/fatsia_cpe.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 except = [
-  "spare_1_or2",                # spare OR gate, now the set term of alloc_pending
-  "spare_2_or2",                # spare OR gate, now the set term of decision_send
-  "spare_2_and2",               # spare AND gate, now the clear term of decision_replay and cnt_replay
+  "spare_1_or2",                # spare OR gate, now the set term of decision_send
+  "spare_2_or2",                # spare OR gate, now the set term of alloc_pending
+  "spare_1_and2",               # spare AND gate, now the clear term of decision_replay and cnt_replay
   "spare_2_inv_2",              # spare inverter, now the inverted re-execution event
   "u_lookup.decision_send*",    # sends on the re-execution event
   "u_lookup.alloc_pending*",    # allocates on the re-execution event

@@ -1,17 +1,16 @@
 #!/usr/bin/env python3
 """Power of the memories and their clock gates by kind, from a sign-off run's instance list and
 the activity that its power check used: Liberty power of each kind on the workload, the share of
-cycles in which each memory clock pin takes an edge, and the specification's assumed power
-beside it. A report for the run records, not a check; it fails when a file, a memory or the
-clock's activity is missing."""
+cycles in which each memory clock pin takes an edge, and the assumed power that the locked
+limits add for each memory (macro_mw) beside it. A report for the run records, not a check; it
+fails when a file, a memory, a memory's assumed power or the clock's activity is missing."""
 import argparse
 import collections
 import csv
 import re
 import sys
+import tomllib
 
-# the specification's assumed power of each memory, mW
-ASSUMED_MW = {"fakeram_256x64": 2.0, "fakeregfile_128x64": 2.0, "fakeram_256x128": 4.0, "fakeram7_64x256": 4.0}
 KINDS = [("fakeram_256x64", "tags"), ("fakeram_256x128", "records"), ("fakeregfile_128x64", "contexts"),
          ("fakeram7_64x256", "staging")]
 MEMORY_CLOCK_PINS = ("clk", "rclk", "wclk")
@@ -33,8 +32,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--instances", required=True, help="the power check's instances.tsv")
     parser.add_argument("--activity", required=True, help="the activity file that the power check read")
+    parser.add_argument("--limits", required=True, help="the revision's limits, whose [power] macro_mw the sign-off adds")
     parser.add_argument("--clock", default="clk")
     arguments = parser.parse_args()
+
+    with open(arguments.limits, "rb") as limits:
+        assumed_mw = tomllib.load(limits).get("power", {}).get("macro_mw", {})
+    missing_assumed = [cell for cell, _ in KINDS if cell not in assumed_mw]
+    if missing_assumed:
+        print("MEMORY POWER FAIL: no assumed power in %s for %s" % (arguments.limits, ", ".join(missing_assumed)))
+        return 1
 
     rates = read_activity(arguments.activity)
     if arguments.clock not in rates or rates[arguments.clock] <= 0:
@@ -45,7 +52,7 @@ def main():
     rows = []
     with open(arguments.instances) as table:
         rows = list(csv.DictReader(table, delimiter="\t"))
-    memories = {row["instance"]: row["cell"] for row in rows if row["cell"] in ASSUMED_MW}
+    memories = {row["instance"]: row["cell"] for row in rows if row["cell"] in assumed_mw}
     if len(memories) != 22:
         print("MEMORY POWER FAIL: %d memories in %s, not 22" % (len(memories), arguments.instances))
         return 1
@@ -75,7 +82,7 @@ def main():
             key = "%s.%s" % (name, pin)
             if key in rates:
                 shares[cell].append(rates[key] / clock_rate)
-    missing = [cell for cell in ASSUMED_MW if not shares[cell]]
+    missing = [cell for cell in assumed_mw if not shares[cell]]
     if missing:
         print("MEMORY POWER FAIL: no clock pin activity for %s" % ", ".join(missing))
         return 1
@@ -85,7 +92,7 @@ def main():
     assumed_total = 0.0
     for cell, kind in KINDS:
         share = sum(shares[cell]) / len(shares[cell])
-        assumed = ASSUMED_MW[cell] * count[cell]
+        assumed = assumed_mw[cell] * count[cell]
         liberty_total += power[cell]
         assumed_total += assumed
         print("%-10s %-20s %5d %5d %12.3f %14.2f %12.1f" % (kind, cell, count[cell], len(shares[cell]), share, power[cell], assumed))

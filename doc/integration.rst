@@ -100,8 +100,8 @@ revision's folder holds these files:
    * - ``fatsia_cpe.def``
      - routed database, with fill, taps and the power grid
    * - ``fatsia_cpe.v``
-     - routed netlist without physical cells (47,321 instances in the base,
-       22 of them macros)
+     - routed netlist without physical cells (44,651 instance statements in
+       the base of run s12, 22 of them macros)
    * - ``fatsia_cpe.lef``
      - abstract of 186.192 um by 272.160 um, with the signal pins on M4
        (west and east) and M5 (north) and ``VDD`` and ``VSS`` on the M9
@@ -166,8 +166,9 @@ The SDC of each mode is read from ``constraints/func.sdc`` or
 ``constraints/shift.sdc`` on the routed design with its parasitics at the
 slow and fast corners, and written out whole. Each port delay then names as
 its reference the clock pin of the register nearest the mean clock arrival
-(``u_regs.counter_q[5][13]`` for ``clk`` and ``u_reg_if.reg_rdata[1]`` for
-``reg_clk`` in the base), so the files need nothing outside themselves.
+(``u_post.g_replay[5].entry_q[58]`` for ``clk`` and
+``u_reg_if.request_wdata[23]`` for ``reg_clk`` in the base of run s12), so
+the files need nothing outside themselves.
 
 The views are checked as they are built. The timer reads each Liberty view
 back (1,312 ports, 1,294 of them in 14 buses, so 1,326 pins with the bus
@@ -184,19 +185,18 @@ inside the die, one unplaced, one of no interface, one interface missing and
 a bus out of bit order (``tests/cases/pin_order_bad.def``). It also gives it
 a file that is no DEF, and expects each of these refused.
 
-The views below were built by ``make handoff`` in run s10 (commit 5759ece),
-from the routed databases of both revisions with the memory clock gates and
-the spare cells. All 1,314 LEF pins equal the DEF's in each, each Liberty
-view holds the 1,312 ports and both supply pins, and the pin order of the
-late change equals the base's. The two arcs that the check compares are the
-same in both revisions, since the ECO touches no port path. The sign-off
-slack is that of the base in the same run. The views of release 1.1 (run s9)
-gave a clock to output of 515.9, 370.2 and 286.1 ps and a setup of 79.8, 46.5
-and 26.2 ps; the tree of release 2.0 clocks the port registers about 27 ps
-later at the slow corner (see Clocks and resets); the clock to output moved
-by 29 ps at the slow corner and the setup by 52 ps, of which the later clock
-explains about half; the rest was not traced. Release 1.0.3's views, without spares, were built in runs
-s4 to s8 and gave a clock to output of 533.7, 376.5 and 287.8 ps.
+The views below were built by ``make handoff`` in run s12 (commit 67ee713),
+at the 1 GHz core clock, from the routed databases of both revisions. All
+1,314 LEF pins equal the DEF's in each, each Liberty view holds the 1,312
+ports and both supply pins, and the pin order of the late change equals the
+base's. The two arcs that the check compares are the same in both
+revisions, since the ECO touches no port path. The sign-off slack is that of
+the base in the same run. At 850 MHz, release 2.0's views (run s10) gave a
+clock to output of 545.0, 388.3 and 301.5 ps and a setup of 27.5, 9.3 and
+-0.8 ps, and release 1.1's (run s9) 515.9, 370.2 and 286.1 ps and 79.8, 46.5
+and 26.2 ps. The setup arc of ``cpl_in_valid`` fell from 27.5 to -24.1 ps at
+the slow corner, since the 1 GHz grade takes that input into the completion
+queue's tail pointer and flags instead of a clock gate's enable.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +206,120 @@ s4 to s8 and gave a clock to output of 533.7, 376.5 and 287.8 ps.
      - ``cpl_in_valid`` setup (ps)
      - sign-off setup, hold slack, ``func`` (ps)
    * - slow
-     - 545.0
-     - 27.5
-     - +140.8, +35.4
+     - 542.7
+     - -24.1
+     - +39.0, +16.1
    * - typical
-     - 388.3
-     - 9.3
-     - +265.2, +20.3
+     - 402.1
+     - -34.2
+     - +143.7, +15.8
    * - fast
-     - 301.5
-     - -0.8
-     - +330.6, +10.2
+     - 323.5
+     - -39.0
+     - +193.1, +4.3
+
+Each west and east port's arc in the slow view is held to its budget by
+``make port-arcs`` (``scripts/port_arcs.py``, run s12). A neighbour on the
+chip's tree is clocked with the block's registers, 341.7 ps after the clock
+pin at the slow corner, and its launch and wire take the port budget outside
+the block, so an input's setup arc may be at most 1,000 - 35 - outside -
+341.7 ps (33.3 ps east, 153.3 ps west) and an output's clock to output at
+most 1,000 - 35 - outside + 341.7 ps (716.7 ps east, 836.7 ps west). Each bus
+is given by its worst bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - arc (ps)
+     - budget (ps)
+     - margin (ps)
+   * - east
+     - ``cmd_out_ready`` setup
+     - -40.6
+     - 33.3
+     - 73.9
+   * - east
+     - ``cpl_in_valid`` setup
+     - -24.1
+     - 33.3
+     - 57.4
+   * - east
+     - ``cpl_in_data`` setup (bit 116)
+     - -45.4
+     - 33.3
+     - 78.7
+   * - east
+     - ``cpl_in_tag`` setup (bit 4)
+     - -57.1
+     - 33.3
+     - 90.5
+   * - east
+     - ``cmd_out_valid`` clock to output
+     - 542.7
+     - 716.7
+     - 174.0
+   * - east
+     - ``cmd_out_data`` clock to output (bit 453)
+     - 555.6
+     - 716.7
+     - 161.1
+   * - east
+     - ``cmd_out_tag``, ``cmd_out_qid`` clock to output
+     - 554.8
+     - 716.7
+     - 161.9
+   * - east
+     - ``cpl_in_ready`` clock to output
+     - 527.9
+     - 716.7
+     - 188.8
+   * - west
+     - ``cap_in_valid`` setup
+     - -1.8
+     - 153.3
+     - 155.1
+   * - west
+     - ``cap_in_last`` setup
+     - -24.0
+     - 153.3
+     - 177.3
+   * - west
+     - ``cap_in_data`` setup (bit 6)
+     - -55.1
+     - 153.3
+     - 208.4
+   * - west
+     - ``cap_in_qid`` setup (bit 2)
+     - -106.8
+     - 153.3
+     - 260.1
+   * - west
+     - ``rsp_out_ready`` setup
+     - 96.1
+     - 153.3
+     - 57.2
+   * - west
+     - ``cap_in_ready`` clock to output
+     - 666.0
+     - 836.7
+     - 170.7
+   * - west
+     - ``rsp_out_valid`` clock to output
+     - 643.1
+     - 836.7
+     - 193.6
+   * - west
+     - ``rsp_out_data`` clock to output (bit 207)
+     - 591.3
+     - 836.7
+     - 245.4
+   * - west
+     - ``rsp_out_qid`` clock to output (bit 3)
+     - 557.5
+     - 836.7
+     - 279.2
 
 The arcs are read at a transition of 20 ps and a load of 10 fF. The views of
 one revision take about half a minute with 4 threads.
@@ -289,8 +392,9 @@ clock trunk runs south.
 Clocks and resets
 -----------------
 
-``clk`` is the 850 MHz core clock and ``reg_clk`` the 100 MHz register
-clock, asynchronous to each other. ``clk`` drives every core register and all
+``clk`` is the core clock, 1 GHz in the speed grade of release 3.0 (850 MHz
+up to release 2.0), and ``reg_clk`` the 100 MHz register clock,
+asynchronous to each other. ``clk`` drives every core register and all
 22 memories, and ``reg_clk`` drives only the register port logic. Each
 enters at its north pin and has its own tree inside the block.
 
@@ -303,17 +407,21 @@ ahead of the registers around it. A gate opens only in a cycle with an
 access on its port; its enable is the access term that drives the macro's
 chip, read or write enable, and its test enable is tied low, so no memory
 takes a clock edge in scan shift. The gating is inside the block and changes
-nothing at its ports. At the slow corner the
-port registers of ``clk`` lie within 32.4 ps of their mean insertion delay of
-361.2 ps, and those of ``reg_clk`` within 1.4 ps of 94.3 ps (run s10, port
-skew check, with the SDC's 5% derate; run s9, before the memory clock gates,
-gave 15.5 ps of 333.9 ps and 1.6 ps of 108.5 ps).
+nothing at its ports. From release 3.0 the lookup's event register
+(``u_lookup.retry_hit_q``), ``cnt_retry_hit`` and the four decision
+registers that the late change rewires share one leaf of the tree, so that
+the change's short paths see no skew. At the slow corner the port registers
+of ``clk`` lie within 46.3 ps of their mean insertion delay of 341.7 ps, and
+those of ``reg_clk`` within 1.4 ps of 110.9 ps (run s12, port skew check,
+with the SDC's 5% derate; sign-off's clocks check reads 41.5 ps against the
+limit of 50 ps, 5% of the period). Run s10, at 850 MHz, gave 32.4 ps of
+361.2 ps and 1.4 ps of 94.3 ps.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The west ports have 470 ps outside the block and the
 east ports 590 ps, on ``clk``, and the register port has 4 ns on ``reg_clk``.
 The block's registers are clocked about one insertion delay after its clock
-pin (361 ps at the slow corner), so the chip's tree should clock the
+pin (342 ps at the slow corner), so the chip's tree should clock the
 neighbours' port registers at that time. A neighbour clocked earlier or later
 moves the difference between its own share of the period and the block's.
 
@@ -358,10 +466,11 @@ In the functional mode ``scan_en`` is held low. The shift mode runs both
 clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
 ``scan_out[0:6]`` carry the seven chains of ``clk`` flops and
 ``scan_in[7]`` and ``scan_out[7]`` the chain of ``reg_clk`` flops. The scan
-flop has an inverted output only, so chains 0 and 7, whose lengths (1,349
-and 85 flops) are odd, return their input inverted; chains 1 to 6 hold 1,350
-flops (run s10, scan shift check). The chains of ``clk`` include the 53 spare
-flops. The late change adds no flop, so its chains are the same.
+flop has an inverted output only, so chain 7, whose length (85 flops) is
+odd, returns its input inverted; chains 0 to 6 hold 1,372 flops each (run
+s12, scan shift check; in run s10 chains 0 and 7 were odd). The chains of
+``clk`` include the 49 spare flops. The late change adds no flop, so its
+chains are the same.
 
 Power
 -----
@@ -382,25 +491,48 @@ VSS strap.
 
 The static IR drop from the bumps to the cells is at most 3% of the supply on
 each rail. Sign-off judges it at the power on the testbench's workload with
-each memory's whole assumed power added to its Liberty figure (below). Run
-s10 measured 0.89% (6.2 mV, at a tag macro) on VDD and 1.40% (9.8 mV, at a
-context register file) on VSS on the base, at 93.3 mW, and the same on the
-late change. The drop in the chip above the bumps adds to the block's, so
-the chip has 2.11% on VDD and 1.60% on VSS left under a 3% limit at the
-cells. Release 1.1, with ungated memory clocks and a smaller addition,
-measured 1.20% and 2.37% (run s9).
+each memory's whole assumed power added to its Liberty figure (below). At
+the 1 GHz core clock, run s12 measured 1.04% (7.25 mV) on VDD and 1.67%
+(11.7 mV) on VSS on the base, at 110.0 mW, and the same on the late change.
+The drop in the chip above the bumps adds to the block's, so under a 3% limit
+at the cells the chip has 1.96% on VDD and 1.33% on VSS left; with four
+engines at 1 GHz the chip's own drop rises as well, and it should be judged
+against these figures rather than against 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, core clock
+     - judged power
+     - block's drop, VDD and VSS
+     - left to the chip under 3%, VDD and VSS
+   * - 3.0, 1 GHz (run s12)
+     - 110.0 mW, with 75.42 mW of memory assumptions
+     - 1.04%, 1.67%
+     - 1.96%, 1.33%
+   * - 2.0, 850 MHz (run s10)
+     - 93.3 mW, with 64 mW
+     - 0.89%, 1.40%
+     - 2.11%, 1.60%
+   * - 1.1, 850 MHz (run s9), memory clocks ungated
+     - 93.2 mW, with 17.2 mW
+     - 1.20%, 2.37%
+     - 1.80%, 0.63%
 
 The specification assumes 2 mW for each 64-bit-wide memory and 4 mW for each
-wider one. From release 2.0 each memory clock pin runs only in a cycle with
-an access (Fatsia-CPE specification, Memory clock gating), so a memory's
-Liberty power follows its activity and falls well below those figures on the
-workload. Sign-off therefore adds each memory's whole assumed power to its
-Liberty power (``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``, 64 mW over
-the 22 memories), which counts each memory's access energy twice and can
-only overstate the drop. The chip should budget each memory at the assumed
-power or at its own figure for its traffic, whichever is higher. The gated
-Liberty power of each memory on the workload (run s10, ``power``, from its
-instance list by ``scripts/memory_power.py``):
+wider one, at 850 MHz. The 1 GHz grade scales them with the clock and rounds
+up, 2.36 mW and 4.71 mW, which can only raise the drop judged. From release
+2.0 each memory clock pin runs only in a cycle with an access (Fatsia-CPE
+specification, Memory clock gating), so a memory's Liberty power follows its
+activity and falls well below those figures on the workload. Sign-off
+therefore adds each memory's whole assumed power to its Liberty power
+(``macro_mw`` in ``signoff/fatsia_cpe.limits.toml``, 75.42 mW over the 22
+memories at 1 GHz, 64 mW at 850 MHz), which counts each memory's access
+energy twice and can only overstate the drop. The chip should budget each
+memory at the assumed power or at its own figure for its traffic, whichever
+is higher. The gated Liberty power of each memory on the workload at 1 GHz
+(run s12, ``power``, from its instance list by ``scripts/memory_power.py``),
+beside both assumptions and release 2.0's figure at 850 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -410,46 +542,51 @@ instance list by ``scripts/memory_power.py``):
      - width (bits)
      - share of cycles with a clock edge
      - Liberty power on the workload, each (mW)
-     - assumed (mW)
-     - ungated, each (mW, run s9)
+     - assumed at 1 GHz (mW)
+     - assumed at 850 MHz (mW)
+     - Liberty power at 850 MHz, each (mW, run s10)
    * - fakeram_256x64
      - 8
      - 64
-     - 0.436
-     - 1.13 to 1.14
+     - 0.429
+     - 1.29 to 1.31
+     - 2.36
      - 2
-     - 2.43
+     - 1.13 to 1.14
    * - fakeregfile_128x64
      - 4
      - 64
-     - 0.063 to 0.149 (read and write clocks)
-     - 0.44 and 0.80
+     - 0.102 on average over the read and write clocks
+     - 0.48 to 0.89
+     - 2.36
      - 2
-     - 4.71
+     - 0.44 and 0.80
    * - fakeram_256x128
      - 8
      - 128
-     - 0.026
-     - 0.19
+     - 0.025
+     - 0.20
+     - 4.71
      - 4
-     - 2.42
+     - 0.19
    * - fakeram7_64x256
      - 2
      - 256
-     - 0.443
-     - 1.22 and 1.30
+     - 0.426
+     - 1.37 and 1.47
+     - 4.71
      - 4
-     - 2.51
+     - 1.22 and 1.30
 
-By Liberty alone the base draws 29.3 mW on the workload (sign-off's
-``liberty_power_mw``; the goal is at most 48 mW): 15.6 mW in the memories,
-0.08 mW in their 26 clock gates and 13.6 mW in the other cells. Sign-off's
-``power_mw``, with the 64 mW of assumptions, is 93.3 mW. The late change
-draws the same within 0.1 mW (run s10). Release 1.1 drew 76.0 mW by Liberty
-(93.2 mW with its own addition of 17.2 mW). The memories' Liberty has a
-typical corner only, so every power figure that passes through a memory is
-an estimate, and the activity comes from the bench's workload without cell
-delays.
+By Liberty alone the base draws 34.6 mW on the workload at 1 GHz (sign-off's
+``liberty_power_mw``; the goal is at most 48 mW): 17.6 mW in the memories,
+0.09 mW in their 26 clock gates and 17.0 mW in the other cells. Sign-off's
+``power_mw``, with the 75.42 mW of assumptions, is 110.0 mW. The late change
+draws the same within 0.1 mW (run s12). Release 2.0 drew 29.3 mW by Liberty
+at 850 MHz and release 1.1 76.0 mW (93.2 mW with its own addition of 17.2
+mW). The memories' Liberty has a typical corner only, so every power figure
+that passes through a memory is an estimate, and the activity comes from the
+bench's workload without cell delays.
 
 Spare cells
 -----------

@@ -7,6 +7,46 @@ release. The table of runs is ``runs/README.rst``, with a record of each run
 that decided something beside it. The README holds the current status, the
 targets table and the open list.
 
+Release 3.0
+-----------
+
+Release 3.0 is the commit whose message starts with "Release 3.0". It
+closes both revisions at a 1 GHz core clock (the specification's section
+Speed grade: 1 GHz core clock), with the ports, macros, die and pin order of
+release 2.0, which stays the last 850 MHz release (commit f2de225; a clean
+clone of it rebuilt both revisions with routed DEFs and netlists equal to run
+s10's).
+
+* Failing list: run t1 timed run s10's routed layouts at 1.000 ns: the base
+  failed at 23 endpoints (-32.3 ps, port inputs into clock-gate enables the
+  worst), the late change at -123.8 ps through its spares
+  (``runs/t1_failing_list.rst``).
+* RTL (commit 1682eea): no port input reaches a clock gate's enable (the
+  staging output stage with two entries and pointers, the completion queue's
+  tail slot and the parser's beat register taking the port whenever ready
+  is high, the response output register loaded through its data path); the
+  lookup compares in the cycle of the read data beside the macros and
+  registers per-way results and the late change's event, so the decision
+  cycle holds the way pick and decision only. No cycle was added; the bench,
+  the four-state check, scan shift, coverage and mutants pass, and the
+  pipeline model passes on the new schedule (commit e37a35b).
+* Flow (commit 1bfab98): the late change's registers side by side on one
+  clock leaf with x4 spares beside them, the change's spares taken beside
+  the registers they feed, threshold-voltage swaps before the full repair
+  after the tree (runs u1 to u5, ``runs/u1_speed_grade_layouts.rst``).
+* Own checks added: ``make endpoints`` (every endpoint below a stated slack,
+  by class), ``make shared-leaf``, ``make port-arcs``, each with its bad input.
+* Run s12 (``make signoff SIGNOFF_RECORD=--record`` on a clean clone of
+  commit 67ee713): ``SIGNOFF PASS`` on both revisions (28 and 29 checks),
+  every own check passed and refused its bad input, and ``make release``
+  passed both (29 and 30) with the record compared (``runs/s12_release.txt``,
+  ``runs/s12_speed_grade.rst``). Setup +39.0 ps, hold +4.3 ps; 34.58 mW by
+  Liberty (110.00 mW with the 75.42 mW of memory assumptions); drop 1.04% on
+  VDD and 1.67% on VSS; port skew 41.5 ps of 50; SLVT 10.24%; 44,629 placed
+  cells, 57.2% utilization; the late change metal-only on four spares, 11
+  nets rerouted. Run s11 on commit b8cd48d had failed the late change's
+  ``frozen`` check on release 2.0's spare names.
+
 Release 2.0
 -----------
 

@@ -348,6 +348,28 @@ run that decided something follows the table, in its own file.
      - 0 (router)
      - not recorded
      - ``u1_speed_grade_layouts.rst``
+   * - s11
+     - b8cd48d
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone
+     - +39.0 (base, sign-off)
+     - 0
+     - +4.3 (FF)
+     - not recorded
+     - 0
+     - 7,063 (cell area)
+     - commit 67ee713's message: the base passed, the late change failed
+       ``frozen`` on release 2.0's spare names; stopped
+   * - s12
+     - 67ee713
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone, then
+       ``make release``
+     - +39.0 (base), +39.2 (late change)
+     - 0
+     - +4.3 (FF)
+     - not recorded
+     - 0
+     - 7,063 (cell area)
+     - ``s12_speed_grade.rst``, ``s12_release.txt``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
@@ -357,4 +379,4 @@ Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``e3_spare_cells.rst``, and the memory clock gates in
 ``g1_memory_clock_gates.rst`` and ``g2_gated_base.rst``. The 1 GHz speed grade's
 failing list, every endpoint of run s10's layouts below the stated slack at 1000 ps, is
-``t1_failing_list.rst``.
+``t1_failing_list.rst``, its layouts ``u1_speed_grade_layouts.rst`` and the signed-off base against run s10 ``s12_speed_grade.rst``.

@@ -175,7 +175,12 @@ it equivalent, so control logic reads 16 of 20 (80.0%) there, against the bar
 of 14; its answer in the first table stands. Run s10, with the memory clock
 gates of release 2.0, drew over the new RTL and left the same five
 survivors in each revision: 96.7% over all modules (29 of 30) and 80.0% in
-control logic (16 of 20). The late change's
+control logic (16 of 20). Runs s11 and s12, on the RTL of the 1 GHz grade,
+drew over the changed lines and left the same five survivors, each at its
+line in the new files: ``cpe_sweeper.sv:51``, ``cpe_tag_table.sv:90`` (82
+before), ``cpe_cpl_rx.sv:234`` (231), ``cpe_cap_parser.sv:200`` (194) and
+``cpe_regs.sv:128`` (126), with 96.7% and 80.0% as before; the answers above
+stand for each. The late change's
 bench runs the phase too, in its own ``duplicates`` run (341 us, 1.5 s), and
 passes.
 

@@ -81,3 +81,10 @@ its 9 steps in 463 s (``signoff-function`` 324 s; ``eco-signoff-function``
 1 s), while no other run was on the machine. The late change's bench check
 still sets the time; why each lane took longer than on commit 19a3544 was not
 looked into.
+
+A dry run of the same kind on commit 67ee713 (release 3.0's design at the
+1 GHz core clock) passed its 9 steps in 549 s (``signoff-function`` 380 s;
+``eco-signoff-function`` 537 s, ``xcheck`` 1 s, ``sim-4state`` 10 s;
+``place`` 109 s, ``check-floorplan`` 3 s, ``equiv`` 17 s, ``early`` 176 s,
+``vt-share-placed`` 2 s), while ``make release`` of run s12 ran beside it on
+the same machine, so the times are longer than the steps alone would take.

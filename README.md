@@ -1,7 +1,7 @@
 # Fatsia-CPE
 
 Fatsia-CPE is an NVMe-oF target command capsule engine with retry suppression,
-for ASAP7 at 850 MHz. It takes NVMe/TCP command capsules from the transport,
+for ASAP7 at 1 GHz (850 MHz up to release 2.0). It takes NVMe/TCP command capsules from the transport,
 looks each command up in a 2,048-entry, 4-way outstanding table, replays the
 stored completion of a command that has already completed, drops a duplicate
 still in flight, and sends every new command to the backend with an 11-bit
@@ -15,48 +15,53 @@ error with Do Not Retry clear; it is a metal-only ECO on the base's routed
 database, which joins four of the base's spare gates to the decision logic
 (`doc/integration.rst` says how to choose). From release 2.0 each memory
 clock pin runs only in a cycle with an access on its port, through a clock
-gate of its own (`doc/plan.rst`, Memory clock gating).
+gate of its own (`doc/plan.rst`, Memory clock gating). From release 3.0 the
+core clock is 1 GHz, with the ports, macros, die and pin order unchanged
+(`doc/plan.rst`, Speed grade: 1 GHz core clock).
 
 ![routed layout](doc/layout.png)
 
-The routed base of run s10 (`make image`, commit 5759ece): memories grey,
-logic blue, hold buffers orange, clock tree green, the 53 spare cell groups
+The routed base of run s12 (`make image`, commit 67ee713): memories grey,
+logic blue, hold buffers orange, clock tree green, the 49 spare cell groups
 magenta, pins red, routing left out.
 
 ## Status
 
-**Release 2.0 is commit f2de225.** Closed: run s10 (`make signoff
-SIGNOFF_RECORD=--record` on a clean clone of commit 5759ece) ended in
-`SIGNOFF PASS` on both revisions, every own check passed and refused its bad
-input, and `make release` passed both with the record compared
-(`runs/s10_release.txt`); the table gives its figures. Open: the list below.
-On commit 5033511, after the release, `make gds` and `make eco` gave routed
-DEFs and final netlists equal to run s10's byte for byte; the sign-off
-command was not run again on it. On a clean clone of release 1.1 (commit
-da88928) they gave routed DEFs equal to run s9's. Release 3.0, the 1 GHz
-speed grade, is in progress and not yet signed off; release 2.0 (commit
-f2de225) is the latest 850 MHz release and stays buildable from its commit.
+**Release 3.0 is the commit whose message starts with "Release 3.0"**, the
+one that adds `runs/s12_release.txt`. Closed: run s12
+(`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 67ee713)
+ended in `SIGNOFF PASS` on both revisions at the 1 GHz core clock, every own
+check passed and refused its bad input, and `make release` passed both with
+the record compared (`runs/s12_release.txt`, `runs/s12_speed_grade.rst`); the
+table gives its figures. `signoff/pending` is empty. Open: the list below.
+Release 2.0 (commit f2de225) is the last 850 MHz release and stays buildable
+from its commit: on a clean clone of it `make gds` and `make eco` took 3.7
+minutes and gave routed DEFs and final netlists equal to run s10's byte for
+byte. A dry run of `.ci/run` with an empty `HOME` on a clean clone of commit
+67ee713 passed its 9 steps in 549 s, with `make release` running beside it.
 
 The history of each release, with the runs and commits behind its figures,
 is in [`doc/release_notes.rst`](doc/release_notes.rst).
 
 | target | specification | base | late change | source |
 |---|---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS with 5% OCV and 35 ps uncertainty | setup +140.8 ps (SS), hold +10.2 ps (FF), both modes, every corner; memory clock gate enables +169.1 ps at worst | setup +52.2 ps, hold +10.2 ps; through the spares +39.1 ps setup, +92.2 ps hold | run s10 (commit 5759ece), `slack`; `make memory-gate-paths`, `make eco-paths` |
-| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s10 (commit 5759ece), bench `workload` |
-| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s10 (commit 5759ece), bench `workload` |
-| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s10 (commit 5759ece), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 11 cycles (10 in the workload) | 10 cycles (10 in the workload) | run s10 (commit 5759ece), bench, worst of all runs |
-| power | `liberty_power_mw` at most 48 mW on the workload; IR judged at `power_mw`, with 64 mW of memory assumptions added | `power_mw` 93.26 mW, `liberty_power_mw` 29.26 mW (15.61 mW in the memories, 0.08 mW in their gates) | 93.33 mW, 29.33 mW | run s10 (commit 5759ece), `power`, `goals`; `scripts/memory_power.py` |
-| static IR drop | at most 3% per rail | 1.40% (9.8 mV) on VSS, 0.89% on VDD | 1.40%, 0.89% | run s10 (commit 5759ece), `ir` |
-| placed cells | about 50,000 | 42,968 cells: 636 spare cells in 53 groups, 26 memory clock gates, 1,204 hold buffers; 8,479 taps, 22 macros; 34,129 cells at synthesis | 42,968 cells, 4 of the spares in use | run s10 (commit 5759ece), `size`, `placement`; hold buffers by `make hold-buffers` |
-| utilization | 56% | 56.8% | 56.8% | run s10 (commit 5759ece), `placement` |
-| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s10 (commit 5759ece), `goals` (at most 50,675 um2) |
-| clock | skew bounded at the port registers | `clk`: 29.3 ps at the port registers (limit 58.8), 55.0 ps over all registers, insertion 350 ps at SS | 29.3 ps, 55.0 ps, 350 ps | run s10 (commit 5759ece), `clocks` |
-| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s10 (commit 5759ece), `routing`, `drc` |
-| coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | run s10 (commit 5759ece), `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 96.7%, 80.0% in control | 96.7%, 80.0% in control; of 18 mutants of the change, 16 caught and 2 that no input reaches | run s10 (commit 5759ece), `mutants`; `make eco-mutants` |
-| ECO size | at most 300 cells added or moved | not applicable | metal-only: 0 cells added, moved, removed or resized, fill unchanged, 4 spares used, 10 nets rerouted, base layers unchanged | run s10 (commit 5759ece), `frozen`; `make eco-cells` |
+| core clock | 1 GHz (1.000 ns) at SS with 5% OCV and 35 ps uncertainty (850 MHz up to release 2.0) | setup +39.0 ps (SS), hold +4.3 ps (FF), both modes, every corner; memory clock gate enables +128.1 ps at worst | setup +39.2 ps, hold +4.3 ps; through the spares +130.4 ps setup, +231.9 ps hold | run s12 (commit 67ee713), `slack`; `make memory-gate-paths`; `make eco-paths` on run u4's equal layout |
+| port budgets | west 470 ps, east 590 ps outside the block | every west and east port's arc within its budget, least margins 57.2 ps (`rsp_out_ready`) and 57.4 ps (`cpl_in_valid`) | the same arcs | run s12 (commit 67ee713), `make port-arcs` |
+| command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s12 (commit 67ee713), bench `workload` |
+| completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s12 (commit 67ee713), bench `workload` |
+| new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s12 (commit 67ee713), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 10 cycles | 10 cycles | run s12 (commit 67ee713), bench, worst of all runs |
+| power | `liberty_power_mw` at most 48 mW on the workload; IR judged at `power_mw`, with 75.42 mW of memory assumptions added (2 and 4 mW scaled to 1 GHz) | `power_mw` 110.00 mW, `liberty_power_mw` 34.58 mW (17.55 mW in the memories, 0.09 mW in their gates) | 110.08 mW, 34.66 mW | run s12 (commit 67ee713), `power`, `goals`; `scripts/memory_power.py` |
+| static IR drop | at most 3% per rail | 1.67% (11.7 mV) on VSS, 1.04% on VDD | 1.67%, 1.04% | run s12 (commit 67ee713), `ir` |
+| placed cells | about 50,000 | 44,629 cells: 594 spare cells in 49 groups, 26 memory clock gates, 1,646 hold buffers; 22 macros; 34,801 cells at synthesis | 44,629 cells, 4 of the spares in use | run s12 (commit 67ee713), `size`, `placement`; hold buffers by `make hold-buffers` |
+| SLVT share | at most 28% | 10.24% (LVT 16.37%) | the same cells | run s12 (commit 67ee713), `make vt-share` |
+| utilization | 56% | 57.2% | 57.2% | run s12 (commit 67ee713), `placement` |
+| outline | about 1.5:1, taller than wide | die 186.192 x 272.160 um (1.46:1), 50,674 um2 | the same | run s12 (commit 67ee713), `goals` (at most 50,675 um2) |
+| clock | skew at the port registers at most 5% of the period | `clk`: 41.5 ps at the port registers (limit 50), 63.4 ps over all registers, insertion 329 ps at SS | 41.5 ps, 63.4 ps, 329 ps | run s12 (commit 67ee713), `clocks` |
+| routing | signals on M1 to M7, no router violation | 0 violations, 0 DRC violations | 0, 0 | run s12 (commit 67ee713), `routing`, `drc` |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | 100% of lines, 99.2% of branches | run s12 (commit 67ee713), `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 96.7%, 80.0% in control | 96.7%, 80.0% in control; of 19 mutants of the change, 17 caught and 2 that no input reaches | run s12 (commit 67ee713), `mutants`; `make eco-mutants` |
+| ECO size | at most 300 cells added or moved | not applicable | metal-only: 0 cells added, moved, removed or resized, fill unchanged, 4 spares used, 11 nets rerouted, base layers unchanged | run s12 (commit 67ee713), `frozen`; `make eco-cells` |
 
 ### Open
 
@@ -71,22 +76,33 @@ is in [`doc/release_notes.rst`](doc/release_notes.rst).
   the ports (`runs/b5_done_write_queue.rst`).
 * The bench's phase that catches the done-write queue's two mutants rests on
   a margin of a few cycles at an epoch edge; four survivors in each revision
-  and a fifth in runs s9 and s10 are answered in `runs/b3_mutants.rst`.
-* Two of the late change's 18 mutants survive its bench; that no input
-  reaches them is reasoned, not proved (`runs/e2_eco_mutants.rst`).
+  and a fifth in runs s9 to s12 (at new line numbers in s12) are answered in
+  `runs/b3_mutants.rst`.
+* Two of the late change's 19 mutants survive its bench; that no input
+  reaches them is reasoned, not proved (`tests/cases/eco_mutants.toml`).
 * `flow/eco_change.tcl` repeats two net-query procedures of
   `flow/macro_clocks_attach.tcl` and `flow/scan_stitch.tcl`.
 * The three SRAM wrappers repeat their enable, clock gate and macro hook-up
   lines; the ICGx4 model repeats the ICGx1 model.
 * The memories' Liberty is typical only: paths through them are estimates
   with a 10% derate, and their power is estimated from the bench's workload.
-* Port register skew is 29.3 ps (15.0 ps in release 1.1, limit 58.8 ps), not
-  tuned further; the views' `cpl_in_valid` setup arc moved from 79.8 to
-  27.5 ps at the slow corner, about half of it from the later clock
-  (`doc/integration.rst`).
-* The late change's worst setup path, through the spare OR gate to
-  `decision_send`, has +52.2 ps, against +83.2 ps in release 1.1
-  (`runs/g2_gated_base.rst`).
+* Port register skew is 41.5 ps against the limit of 50 ps (29.3 ps at 850
+  MHz): `cap_in_ready`'s register, which also enables the parser's beat
+  gate, is clocked ahead of the mean; a copy of the ready registers for the
+  gates made it worse (60.1 ps, run u5) and was not kept.
+* Hold at FF is +4.3 ps, at `cap_in_data` into the parser's beat register,
+  which now takes the port with no select in front; hold buffers rose from
+  1,204 to 1,646 (`runs/u1_speed_grade_layouts.rst`), the rise on scan links
+  not traced link by link.
+* The project's timing scripts (`scripts/read_routed.tcl`: endpoint
+  listing, port skew, memory gate paths) read the constraints before the
+  parasitics, so their port path figures are pessimistic against sign-off's
+  by up to about 30 ps in setup and 5.5 ps in hold; run t1's failing list
+  and the port skew figure of 46.3 ps were made that way
+  (`runs/s12_speed_grade.rst`).
+* The completion queue's tail slot and the parser's beat register are
+  clocked in every cycle with ready high, not only on a transfer; the clock
+  network draws 3.84 mW against 2.84 mW at 850 MHz, not split by cause.
 * The late change uses four spare gates and no flop; the spare flops stay
   free.
 * The metal-only change rewires M1 to M5 and V1 to V4; its configuration
@@ -128,8 +144,9 @@ four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit 5033511 passed its 9 steps in 463 s, within the 20
-minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
+clean clone of commit 67ee713 passed its 9 steps in 549 s, with `make release`
+running beside it, within the 20 minutes that CI aims at
+(`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 
 Other targets: `make sim` (the bench in Verilator, with the probes), `make
@@ -137,7 +154,7 @@ sim-4state`, `make gds`, `make eco` (the late change on the base's spare
 cells, in metal alone), `make handoff` (GDS, LEF, Liberty and SPEF at three
 corners, netlist, SDC of each mode and the pin order of both revisions, into
 `build/handoff/`), `make image`, `make hold-buffers`, `make
-memory-gate-paths`, `make model` (Murphi, outside CI; needs Debian's
+memory-gate-paths`, `make endpoints`, `make port-arcs`, `make shared-leaf`, `make model` (Murphi, outside CI; needs Debian's
 `rumur`), and `make signoff`: both revisions from a clean build, the whole
 sign-off run of each, every own check with its failing case (four-state
 reset and bench, SLVT share, scan shift through every chain, outline and

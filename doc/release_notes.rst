@@ -10,7 +10,7 @@ targets table and the open list.
 Release 3.0
 -----------
 
-Release 3.0 is the commit whose message starts with "Release 3.0". It
+Release 3.0 is commit 15ed6e7. It
 closes both revisions at a 1 GHz core clock (the specification's section
 Speed grade: 1 GHz core clock), with the ports, macros, die and pin order of
 release 2.0, which stays the last 850 MHz release (commit f2de225; a clean

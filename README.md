@@ -27,7 +27,7 @@ magenta, pins red, routing left out.
 
 ## Status
 
-**Release 3.0 is the commit whose message starts with "Release 3.0"**, the
+**Release 3.0 is commit 15ed6e7**, the
 one that adds `runs/s12_release.txt`. Closed: run s12
 (`make signoff SIGNOFF_RECORD=--record` on a clean clone of commit 67ee713)
 ended in `SIGNOFF PASS` on both revisions at the 1 GHz core clock, every own

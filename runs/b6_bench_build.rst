@@ -88,3 +88,10 @@ A dry run of the same kind on commit 67ee713 (release 3.0's design at the
 ``place`` 109 s, ``check-floorplan`` 3 s, ``equiv`` 17 s, ``early`` 176 s,
 ``vt-share-placed`` 2 s), while ``make release`` of run s12 ran beside it on
 the same machine, so the times are longer than the steps alone would take.
+
+On commit ad8a692, the last of release 3.0 (its changes since 67ee713 are
+records, documents and a report script that CI does not run), a dry run of
+the same kind passed its 9 steps in 368 s with no other run on the machine
+(``signoff-function`` 239 s; ``eco-signoff-function`` 361 s, ``xcheck`` 1 s,
+``sim-4state`` 6 s; ``place`` 51 s, ``check-floorplan`` 2 s, ``equiv`` 7 s,
+``early`` 103 s, ``vt-share-placed`` 0 s).

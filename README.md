@@ -38,7 +38,8 @@ Release 2.0 (commit f2de225) is the last 850 MHz release and stays buildable
 from its commit: on a clean clone of it `make gds` and `make eco` took 3.7
 minutes and gave routed DEFs and final netlists equal to run s10's byte for
 byte. A dry run of `.ci/run` with an empty `HOME` on a clean clone of commit
-67ee713 passed its 9 steps in 549 s, with `make release` running beside it.
+ad8a692 passed its 9 steps in 368 s (549 s on 67ee713 with `make release`
+running beside it).
 
 The history of each release, with the runs and commits behind its figures,
 is in [`doc/release_notes.rst`](doc/release_notes.rst).
@@ -144,8 +145,8 @@ four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit 67ee713 passed its 9 steps in 549 s, with `make release`
-running beside it, within the 20 minutes that CI aims at
+clean clone of commit ad8a692 passed its 9 steps in 368 s, within the 20
+minutes that CI aims at
 (`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 

@@ -396,7 +396,11 @@ Clocks and resets
 up to release 2.0), and ``reg_clk`` the 100 MHz register clock,
 asynchronous to each other. ``clk`` drives every core register and all
 22 memories, and ``reg_clk`` drives only the register port logic. Each
-enters at its north pin and has its own tree inside the block.
+enters at its north pin and has its own tree inside the block. ``reg_clk``
+may stop while no request is pending; the core runs without it. If it starts
+after the core has left reset, hold ``rst_n`` low until ``reg_rst_n`` has been
+low for four ``reg_clk`` edges, since the register port's request level is
+unknown until then.
 
 Each of the 26 memory clock pins (the four register files have two) is driven
 by a clock gate of its own, an ICGx4 named ``<wrapper>.u_clk_gate.u_icg``

@@ -292,7 +292,8 @@ CID, the command waits until one of them becomes done, and ``cap_in_ready``
 stays low meanwhile once the capsules behind it fill the engine.
 
 Commands leave ``cmd_out`` in the order in which their capsules were
-accepted. Replays leave ``rsp_out`` in capsule order among themselves;
+accepted. Replays leave ``rsp_out`` in capsule order among themselves, and
+responses to completions in the order in which the completions were accepted;
 between replays and completions the order is free.
 
 Completion and response
@@ -342,7 +343,8 @@ modulo their sizes, in the order of postings:
   toggles when the tail wraps to 0. With contexts cleared, the first pass
   reports phase 1.
 
-Back-to-back postings on one queue are allowed in consecutive cycles.
+Responses leave ``rsp_out`` in the order of their postings. Back-to-back
+postings on one queue are allowed in consecutive cycles.
 
 Latency and rate
 ----------------
@@ -367,24 +369,31 @@ the specification:
    * - ``new_latency_cycles``
      - cycles from the edge that accepts a new command's last beat to the
        first cycle of its ``cmd_out_valid``, with ``cmd_out_ready`` high
-       throughout and the command's set not full
+       throughout, the command's set not full and no earlier command waiting
+       ahead of it
      - at most 9
    * - ``dup_latency_cycles``
      - cycles from the edge that accepts a replayed duplicate's last beat to
        the first cycle of its ``rsp_out_valid``, with ``rsp_out_ready`` high
-       throughout
+       throughout and no earlier posting waiting ahead of it
      - at most 13
 
-The block accepts one capsule beat every cycle and one completion every
-cycle while its buffers have room. ``cap_in_ready`` falls when the staging
-buffer, the replay buffer or the lookup has no room for three more capsules,
-or while a command waits for a full set. ``cpl_in_ready`` falls when the
-completion path is full, which happens when ``rsp_out_ready`` is held low,
-when completions and replays together exceed one posting a cycle, or when the
-entry writes that make commands done queue up: a completion holds one of
-eight places from the read of its entry until its entry is written done, and
-while all eight are held no further completion is taken from the input
-queue. ``rsp_out`` is never held for these writes.
+The block accepts one capsule beat every cycle and one completion every cycle
+while its buffers have room. ``cap_in_ready`` falls when the staging buffer,
+the replay buffer or the lookup has no room for three more capsules.
+``cpl_in_ready`` falls when the completion path is full, which happens when
+``rsp_out_ready`` is held low, when completions and replays together exceed
+one posting a cycle, or when the entry writes that make commands done queue
+up: a completion holds one of eight places from the read of its entry until
+its entry is written done, and while all eight are held no further completion
+is taken from the input queue. ``rsp_out`` is never held for these writes.
+
+With its port ready, postings already made leave ``rsp_out`` one a cycle, and
+commands already decided for sending leave ``cmd_out`` at no less than one
+every three cycles. How fast the rest of a backlog drains depends on what it
+holds: duplicates take decision slots without a command, a command waiting for
+a full set holds the commands behind it, and completions share the tag memories
+with the lookups.
 
 Registers
 ---------
@@ -411,7 +420,9 @@ cleared by a core reset; writes to them are ignored.
      - R/W
      - 0
      - bit 0 ``ENABLE``: accept capsules; while low, ``cap_in_ready`` is low
-       and completions are discarded
+       and completions are discarded. Capsules already accepted, and one cut
+       by the write, are processed as usual; the cut one takes its remaining
+       beats once ``ENABLE`` is set again.
    * - 0x0004
      - ``STATUS``
      - R
@@ -429,8 +440,8 @@ cleared by a core reset; writes to them are ignored.
      - ``EPOCH_LEN``
      - R/W
      - 65536
-     - cycles of ``clk`` per epoch; a write below 4096 stores 4096. The
-       epoch, and with it the reconnect window, is counted in core clock
+     - bits 31:0: cycles of ``clk`` per epoch; a write below 4096 stores 4096.
+       The epoch, and with it the reconnect window, is counted in core clock
        cycles, so the same setting gives a time 15% shorter at a 1 GHz core
        clock than at 850 MHz (1.000 ns against 1.176 ns a cycle); the
        integration notes (Fatsia-CPE integration notes, Clocks and resets)
@@ -474,7 +485,8 @@ cleared by a core reset; writes to them are ignored.
      - ``CNT_CPL_POSTED``
      - R
      - 0
-     - completions posted as responses
+     - completions from ``cpl_in`` posted as responses; replays count only
+       in ``CNT_REPLAY``
    * - 0x003C
      - ``CNT_CPL_STRAY``
      - R
@@ -522,8 +534,9 @@ cleared by a core reset; writes to them are ignored.
      - bits 15:0 CQ tail, bit 16 phase
 
 Reserved bits read 0. The queue contexts ``q`` = 0 to 255 live in SRAM.
-Firmware sets a queue's sizes and SQID before traffic on it. A write to a
-context word while postings on that queue are in progress takes effect
+Firmware sets a queue's sizes and SQID before traffic on it, and writes a head
+no greater than ``SQ_LAST`` and a tail no greater than ``CQ_LAST``. A write to
+a context word while postings on that queue are in progress takes effect
 between two postings: for the low word the postings that follow use it; for
 the high word a posting in the same or the next cycle may overwrite it, so
 firmware writes pointers only while the queue is idle.
@@ -532,11 +545,11 @@ Sweeper
 -------
 
 The epoch counter advances every ``EPOCH_LEN`` cycles; a new ``EPOCH_LEN``
-applies from the next advance. The sweeper visits
-every entry at least once an epoch and frees each done entry whose age has
-reached ``WINDOW``; a freed entry is counted in ``CNT_FREED``. A command whose
-entry is done but expired is treated as new whether or not the sweeper has
-freed it yet.
+applies from the next advance, and the running epoch keeps the length it
+started with. The sweeper visits every entry at least once an epoch and frees
+each done entry whose age has reached ``WINDOW``; a freed entry is counted in
+``CNT_FREED``. A command whose entry is done but expired is treated as new
+whether or not the sweeper has freed it yet.
 
 Resets
 ------
@@ -551,10 +564,14 @@ Resets
      - all state lost: capsules, commands and responses in progress are
        dropped; ``cap_in_ready``, ``cpl_in_ready``, ``cmd_out_valid`` and
        ``rsp_out_valid`` low; registers and counters to reset values
-     - a request waits, unacknowledged
+     - a request waits, unacknowledged. A request whose access was done
+       before the reset may be acknowledged during it or the clear, with
+       that access's read data; a write so acknowledged is lost with the
+       reset.
    * - ``rst_n`` high, clear running
      - the outstanding table and queue contexts are written to zero in 256
-       cycles; ``cap_in_ready`` and ``cpl_in_ready`` low; ``INIT_DONE`` low
+       cycles; ``cap_in_ready`` and ``cpl_in_ready`` low; ``INIT_DONE`` low.
+       ``cpl_in_ready`` rises 257 cycles after the domain leaves reset.
      - a request waits, unacknowledged
    * - clear done, ``ENABLE`` low
      - ``cap_in_ready`` low; completions accepted and discarded

@@ -245,9 +245,8 @@ listed, and the specification should take them over.
        the age that release 2.0 computed in the decision's cycle.
    * - ``cap_in_ready``
      - The registered AND of the room conditions of the specification (Replay
-       buffer and room). The interface (Latency and rate) also says it falls
-       while a command waits for a full set; in the plan this happens only
-       through the lookup queue's room, and the two texts should agree.
+       buffer and room). A command waiting for a full set lowers it only
+       through the lookup queue's room.
 
 Results
 -------

@@ -196,11 +196,13 @@ Command pipeline
      -
      - ``rsp_out_valid``
 
-New-command latency is 6 cycles against the limit of 9, and duplicate
-latency 10 against 13, when no earlier work waits ahead of the command. The
-lookup serves one command every three cycles: read in cycle r, decision at
-edge r+3, the next read presented in cycle r+3. Capsules are three beats
-long, so lookups can never come closer than that.
+New-command latency is 6 cycles against the limit of 9, and duplicate latency
+10 against 13, when no earlier work waits ahead of the command. A
+register-port access to a context in the replay's posting cycle makes the
+duplicate latency 11 (Posting unit). The lookup serves one command every three
+cycles: read in cycle r, decision at edge r+3, the next read presented in
+cycle r+3. Capsules are three beats long, so lookups can never come closer
+than that.
 
 When all four ways of the set are in flight and none holds the command's
 queue and CID, the decision is "full": the same command reads its set again
@@ -358,8 +360,8 @@ or the value that it wrote in the previous cycle when the queue is the same
 (read-forward; the register files return the old word when read and written
 together), computes the next head and tail with their wrap (fast modular
 increment and compare, Operations on Numbers, section 4.2), writes back only
-the pointer bits with the write mask, and registers the CQE. Register-port
-accesses to the contexts use the ports in cycles that postings leave free.
+the pointer bits with the write mask, and registers the CQE. A register-port
+access to a context takes one posting cycle, in which no posting is selected.
 
 Memories
 --------
@@ -752,7 +754,8 @@ Measured by the bench at a core clock of 1.0 ns (``make sim`` on commit
      - 6 cycles
    * - duplicate latency, last beat to ``rsp_out``
      - 13 cycles
-     - 10 cycles
+     - 10 cycles with no earlier work; by the schedule, 11 with a register
+       access to a context in the posting cycle
    * - command interval on the workload
      - 3 cycles
      - 3.000 cycles

@@ -51,7 +51,7 @@ is in [`doc/release_notes.rst`](doc/release_notes.rst).
 | command rate | one every 3 cycles | 3.000 cycles | 3.000 cycles | run s12 (commit 67ee713), bench `workload` |
 | completion rate | one every 2 cycles | 1.84 cycles | 1.84 cycles | run s12 (commit 67ee713), bench `workload` |
 | new-command latency | at most 9 cycles | 6 cycles | 6 cycles | run s12 (commit 67ee713), bench, worst of all runs |
-| duplicate latency | at most 13 cycles | 10 cycles | 10 cycles | run s12 (commit 67ee713), bench, worst of all runs |
+| duplicate latency | at most 13 cycles | 10 cycles with no earlier work; by the schedule, 11 with a register access to a context in the posting cycle | 10 and 11 cycles | run s12 (commit 67ee713), bench, worst of all runs |
 | power | `liberty_power_mw` at most 48 mW on the workload; IR judged at `power_mw`, with 75.42 mW of memory assumptions added (2 and 4 mW scaled to 1 GHz) | `power_mw` 110.00 mW, `liberty_power_mw` 34.58 mW (17.55 mW in the memories, 0.09 mW in their gates) | 110.08 mW, 34.66 mW | run s12 (commit 67ee713), `power`, `goals`; `scripts/memory_power.py` |
 | static IR drop | at most 3% per rail | 1.67% (11.7 mV) on VSS, 1.04% on VDD | 1.67%, 1.04% | run s12 (commit 67ee713), `ir` |
 | placed cells | about 50,000 | 44,629 cells: 594 spare cells in 49 groups, 26 memory clock gates, 1,646 hold buffers; 22 macros; 34,801 cells at synthesis | 44,629 cells, 4 of the spares in use | run s12 (commit 67ee713), `size`, `placement`; hold buffers by `make hold-buffers` |

@@ -134,8 +134,10 @@ Second round
        before the reset completes a new command that reuses the tag.
      - serious
      - after a core reset, ``cap_in_ready`` stays low and completions are
-       discarded until ``ENABLE`` is set; firmware drains the backend first
-     - bench ``core_reset``
+       discarded until ``ENABLE`` is first set; firmware drains the backend
+       first. Clearing ``ENABLE`` later discards nothing, so commands in
+       flight then still complete
+     - bench ``core_reset``, whose run ends with the test ``disable_inflight``
    * - S3
      - A stray completion overwrites the stored record before the entry read
        finds it stray, so a later replay returns the stray status.

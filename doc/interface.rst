@@ -309,8 +309,10 @@ done, stamped with the epoch of that moment, and with its retry flag set when
 the status is an error (status code type or status code non-zero) with Do Not
 Retry clear.
 
-Completions accepted while ``CTRL.ENABLE`` is low are discarded and counted in
-``CNT_CPL_DISCARD``.
+Completions accepted after a core reset and before ``CTRL.ENABLE`` is first
+set are discarded and counted in ``CNT_CPL_DISCARD``; no entry is in flight
+then. Once ``ENABLE`` has been set, every completion is processed as above,
+whatever ``ENABLE``'s later value.
 
 The response capsule is one beat with ``rsp_out_last`` high and
 ``rsp_out_qid`` the command's queue:
@@ -419,8 +421,9 @@ cleared by a core reset; writes to them are ignored.
      - ``CTRL``
      - R/W
      - 0
-     - bit 0 ``ENABLE``: accept capsules; while low, ``cap_in_ready`` is low
-       and completions are discarded. Capsules already accepted, and one cut
+     - bit 0 ``ENABLE``: accept capsules; while low, ``cap_in_ready`` is
+       low. Completions are discarded only until ``ENABLE`` is first set
+       after a core reset, and processed from then on. Capsules already accepted, and one cut
        by the write, are processed as usual; the cut one takes its remaining
        beats once ``ENABLE`` is set again.
    * - 0x0004
@@ -496,7 +499,8 @@ cleared by a core reset; writes to them are ignored.
      - ``CNT_CPL_DISCARD``
      - R
      - 0
-     - completions discarded while ``ENABLE`` was low
+     - completions discarded after a core reset, before ``ENABLE`` was first
+       set
    * - 0x0044
      - ``CNT_RETRY_HIT``
      - R
@@ -573,8 +577,12 @@ Resets
        cycles; ``cap_in_ready`` and ``cpl_in_ready`` low; ``INIT_DONE`` low.
        ``cpl_in_ready`` rises 257 cycles after the domain leaves reset.
      - a request waits, unacknowledged
-   * - clear done, ``ENABLE`` low
+   * - clear done, ``ENABLE`` not yet set
      - ``cap_in_ready`` low; completions accepted and discarded
+     - requests served
+   * - ``ENABLE`` cleared after being set
+     - ``cap_in_ready`` low; commands in flight complete: their completions
+       are processed and their responses posted
      - requests served
    * - ``reg_rst_n`` low
      - core traffic continues

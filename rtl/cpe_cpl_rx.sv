@@ -12,7 +12,7 @@ module cpe_cpl_rx
 
   input  logic             tbl_init_done,
   input  logic             ctx_init_done,
-  input  logic             cfg_enable,
+  input  logic             cfg_enabled_since_reset,
   input  logic [4:0]       epoch,
 
   output logic             done_valid,
@@ -109,12 +109,13 @@ module cpe_cpl_rx
     end
   endfunction
 
-  // input queue, completions are taken but discarded while disabled
+  // input queue; completions are taken but discarded from the core reset until ENABLE is first
+  // set, when no entry is in flight, and processed from then on whatever ENABLE's value
   // The slot at the tail is free while cpl_in_ready is high, so it takes the port's tag and data
   // in every such cycle; cpl_in_valid only moves the tail. The slot gates thus take registered
   // state alone, and no port input reaches a clock gate's enable.
   assign accept = cpl_in_valid & cpl_in_ready;
-  assign push = accept & cfg_enable;
+  assign push = accept & cfg_enabled_since_reset;
   assign queue_count_next = queue_tail + {3'd0, push} - queue_head - {3'd0, pop};
 
   always_ff @(posedge clk) begin
@@ -127,7 +128,7 @@ module cpe_cpl_rx
       if (push) begin
         queue_tail <= queue_tail + 4'd1;
       end
-      cnt_cpl_discard <= accept & !cfg_enable;
+      cnt_cpl_discard <= accept & !cfg_enabled_since_reset;
     end
   end
 

@@ -13,6 +13,7 @@ module cpe_regs (
   input  logic        ctx_init_done,
 
   output logic        cfg_enable,
+  output logic        cfg_enabled_since_reset,
   output logic [4:0]  cfg_window,
   output logic [4:0]  window_next,
   output logic [4:0]  epoch,
@@ -167,14 +168,19 @@ module cpe_regs (
     end
   end
 
-  // configuration registers
+  // configuration registers; cfg_enabled_since_reset is set with the first write of ENABLE
+  // after the core reset and stays set until the next one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_enable <= 1'b0;
+      cfg_enabled_since_reset <= 1'b0;
       epoch_len_q <= EPOCH_LEN_RESET;
     end else if (access_state_q == ACCESS_EXECUTE && write_q) begin
       case (word_address_q)
-        ADDR_CTRL: cfg_enable <= wdata_q[0];
+        ADDR_CTRL: begin
+          cfg_enable <= wdata_q[0];
+          cfg_enabled_since_reset <= cfg_enabled_since_reset | wdata_q[0];
+        end
         ADDR_EPOCH_LEN: epoch_len_q <= (wdata_q < EPOCH_LEN_MIN) ? EPOCH_LEN_MIN : wdata_q;
         default: begin
         end

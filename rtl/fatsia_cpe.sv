@@ -48,6 +48,7 @@ module fatsia_cpe (
 
   // configuration and status
   logic             cfg_enable;
+  logic             cfg_enabled_since_reset;
   logic [4:0]       cfg_window;
   logic [4:0]       window_next;
   logic [4:0]       epoch;
@@ -362,7 +363,7 @@ module fatsia_cpe (
     .cpl_in_tag      (cpl_in_tag),
     .tbl_init_done   (tbl_init_done),
     .ctx_init_done   (ctx_init_done),
-    .cfg_enable      (cfg_enable),
+    .cfg_enabled_since_reset (cfg_enabled_since_reset),
     .epoch           (epoch),
     .done_valid      (done_valid),
     .done_macro      (done_macro),
@@ -515,6 +516,7 @@ module fatsia_cpe (
     .tbl_init_done    (tbl_init_done),
     .ctx_init_done    (ctx_init_done),
     .cfg_enable       (cfg_enable),
+    .cfg_enabled_since_reset (cfg_enabled_since_reset),
     .cfg_window       (cfg_window),
     .window_next      (window_next),
     .epoch            (epoch),

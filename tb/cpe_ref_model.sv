@@ -410,6 +410,8 @@ package cpe_ref_pkg;
     bit cq_phase[NUM_QUEUES];
 
     bit enable;
+    // completions are discarded until ENABLE is first set after a core reset
+    bit enabled_since_reset;
     bit [4:0] window;
     bit [31:0] epoch_len;
     bit [31:0] reg_alternative[int];
@@ -503,6 +505,7 @@ package cpe_ref_pkg;
         count_high[c] = 0;
       end
       enable = 0;
+      enabled_since_reset = 0;
       window = WINDOW_RESET;
       epoch_len = EPOCH_LEN_RESET;
       reg_alternative.delete();
@@ -852,6 +855,7 @@ package cpe_ref_pkg;
       int kind;
       d = null;
       enable = 1;
+      enabled_since_reset = 1;
       kind = classify_capsule(bytes, beats);
       if (kind == CAP_MALFORMED) begin
         count_definite(CNT_MALFORMED);
@@ -1328,7 +1332,7 @@ package cpe_ref_pkg;
       t = int'(tag);
       note($sformatf("completion of tag 0x%03h accepted, entry valid %0d completed %0d qid %0d cid 0x%04h", tag,
                      entries[t].valid, entries[t].completed, entries[t].qid, entries[t].cid));
-      if (!enable) begin
+      if (!enabled_since_reset) begin
         count_definite(CNT_CPL_DISCARD);
         return CPL_DISCARD;
       end
@@ -1480,8 +1484,10 @@ package cpe_ref_pkg;
       bit [31:0] new_value;
       a = address & 16'hFFFC;
       old_value = reg_value(a);
-      if (a == ADDR_CTRL)
+      if (a == ADDR_CTRL) begin
         enable = data[0];
+        enabled_since_reset = enabled_since_reset | data[0];
+      end
       else if (a == ADDR_WINDOW) begin
         int low;
         int high;

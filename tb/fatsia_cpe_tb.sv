@@ -3685,6 +3685,219 @@ module fatsia_cpe_tb;
     check_after_traffic();
   endtask
 
+  // CTRL.ENABLE cleared with the four ways of one set in flight: the
+  // completions that return while it is low are still posted, so once it is
+  // set again a resend is replayed and the set takes a new command in a done
+  // way. A completion taken after a core reset and before ENABLE is first set
+  // is discarded, which the core_reset run checks.
+  task automatic test_disable_inflight();
+    bit [7:0] queues[$];
+    bit [15:0] cids[$];
+    bit [127:0] statuses[$];
+    capsule_job held[$];
+    capsule_job later[$];
+    capsule_job resend;
+    capsule_job set_command;
+    completion_job returned[$];
+    bit [31:0] counts_start[NUM_COUNTERS];
+    bit [31:0] counts_held[NUM_COUNTERS];
+    bit [31:0] counts_posted[NUM_COUNTERS];
+    bit [31:0] counts_resumed[NUM_COUNTERS];
+    int avoid[$];
+    int next_other;
+    int set_index;
+    int waited;
+    int later_sent;
+    int later_accepted;
+    string arrival;
+    longint responses_before;
+    longint replay_first;
+    longint set_command_first;
+    set_index = 'h029;
+    queues = '{8'd231, 8'd6, 8'd195, 8'd115};
+    cids = '{16'h0391, 16'h0482, 16'h06FE, 16'h09D3};
+    statuses.push_back(completion_data(0, 0));
+    statuses.push_back(completion_data(1, 0));
+    statuses.push_back(completion_data(1, 1));
+    statuses.push_back(completion_data(1, 0));
+    active_queues.delete();
+    add_queue(8'd231, 16'd63, 16'h00E7, 16'd63);
+    add_queue(8'd6, 16'd31, 16'h0006, 16'd31);
+    add_queue(8'd195, 16'd127, 16'h00C3, 16'd127);
+    add_queue(8'd115, 16'd15, 16'h0073, 16'd15);
+    add_queue(8'd29, 16'd255, 16'h001D, 16'd255);
+    enable_engine();
+    set_directed_knobs();
+    foreach (queues[i])
+      if (int'(set_hash(queues[i], cids[i])) != set_index)
+        model.error($sformatf("disable_inflight: qid %0d cid 0x%04h hashes to set 0x%03h, not 0x%03h", queues[i],
+                              cids[i], set_hash(queues[i], cids[i]), set_index));
+    if (int'(set_hash(8'd29, 16'h0B8C)) != set_index)
+      model.error("disable_inflight: qid 29 cid 0x0B8C is not in set 0x029");
+    read_counters(counts_start);
+
+    // four commands of set 0x029 in ways 0 to 3, held at the backend
+    foreach (queues[i]) begin
+      capsule_job job;
+      bit [10:0] tag;
+      job = command_job(queues[i], cids[i]);
+      send_expect(job, OUT_NEW, i);
+      expect_sent_way(job, i);
+      wait_backend(queues[i], cids[i], tag);
+      if (tag != make_tag(i, set_index))
+        model.error($sformatf("disable_inflight: qid %0d cid 0x%04h left cmd_out with tag 0x%03h, expected 0x%03h",
+                              queues[i], cids[i], tag, make_tag(i, set_index)));
+      held.push_back(job);
+    end
+    read_counters(counts_held);
+    expect_counter_rise("disable_inflight, four commands of set 0x029", CNT_CMD_SENT, "commands", counts_start,
+                        counts_held, 4);
+    check_counters();
+
+    // ENABLE cleared, then the four completions returned, success and errors
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_check(ADDR_CTRL);
+    wait_epoch_certain(4000);
+    responses_before = responses_sent;
+    foreach (queues[i]) begin
+      completion_job cpl;
+      complete_command(queues[i], cids[i], statuses[i], 0, cpl);
+      returned.push_back(cpl);
+    end
+    foreach (returned[i])
+      wait_completion_accepted(returned[i]);
+    waited = 0;
+    while (responses_sent - responses_before < 4 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (responses_sent - responses_before != 4)
+      model.error($sformatf("disable_inflight: %0d of 4 responses posted at rsp_out within 1000 cycles of the completions that cpl_in accepted while CTRL.ENABLE was low",
+                            responses_sent - responses_before));
+    foreach (queues[i]) begin
+      int key;
+      key = key_of(queues[i], cids[i]);
+      if (commands.exists(key) && commands[key].response_edge >= 0)
+        $display("disable_inflight: qid %0d cid 0x%04h tag 0x%03h, completion accepted at cycle %0d with CTRL.ENABLE low, response accepted at rsp_out at cycle %0d",
+                 queues[i], cids[i], commands[key].tag, commands[key].cpl_edge, commands[key].response_edge);
+      else
+        model.error($sformatf("disable_inflight: no response at rsp_out for the completion of qid %0d cid 0x%04h accepted while CTRL.ENABLE was low",
+                              queues[i], cids[i]));
+    end
+    wait_cycles(40);
+    read_counters(counts_posted);
+    expect_counter_rise("disable_inflight, completions with CTRL.ENABLE low", CNT_CPL_POSTED, "responses", counts_held,
+                        counts_posted, 4);
+    expect_counter_rise("disable_inflight, completions with CTRL.ENABLE low", CNT_CPL_DISCARD, "completions",
+                        counts_held, counts_posted, 0);
+    expect_counter_rise("disable_inflight, completions with CTRL.ENABLE low", CNT_CPL_STRAY, "completions", counts_held,
+                        counts_posted, 0);
+    check_counters();
+
+    // ENABLE set again: the resend of the first command with its own SQE is replayed
+    enable_engine();
+    reg_check(ADDR_CTRL);
+    resend = copy_job(held[0]);
+    send(resend);
+    replay_first = -1;
+    waited = 0;
+    while (replay_first < 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+      if (decision_present(resend.decision))
+        if (resend.decision.observed)
+          replay_first = cycle - 1;
+    end
+    if (replay_first < 0) begin
+      arrival = "not accepted at cap_in";
+      if (decision_present(resend.decision))
+        arrival = $sformatf("last beat at cycle %0d", resend.decision.last_cycle);
+      model.error($sformatf("disable_inflight: the resend of qid 231 cid 0x0391 (%s) was not replayed at rsp_out within 2000 cycles",
+                            arrival));
+    end
+    else begin
+      expect_outcome(resend, OUT_REPLAY, -1);
+      $display("disable_inflight: resend of qid 231 cid 0x0391, last beat at cycle %0d, replayed at rsp_out from cycle %0d",
+               resend.decision.last_cycle, replay_first);
+    end
+
+    // a new command of the set takes the done way 0; ten of other sets follow it
+    avoid.push_back(set_index);
+    next_other = 'h2000;
+    for (int i = 0; i < 10; i++) begin
+      capsule_job job;
+      job = certain_new_command((i % 5 == 4) ? 8'd29 : queues[i % 5], next_other, avoid);
+      if (job_present(job))
+        later.push_back(job);
+    end
+    set_command = command_job(8'd29, 16'h0B8C);
+    send(set_command);
+    foreach (later[i])
+      send(later[i]);
+    set_command_first = -1;
+    later_sent = 0;
+    waited = 0;
+    while ((set_command_first < 0 || later_sent < later.size()) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+      if (set_command_first < 0 && decision_present(set_command.decision))
+        if (set_command.decision.observed)
+          set_command_first = cycle - 1;
+      later_sent = 0;
+      foreach (later[i])
+        if (decision_present(later[i].decision))
+          if (later[i].decision.observed)
+            later_sent++;
+    end
+    if (later.size() != 10)
+      model.error($sformatf("disable_inflight: only %0d of 10 commands of other sets found", later.size()));
+    if (set_command_first < 0) begin
+      arrival = "not accepted at cap_in";
+      if (decision_present(set_command.decision))
+        arrival = $sformatf("last beat at cycle %0d", set_command.decision.last_cycle);
+      later_accepted = 0;
+      foreach (later[i])
+        if (later[i].accepted)
+          later_accepted++;
+      model.error($sformatf("disable_inflight: the new command qid 29 cid 0x0B8C of set 0x029 (%s) did not leave cmd_out within 3000 cycles; cap_in_ready %b, %0d of %0d later capsules accepted",
+                            arrival, cap_in_ready, later_accepted, later.size()));
+    end
+    else begin
+      expect_outcome(set_command, OUT_NEW, 0);
+      if (set_command.decision.observed_way != 0)
+        model.error($sformatf("disable_inflight: the new command of set 0x029 took way %0d, expected the done way 0",
+                              set_command.decision.observed_way));
+      $display("disable_inflight: new command qid 29 cid 0x0B8C, last beat at cycle %0d, at cmd_out from cycle %0d in way %0d",
+               set_command.decision.last_cycle, set_command_first, set_command.decision.observed_way);
+    end
+    if (later_sent != later.size())
+      model.error($sformatf("disable_inflight: %0d of %0d new commands of other sets left cmd_out within 3000 cycles",
+                            later_sent, later.size()));
+    foreach (later[i])
+      if (decision_present(later[i].decision))
+        if (later[i].decision.observed)
+          expect_outcome(later[i], OUT_NEW, -1);
+    read_counters(counts_resumed);
+    expect_counter_rise("disable_inflight, after CTRL.ENABLE was set again", CNT_REPLAY, "replays", counts_posted,
+                        counts_resumed, 1);
+    expect_counter_rise("disable_inflight, after CTRL.ENABLE was set again", CNT_DUP_DROP, "drops", counts_posted,
+                        counts_resumed, 0);
+    expect_counter_rise("disable_inflight, after CTRL.ENABLE was set again", CNT_SET_FULL, "waits", counts_posted,
+                        counts_resumed, 0);
+    expect_counter_rise("disable_inflight, after CTRL.ENABLE was set again", CNT_CID_CONFLICT, "conflicts",
+                        counts_posted, counts_resumed, 0);
+    expect_counter_rise("disable_inflight, after CTRL.ENABLE was set again", CNT_CMD_SENT, "commands", counts_posted,
+                        counts_resumed, 11);
+    expect_counter_rise("disable_inflight, whole test", CNT_CPL_DISCARD, "completions", counts_start, counts_resumed, 0);
+    if (set_command_first < 0 || later_sent != later.size()) begin
+      $display("disable_inflight: stopped with commands stuck at cap_in");
+      return;
+    end
+    check_counters();
+    drain_traffic();
+    check_after_traffic();
+  endtask
+
   // core reset alone in mid traffic, with a full set waiting and a register
   // access in flight; accesses in the first cycle after it; retries of the
   // lost commands are new (review finding R5, R12).
@@ -3821,6 +4034,10 @@ module fatsia_cpe_tb;
       wait_init_done();
       check_counters();
     end
+
+    // the run goes on with ENABLE cleared while commands are in flight, from the cleared
+    // engine: the sign-off bench takes twelve runs at most
+    test_disable_inflight();
   endtask
 
   // register-port reset alone in mid traffic and in mid access, and an
@@ -4151,6 +4368,7 @@ module fatsia_cpe_tb;
       "wrap": ;
       "backpressure": ;
       "inorder": ;
+      "disable_inflight": ;
       "core_reset": ;
       "reg_reset": ;
       "registers": ;
@@ -4184,6 +4402,7 @@ module fatsia_cpe_tb;
   `BENCH_TEST("wrap", test_wrap)
   `BENCH_TEST("backpressure", test_backpressure)
   `BENCH_TEST("inorder", test_inorder)
+  `BENCH_TEST("disable_inflight", test_disable_inflight)
   `BENCH_TEST("core_reset", test_core_reset)
   `BENCH_TEST("reg_reset", test_reg_reset)
   `BENCH_TEST("registers", test_registers)

@@ -14,10 +14,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the memories have a typical Liberty view only, so their arcs carry 10% each way
+# the memories have a typical Liberty view only, so their delay arcs carry 10% each way, and
+# their setup and hold requirements are both raised by 10% (a hold check is early, so its
+# factor is above one as well)
 set memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_check $memories
+set_timing_derate -early 1.10 -cell_check $memories
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

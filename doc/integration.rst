@@ -152,7 +152,8 @@ they bound paths inside the block only.
      - 0.77 V, 0 C
 
 The memories have a typical Liberty view only. The constraints derate their
-arcs by 10% each way, and every figure through a memory is an estimate.
+delay arcs by 10% each way and raise their setup and hold requirements by 10%
+(55 ps for 50 ps), and every figure through a memory is an estimate.
 
 Parasitics are extracted with the platform's extraction rules
 (``rcx_patterns.rules`` of the ASAP7 platform), with the layer and via

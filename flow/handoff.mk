@@ -39,10 +39,13 @@ HANDOFF_RC_RULES = $(HANDOFF_PLATFORM)/rcx_patterns.rules
 # would count a driver's delay into every arc, which the chip's own drivers then add again
 HANDOFF_VIEW_SDC = $(HANDOFF_DIR)/work/func_views.sdc
 
-# arcs compared between corners
+# arcs compared between corners; each must be set by its data path, so that a slower corner
+# gives a larger value. The setup arc is rsp_out_ready's, which passes the response path's
+# logic before its registers; an input taken straight into a register, such as cpl_in_valid,
+# has a setup arc near the clock insertion less a short data path, whose corners can cross.
 HANDOFF_CLOCK = clk
 HANDOFF_OUTPUT_ARC = cmd_out_valid
-HANDOFF_SETUP_ARC = cpl_in_valid
+HANDOFF_SETUP_ARC = rsp_out_ready
 
 HANDOFF_RUN = $(PNR_EXE) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 

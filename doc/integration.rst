@@ -100,8 +100,8 @@ revision's folder holds these files:
    * - ``fatsia_cpe.def``
      - routed database, with fill, taps and the power grid
    * - ``fatsia_cpe.v``
-     - routed netlist without physical cells (44,651 instance statements in
-       the base of run s12, 22 of them macros)
+     - routed netlist without physical cells (45,795 instance statements in
+       the base of run s13, 22 of them macros)
    * - ``fatsia_cpe.lef``
      - abstract of 186.192 um by 272.160 um, with the signal pins on M4
        (west and east) and M5 (north) and ``VDD`` and ``VSS`` on the M9
@@ -167,8 +167,8 @@ The SDC of each mode is read from ``constraints/func.sdc`` or
 ``constraints/shift.sdc`` on the routed design with its parasitics at the
 slow and fast corners, and written out whole. Each port delay then names as
 its reference the clock pin of the register nearest the mean clock arrival
-(``u_post.g_replay[5].entry_q[58]`` for ``clk`` and
-``u_reg_if.request_wdata[23]`` for ``reg_clk`` in the base of run s12), so
+(``u_post.g_replay[5].entry_q[94]`` for ``clk`` and
+``u_reg_if.request_address[9]`` for ``reg_clk`` in the base of run s13), so
 the files need nothing outside themselves.
 
 The views are checked as they are built. The timer reads each Liberty view
@@ -176,7 +176,7 @@ back (1,312 ports, 1,294 of them in 14 buses, so 1,326 pins with the bus
 groups). ``scripts/check_views.py`` then holds the LEF's pins to the DEF's,
 each by name, direction, layer and shape, the Liberty ports to the DEF's
 ports and supply pins, and one clock-to-output arc (``cmd_out_valid``) and
-one setup arc (``cpl_in_valid``) to slow above typical above fast, read at a
+one setup arc (``rsp_out_ready``) to slow above typical above fast, read at a
 transition of 20 ps and a load of 10 fF. ``make handoff-check-bad`` gives the
 check a LEF with one pin renamed and another moved by 48 nm
 (``tests/cases/handoff_lef_pin_moved.sed``) and the views in the order fast,
@@ -186,46 +186,49 @@ inside the die, one unplaced, one of no interface, one interface missing and
 a bus out of bit order (``tests/cases/pin_order_bad.def``). It also gives it
 a file that is no DEF, and expects each of these refused.
 
-The views below were built by ``make handoff`` in run s12 (commit 67ee713),
-at the 1 GHz core clock, from the routed databases of both revisions. All
-1,314 LEF pins equal the DEF's in each, each Liberty view holds the 1,312
-ports and both supply pins, and the pin order of the late change equals the
-base's. The two arcs that the check compares are the same in both
-revisions, since the ECO touches no port path. The sign-off slack is that of
-the base in the same run. At 850 MHz, release 2.0's views (run s10) gave a
-clock to output of 545.0, 388.3 and 301.5 ps and a setup of 27.5, 9.3 and
--0.8 ps, and release 1.1's (run s9) 515.9, 370.2 and 286.1 ps and 79.8, 46.5
-and 26.2 ps. The setup arc of ``cpl_in_valid`` fell from 27.5 to -24.1 ps at
-the slow corner, since the 1 GHz grade takes that input into the completion
-queue's tail pointer and flags instead of a clock gate's enable.
+The views below were built by ``make handoff`` on the build of run s13
+(commit b353c2a, run again with commit b3a3767's check), at the 1 GHz core
+clock, from the routed databases of both revisions. All 1,314 LEF pins equal
+the DEF's in each, each Liberty view holds the 1,312 ports and both supply
+pins, and the pin order of the late change equals the base's. The two arcs
+that the check compares are the same in both revisions, since the ECO
+touches no port path. The sign-off slack is that of the base in the same
+run. Release 3.0's views (run s12) gave a clock to output of 542.7, 402.1 and
+323.5 ps; at 850 MHz, release 2.0's (run s10) 545.0, 388.3 and 301.5 ps and
+release 1.1's (run s9) 515.9, 370.2 and 286.1 ps. Up to release 3.0 the check
+compared ``cpl_in_valid``'s setup arc (run s12: -24.1, -34.2 and -39.0 ps);
+since the 1 GHz grade takes that input straight into a register, its arc is
+the clock insertion less a short data path, and in run s13 its corners
+crossed (-27.5, -29.1 and -26.7 ps), so the check compares
+``rsp_out_ready``'s, which its data path sets.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - ``cmd_out_valid`` clock to output (ps)
-     - ``cpl_in_valid`` setup (ps)
+     - ``rsp_out_ready`` setup (ps)
      - sign-off setup, hold slack, ``func`` (ps)
    * - slow
-     - 542.7
-     - -24.1
-     - +39.0, +16.1
+     - 521.0
+     - 59.7
+     - +27.3, +18.4
    * - typical
-     - 402.1
-     - -34.2
-     - +143.7, +15.8
+     - 381.9
+     - 31.8
+     - +140.7, +12.5
    * - fast
-     - 323.5
-     - -39.0
-     - +193.1, +4.3
+     - 301.6
+     - 19.6
+     - +189.8, +7.4
 
 Each west and east port's arc in the slow view is held to its budget by
-``make port-arcs`` (``scripts/port_arcs.py``, run s12). A neighbour on the
-chip's tree is clocked with the block's registers, 341.7 ps after the clock
+``make port-arcs`` (``scripts/port_arcs.py``, run s13). A neighbour on the
+chip's tree is clocked with the block's registers, 330.3 ps after the clock
 pin at the slow corner, and its launch and wire take the port budget outside
 the block, so an input's setup arc may be at most 1,000 - 35 - outside -
-341.7 ps (33.3 ps east, 153.3 ps west) and an output's clock to output at
-most 1,000 - 35 - outside + 341.7 ps (716.7 ps east, 836.7 ps west). Each bus
+330.3 ps (44.7 ps east, 164.7 ps west) and an output's clock to output at
+most 1,000 - 35 - outside + 330.3 ps (705.3 ps east, 825.3 ps west). Each bus
 is given by its worst bit:
 
 .. list-table::
@@ -238,89 +241,94 @@ is given by its worst bit:
      - margin (ps)
    * - east
      - ``cmd_out_ready`` setup
-     - -40.6
-     - 33.3
-     - 73.9
+     - -26.9
+     - 44.7
+     - 71.6
+   * - east
+     - ``cpl_in_data`` setup (bit 67)
+     - -37.3
+     - 44.7
+     - 82.0
+   * - east
+     - ``cpl_in_tag`` setup (bit 3)
+     - -57.1
+     - 44.7
+     - 101.8
    * - east
      - ``cpl_in_valid`` setup
-     - -24.1
-     - 33.3
-     - 57.4
+     - -27.5
+     - 44.7
+     - 72.2
    * - east
-     - ``cpl_in_data`` setup (bit 116)
-     - -45.4
-     - 33.3
-     - 78.7
+     - ``cmd_out_data`` clock to output (bit 494)
+     - 586.5
+     - 705.3
+     - 118.8
    * - east
-     - ``cpl_in_tag`` setup (bit 4)
-     - -57.1
-     - 33.3
-     - 90.5
+     - ``cmd_out_qid`` clock to output (bit 1)
+     - 570.1
+     - 705.3
+     - 135.2
+   * - east
+     - ``cmd_out_tag`` clock to output (bit 10)
+     - 560.7
+     - 705.3
+     - 144.6
    * - east
      - ``cmd_out_valid`` clock to output
-     - 542.7
-     - 716.7
-     - 174.0
-   * - east
-     - ``cmd_out_data`` clock to output (bit 453)
-     - 555.6
-     - 716.7
-     - 161.1
-   * - east
-     - ``cmd_out_tag``, ``cmd_out_qid`` clock to output
-     - 554.8
-     - 716.7
-     - 161.9
+     - 521.0
+     - 705.3
+     - 184.3
    * - east
      - ``cpl_in_ready`` clock to output
-     - 527.9
-     - 716.7
-     - 188.8
+     - 533.1
+     - 705.3
+     - 172.2
    * - west
-     - ``cap_in_valid`` setup
-     - -1.8
-     - 153.3
-     - 155.1
+     - ``cap_in_data`` setup (bit 35)
+     - -36.4
+     - 164.7
+     - 201.1
    * - west
      - ``cap_in_last`` setup
-     - -24.0
-     - 153.3
-     - 177.3
+     - -45.6
+     - 164.7
+     - 210.3
    * - west
-     - ``cap_in_data`` setup (bit 6)
-     - -55.1
-     - 153.3
-     - 208.4
+     - ``cap_in_qid`` setup (bit 3)
+     - -108.0
+     - 164.7
+     - 272.7
    * - west
-     - ``cap_in_qid`` setup (bit 2)
-     - -106.8
-     - 153.3
-     - 260.1
+     - ``cap_in_valid`` setup
+     - 23.8
+     - 164.7
+     - 140.9
    * - west
      - ``rsp_out_ready`` setup
-     - 96.1
-     - 153.3
-     - 57.2
+     - 59.7
+     - 164.7
+     - 105.0
    * - west
      - ``cap_in_ready`` clock to output
-     - 666.0
-     - 836.7
-     - 170.7
+     - 645.9
+     - 825.3
+     - 179.4
+   * - west
+     - ``rsp_out_data`` clock to output (bit 202)
+     - 616.5
+     - 825.3
+     - 208.8
+   * - west
+     - ``rsp_out_qid`` clock to output (bit 1)
+     - 552.0
+     - 825.3
+     - 273.3
    * - west
      - ``rsp_out_valid`` clock to output
-     - 643.1
-     - 836.7
-     - 193.6
-   * - west
-     - ``rsp_out_data`` clock to output (bit 207)
-     - 591.3
-     - 836.7
-     - 245.4
-   * - west
-     - ``rsp_out_qid`` clock to output (bit 3)
-     - 557.5
-     - 836.7
-     - 279.2
+     - 543.3
+     - 825.3
+     - 282.0
 
 The arcs are read at a transition of 20 ps and a load of 10 fF. The views of
 one revision take about half a minute with 4 threads.
@@ -416,11 +424,12 @@ nothing at its ports. From release 3.0 the lookup's event register
 (``u_lookup.retry_hit_q``), ``cnt_retry_hit`` and the four decision
 registers that the late change rewires share one leaf of the tree, so that
 the change's short paths see no skew. At the slow corner the port registers
-of ``clk`` lie within 46.3 ps of their mean insertion delay of 341.7 ps, and
-those of ``reg_clk`` within 1.4 ps of 110.9 ps (run s12, port skew check,
-with the SDC's 5% derate; sign-off's clocks check reads 41.5 ps against the
-limit of 50 ps, 5% of the period). Run s10, at 850 MHz, gave 32.4 ps of
-361.2 ps and 1.4 ps of 94.3 ps.
+of ``clk`` lie within 32.1 ps of their mean insertion delay of 330.3 ps, and
+those of ``reg_clk`` within 1.8 ps of 112.5 ps (run s13, port skew check,
+with the SDC's 5% derate; sign-off's clocks check reads 21.4 ps against the
+limit of 50 ps, 5% of the period). Run s12 gave 46.3 ps of 341.7 ps (41.5 ps
+by sign-off), and run s10, at 850 MHz, 32.4 ps of 361.2 ps and 1.4 ps of
+94.3 ps.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The west ports have 470 ps outside the block and the
@@ -471,10 +480,10 @@ In the functional mode ``scan_en`` is held low. The shift mode runs both
 clocks at 100 MHz with ``scan_en`` high. ``scan_in[0:6]`` and
 ``scan_out[0:6]`` carry the seven chains of ``clk`` flops and
 ``scan_in[7]`` and ``scan_out[7]`` the chain of ``reg_clk`` flops. The scan
-flop has an inverted output only, so chain 7, whose length (85 flops) is
-odd, returns its input inverted; chains 0 to 6 hold 1,372 flops each (run
-s12, scan shift check; in run s10 chains 0 and 7 were odd). The chains of
-``clk`` include the 49 spare flops. The late change adds no flop, so its
+flop has an inverted output only, so a chain of odd length returns its
+input inverted: in run s13 (scan shift check) chains 1, 2, 4, 5 and 6 hold
+1,373 flops and chain 7 85, and these do; chains 0 and 3 hold 1,372 and do
+not. The chains of ``clk`` include the 53 spare flops. The late change adds no flop, so its
 chains are the same.
 
 Power
@@ -497,10 +506,11 @@ VSS strap.
 The static IR drop from the bumps to the cells is at most 3% of the supply on
 each rail. Sign-off judges it at the power on the testbench's workload with
 each memory's whole assumed power added to its Liberty figure (below). At
-the 1 GHz core clock, run s12 measured 1.04% (7.25 mV) on VDD and 1.67%
-(11.7 mV) on VSS on the base, at 110.0 mW, and the same on the late change.
-The drop in the chip above the bumps adds to the block's, so under a 3% limit
-at the cells the chip has 1.96% on VDD and 1.33% on VSS left; with four
+the 1 GHz core clock, run s13 measured 1.11% (7.74 mV) on VDD and 1.68%
+(11.7 mV) on VSS on the base, at 110.5 mW, and the same within 0.01% on the
+late change. The drop in the chip above the bumps adds to the block's, so
+under a 3% limit at the cells the chip has 1.89% on VDD and 1.32% on VSS
+left; with four
 engines at 1 GHz the chip's own drop rises as well, and it should be judged
 against these figures rather than against 3%.
 
@@ -511,6 +521,10 @@ against these figures rather than against 3%.
      - judged power
      - block's drop, VDD and VSS
      - left to the chip under 3%, VDD and VSS
+   * - 3.1, 1 GHz (run s13)
+     - 110.5 mW, with 75.42 mW of memory assumptions
+     - 1.11%, 1.68%
+     - 1.89%, 1.32%
    * - 3.0, 1 GHz (run s12)
      - 110.0 mW, with 75.42 mW of memory assumptions
      - 1.04%, 1.67%
@@ -536,7 +550,7 @@ memories at 1 GHz, 64 mW at 850 MHz), which counts each memory's access
 energy twice and can only overstate the drop. The chip should budget each
 memory at the assumed power or at its own figure for its traffic, whichever
 is higher. The gated Liberty power of each memory on the workload at 1 GHz
-(run s12, ``power``, from its instance list by ``scripts/memory_power.py``),
+(run s13, ``power``, from its instance list by ``scripts/memory_power.py``),
 beside both assumptions and release 2.0's figure at 850 MHz:
 
 .. list-table::
@@ -554,7 +568,7 @@ beside both assumptions and release 2.0's figure at 850 MHz:
      - 8
      - 64
      - 0.429
-     - 1.29 to 1.31
+     - 1.29 to 1.30
      - 2.36
      - 2
      - 1.13 to 1.14
@@ -578,16 +592,16 @@ beside both assumptions and release 2.0's figure at 850 MHz:
      - 2
      - 256
      - 0.426
-     - 1.37 and 1.47
+     - 1.36 and 1.47
      - 4.71
      - 4
      - 1.22 and 1.30
 
-By Liberty alone the base draws 34.6 mW on the workload at 1 GHz (sign-off's
+By Liberty alone the base draws 35.1 mW on the workload at 1 GHz (sign-off's
 ``liberty_power_mw``; the goal is at most 48 mW): 17.6 mW in the memories,
-0.09 mW in their 26 clock gates and 17.0 mW in the other cells. Sign-off's
-``power_mw``, with the 75.42 mW of assumptions, is 110.0 mW. The late change
-draws the same within 0.1 mW (run s12). Release 2.0 drew 29.3 mW by Liberty
+0.09 mW in their 26 clock gates and 17.5 mW in the other cells. Sign-off's
+``power_mw``, with the 75.42 mW of assumptions, is 110.5 mW. The late change
+draws the same within 0.1 mW (run s13). Release 2.0 drew 29.3 mW by Liberty
 at 850 MHz and release 1.1 76.0 mW (93.2 mW with its own addition of 17.2
 mW). The memories' Liberty has a typical corner only, so every power figure
 that passes through a memory is an estimate, and the activity comes from the
@@ -596,8 +610,9 @@ bench's workload without cell delays.
 Spare cells
 -----------
 
-The base carries 49 groups of spare cells for changes in metal alone
-(Fatsia-CPE specification, Spare cells; 53 in release 2.0). Each group stands
+The base carries 53 groups of spare cells for changes in metal alone
+(Fatsia-CPE specification, Spare cells; 49 in release 3.0, 53 in release
+2.0). Each group stands
 in one row: a tie cell, two inverters, a buffer, NAND2, NOR2, AND2, OR2,
 AOI21, OAI21 and XOR2 gates, and a scan flop. Groups 1 and 2 stand beside the
 late change's registers (the lookup's event register ``retry_hit_q``,

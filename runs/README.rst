@@ -370,11 +370,55 @@ run that decided something follows the table, in its own file.
      - 0
      - 7,063 (cell area)
      - ``s12_speed_grade.rst``, ``s12_release.txt``
+   * - w1
+     - b353c2a's sources (``make gds`` and ``make eco`` before the commit,
+       8 threads)
+     - GDS and the late change; sign-off ``slack``, ``electrical`` and the
+       late change's ``slack``, ``frozen``
+     - +27.3 (base), +27.3 (late change)
+     - 0
+     - +7.4 (FF); 2,294 hold buffers, 545 of them on ``cmd_out`` outputs
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``s13_enable_and_derate.rst``
+   * - w2
+     - b353c2a with release 3.0's constraints (no derate on the memories'
+       checks), 4 threads, so not comparable by cell
+     - GDS
+     - not timed
+     - not timed
+     - 3,102 hold buffers, 626 on ``cmd_out`` and ``rsp_out`` outputs
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``s13_enable_and_derate.rst``
+   * - w3
+     - release 3.0's RTL (316402d) with b353c2a's constraints, 8 threads
+     - GDS
+     - not timed
+     - not timed
+     - 2,390 hold buffers, 362 on ``cmd_out`` and ``rsp_out`` outputs
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``s13_enable_and_derate.rst``
+   * - s13
+     - b353c2a
+     - ``make signoff SIGNOFF_RECORD=--record`` on a clean clone, then
+       ``make release``
+     - +27.3 (base), +27.3 (late change)
+     - 0
+     - +7.4 (FF); 2,294 hold buffers
+     - not recorded
+     - 0
+     - 7,241 (cell area)
+     - ``s13_enable_and_derate.rst``, ``s13_release.txt``
 
 Bench runs that changed the RTL, the interface or the bench are recorded too:
 ``b1_completion_rate.rst``, ``b2_reset_latency.rst``, ``b3_mutants.rst``,
-``b4_done_write.rst``, ``b5_done_write_queue.rst``, ``b6_bench_build.rst`` and
-``b7_bench_steps.rst``. The late change's own mutants are recorded in
+``b4_done_write.rst``, ``b5_done_write_queue.rst``, ``b6_bench_build.rst``,
+``b7_bench_steps.rst`` and ``b8_enable_in_flight.rst``. The late change's own mutants are recorded in
 ``e2_eco_mutants.rst``, the spare cells and the metal-only late change in
 ``e3_spare_cells.rst``, and the memory clock gates in
 ``g1_memory_clock_gates.rst`` and ``g2_gated_base.rst``. The 1 GHz speed grade's

@@ -180,7 +180,9 @@ drew over the changed lines and left the same five survivors, each at its
 line in the new files: ``cpe_sweeper.sv:51``, ``cpe_tag_table.sv:90`` (82
 before), ``cpe_cpl_rx.sv:234`` (231), ``cpe_cap_parser.sv:200`` (194) and
 ``cpe_regs.sv:128`` (126), with 96.7% and 80.0% as before; the answers above
-stand for each. The late change's
+stand for each. Run s13, with completions discarded only until ``ENABLE`` is
+first set, left the same five, with ``cpe_cpl_rx.sv:235`` and
+``cpe_regs.sv:129`` one line further down, at 96.7% and 80.0%. The late change's
 bench runs the phase too, in its own ``duplicates`` run (341 us, 1.5 s), and
 passes.
 

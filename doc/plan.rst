@@ -798,7 +798,8 @@ the placer had pulled ``decision_send`` and ``alloc_pending`` toward their
 loads, and the change took spares 93 and 102 um from them (-26.7 and -86.5 ps
 on global routes); in run u4 the spares stand 3 to 5 um from their registers
 and the paths through them have +130.4 to +480.7 ps of setup and +231.9 ps
-of hold at least (``make eco-paths``). In the base the four D pins have more
+of hold at least (``make eco-paths``), and in run s13 +62.5 to +463.9 ps of
+setup at SS and +79.3 ps of hold at FF. In the base the four D pins have more
 than 150 ps of setup.
 
 Threshold voltage and sizing

@@ -7,6 +7,42 @@ release. The table of runs is ``runs/README.rst``, with a record of each run
 that decided something beside it. The README holds the current status, the
 targets table and the open list.
 
+Release 3.1
+-----------
+
+Release 3.1 is commit RELEASE_COMMIT. It repairs one fault of the completion path
+and one constraint, in both revisions, and lays both out again from their
+sources at the 1 GHz core clock.
+
+* RTL (commit dc9db1c): completions are discarded only from a core reset
+  until ``CTRL.ENABLE`` is first set after it; before, every completion
+  accepted while ``ENABLE`` was low was dropped without touching its entry,
+  so commands in flight when firmware cleared ``ENABLE`` stayed in flight
+  until a core reset, and four of them in one set stopped the engine. The
+  bench's test ``disable_inflight`` fails on release 3.0's RTL and passes
+  (``runs/b8_enable_in_flight.rst``); the interface states the rule in the
+  ``CTRL`` and ``CNT_CPL_DISCARD`` rows, Completion and response, and Resets.
+* Constraints (commit b353c2a): the memories' setup and hold checks carry the
+  10% derate, 55 ps in place of 50 ps at every memory pin.
+* Documents (commit da01c85): a register access to a context takes a posting
+  cycle (duplicate latency 11 with one); ``cap_in_ready`` does not fall for a
+  waiting command; the interface states the running epoch's length,
+  ``EPOCH_LEN``'s bits, the order of responses, ``CTRL``'s effect on accepted
+  capsules, head and tail limits, ``CNT_CPL_POSTED``, the latency conditions,
+  the drain of a backlog, ``cpl_in_ready`` after the clear, acknowledges
+  across a core reset, and ``reg_clk`` stopping or starting late.
+* Hand-off view check (commit b3a3767): the setup arc compared across corners
+  is ``rsp_out_ready``'s, since ``cpl_in_valid``'s corners crossed in run s13.
+* Run s13 (``make signoff SIGNOFF_RECORD=--record`` on a clean clone of
+  commit b353c2a): ``SIGNOFF PASS`` on both revisions (28 and 29 checks), the
+  own checks of both revisions passed, and ``make release`` passed both with
+  the record compared (``runs/s13_release.txt``,
+  ``runs/s13_enable_and_derate.rst``). Setup +27.3 ps, hold +7.4 ps; 35.09 mW
+  by Liberty (110.51 mW with the memory assumptions); drop 1.11% on VDD and
+  1.68% on VSS; port skew 21.4 ps of 50; SLVT 15.12%; 45,773 placed cells
+  with 2,294 hold buffers, 57.5% utilization; the late change metal-only on
+  four spares, 10 nets rerouted.
+
 Release 3.0
 -----------
 

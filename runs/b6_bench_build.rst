@@ -95,3 +95,11 @@ the same kind passed its 9 steps in 368 s with no other run on the machine
 (``signoff-function`` 239 s; ``eco-signoff-function`` 361 s, ``xcheck`` 1 s,
 ``sim-4state`` 6 s; ``place`` 51 s, ``check-floorplan`` 2 s, ``equiv`` 7 s,
 ``early`` 103 s, ``vt-share-placed`` 0 s).
+
+On commit 888a877 (release 3.1's sources and records), a dry run of the same
+kind passed its 9 steps in 823 s, with the late change's ``make release`` of
+run s13 running beside it (``signoff-function`` 548 s;
+``eco-signoff-function`` 800 s, ``xcheck`` 1 s, ``sim-4state`` 21 s;
+``place`` 190 s, ``check-floorplan`` 6 s, ``equiv`` 26 s, ``early`` 271 s,
+``vt-share-placed`` 2 s). The ``core_reset`` run is longer by the test that
+it now ends with.

@@ -10,7 +10,7 @@ targets table and the open list.
 Release 3.1
 -----------
 
-Release 3.1 is commit RELEASE_COMMIT. It repairs one fault of the completion path
+Release 3.1 is commit e2e8e8b. It repairs one fault of the completion path
 and one constraint, in both revisions, and lays both out again from their
 sources at the 1 GHz core clock.
 

@@ -27,7 +27,7 @@ the 53 spare cell groups magenta, pins red, routing left out.
 
 ## Status
 
-**Release 3.1 is commit RELEASE_COMMIT**, the one that adds
+**Release 3.1 is commit e2e8e8b**, the one that adds
 `runs/s13_release.txt`. Closed: run s13 (`make signoff
 SIGNOFF_RECORD=--record` on a clean clone of commit b353c2a) ended in
 `SIGNOFF PASS` on both revisions at the 1 GHz core clock, the own checks of

@@ -103,3 +103,10 @@ run s13 running beside it (``signoff-function`` 548 s;
 ``place`` 190 s, ``check-floorplan`` 6 s, ``equiv`` 26 s, ``early`` 271 s,
 ``vt-share-placed`` 2 s). The ``core_reset`` run is longer by the test that
 it now ends with.
+
+On commit 1797ed5, the last of release 3.1, a dry run with nothing else on
+the machine passed its 9 steps in 738 s (``signoff-function`` 531 s;
+``eco-signoff-function`` 720 s, ``xcheck`` 2 s, ``sim-4state`` 15 s;
+``place`` 144 s, ``check-floorplan`` 5 s, ``equiv`` 18 s, ``early`` 280 s,
+``vt-share-placed`` 2 s), against 368 s on ad8a692; the rise was not traced
+step by step.

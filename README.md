@@ -46,8 +46,8 @@ empty. Open: the list below. Release 3.0 (commit 15ed6e7) and release 2.0
 commits. No script or patch of an earlier ECO or metal change was retired:
 the late change's patch and metal-only change run on the new base as
 before. A dry run of `.ci/run` with an empty `HOME` on a clean clone of
-commit 888a877 passed its 9 steps in 823 s, with `make release` running
-beside it.
+commit 1797ed5 passed its 9 steps in 738 s with nothing else running (823 s
+on 888a877 with `make release` beside it).
 
 The history of each release, with the runs and commits behind its figures,
 is in [`doc/release_notes.rst`](doc/release_notes.rst).
@@ -165,8 +165,9 @@ four-state simulator with the lookup decision check; and synthesis with the
 flow through global placement, the floorplan check, the equivalence proof of
 the placed netlist against the RTL, the early sign-off of constraints and
 taps, and the SLVT share. A dry run of `.ci/run` with an empty `HOME` on a
-clean clone of commit 888a877 passed its 9 steps in 823 s with `make
-release` running beside it (368 s alone on commit ad8a692), within the 20
+clean clone of commit 1797ed5 passed its 9 steps in 738 s with nothing
+else running (368 s on commit ad8a692; the rise was not traced), within
+the 20
 minutes that CI aims at (`runs/b6_bench_build.rst`). The runs that show each
 own check refusing its bad input are part of `make signoff`.
 
